@@ -18,10 +18,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M1 and M2 rails under the rows, M5 straps across them. The straps are the
 # lane's supply pins, so the top joins them from M6.
+#
+# The strap pitch is set by the register files' static drop. Each macro
+# draws its current through the few M4-M5 vias where straps cross its bars,
+# and at a 4.32 um pitch the narrow table macro read 9.6 mV (1.4%). At
+# 1.296 um it read 2.9 mV in a trial on the same layout, with the cells at
+# 1.4 mV, for a quarter of the M5 tracks.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.296 -offset 1.08
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -31,8 +37,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 # ============================================================================
 
 # The register files have their supplies on M4 bars across the whole macro.
-# The 4.32 um strap pitch puts at least one VDD and VSS pair over the
-# narrower table, and M5 vias drop onto its bars.
+# Every strap pair that crosses a macro drops M5 vias onto its bars.
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
 define_pdn_grid -name macros -macro -cells {fakeregfile_32x46 fakeregfile_128x64} \
