@@ -61,8 +61,15 @@ $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb | $(LANE_CHECKED)/4_cts
 	$(LANE_ORFS) do-5_1_grt
 	$(call LANE_RUN,connect,5_1_grt_connect)
 
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb | $(LANE_CHECKED)/5_1_grt
-	$(LANE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The router's result is kept apart, so that the repair on its extracted
+# wires can be run again on its own
+$(LANE_RESULTS)/5_2_route_unrepaired.odb: $(LANE_RESULTS)/5_1_grt.odb | $(LANE_CHECKED)/5_1_grt
+	$(LANE_ORFS) do-5_2_route
+	mv $(LANE_RESULTS)/5_2_route.odb $@
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_2_route_unrepaired.odb flow/lane/eco.tcl
+	$(call LANE_RUN,eco,5_2_eco)
+	$(LANE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb | $(LANE_CHECKED)/5_route
 	$(LANE_ORFS) do-finish
@@ -106,7 +113,7 @@ $(LANE_BUILD)/views_placed/sdm_lane.lef: $(LANE_RESULTS)/3_place.odb flow/lane/a
 $(LANE_VIEWS)/READY_ROUTED: $(LANE_RESULTS)/6_final.odb flow/lane/abstract.tcl \
   constraints/sdm_lane_func.sdc | $(LANE_CHECKED)/6_final
 	mkdir -p $(LANE_VIEWS)
-	$(foreach corner,fast slow,$(call LANE_RUN,abstract,7_abstract_$(corner)) CORNERS=$(corner) \
+	$(foreach corner,fast typical slow,$(call LANE_RUN,abstract,7_abstract_$(corner)) CORNERS=$(corner) \
 	  VIEW_STAGE=6_final LANE_VIEWS=$(LANE_VIEWS) &&) true
 	date -u +%Y-%m-%dT%H:%M:%SZ > $@
 

@@ -43,8 +43,11 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER       = WC
 export CORNERS      = slow fast
 
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Only the lane's typical timing view is written at this corner
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ============================================================================
 # Synthesis
@@ -91,10 +94,24 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(LANE_FLOW_DIR)/tree.tcl
 export POST_CTS_TCL           = $(LANE_FLOW_DIR)/clock.tcl
 
+# Leaf clusters stay within a few rows of their buffer. At the default
+# diameter a 21 um leaf in slice 2 read 145 ps of clock-pin slew at TT after
+# routing, against the 60 ps that sign-off allows.
+export CTS_CLUSTER_DIAMETER   = 12
+export CTS_CLUSTER_SIZE       = 16
+
 # Hold is repaired at both corners with 15 ps in hand. Flat timing reads
 # hold inside a block 4 to 6 ps worse than the block alone, and the flow's
 # estimate has differed from sign-off's by a few ps more.
 export HOLD_SLACK_MARGIN      = 15
+
+# ============================================================================
+# Repair on the routed lane
+# ============================================================================
+
+# Hold margin in ps on the extracted wires, for the few ps by which sign-off
+# and flat timing read hold worse than the flow
+export ECO_HOLD_MARGIN        = 8
 
 # ============================================================================
 # Checks
