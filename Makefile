@@ -19,4 +19,5 @@ export FLOW_HOME
 include flow/lane.mk
 include flow/top.mk
 include flow/checks.mk
+include flow/signoff.mk
 -include flow/ci.mk

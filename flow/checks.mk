@@ -27,3 +27,22 @@ four_state_fault:
 	grep '^FAIL  rpt_credit' $(FOUR_STATE_FAULT_DIR)/bench.log
 	grep -x 'FOUR-STATE FAIL' $(FOUR_STATE_FAULT_DIR)/bench.log
 	! grep -qx 'FOUR-STATE PASS' $(FOUR_STATE_FAULT_DIR)/bench.log
+
+# ---------------------------------------------------------------------------
+# Static drop shared between the levels
+# ---------------------------------------------------------------------------
+
+IR_SPLIT_LANE ?= build/signoff/sdm_lane/report.json
+IR_SPLIT_TOP  ?= build/signoff/sdm_top/report.json
+
+.PHONY: ir_split ir_split_fault
+ir_split:
+	tclsh scripts/ir_split.tcl $(IR_SPLIT_LANE) $(IR_SPLIT_TOP)
+
+# A top figure over its share must fail the split on its own verdict
+ir_split_fault:
+	-tclsh scripts/ir_split.tcl $(IR_SPLIT_LANE) tests/cases/ir_split_over.json \
+	  >build/ir_split_fault.log 2>&1
+	cat build/ir_split_fault.log
+	grep '^FAIL  ir_split.top ' build/ir_split_fault.log
+	grep -x 'IR_SPLIT FAIL' build/ir_split_fault.log

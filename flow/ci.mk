@@ -7,8 +7,9 @@ CI_CORES ?= 4
 SIGNOFF  ?= signoff
 OPENROAD ?= openroad
 
-# Checks of the sources and the bench, at both levels
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Checks of the sources and the bench, at both levels. Coverage joined at
+# RTL freeze.
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 # Databases that the flow leaves
 CI_LANE_START  ?= $(LANE_RESULTS)/2_floorplan.odb

@@ -1,0 +1,91 @@
+# ---------------------------------------------------------------------------
+# signoff.mk : make signoff, every level from RTL to GDS and judged
+# ---------------------------------------------------------------------------
+
+SIGNOFF_DIR   ?= build/signoff
+SIGNOFF_CORES ?= 8
+SIGNOFF       ?= signoff
+OPENROAD      ?= openroad
+
+# Builds first, then the sign-off command on each level, then the project's
+# own scripts. Each step runs even after one has failed.
+SIGNOFF_STEPS ?= build_lane build_top signoff_lane signoff_top four_state four_state_fault \
+                 scan_flush_lane scan_flush_lane_broken scan_flush_top scan_flush_top_broken \
+                 flat_timing floorplan ir_split ir_split_fault
+
+# ---------------------------------------------------------------------------
+# Run
+# ---------------------------------------------------------------------------
+
+# The design is signed off only when both levels end in SIGNOFF PASS and
+# every script passes. An open verdict, with its misses on the pending
+# list, still fails this target.
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_DIR)/logs
+	@rm -f $(SIGNOFF_DIR)/summary.txt
+	@start=$$(date +%s); \
+	for step in $(SIGNOFF_STEPS); do \
+	  begin=$$(date +%s); \
+	  printf '%-24s ...\n' "$$step"; \
+	  if $(MAKE) --no-print-directory so_$$step >$(SIGNOFF_DIR)/logs/$$step.log 2>&1; then \
+	    verdict=PASS; \
+	  else \
+	    verdict=FAIL; \
+	    tail -n 25 $(SIGNOFF_DIR)/logs/$$step.log | sed 's/^/    /'; \
+	  fi; \
+	  seconds=$$(( $$(date +%s) - begin )); \
+	  printf '%-5s %-24s %6d s  %s\n' $$verdict $$step $$seconds $(SIGNOFF_DIR)/logs/$$step.log \
+	    | tee -a $(SIGNOFF_DIR)/summary.txt; \
+	done; \
+	failed=$$(grep -c '^FAIL' $(SIGNOFF_DIR)/summary.txt || true); \
+	echo "make signoff took $$(( $$(date +%s) - start )) s, $$failed steps failed"; \
+	test $$failed -eq 0
+
+# ---------------------------------------------------------------------------
+# Builds
+# ---------------------------------------------------------------------------
+
+.PHONY: so_build_lane so_build_top
+so_build_lane:
+	$(MAKE) --no-print-directory lane_final lane_views NUM_CORES=$(SIGNOFF_CORES)
+
+so_build_top:
+	$(MAKE) --no-print-directory top_final NUM_CORES=$(SIGNOFF_CORES)
+
+# ---------------------------------------------------------------------------
+# Sign-off command
+# ---------------------------------------------------------------------------
+
+# The verdict line decides, so an open run with every miss listed fails here
+# as well.
+SIGNOFF_VERDICT = tail -n 1 $(1) | grep -x 'SIGNOFF PASS'
+
+.PHONY: so_signoff_lane so_signoff_top
+so_signoff_lane:
+	$(SIGNOFF) run signoff/sdm_lane.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/sdm_lane \
+	  | tee $(SIGNOFF_DIR)/sdm_lane.log
+	$(call SIGNOFF_VERDICT,$(SIGNOFF_DIR)/sdm_lane.log)
+
+so_signoff_top:
+	$(SIGNOFF) run signoff/sdm_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/sdm_top \
+	  | tee $(SIGNOFF_DIR)/sdm_top.log
+	$(call SIGNOFF_VERDICT,$(SIGNOFF_DIR)/sdm_top.log)
+
+# ---------------------------------------------------------------------------
+# Own scripts
+# ---------------------------------------------------------------------------
+
+.PHONY: so_four_state so_four_state_fault so_scan_flush_lane so_scan_flush_lane_broken \
+  so_scan_flush_top so_scan_flush_top_broken so_flat_timing so_floorplan so_ir_split \
+  so_ir_split_fault
+so_four_state so_four_state_fault so_scan_flush_lane so_scan_flush_lane_broken \
+so_scan_flush_top so_scan_flush_top_broken so_flat_timing so_ir_split so_ir_split_fault:
+	$(MAKE) --no-print-directory $(patsubst so_%,%,$@) NUM_CORES=$(SIGNOFF_CORES)
+
+# Floorplan and scan targets on the lane's final database. The top is read
+# at its floorplan, as in CI, because the chain trace follows flip-flops
+# only and the top's chains pass through the lanes.
+so_floorplan:
+	FLOORPLAN_LANE_DB=$(LANE_RESULTS)/6_final.odb \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(SIGNOFF_CORES) scripts/check_floorplan.tcl
