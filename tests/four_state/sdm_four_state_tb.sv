@@ -22,6 +22,17 @@ module sdm_four_state_tb;
   localparam int CREDIT_LAST  = 300;
   localparam int CREDITS      = 4;
 
+  // Known symbols follow the idle window, and their LLRs must be known
+  localparam int TRAFFIC_FIRST   = CORE_LAST_CYCLE + 10;
+  localparam int TRAFFIC_SYMBOLS = 32;
+  localparam int TRAFFIC_LAST    = TRAFFIC_FIRST + TRAFFIC_SYMBOLS + 40;
+
+  // Every register is then read once over the ring. A read returns a copy
+  // at most 400 ns old, which by then was taken after the core reset.
+  localparam int REGISTERS  = 9;
+  localparam int READ_FIRST = RING_LAST_CYCLE + 4;
+  localparam int READ_LAST  = READ_FIRST + 3*REGISTERS + 4;
+
   // =========================================================================
   // Clocks and ports
   // =========================================================================
@@ -35,8 +46,8 @@ module sdm_four_state_tb;
   logic rst_n      = 1'b0;
   logic ring_rst_n = 1'b0;
 
-  // Data inputs stay unknown for the whole run, so a control output that
-  // follows data while its valid is low is caught as well.
+  // Data inputs are unknown whenever their valid is low, so a control
+  // output that follows data while its valid is low is caught as well.
   logic         sym_valid     = 1'b0;
   logic [295:0] sym_data      = 'x;
   logic         rpt_valid     = 1'b0;
@@ -111,6 +122,64 @@ module sdm_four_state_tb;
   end
 
   // =========================================================================
+  // Known symbols
+  // =========================================================================
+
+  initial begin
+    wait (core_cycle == TRAFFIC_FIRST);
+    for (int i = 0; i < TRAFFIC_SYMBOLS; i++) begin
+      @(negedge clk);
+      sym_valid = 1'b1;
+      for (int k = 0; k < 8; k++) begin
+        sym_data[37*k +: 37] = {1'(i), 4'(i + k), 8'(7*i + k), 8'(5*i - k), 8'(3*i + 2*k), 8'(11*i - 3*k)};
+      end
+    end
+    @(negedge clk);
+    sym_valid = 1'b0;
+    sym_data  = 'x;
+  end
+
+  // =========================================================================
+  // Register reads
+  // =========================================================================
+
+  // Each read is a header for this node and a data word, then one idle cycle
+  initial begin
+    wait (ring_cycle == READ_FIRST);
+    for (int address = 0; address < REGISTERS; address++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data  = {8'h00, 8'(address)};
+      @(negedge ring_clk);
+      ring_in_data  = 16'h0000;
+      @(negedge ring_clk);
+      ring_in_valid = 1'b0;
+      ring_in_data  = 'x;
+    end
+  end
+
+  function automatic string register_name(input int address);
+    case (address)
+      0:       return "ID";
+      1:       return "CTRL";
+      2:       return "FRAME_LEN";
+      3:       return "STATUS";
+      4:       return "FRAME_COUNT";
+      default: return $sformatf("PILOT%0d", address - 5);
+    endcase
+  endfunction
+
+  // STATUS has no fixed value after reset and is checked for known bits only
+  function automatic logic [15:0] register_reset(input int address);
+    case (address)
+      0:       return 16'h5D40;
+      1:       return 16'h0001;
+      2:       return 16'd1024;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  // =========================================================================
   // Observation
   // =========================================================================
 
@@ -131,6 +200,16 @@ module sdm_four_state_tb;
   int first_scan_ring_unknown  = -1;
   int first_credit             = -1;
   int last_credit              = -1;
+
+  logic [15:0] ring_words [2*REGISTERS];
+
+  int ring_words_seen     = 0;
+  int read_valid_unknown  = 0;
+
+  int traffic_valid_unknown = 0;
+  int traffic_valid_high    = 0;
+  int traffic_data_unknown  = 0;
+  int first_traffic_unknown = -1;
 
   // Core domain
   always @(negedge clk) begin
@@ -163,6 +242,19 @@ module sdm_four_state_tb;
       if (first_credit < 0) first_credit = core_cycle;
       last_credit = core_cycle;
     end
+
+    // LLRs of the known symbols
+    if (rst_n && core_cycle > CORE_LAST_CYCLE && core_cycle <= TRAFFIC_LAST) begin
+      if ($isunknown(llr_valid)) begin
+        traffic_valid_unknown++;
+      end else if (llr_valid) begin
+        traffic_valid_high++;
+        if ($isunknown(llr_data)) begin
+          traffic_data_unknown++;
+          if (first_traffic_unknown < 0) first_traffic_unknown = core_cycle;
+        end
+      end
+    end
   end
 
   // Ring domain
@@ -176,6 +268,18 @@ module sdm_four_state_tb;
       if ($isunknown(scan_out[4])) begin
         scan_ring_unknown++;
         if (first_scan_ring_unknown < 0) first_scan_ring_unknown = ring_cycle;
+      end
+    end
+
+    // Words returned by the register reads
+    if (ring_rst_n && ring_cycle > RING_LAST_CYCLE && ring_cycle <= READ_LAST) begin
+      if ($isunknown(ring_out_valid)) begin
+        read_valid_unknown++;
+      end else if (ring_out_valid) begin
+        if (ring_words_seen < 2*REGISTERS) begin
+          ring_words[ring_words_seen] = ring_out_data;
+        end
+        ring_words_seen++;
       end
     end
   end
@@ -199,7 +303,7 @@ module sdm_four_state_tb;
   endfunction
 
   initial begin
-    wait (core_cycle > CORE_LAST_CYCLE && ring_cycle > RING_LAST_CYCLE);
+    wait (core_cycle > TRAFFIC_LAST && ring_cycle > READ_LAST);
     @(negedge clk);
 
     $display("core cycles %0d to %0d after rst_n rises, ring cycles %0d to %0d after ring_rst_n rises",
@@ -221,8 +325,46 @@ module sdm_four_state_tb;
            $sformatf("%0d in cycles %0d to %0d, %0d outside, first in cycle %0d, last in cycle %0d",
                      credits_inside, CREDIT_FIRST, CREDIT_LAST, credits_outside, first_credit, last_credit));
 
+    // Known symbols give known LLRs
+    report(traffic_valid_unknown == 0 && traffic_valid_high == TRAFFIC_SYMBOLS, "traffic_valid",
+           $sformatf("%0d symbols sent in cycles %0d to %0d, llr_valid high in %0d cycles, unknown in %0d",
+                     TRAFFIC_SYMBOLS, TRAFFIC_FIRST, TRAFFIC_FIRST + TRAFFIC_SYMBOLS - 1,
+                     traffic_valid_high, traffic_valid_unknown));
+    report(traffic_data_unknown == 0, "traffic_llr",
+           unknown_text(traffic_data_unknown, first_traffic_unknown));
+
+    // Registers at their reset values
+    report(read_valid_unknown == 0 && ring_words_seen == 2*REGISTERS, "ring_reads",
+           $sformatf("%0d words returned for %0d reads, ring_out_valid unknown in %0d cycles",
+                     ring_words_seen, REGISTERS, read_valid_unknown));
+
+    begin
+      string wrong   = "";
+      int    correct = 0;
+      logic [15:0] header;
+      logic [15:0] value;
+
+      for (int address = 0; address < REGISTERS && 2*address + 1 < ring_words_seen; address++) begin
+        header = ring_words[2*address];
+        value  = ring_words[2*address + 1];
+        if (header[14] !== 1'b1 || header[7:0] !== 8'(address) || $isunknown(value)
+            || (address != 3 && value !== register_reset(address))) begin
+          wrong = {wrong, $sformatf(" %s %h", register_name(address), value)};
+        end else begin
+          correct++;
+        end
+      end
+      // Icarus drops a string built by the conditional operator
+      if (correct == REGISTERS) begin
+        report(1'b1, "registers", $sformatf("%0d read at their reset values, STATUS known", correct));
+      end else begin
+        report(1'b0, "registers", $sformatf("%0d of %0d as expected, wrong or unknown:%s",
+                                           correct, REGISTERS, wrong));
+      end
+    end
+
     // Data outputs carry no defined value until their first valid word
-    $display("NOTE  %-15s not checked, %0d of 576 bits unknown", "llr_data",
+    $display("NOTE  %-15s checked only with llr_valid, %0d of 576 bits unknown at the end", "llr_data",
              $countbits(llr_data, 1'bx, 1'bz));
     $display("NOTE  %-15s not checked, %0d of 16 bits unknown", "ring_out_data",
              $countbits(ring_out_data, 1'bx, 1'bz));

@@ -1,0 +1,121 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# four_state_netlist.sh : four-state reset simulation of the synthesised netlists
+# ---------------------------------------------------------------------------
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+top_netlist=${1:-build/sdm_top/results/asap7/sdm_top/base/1_2_yosys.v}
+lane_netlist=${2:-build/sdm_lane/results/asap7/sdm_lane/base/1_2_yosys.v}
+out_dir=${3:-build/four_state_netlist}
+run_limit=${FOUR_STATE_NETLIST_LIMIT:-1800}
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+model_dir=$flow_home/platforms/asap7/verilog/stdcell
+
+# ---------------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------------
+shopt -s nullglob
+
+kit_models=("$model_dir"/asap7sc7p5t_*_RVT_TT_*.v)
+macro_models=(rtl/macros/*.v)
+
+if [ ${#kit_models[@]} -ne 5 ]; then
+  echo "four_state_netlist: expected 5 RVT models in $model_dir, found ${#kit_models[@]}" >&2
+  exit 1
+fi
+if [ ${#macro_models[@]} -eq 0 ]; then
+  echo "four_state_netlist: no register file models in rtl/macros" >&2
+  exit 1
+fi
+
+for file in "$top_netlist" "$lane_netlist"; do
+  if [ ! -f "$file" ]; then
+    echo "four_state_netlist: missing netlist $file" >&2
+    exit 1
+  fi
+done
+
+mkdir -p "$out_dir"
+
+# ---------------------------------------------------------------------------
+# Cell names
+# ---------------------------------------------------------------------------
+# The kit has Verilog models of its RVT cells only. LVT and SLVT cells get
+# the RVT function under their own names, in generated files that stay in
+# the build folder.
+cell_maps=()
+for suffix in L SL; do
+  map=$out_dir/asap7_cells_$suffix.v
+  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$suffix/g" "${kit_models[@]}" >"$map"
+  cell_maps+=("$map")
+done
+
+missing=$(cat "$top_netlist" "$lane_netlist" \
+  | grep -oE '^\s+[A-Za-z0-9_]+_ASAP7_75t_(R|L|SL)\b' | sort -u \
+  | while read -r cell; do
+      grep -qE "^module $cell\b" "${kit_models[@]}" "${cell_maps[@]}" || echo "$cell"
+    done)
+if [ -n "$missing" ]; then
+  echo "four_state_netlist: cells without a model:" $missing >&2
+  exit 1
+fi
+
+# ---------------------------------------------------------------------------
+# Cell models on an unknown clock
+# ---------------------------------------------------------------------------
+# The run only shows a missed reset if a flip-flop behind a gate with an
+# unknown enable stays unknown, so the models are checked for that first.
+model_image=$out_dir/sdm_cell_model.vvp
+model_log=$out_dir/cell_model.log
+rm -f "$model_image"
+
+if ! iverilog -g2012 -s sdm_cell_model_tb -o "$model_image" "${kit_models[@]}" \
+     tests/four_state/sdm_cell_model_tb.sv >"$out_dir/cell_model_compile.log" 2>&1; then
+  cat "$out_dir/cell_model_compile.log" >&2
+  echo "four_state_netlist: cell model check did not compile" >&2
+  exit 1
+fi
+
+timeout 60 vvp -n "$model_image" >"$model_log" 2>&1 || true
+cat "$model_log"
+if ! grep -qx 'CELL-MODEL PASS' "$model_log"; then
+  echo "four_state_netlist: the cell models do not give unknown on an unknown clock edge" >&2
+  exit 1
+fi
+
+# ---------------------------------------------------------------------------
+# Compile
+# ---------------------------------------------------------------------------
+image=$out_dir/sdm_four_state_netlist.vvp
+compile_log=$out_dir/compile.log
+rm -f "$image"
+
+if ! iverilog -g2012 -s sdm_four_state_tb -o "$image" "${kit_models[@]}" "${cell_maps[@]}" \
+     "${macro_models[@]}" "$lane_netlist" "$top_netlist" tests/four_state/sdm_four_state_tb.sv \
+     >"$compile_log" 2>&1; then
+  cat "$compile_log" >&2
+  echo "four_state_netlist: compile failed, see $compile_log" >&2
+  exit 1
+fi
+
+# ---------------------------------------------------------------------------
+# Simulate
+# ---------------------------------------------------------------------------
+run_log=$out_dir/run.log
+status=0
+timeout "$run_limit" vvp -n "$image" >"$run_log" 2>&1 || status=$?
+cat "$run_log"
+
+if [ $status -eq 124 ]; then
+  echo "four_state_netlist: vvp timed out after $run_limit s" >&2
+  exit 1
+fi
+if [ $status -ne 0 ]; then
+  echo "four_state_netlist: vvp exited with status $status" >&2
+  exit 1
+fi
+if ! grep -qx 'FOUR-STATE PASS' "$run_log"; then
+  echo "four_state_netlist: no FOUR-STATE PASS line in $run_log" >&2
+  exit 1
+fi
