@@ -44,10 +44,11 @@ twice and not taken.
      - high
      - Every clock-gate enable is forced on while its domain's reset is
        asserted, and the minimum reset length counts it.
-     - ``scripts/four_state.sh`` (Icarus, inputs unknown through reset);
-       every bench run starts this way
-     - passed; the RTL run cannot show a missing forced-on term (open,
-       see section 3)
+     - ``scripts/four_state.sh`` (Icarus, inputs unknown through reset) on
+       the RTL, ``scripts/four_state_netlist.sh`` on the synthesised
+       netlists; every bench run starts this way
+     - passed on RTL and netlists; a missing forced-on term is caught only
+       at the estimator's gate (see section 3)
    * - R3
      - A core reset with the report buffer full returns no credit, so
        reports stop. A report in a reset cycle or a credit in flight leaks or
@@ -171,6 +172,16 @@ numbers refer to the Okanagan-SDM interface specification.
 The four-state run of ``scripts/four_state.sh`` passes on the RTL, but a
 copy with the forced-on term removed from all 19 clock-gate enables passes
 too. Icarus treats a gated clock going from 0 to unknown as a rising edge,
-and no gated register reaches a control output while inputs are idle. The
-same run on the synthesised netlist, where the kit's flip-flop models give an
-unknown output on such an edge, is the planned cover for R2.
+and no gated register reaches a control output while inputs are idle.
+
+The same bench was therefore run on the synthesised netlists of both levels
+(``make four_state_netlist``), where the kit's flip-flop and clock-gate
+models give an unknown output on such an edge, and extended with 32 symbols
+and a read-back of every register over the ring. The real netlists pass. A
+netlist synthesised without the 19 forced-on terms fails
+(``make four_state_netlist_fault``), but only because the estimator's
+unknown state reaches PILOT0 to PILOT3. Of the 19 gates, 16 clock data
+registers that have no reset, so no reset check can see their term missing.
+The report buffer's gate and the lanes' pilot-count gates are not covered,
+because the pilot counts reach a port only after a whole frame (record Four-state
+netlist run 1).
