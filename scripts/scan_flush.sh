@@ -44,7 +44,8 @@ yosys -q -p "$script write_verilog -noattr $out_dir/cells.v" >"$out_dir/cells.lo
     printf '  reg enable;\n  always_latch if (!CLK) enable = ENA | SE;\n'
     printf '  assign GCLK = CLK & enable;\nendmodule\n'
   done
-  grep -o '^ *\(TAPCELL\|FILLER\|DECAP\)[A-Za-z0-9_]*' "$netlist" | sort -u | while read -r cell; do
+  # The final netlist may hold no physical cells at all
+  { grep -o '^ *\(TAPCELL\|FILLER\|DECAP\)[A-Za-z0-9_]*' "$netlist" || true; } | sort -u | while read -r cell; do
     printf 'module %s ();\nendmodule\n' "$cell"
   done
 } >"$out_dir/extra_cells.v"

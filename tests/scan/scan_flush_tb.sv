@@ -57,8 +57,10 @@ module scan_flush_tb;
   // Shift
   // ---------------------------------------------------------------------------
   // Every SDFH stage inverts, so a chain of odd length returns the complement.
-  bit pattern [CHAINS][$];
-  bit seen [CHAINS][$];
+  // Each cycle keeps one word with a bit a chain, because Verilator 5.046
+  // mixed up the entries of an array of queues indexed in this loop.
+  logic [CHAINS-1:0] pattern [$];
+  logic [CHAINS-1:0] seen [$];
   int errors = 0;
   int checked = 0;
   int ones = 0;
@@ -68,30 +70,30 @@ module scan_flush_tb;
     #1;
     cycles = longest + EXTRA_BITS;
     for (int cycle = 0; cycle < cycles; cycle++) begin
+      logic [CHAINS-1:0] word;
       @(negedge clk);
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        pattern[chain].push_back(1'($urandom));
-        scan_in[chain] = pattern[chain][cycle];
-      end
+      word = CHAINS'($urandom);
+      pattern.push_back(word);
+      scan_in = word;
       @(posedge clk);
       #1;
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        seen[chain].push_back(scan_out[chain]);
-      end
+      seen.push_back(scan_out);
     end
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       bit inverted;
       inverted = length[chain] % 2;
       for (int cycle = length[chain] - 1; cycle < cycles; cycle++) begin
-        bit expected;
-        expected = pattern[chain][cycle - length[chain] + 1] ^ inverted;
+        logic expected;
+        logic observed;
+        expected = pattern[cycle - length[chain] + 1][chain] ^ inverted;
+        observed = seen[cycle][chain];
         checked++;
         ones += expected;
-        if (seen[chain][cycle] !== expected) begin
+        if (observed !== expected) begin
           if (errors < 10) begin
             $display("chain %0d cycle %0d: scan_out %b, expected %b", chain, cycle,
-                     seen[chain][cycle], expected);
+                     observed, expected);
           end
           errors++;
         end
