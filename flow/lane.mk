@@ -59,7 +59,7 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb flow/lane/tree.tcl \
 # Global routing stops on any overflow, so a finished 5_1_grt has none
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb | $(LANE_CHECKED)/4_cts
 	$(LANE_ORFS) do-5_1_grt
-	$(call LANE_RUN,connect,5_1_grt_connect)
+	$(call LANE_RUN,connect,5_1_grt_connect) CONNECT_STAGE=5_1_grt
 
 # The router's result is kept apart, so that the repair on its extracted
 # wires can be run again on its own
@@ -69,7 +69,9 @@ $(LANE_RESULTS)/5_2_route_unrepaired.odb: $(LANE_RESULTS)/5_1_grt.odb | $(LANE_C
 
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_2_route_unrepaired.odb flow/lane/eco.tcl
 	$(call LANE_RUN,eco,5_2_eco)
-	$(LANE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LANE_ORFS) do-5_3_fillcell
+	$(call LANE_RUN,connect,5_3_fillcell_connect) CONNECT_STAGE=5_3_fillcell
+	$(LANE_ORFS) do-5_route do-5_route.sdc
 
 $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb | $(LANE_CHECKED)/5_route
 	$(LANE_ORFS) do-finish

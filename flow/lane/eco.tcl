@@ -34,17 +34,35 @@ report_check_types -max_slew -violators -digits 1
 # Repair
 # ============================================================================
 
-# The router's wires stay where they are. Nets whose pins move or change are
-# ripped up and routed again in one incremental pass.
+set block [ord::get_db_block]
+
+# Buffer removal is left out, so that every change is a new or resized cell
 global_route -start_incremental
 
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -setup_margin 0 -skip_gate_cloning -verbose
+  -setup_margin 0 -skip_gate_cloning -skip_buffer_removal -verbose
 
 detailed_placement
 check_placement -verbose
 global_connect
+
+# The router reads every net with guides as unrouted, so the old wires would
+# lie under a second copy of each net. All signal wires are removed and the
+# whole lane is routed again on the updated guides. The clock tree's routes
+# are rebuilt the same way.
+set removed 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr removed
+  }
+}
+utl::report "Wires removed from $removed nets"
 
 global_route -end_incremental
 
