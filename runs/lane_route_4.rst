@@ -73,3 +73,23 @@ buffers' nets without parasitics (``EST-0027``), and 14 pins read over
 The routed check then failed on 95,084 supply pins, those of the fill and
 decap cells placed after the repair, which the stock fill step does not join
 to the supplies. ``flow/lane/connect.tcl`` now serves that stage too.
+
+4. Routed checks
+================
+
+With the fill joined, the routed check met setup and hold at SS (+71.9 ps,
++6.9 ps) and failed on hold at FF, which it reads in a session with that
+corner alone:
+
+.. code-block:: text
+
+   Timing func at slow: WNS 71.9 ps, TNS 0.0 ps, hold 6.9 ps
+   Timing func at fast: WNS 245.9 ps, TNS 0.0 ps, hold -10.7 ps
+
+The repair stage had judged hold on the wires before its own reroute, at
+8.5 ps above its margin, and its closing report read the new extraction at
+one corner only, so the reroute cost about 19 ps at FF unseen. The closing
+report now reads the new extraction at every corner. The final database,
+GDS and views were built with the routed and final checks left failed
+(``make -o``), so that the top and the lane's sign-off run could start; the
+hold miss stands in the pending list.

@@ -73,13 +73,20 @@ if { ![design_is_routed] } {
   error "Nets left unrouted after the repair"
 }
 
+# Written before any extraction, which drops the router's min-area patches
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
 # ============================================================================
 # Result
 # ============================================================================
 
+# The extraction annotates one corner only, so each corner reads its file
+set spef_file $::env(RESULTS_DIR)/5_2_route_repaired.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef_file
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef_file
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -violators -digits 1
-
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
