@@ -57,8 +57,9 @@ module scan_flush_tb;
   // Shift
   // ---------------------------------------------------------------------------
   // Every SDFH stage inverts, so a chain of odd length returns the complement.
-  // Each cycle keeps one word with a bit a chain, because Verilator 5.046
-  // mixed up the entries of an array of queues indexed in this loop.
+  // Each cycle keeps one word with a bit a chain. Verilator 5.046 mixed up
+  // the entries of an array of queues indexed in such a loop in the top's
+  // five-chain bench.
   logic [CHAINS-1:0] pattern [$];
   logic [CHAINS-1:0] seen [$];
   int errors = 0;
