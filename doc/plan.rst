@@ -12,10 +12,9 @@ the tables at each frame end, the FEC report channel and one node of the 16-bit
 register ring. Behaviour at the ports and registers is given in the Okanagan-SDM
 interface specification.
 
-No synthesis, placement or timing run of the design has been made yet. Sizes,
-delays and power figures in this plan are estimates from the plan unless they
-are marked as the specification's, and the first synthesis and placement
-replace them. Figures that rest on the fakeregfile macros' typical-only views,
+Sizes, delays and power figures in this plan are the plan's own estimates
+unless they are marked as the specification's. The runs recorded in the
+project's run table replace them, and the README compares the two. Figures that rest on the fakeregfile macros' typical-only views,
 or on a lane abstract, remain estimates until flat timing confirms them.
 
 1. Design
@@ -378,7 +377,9 @@ top      2.5%   17.5 mV   bumps through the M9 and M8 mesh and M7 and M6 straps
 =======  =====  ========  =====================================================
 
 The lane grid is fed from above over its whole area, so its current paths are
-short. The top carries the current of all eight lanes and its own logic from
+short. The narrow table macro draws its current only through the M4-M5 vias
+where straps cross its supply bars, which sets the strap pitch at 1.296 um
+(about 0.41% on the routed lane, against 1.4% at a 4.32 um pitch). The top carries the current of all eight lanes and its own logic from
 the bumps, and takes the larger share.
 
 The SRAM power assumptions are the specification's, 0.6 mW for each 32x46 and
