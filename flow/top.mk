@@ -101,21 +101,3 @@ top_clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports \
 	  $(TOP_BUILD)/objects $(TOP_BUILD)/run_rows.txt $(TOP_BUILD)/sdm_top_placed.png \
 	  $(TOP_BUILD)/sdm_top_routed.png
-
-# ============================================================================
-# Scan flush and flat timing
-# ============================================================================
-
-TOP_SCAN_CHAINS = $(TOP_BUILD)/reports/asap7/sdm_top/base/scan_chains.txt
-
-.PHONY: scan_flush_top flat_timing
-
-scan_flush_top: $(TOP_RESULTS)/6_final.gds
-	SCAN_FLUSH_JOBS=$(NUM_CORES) tests/scan/scan_flush_top.sh $(TOP_RESULTS)/6_final.v \
-	  $(TOP_SCAN_CHAINS) $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/3_3_scan_chains.txt \
-	  $(TOP_BUILD)/scan_flush
-
-# Both levels' final netlists with each corner's SPEF, one session a mode
-flat_timing:
-	$(foreach mode,func shift,FLAT_MODE=$(mode) sta -no_init -threads 4 -exit scripts/flat_timing.tcl \
-	  > $(TOP_BUILD)/flat_timing_$(mode).log 2>&1 || { tail -5 $(TOP_BUILD)/flat_timing_$(mode).log; exit 1; } &&) true

@@ -26,21 +26,68 @@ mkdir -p "$out_dir"
 # ---------------------------------------------------------------------------
 # Chain lengths
 # ---------------------------------------------------------------------------
-# A top chain holds its own registers and both chains of each lane on it.
-lane_length=$(awk '!/^#/ { total += $4 } END { print total + 0 }' "$lane_chains")
-if [ "$lane_length" -eq 0 ]; then
-  echo "scan_flush_top: no lane chain lengths in $lane_chains" >&2
+# The top stitches the lane's chain 0 and then its chain 1 into its own
+# chain, so every lane on a top chain adds both lengths.
+unparsed() {
+  echo "scan_flush_top: unparsed line in $1: $2" >&2
+  exit 1
+}
+
+lane_length=0
+lane_chain_list=""
+while read -r chain port_in port_out flops _; do
+  case $chain in '' | \#*) continue ;; esac
+  line="$chain $port_in $port_out $flops"
+  [[ $chain =~ ^[0-9]+$ && $flops =~ ^[0-9]+$ ]] || unparsed "$lane_chains" "$line"
+  [[ $port_in == "scan_in[$chain]" && $port_out == "scan_out[$chain]" ]] ||
+    unparsed "$lane_chains" "$line"
+  lane_length=$((lane_length + flops))
+  lane_chain_list+="$chain "
+done <"$lane_chains"
+if [ "$lane_chain_list" != "0 1 " ]; then
+  echo "scan_flush_top: $lane_chains lists chains '$lane_chain_list', the top stitches 0 and 1" >&2
   exit 1
 fi
+
+top_flops=0
+top_chain_list=""
+lanes_seen=""
 plusargs=()
-while read -r chain _ _ flops lanes; do
-  case $chain in \#*) continue ;; esac
+while read -r chain port_in port_out flops lanes extra; do
+  case $chain in '' | \#*) continue ;; esac
+  line="$chain $port_in $port_out $flops $lanes"
+  [[ $chain =~ ^[0-9]+$ && $flops =~ ^[0-9]+$ && -z $extra ]] || unparsed "$top_chains" "$line"
+  [[ $port_in == "scan_in[$chain]" && $port_out == "scan_out[$chain]" ]] ||
+    unparsed "$top_chains" "$line"
+  [[ -z $lanes || $lanes =~ ^u_lane[0-7](,u_lane[0-7])*$ ]] || unparsed "$top_chains" "$line"
   count=0
   if [ -n "$lanes" ]; then
     count=$(tr ',' '\n' <<<"$lanes" | grep -c .)
+    lanes_seen+="$lanes,"
   fi
+  top_flops=$((top_flops + flops))
+  top_chain_list+="$chain "
   plusargs+=("+length$chain=$((flops + count * lane_length))")
 done <"$top_chains"
+if [ "$top_chain_list" != "0 1 2 3 4 " ]; then
+  echo "scan_flush_top: $top_chains lists chains '$top_chain_list', the bench drives 0 to 4" >&2
+  exit 1
+fi
+lanes_seen=$(tr ',' '\n' <<<"$lanes_seen" | grep . | sort | tr '\n' ' ')
+if [ "$lanes_seen" != "u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7 " ]; then
+  echo "scan_flush_top: lanes on the chains are '$lanes_seen', not each of the eight once" >&2
+  exit 1
+fi
+
+# A chain file from another build would shift the compare window, so the
+# listed lengths must match the scan flops in each netlist.
+top_sdfh=$(grep -c '^ *SDFH' "$top_netlist" || true)
+lane_sdfh=$(grep -c '^ *SDFH' "$lane_netlist" || true)
+if [ "$top_sdfh" -ne "$top_flops" ] || [ "$lane_sdfh" -ne "$lane_length" ]; then
+  echo "scan_flush_top: chains list $top_flops top and $lane_length lane flops," \
+    "the netlists hold $top_sdfh and $lane_sdfh" >&2
+  exit 1
+fi
 echo "scan_flush_top: ${plusargs[*]}"
 
 # ---------------------------------------------------------------------------
@@ -60,14 +107,15 @@ for library in "${libraries[@]}"; do
 done
 yosys -q -p "$script write_verilog -noattr $out_dir/cells.v" >"$out_dir/cells.log" 2>&1
 
+# A final netlist may hold no physical cells, so an empty match is fine.
 {
-  cat "$top_netlist" "$lane_netlist" | grep -o '^ *ICGx[0-9p]*_ASAP7_75t_[A-Z]*' | sort -u |
-    while read -r cell; do
+  { cat "$top_netlist" "$lane_netlist" | grep -o '^ *ICGx[0-9p]*_ASAP7_75t_[A-Z]*' || true; } |
+    sort -u | while read -r cell; do
       printf 'module %s (input ENA, input SE, input CLK, output GCLK);\n' "$cell"
       printf '  reg enable;\n  always_latch if (!CLK) enable = ENA | SE;\n'
       printf '  assign GCLK = CLK & enable;\nendmodule\n'
     done
-  cat "$top_netlist" "$lane_netlist" | grep -o '^ *\(TAPCELL\|FILLER\|DECAP\)[A-Za-z0-9_]*' |
+  { cat "$top_netlist" "$lane_netlist" | grep -o '^ *\(TAPCELL\|FILLER\|DECAP\)[A-Za-z0-9_]*' || true; } |
     sort -u | while read -r cell; do
       printf 'module %s ();\nendmodule\n' "$cell"
     done

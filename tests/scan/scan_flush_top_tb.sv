@@ -44,9 +44,17 @@ module scan_flush_top_tb;
 
   initial begin
     for (int chain = 0; chain < CHAINS; chain++) begin
-      string name;
-      name = $sformatf("length%0d=%%d", chain);
-      if (!$value$plusargs(name, length[chain]) || length[chain] < 1) begin
+      int found;
+      // A format built by $sformatf finds no plusarg in this five-pass loop
+      // under Verilator 5.046, so every format is written out.
+      case (chain)
+        0:       found = $value$plusargs("length0=%d", length[chain]);
+        1:       found = $value$plusargs("length1=%d", length[chain]);
+        2:       found = $value$plusargs("length2=%d", length[chain]);
+        3:       found = $value$plusargs("length3=%d", length[chain]);
+        default: found = $value$plusargs("length4=%d", length[chain]);
+      endcase
+      if (found == 0 || length[chain] < 1) begin
         $display("BENCH FAIL: no +length%0d", chain);
         $finish;
       end
@@ -59,11 +67,12 @@ module scan_flush_top_tb;
   // ---------------------------------------------------------------------------
   // Shift
   // ---------------------------------------------------------------------------
-  // The lanes' segments are taken as they come, so the polarity of each
-  // chain is read from its first compared bit and must then hold for all
-  // the others.
-  bit pattern [CHAINS][$];
-  logic seen [CHAINS][$];
+  // Every SDFH stage inverts, the lanes' stages included, so a chain of odd
+  // length returns the complement. Each cycle's bits of all chains are kept
+  // as one word, because Verilator 5.046 mixes up per-chain queues indexed
+  // by a loop variable in this block.
+  logic [CHAINS-1:0] pattern [$];
+  logic [CHAINS-1:0] seen [$];
   int errors = 0;
   int checked = 0;
   int ones = 0;
@@ -74,36 +83,34 @@ module scan_flush_top_tb;
     cycles = longest + EXTRA_BITS;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        pattern[chain].push_back(1'($urandom));
-        scan_in[chain] = pattern[chain][cycle];
-      end
+      pattern.push_back(CHAINS'($urandom));
+      scan_in = pattern[cycle];
       @(posedge clk);
       #1;
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        seen[chain].push_back(scan_out[chain]);
-      end
+      seen.push_back(scan_out);
     end
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       logic inverted;
-      inverted = seen[chain][length[chain] - 1] ^ pattern[chain][0];
+      int wrong;
+      inverted = 1'(length[chain] % 2);
+      wrong = 0;
       for (int cycle = length[chain] - 1; cycle < cycles; cycle++) begin
         logic expected;
-        expected = pattern[chain][cycle - length[chain] + 1] ^ inverted;
+        expected = pattern[cycle - length[chain] + 1][chain] ^ inverted;
         checked++;
-        ones += (expected === 1'b1);
-        if (seen[chain][cycle] !== expected) begin
+        ones += int'(expected);
+        if (seen[cycle][chain] !== expected) begin
+          wrong++;
           if (errors < 10) begin
             $display("chain %0d cycle %0d: scan_out %b, expected %b", chain, cycle,
-                     seen[chain][cycle], expected);
+                     seen[cycle][chain], expected);
           end
           errors++;
         end
       end
-      $display("chain %0d: %0d flops, %s, %0d bits compared", chain, length[chain],
-               inverted === 1'b1 ? "inverted" : inverted === 1'b0 ? "true" : "unknown",
-               cycles - length[chain] + 1);
+      $display("chain %0d: %0d flops, %s, %0d bits compared, %0d wrong", chain, length[chain],
+               inverted ? "inverted" : "true", cycles - length[chain] + 1, wrong);
     end
 
     if (errors == 0 && ones > 0 && ones < checked) begin

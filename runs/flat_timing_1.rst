@@ -1,0 +1,276 @@
+===============================================
+Flat timing 1: both levels on stand-in inputs
+===============================================
+
+``scripts/flat_timing.tcl`` times ``sdm_top`` flat in OpenSTA 3.1, with the
+lane netlist read once and linked into ``u_lane0`` to ``u_lane7``, the top's
+SPEF and the lane's SPEF on every copy, the kit's SS and FF Liberty and the
+register files' typical view with 10% derates. One session runs each mode
+under the top's own SDC. ``make -j2 flat_timing`` runs both and joins their
+summaries. The inputs come from make variables (``FLAT_TOP_NETLIST``,
+``FLAT_TOP_SPEF``, ``FLAT_LANE_NETLIST``, ``FLAT_LANE_SPEF``), which default
+to the final netlist and SPEF of each level.
+
+Neither level had a final netlist when the work began, so it was done on
+stand-ins, and the lane's final netlist and SPEF were timed once they
+appeared (section 6):
+
+- The top netlist was written from a copy of ``5_1_grt.odb`` of record Top
+  routing 1. Its global route was run again in a session of its own (M2 to
+  M7, adjustment 0.25, no overflow) and its SPEF was estimated from that
+  route, so the top's parasitics are estimates.
+- The lane netlist and SPEF were copies of the routed and extracted lane
+  of 04:03, taken before the lane's rerun overwrote them.
+
+1. Parasitics of the eight copies
+=================================
+
+In OpenSTA 3.1 an unnamed ``read_spef -corner`` gives the corner a new set
+of parasitics at every call, so only the last lane copy kept its
+parasitics. The same lane net read 0.51 fF in ``u_lane0`` and ``u_lane3``
+and 3.99 fF in ``u_lane7``:
+
+.. code-block:: text
+
+   0.51   20.21  850.68 v u_lane0/input5651/Y (BUFx2_ASAP7_75t_L)
+   0.51   20.21  730.58 v u_lane3/input5651/Y (BUFx2_ASAP7_75t_L)
+   3.99   27.06  732.33 ^ u_lane7/input5651/Y (BUFx2_ASAP7_75t_L)
+
+The script now reads the top and all eight copies under one name
+(``read_spef -name flat``) and defines the two scenes on it with
+``define_scene``. ASAP7 has one extraction set, which serves both corners.
+The script then stops if any driver with loads is left without parasitics
+or any net is annotated only in part. On the stand-ins 4,429 drivers had
+none, all of them without loads (the tree's dummy loads and unused
+register file outputs), and no net was annotated in part.
+
+2. Libraries of each scene
+==========================
+
+``define_scene`` finds each library by its name. Several kit files carry a
+different name inside (``asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz``
+holds library ``..._211120``, and ``asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120``
+holds ``..._250407``), and those files were left out of their scene with
+``Warning 1555``. The script now takes each library's name from the file
+it read, and the make target fails on that warning.
+
+3. Clock gates in shift
+=======================
+
+OpenSTA passes no clock through an ICG whose test enable is held at 1. In
+shift, with ``scan_en`` and ``test_mode`` at 1 on the ports, 85,539
+endpoints were unconstrained and no path reached a lane's scan pins. Both
+ports drive only the scan flops' SE pins and, through one OR gate a level,
+the clock gates' test enables. The script checks this, moves the case
+analysis from the ports to every SDFH SE pin and leaves the ports free.
+The unconstrained endpoints fell to 594, all of them clock-gate test
+enables, which now have no launching clock. The functional mode has none.
+
+4. Result
+=========
+
+Both modes ran from ``make -j2 flat_timing`` in 651 s, each session on two
+threads and about 6.4 GB. Loading took 76 s and the SDC with its mean clock
+arrival 120 s. The table below gives the slack in ps of all paths, of the
+paths that carry no scan data, of the paths through a lane pin and of the
+east outputs (``llr_valid``, ``llr_data``, ``rpt_credit``).
+
+=====  ======  =====  ======  =======  ========  ========  ========  =====
+Mode   Corner  Check  Worst   Failing  No scan   Boundary  East      TNS
+=====  ======  =====  ======  =======  ========  ========  ========  =====
+func   SS      setup  -651.7  66       -43.8     -651.7    +38.9     -2464
+func   SS      hold   -5.6    10       -5.6      +7.9      +122.2    -20
+func   FF      hold   -42.6   66       -42.6     -1.7      +66.0     -1409
+shift  SS      setup  +226.7  0        +226.7    +4849.2   +5688.0   0
+shift  SS      hold   +1.4    0        +1.4      +7.9      +115.1    0
+shift  FF      hold   -33.6   65       -33.6     -1.7      +57.0     -1078
+=====  ======  =====  ======  =======  ========  ========  ========  =====
+
+The worst functional setup path is the link from ``scan_in[3]`` into
+``u_lane3``. The top's ``scan_in_buffer_3`` drives one unbuffered net of
+107.7 fF across the die to the lane's pin, and the wire with the lane's
+first buffer takes 801 ps at SS:
+
+.. code-block:: text
+
+   1  107.7  238.9   57.5 1274.4 ^ scan_in_buffer_3/Y (BUFx5_ASAP7_75t_R)
+   1    0.6   71.6  801.5 2075.9 ^ u_lane3/hold10040/Y (BUFx2_ASAP7_75t_R)
+                            -651.7   slack (VIOLATED)
+
+The top's SDC budgets the scan ports at the functional clock, and the
+SDFH Liberty checks SI whatever SE holds, so scan links are timed at
+1 GHz. The same links into ``u_lane2`` and ``u_lane1`` and out of
+``u_lane7``, ``u_lane5`` and ``u_lane6`` miss by 208, 124, 139, 97 and
+66 ps. Without scan data the worst setup path is the core reset from
+``u_resets/u_core_sync/stage[2]`` through seven placement buffers to the
+report buffer's gated registers (-43.8 ps). The hold misses at both
+corners are the report channel inputs, ``rpt_valid`` to
+``u_report_buffer/input_report[16]`` (-42.6 ps at FF), which the top's own
+global route repair also left at -39.3 ps.
+
+The worst east output at SS is ``llr_data[152]`` at +38.9 ps. It leaves
+``u_llr_stage3/out_llr[296]``, whose clock arrives at 732.0 ps, 17 ps after
+the mean, and reaches the pin 264 ps later through the register (92.7 ps),
+an inverter and four placement buffers:
+
+.. code-block:: text
+
+          24.7    0.8  732.0 ^ u_llr_stage3/out_llr[296]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    5.5   78.1   92.7  824.7 ^ u_llr_stage3/out_llr[296]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+   12.0   25.8   28.0  990.2 v place8740/Y (BUFx6f_ASAP7_75t_L)
+                -650.0 1034.8   output external delay
+                          38.9   slack (MET)
+
+Hold at the east outputs is met at both corners (+122.2 ps at SS, +66.0 ps
+at FF).
+
+5. Lane port groups
+===================
+
+The table below gives, for each group of lane pins in the lane's
+constraints, the worst functional slack in ps of the paths through that
+group in any of the eight copies, the copy where it lies and, in
+parentheses, the spread between the best and the worst copy. Input paths
+are sorted by the lane they end in, and each copy's outputs are searched
+on their own.
+
+===========  ===  ===================  ==================  ==================
+Group        Dir  Setup SS             Hold SS             Hold FF
+===========  ===  ===================  ==================  ==================
+symbols      in   +147.1 lane1 (259)   +230.3 lane0 (87)   +83.7 lane7 (31)
+tables       in   +170.8 lane0 (127)   +341.0 lane4 (42)   +127.9 lane5 (18)
+reset        in   +308.3 lane4 (63)    +300.9 lane3 (48)   +115.6 lane5 (34)
+scan_in      in   -651.7 lane3 (1229)  +144.8 lane4 (96)   +40.5 lane4 (59)
+llrs         out  +422.0 lane2 (69)    +7.9 lane6 (53)     -1.7 lane6 (48)
+statistics   out  +14.5 lane4 (239)    +168.6 lane7 (93)   +77.9 lane3 (63)
+scan_out     out  -139.0 lane7 (716)   +102.6 lane0 (138)  +55.4 lane1 (45)
+===========  ===  ===================  ==================  ==================
+
+In shift the hold figures are the same and setup has more than 4.8 ns
+everywhere. The test controls (``scan_en``, ``test_mode``) have no timed
+path in either mode. Of the functional groups, the statistics outputs of
+``u_lane4`` have the least setup margin and the LLR outputs of ``u_lane6``
+the least hold margin.
+
+The lane's budgets count from the mean clock arrival at its own registers,
+which ranged from 703.6 ps (``u_lane6``) to 732.3 ps (``u_lane0``) at SS.
+From that reference the script measures, on the worst setup path of each
+copy, the arrival at the first cell inside the lane for an input, and the
+required time at the last cell inside it for an output. An input's figure
+is the input delay that the flat layout implies. An output's implied delay
+is 970 ps (the period less the setup uncertainty) less its figure. The
+table below gives the least and the most of each over the eight copies,
+with the margin of the worst copy against the lane's budget.
+
+===========  ===  ==============  ==============  =============  ======
+Group        Dir  Measured (ps)   Implied (ps)    Budget (ps)    Margin
+===========  ===  ==============  ==============  =============  ======
+symbols      in   261 to 479      261 to 479      550            +71
+tables       in   350 to 535      350 to 535      550            +15
+reset        in   308 to 374      308 to 374      550            +176
+llrs         out  554 to 625      345 to 416      550            +134
+statistics   out  191 to 416      554 to 779      550            -229
+===========  ===  ==============  ==============  =============  ======
+
+The statistics outputs need more than their budget, because the spine's
+column adder sits between the lane pin and its register. The lane's
+registered outputs leave enough slack inside the lane that the flat path
+still meets timing. A rebudget would move about 230 ps from inside the
+lane to outside on ``st_*``, and could take part of the margin of the
+symbol and LLR groups back, less an allowance for the change from these
+stand-ins to the final layouts.
+
+6. Final lane
+=============
+
+The lane's rerun routed and repaired a new layout and wrote its final
+netlist and SPEF at 08:18. Both modes ran again on those, with the same
+top stand-in, in 515 s. An earlier run on a copy of the same layout's
+``5_route.odb``, written out and extracted in a session of its own, gave
+the same figures to the tenth of a picosecond. The table below compares
+the functional figures in ps on the lane of 04:03 and on the final lane.
+
+============================  ==============  ==============
+Figure                        Lane of 04:03   Final lane
+============================  ==============  ==============
+Setup SS, no scan data        -43.8           -43.8
+Setup SS, scan links          -651.7          -632.6
+Hold SS                       -5.6            -4.8
+Hold FF                       -42.6           -41.8
+East outputs, setup SS        +38.9           +35.3
+Symbols in, setup SS          +147.1          +50.4
+Statistics out, setup SS      +14.5           -25.2
+LLRs out, hold FF             -1.7            -8.6
+Statistics, implied output    779             780
+============================  ==============  ==============
+
+On the final lane the statistics outputs of ``u_lane4`` miss setup by
+25.2 ps flat, with the same 780 ps outside the lane, so the time inside the
+lane has grown. The top's own misses are unchanged, as they should be.
+
+7. Routed top
+=============
+
+At 08:53 a detailed-routed top database was available from a trial run
+(``5_3_fillcell.odb`` of 07:44, with 940 route markers left and the lane's
+views of that time). A copy was written out as a netlist and extracted
+with the kit's rules in 12 s, and both modes were timed with the final
+lane in 563 s, so both levels had extracted parasitics. The table below
+gives the figures in ps.
+
+=====  ======  =====  ======  =======  ========  ========  ========  =====
+Mode   Corner  Check  Worst   Failing  No scan   Boundary  East      TNS
+=====  ======  =====  ======  =======  ========  ========  ========  =====
+func   SS      setup  -563.2  42       -47.7     -563.2    +151.6    -1873
+func   SS      hold   +6.3    0        +12.1     +32.5     +70.1     0
+func   FF      hold   -26.4   37       -26.4     +8.7      +34.4     -606
+shift  SS      setup  +232.1  0        +232.1    +4923.3   +5815.2   0
+shift  SS      hold   +6.3    0        +12.1     +32.5     +53.2     0
+shift  FF      hold   -25.1   35       -25.1     +8.7      +33.1     -559
+=====  ======  =====  ======  =======  ========  ========  ========  =====
+
+The scan links still miss at the functional clock (``scan_in[3]`` into
+``u_lane3`` at -563.2 ps). Without them the misses are all on the report
+channel inputs: setup from ``rpt_valid`` to
+``u_report_buffer/input_report[25]`` (-47.7 ps) and hold at FF from
+``rpt_corrected[11]`` to ``input_report[27]`` (-26.4 ps). The east outputs
+meet setup by 151.6 ps. The mean clock arrival was 699.9 ps over every
+register and 677.9 ps over the top's own, 22 ps apart. Of the lane groups,
+the statistics outputs of ``u_lane4`` are again the closest at +5.6 ps,
+with 758 ps implied outside the lane, and the symbol inputs take 142 to
+256 ps outside against their 550 ps budget.
+
+8. Bad inputs
+=============
+
+``make flat_timing_func FLAT_TOP_NETLIST=`` with a path that does not
+exist stopped at once:
+
+.. code-block:: text
+
+   flat_timing (func): missing input build/h_flat/nonexistent.v
+
+``make flat_timing_broken`` removes the first net from a copy of the lane
+SPEF. The run then stopped at the annotation check, after 62 s, on that
+net in each of the eight copies:
+
+.. code-block:: text
+
+   flat_timing (func): parasitics: 8 loaded nets unannotated and 0 annotated in part
+
+9. Open
+=======
+
+The reference of the port budgets moves in a flat run. The SDC takes the
+mean clock arrival over every register, which here includes the lanes'.
+At SS it was 714.9 ps over 45,712 registers, against 728.5 ps over the
+top's 5,128. Against the top's registers alone the outputs would gain
+about 14 ps of setup slack and lose 14 ps of hold, and the inputs the
+reverse. The top's parasitics
+in sections 4 to 6 are global-route estimates, and the routed top of
+section 7 came from a trial run with route markers left, so every figure
+here is an estimate until the top's final netlist and SPEF are timed. Hold inside a
+lane was not compared with the lane's own figures. The kit's
+``asap7sc7p5t_SIMPLE_RVT_FF`` library has timing arcs on ``HAxp5``,
+``XOR2`` and ``XNOR2`` that the SS library lacks (``Warning 1111``), and
+those arcs are not used at FF.
