@@ -81,7 +81,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/top/clock.tcl flow/top
 # Routing and fill
 # ============================================================================
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb flow/top/route.tcl flow/top/check.tcl
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb flow/top/route.tcl flow/top/fill.tcl flow/top/check.tcl
 	$(TOP_ORFS) do-route
 	$(call TOP_CHECK,5_route)
 

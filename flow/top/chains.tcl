@@ -103,6 +103,23 @@ for { set chain 0 } { $chain < 4 } { incr chain } {
     [expr { ($chain + 1) * $group_size - 1 }]]
   lappend items {*}[dict get $members lane$chain] {*}[dict get $members lane[expr { $chain + 4 }]]
   set order($chain) [out_and_back $items $spine_y $strip]
+
+  # A lane's clock pin leads the top's registers by the lane's insertion
+  # delay, so a scan port wired straight to a lane pin misses its functional
+  # budget (scan_in[3] to u_lane3/scan_in[0] read -550 ps at SS). The
+  # chain's first and last places go to top registers.
+  set kinds [lmap item $order($chain) { lindex $item 0 }]
+  set first [lsearch -not -exact $kinds lane]
+  if { $first > 0 } {
+    set order($chain) [linsert [lreplace $order($chain) $first $first] 0 \
+      [lindex $order($chain) $first]]
+  }
+  set kinds [lmap item $order($chain) { lindex $item 0 }]
+  set last [lindex [lsearch -all -not -exact $kinds lane] end]
+  if { $last ne "" && $last < [llength $kinds] - 1 } {
+    lappend order($chain) [lindex $order($chain) $last]
+    set order($chain) [lreplace $order($chain) $last $last]
+  }
 }
 set order(4) [out_and_back [dict get $members ring_clk] $spine_y $strip]
 

@@ -49,6 +49,14 @@ proc pin_cells { bterm } {
   return $cells
 }
 
+# A chain keeps its order from the pin inwards, one step apart, and pins in
+# the same row alternate by half a step. Stacked at one x, the LLR chains
+# (4.7 cells a pin) were legalised into solid blocks 7 to 13 um wide along
+# the east edge, which the detailed router could not reach (1,860 of the
+# 3,125 markers left after two passes lay in the east column).
+set step [ord::microns_to_dbu 1.5]
+set pin_pitch [ord::microns_to_dbu 0.144]
+
 set moved 0
 foreach bterm [$block getBTerms] {
   if { ![regexp {^(sym_|ring_in_|ring_out_|llr_|rpt_)} [$bterm getName]] } {
@@ -57,11 +65,13 @@ foreach bterm [$block getBTerms] {
   set pin [$bterm getBBox]
   set y [expr { [$pin yCenter] - [ord::microns_to_dbu 0.135] }]
   set west [expr { [$pin xCenter] < [$core xCenter] }]
+  set offset [expr { $inset + (round(double([$pin yCenter]) / $pin_pitch) % 2) * $step / 2 }]
   foreach inst [pin_cells $bterm] {
     set width [[$inst getMaster] getWidth]
-    set x [expr { $west ? [$core xMin] + $inset : [$core xMax] - $inset - $width }]
+    set x [expr { $west ? [$core xMin] + $offset : [$core xMax] - $offset - $width }]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    set offset [expr { $offset + $step }]
     incr moved
   }
 }

@@ -84,6 +84,32 @@ foreach lower {0 4} {
   }
 }
 
+# ============================================================================
+# East pin strip
+# ============================================================================
+
+# After global placement, edges.tcl moves the register chain of every LLR
+# and report pin into a strip along the east edge. Global placement is kept
+# out of that strip, because the report buffer it had placed there was
+# legalised together with the chains into solid blocks that the detailed
+# router could not reach.
+set strip_width 12.0
+set core [$block getCoreArea]
+set pin_y0 [$core yMax]
+set pin_y1 [$core yMin]
+foreach bterm [$block getBTerms] {
+  set pin [$bterm getBBox]
+  if { [regexp {^(llr_|rpt_)} [$bterm getName]] && [$pin xCenter] > [$core xCenter] } {
+    set pin_y0 [expr { min($pin_y0, [$pin yMin]) }]
+    set pin_y1 [expr { max($pin_y1, [$pin yMax]) }]
+  }
+}
+set strip_x1 [ord::dbu_to_microns [$core xMax]]
+set strip_y0 [expr { [ord::dbu_to_microns $pin_y0] - 2.0 }]
+set strip_y1 [expr { [ord::dbu_to_microns $pin_y1] + 2.0 }]
+create_blockage -soft -region [list [expr { $strip_x1 - $strip_width }] $strip_y0 $strip_x1 $strip_y1]
+utl::report [format "East pin strip: %.1f um wide, y %.1f to %.1f um" $strip_width $strip_y0 $strip_y1]
+
 set die [$block getDieArea]
 set ratio [expr { double([$die dx]) / [$die dy] }]
 utl::report [format "Widest channel between lanes: %.3f um" $worst_channel]
