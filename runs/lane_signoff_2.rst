@@ -1,6 +1,6 @@
-===========================================
-Lane sign-off 2: rebuilt lane, patches lost
-===========================================
+==============================================
+Lane sign-off 2 and 3: rebuilt lane
+==============================================
 
 The second whole ``signoff run signoff/sdm_lane.toml`` was made on the lane
 of record Lane routing 4 (grid at 1.296 um, compact clock leaves, repair on
@@ -66,3 +66,24 @@ logic in front of its macro is the fix this points at; it was not tried.
 
 The run was not recorded. Both pending rows whose checks now pass
 (``sdm_lane:ir``, ``sdm_lane:slack``) were removed.
+
+4. Third run
+============
+
+The lane was built again from its routed wires with the repair stage
+writing its database before any extraction (commit 6c327d4), and the whole
+run was repeated with 6 threads in 15 minutes. Routing, DRC and LVS now
+pass, with the figures below, and every other result is as in the second
+run. The run ended in ``SIGNOFF FAIL`` only on the three pending rows that
+no longer had a failing check, which were then removed.
+
+.. code-block:: text
+
+   PASS  routing   0 violations, 0 of 39660 signal nets open, 0 shorts
+   PASS  drc       0 markers outside the stock cells' own, 0 wires missing from the GDS
+   PASS  lvs       0 shorts, 0 of 39662 nets open
+   OPEN  clocks    slew/func/TT 238.27 ps (at most 60), 115 of 5065 pins over
+   OPEN  electrical slew/func/SS 18 pins over; worst _50240_/B1 0.4782 ns (at most 0.32)
+
+Clock-pin slew, signal slew and the one port register over the skew bound
+remain open, and the run was not recorded.

@@ -212,8 +212,90 @@ each run that decided something.
      - 2,883
      - .
      - top_route_1, stopped in the fourth pass
+   * - lane
+     - clock tree
+     - +76.3
+     - 0
+     - +32.1
+     - .
+     - .
+     - .
+     - lane_route_4, grid at 1.296 um, 12 um leaves
+   * - lane
+     - clock tree, FF
+     - +241.8
+     - 0
+     - +12.9
+     - .
+     - .
+     - .
+     - 
+   * - lane
+     - global route
+     - -12.5
+     - -12.5
+     - +26.4
+     - 0
+     - .
+     - .
+     - lane_route_4, 227 ps skew in slice 2, check failed
+   * - lane
+     - route, repaired
+     - +30.8
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - .
+     - lane_route_4, patches lost before writing
+   * - lane
+     - sign-off 2
+     - +25.3
+     - 0
+     - +9.7
+     - 0
+     - 21,953
+     - 5,601.4
+     - lane_signoff_2, drop 0.414%
+   * - lane
+     - sign-off 3
+     - +25.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 5,601.4
+     - lane_signoff_2, clock slew and 18 slew pins open
+   * - top
+     - clock tree
+     - -161.4
+     - -434.4
+     - -11.6
+     - .
+     - .
+     - 5,003.7
+     - top_cts_2, routed lane views
+   * - top
+     - clock tree, FF
+     - +6.7
+     - 0
+     - -101.9
+     - .
+     - .
+     - 5,003.7
+     - 
+   * - top
+     - global route
+     - -53.0
+     - .
+     - -80.3
+     - 0
+     - .
+     - .
+     - top_cts_2, M4 at 0.20, scratch copy
 
-The placed lane of the top's runs is the lane's placed database, so the top
-figures from the clock tree on are estimates until the routed lane views are
-used. Hold after the clock tree counts one corner per session, as the
+The top's runs before top_cts_2 used the lane's placed database, so their
+figures from the clock tree on are estimates. From top_cts_2 on they use the
+lane's routed views. Sign-off rows give the lane's hold at FF, its worst
+corner. Hold after the clock tree counts one corner per session, as the
 sign-off does.
