@@ -10,8 +10,9 @@ architecture are reviewed the same way.
 Bench runs are named by their ``+test`` argument (design.json lists them),
 flow and sign-off runs by their make targets, and the project's own checks by
 their script files. The bench results below come from the twelve runs at
-commit fb8e0a5 and the four-state run at commit 3a23506, and the floorplan
-and placement figures from the flow at commit 3bb99cb. A result stays pending
+commit 270711f, the four-state runs from the RTL and netlists of that RTL,
+the floorplan and placement figures from the flow at commit 3bb99cb, and
+the lane's sign-off figures from its third whole run. A result stays pending
 until its covering run has been made and has passed.
 
 1. Review of the plan
@@ -105,7 +106,8 @@ twice and not taken.
      - ``make test`` (early runs of both levels, flow checks in both modes);
        ``make signoff``
      - flow checks passed in both modes; the lane's sign-off sdc and
-       constrained checks passed in both modes; the top's pending
+       constrained checks passed in both modes (third whole run); the top's
+       pending
    * - R9
      - 12 + 4 x 120 + 3 x 10 + 25 = 547 um by 165 um gives 3.32:1 against
        about 3:1.
@@ -123,7 +125,9 @@ twice and not taken.
        port-skew bound.
      - ``make signoff`` (clocks, slack on ``llr_*`` and ``rpt_credit``),
        ``scripts/flat_timing.tcl``
-     - placed slack on the LLR outputs +131 ps; sign-off pending
+     - flat timing with the final lane and a trial-routed top: east
+       outputs +151.6 ps setup at SS, hold +70.1 ps (SS) and +34.4 ps (FF);
+       the top's sign-off pending
 
 2. Second review
 ================
