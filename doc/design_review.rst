@@ -113,9 +113,9 @@ twice and not taken.
        about 3:1.
      - low
      - The die is derived from the lane and spine. With the lane as
-       synthesised (144.3 x 95.0 um) it is 649.8 x 221.9 um, 2.93:1.
+       synthesised (144.3 x 95.0 um) it is about 646 x 218 um.
      - ``make top_floorplan`` checks, ``scripts/check_floorplan.tcl``
-     - passed at placement
+     - passed, 2.97:1 on the top floorplan of commit 72e086f
    * - N1
      - LLR outputs miss 650 ps once 250 to 400 ps of insertion delay to the
        east registers is added to clock-to-output.

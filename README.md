@@ -52,7 +52,7 @@ views are estimates.
 | Top size | about 15,000 cells | 24,458 synthesised | `signoff run --only size` on the top |
 | Lane starting utilization | 52% | 52.0% sized, 55.8% routed | `make lane_floorplan`, lane sign-off 3 |
 | Channels between lanes | at most 12 um | 9.98 to 10.03 um | `make top_floorplan` |
-| Die aspect ratio | about 3:1 | 649.8 x 221.9 um, 2.93:1 | `make top_floorplan` |
+| Die aspect ratio | about 3:1 | 646 x 218 um, 2.97:1 | `scripts/check_floorplan.tcl` on the top floorplan of commit `72e086f` |
 | Mirrored pin alignment | within the channel limit | 0.000 um offset | `make top_floorplan` |
 | SLVT share | at most 35% | lane 12.9% (global route), top 16.1% (clock tree) | lane and top stage checks |
 | Static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.414% (VSS), 0.407% (VDD); top not measured | lane sign-off 3 |
