@@ -82,7 +82,9 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/top/clock.tcl flow/top
 # ============================================================================
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb flow/top/route.tcl flow/top/fill.tcl flow/top/check.tcl
-	$(TOP_ORFS) do-route
+	$(TOP_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell
+	$(call TOP_RUN,fill,5_3_fillcell_connect)
+	$(TOP_ORFS) do-5_route do-5_route.sdc
 	$(call TOP_CHECK,5_route)
 
 # ============================================================================

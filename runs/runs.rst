@@ -293,6 +293,15 @@ each run that decided something.
      - .
      - .
      - top_cts_2, M4 at 0.20, scratch copy
+   * - top
+     - detailed route
+     - .
+     - .
+     - .
+     - 0
+     - 0
+     - .
+     - top_route_3, 0 violations in 50 min, fill failed
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the

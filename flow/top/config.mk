@@ -94,7 +94,6 @@ export LANE_VIEWS
 # ============================================================================
 
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route.tcl
-export PRE_FILLCELL_TCL     = $(TOP_FLOW_DIR)/fill.tcl
 
 # ============================================================================
 # Final database and GDS

@@ -1,10 +1,14 @@
 # ============================================================================
-# fill.tcl : filler cells and supply connections after routing
+# fill.tcl : supply connections after fill
 # ============================================================================
 
-# The stock fill step places fillers after this hook and writes the database
-# without connecting them, which leaves every filler and every buffer from
-# the route's repair off the supplies. Fillers are placed here instead and
-# everything is connected, so the stock step finds no gap left to fill.
-filler_placement $::env(FILL_CELLS)
+# The stock fill step writes its database without connecting the fillers,
+# and the buffers from the route's repair are off the supplies as well. A
+# filler placement in its PRE hook was placed over again by the step itself
+# (DPL-0033, 90,990 overlaps), so the database is connected here instead.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+
 global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb

@@ -21,8 +21,9 @@ whole `signoff run` passes static drop, setup and hold at every corner,
 routing, DRC, LVS, equivalence, crossings, the gate runs, coverage and
 mutants, but misses
 clock-pin slew, signal slew and port-register skew in one accumulator. The
-top is placed and its clock tree is built on the lane's routed views; its
-routing, GDS and `signoff run` are not finished. Every miss stands in
+top is placed, its clock tree is built on the lane's routed views and its
+detailed route ends with 0 violations; its fill, final database and GDS were
+being built at landing, and it has no `signoff run`. Every miss stands in
 `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen at commit `270711f` (the files under
@@ -114,8 +115,9 @@ Every open item stands in `signoff/pending` with its figure.
   over the slew limit and one port register 1 to 4 ps over the skew bound,
   all in the slice 2 accumulator, whose logic the placer spreads away from
   its macro's pins.
-- The top's detailed route, GDS and `signoff run`; its clock tree misses
-  hold at FF on the report inputs.
+- The top's final database, GDS and `signoff run`; on global routes its
+  repair left setup -53.0 ps and hold -80.3 ps on the report buffer, which
+  needs a repair stage on its routed wires like the lane's.
 - Flat timing and the top's scan flush have run only with a stand-in top
   (runs/flat_timing_1.rst, runs/scan_top_1.rst); the lane's statistics
   outputs need about 760 ps outside the lane against the 550 ps budget.
