@@ -101,3 +101,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route.tcl
 
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final.tcl
 export ADDITIONAL_GDS       = $(REPO_DIR)/build/sdm_lane/results/asap7/sdm_lane/base/6_final.gds
+
+# The register files inside the lanes have no layout of their own
+export GDS_ALLOW_EMPTY      = fake.*
