@@ -51,7 +51,23 @@ made in the step's PRE hook was placed over again by the step itself:
 
 The hook was removed. ``fill.tcl`` now joins the filled database to the
 supplies as a step of its own after the stock fill, as in the lane's flow.
-The fill, final report and GDS merge were then run by hand from the routed
-database, one ORFS step after another, and the routed-stage checks were not
-run. Their result is given in section 4 where it was reached before the
-project's landing; the top had no sign-off run.
+The fill, its supply step, the final report and the GDS merge were then run
+by hand from the routed database, one ORFS step after another. The first
+merge stopped on the register files, which have no GDS cell, and passed
+once the top's settings allowed them empty, as the lane's do.
+
+4. Result
+=========
+
+The top has a final database, SPEF, netlist and a GDS merged with the
+lane's. The routed-stage and final-stage checks of the flow were not run on
+it, and no ``signoff run`` of the top was made. The scan flush ran on the
+final netlists of both levels and passed every chain:
+
+.. code-block:: text
+
+   chain 0: 11417 flops, inverted, 257 bits compared, 0 wrong
+   chain 3: 11409 flops, inverted, 265 bits compared, 0 wrong
+   chain 4: 165 flops, inverted, 11509 bits compared, 0 wrong
+   BENCH PASS
+

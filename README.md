@@ -22,8 +22,8 @@ routing, DRC, LVS, equivalence, crossings, the gate runs, coverage and
 mutants, but misses
 clock-pin slew, signal slew and port-register skew in one accumulator. The
 top is placed, its clock tree is built on the lane's routed views and its
-detailed route ends with 0 violations; its fill, final database and GDS were
-being built at landing, and it has no `signoff run`. Every miss stands in
+detailed route ends with 0 violations; its final database and GDS exist,
+its scan flush passes on the final netlists, and it has no `signoff run`. Every miss stands in
 `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen at commit `270711f` (the files under
@@ -115,12 +115,13 @@ Every open item stands in `signoff/pending` with its figure.
   over the slew limit and one port register 1 to 4 ps over the skew bound,
   all in the slice 2 accumulator, whose logic the placer spreads away from
   its macro's pins.
-- The top's final database, GDS and `signoff run`; on global routes its
+- The top's `signoff run` and its flow checks after routing; on global routes its
   repair left setup -53.0 ps and hold -80.3 ps on the report buffer, which
   needs a repair stage on its routed wires like the lane's.
-- Flat timing and the top's scan flush have run only with a stand-in top
-  (runs/flat_timing_1.rst, runs/scan_top_1.rst); the lane's statistics
-  outputs need about 760 ps outside the lane against the 550 ps budget.
+- Flat timing on the top's final netlist (earlier runs used stand-in tops,
+  runs/flat_timing_1.rst); the lane's statistics outputs need about 760 ps
+  outside the lane against the 550 ps budget, so the lane's ports are not
+  rebudgeted yet.
 - A missing forced-on term in a clock-gate enable is caught by the netlist
   four-state run only at the estimator's gate (design review R2).
 - The top's SLVT share is reported by its stage checks but not held to 35%.
