@@ -125,9 +125,9 @@ twice and not taken.
        port-skew bound.
      - ``make signoff`` (clocks, slack on ``llr_*`` and ``rpt_credit``),
        ``scripts/flat_timing.tcl``
-     - flat timing with the final lane and a trial-routed top: east
-       outputs +151.6 ps setup at SS, hold +70.1 ps (SS) and +34.4 ps (FF);
-       the top's sign-off pending
+     - flat timing of both levels' final netlists: east outputs +169.1 ps
+       setup at SS, hold +58.6 ps (SS) and +34.5 ps (FF); the top's
+       sign-off pending
 
 2. Second review
 ================

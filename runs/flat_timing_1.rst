@@ -274,3 +274,31 @@ lane was not compared with the lane's own figures. The kit's
 ``asap7sc7p5t_SIMPLE_RVT_FF`` library has timing arcs on ``HAxp5``,
 ``XOR2`` and ``XNOR2`` that the SS library lacks (``Warning 1111``), and
 those arcs are not used at FF.
+
+7. Final netlists of both levels
+================================
+
+Once the top had a final netlist and SPEF (record Top routing 3), the script
+was run on the final netlists and SPEF of both levels, ``make -j2
+flat_timing`` with 3 threads a session. The summary lines are below, slack
+in ps; every register was clocked and no endpoint was unconstrained.
+
+.. code-block:: text
+
+   mode   corner check      worst  failing         tns   no_scan  boundary      east
+   func   SS     setup     -105.1      120     -3561.2     -66.6      11.5     169.1
+   func   SS     hold        17.7        0         0.0      17.7      38.9      58.6
+   func   FF     hold       -39.5       73     -1220.1     -39.5      -8.8      34.5
+   shift  SS     setup      241.6        0         0.0     241.6    9011.5    5822.0
+   shift  SS     hold        17.7        0         0.0      17.7      38.9      44.3
+   shift  FF     hold       -24.6       73      -685.8     -24.6      -8.8      19.6
+
+Every path through a lane pin meets setup at SS in all eight copies (worst
++11.5 ps, on the statistics outputs of ``u_lane4``) and hold at SS (+38.9
+ps). At FF the symbol inputs of ``u_lane6`` miss hold by 8.8 ps. The east
+outputs meet setup and hold at both corners (+169.1 ps setup at SS). The
+misses lie in the top's own logic, which had no repair on its routed wires:
+setup at SS -66.6 ps without scan data, and hold at FF -39.5 ps. The lane's
+port budgets were therefore not changed. The worst lane group is the
+statistics outputs with +11.5 ps, and the routed top's remaining misses
+are to be repaired first.

@@ -60,7 +60,7 @@ views are estimates.
 | Clock-pin slew at TT | 60 ps (sign-off, ASAP7) | lane 238.3 ps on 115 of 5,065 pins; open | lane sign-off 3 |
 | Port-register skew | 50 ps about the mean | lane 54.0 ps at FF, one register; open | lane sign-off 3 |
 | Lane DRC, LVS, routing | clean | 0 router violations, 0 DRC markers beyond the stock cells' own, LVS passed | lane sign-off 3 (runs/lane_signoff_2.rst) |
-| Port budgets | 400 ps in, 650 ps FEC side, 45% of the ring period | in the SDC of both modes; flat timing with the trial-routed top: east outputs +151.6 ps | `make flat_timing` (runs/flat_timing_1.rst) |
+| Port budgets | 400 ps in, 650 ps FEC side, 45% of the ring period | in the SDC of both modes; flat timing of both final netlists: east outputs +169.1 ps setup (SS), +34.5 ps hold (FF); lane pins +11.5 ps setup in all eight copies | `make flat_timing` (runs/flat_timing_1.rst) |
 | Coverage | 90% of lines and branches | lane 100% / 98.8%, top 100% / 99.7% | `signoff run --only coverage`, in CI |
 | Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 (top) | `signoff run --only mutants` (runs/bench_mutants_1.rst) |
 
@@ -118,10 +118,11 @@ Every open item stands in `signoff/pending` with its figure.
 - The top's `signoff run` and its flow checks after routing; on global routes its
   repair left setup -53.0 ps and hold -80.3 ps on the report buffer, which
   needs a repair stage on its routed wires like the lane's.
-- Flat timing on the top's final netlist (earlier runs used stand-in tops,
-  runs/flat_timing_1.rst); the lane's statistics outputs need about 760 ps
-  outside the lane against the 550 ps budget, so the lane's ports are not
-  rebudgeted yet.
+- Flat timing on both levels' final netlists misses setup at SS by 105.1 ps
+  (66.6 ps without scan data, in the top's logic) and hold at FF by 39.5
+  ps; paths through the lane pins meet setup in all eight copies (+11.5 ps)
+  and miss hold at FF by 8.8 ps (runs/flat_timing_1.rst). The lane's port
+  budgets are not changed yet.
 - A missing forced-on term in a clock-gate enable is caught by the netlist
   four-state run only at the estimator's gate (design review R2).
 - The top's SLVT share is reported by its stage checks but not held to 35%.
