@@ -40,6 +40,12 @@ set routed [expr { $step >= 5 && $stage ne "5_1_grt" }]
 if { $routed } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+  # The timer reads the extraction only through a SPEF. Without this the
+  # routed stages were timed with no wire at all.
+  set spef_file $::env(OBJECTS_DIR)/${stage}_check_$::env(CORNERS).spef
+  write_spef $spef_file
+  read_spef $spef_file
 } elseif { $stage eq "5_1_grt" } {
   estimate_parasitics -global_routing
 } elseif { $placed } {
@@ -80,7 +86,7 @@ if { $step >= 5 && $main_run } {
   incr faults [check_global_route $::env(LOG_DIR)/5_1_grt.log]
 }
 if { $routed && $main_run } {
-  incr faults [check_route_markers $::env(REPORTS_DIR)/5_route_drc.rpt]
+  incr faults [check_route_markers $::env(REPORTS_DIR)/5_2_eco_drc.rpt]
 }
 
 # ============================================================================
@@ -146,7 +152,7 @@ if { $mode eq "func" } {
   }
   set row_stage [expr { $check_corner eq "slow" ? $stage : "${stage}_ff" }]
   set overflow [expr { $step >= 5 ? [global_route_overflow $::env(LOG_DIR)/5_1_grt.log] : "-" }]
-  set markers [expr { $routed ? [route_marker_count $::env(REPORTS_DIR)/5_route_drc.rpt] : "-" }]
+  set markers [expr { $routed ? [route_marker_count $::env(REPORTS_DIR)/5_2_eco_drc.rpt] : "-" }]
   append_run_row $::env(LANE_RUN_ROWS) $row_stage $wns $tns $hold $overflow $markers \
     [format "%.1f" [dict get $counts area]]
 }

@@ -41,6 +41,12 @@ if { $step >= 4 } {
 }
 if { $step >= 5 } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+  # The timer reads the extraction only through a SPEF. Without this the
+  # routed stages were timed with no wire at all.
+  set spef_file $::env(OBJECTS_DIR)/${stage}_check_${check_corner}.spef
+  write_spef $spef_file
+  read_spef $spef_file
 } elseif { $placed } {
   estimate_parasitics -placement
 }
@@ -97,12 +103,13 @@ if { $placed && $mode eq "func" } {
   incr faults [check_legal_placement]
 }
 
-# Routing leaves no global overflow and no detailed route marker
+# Routing leaves no global overflow and no detailed route marker. The
+# markers are those of the full route after the repair stage.
 set overflow -
 set markers -
 if { $step >= 5 && $mode eq "func" } {
   set grt_log $::env(LOG_DIR)/5_1_grt.log
-  set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+  set drc_report $::env(REPORTS_DIR)/5_2_eco_drc.rpt
   incr faults [check_global_route $grt_log]
   incr faults [check_route_markers $drc_report]
   set overflow [global_route_overflow $grt_log]
@@ -115,6 +122,16 @@ if { $step >= 5 && $mode eq "func" } {
 
 set counts [count_cells]
 report_cell_counts $counts
+
+# The specification's SLVT bound. A lower bound can be given to see the
+# check fail.
+set max_slvt_pct 35.0
+if { [info exists ::env(TOP_MAX_SLVT_PCT)] } {
+  set max_slvt_pct $::env(TOP_MAX_SLVT_PCT)
+}
+if { $mode eq "func" && $check_corner eq "slow" } {
+  incr faults [check_slvt_share $counts $max_slvt_pct]
+}
 
 set wns [format "%.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 set tns [format "%.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
