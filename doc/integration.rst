@@ -176,8 +176,10 @@ stage, and the chain lengths are those of the netlist after stitching.
 ========
 
 The block's grid ends in an M8 and M9 mesh, which is fed at 16 um bumps, each
-rail's bumps 50 um apart. The top's grid script writes the feed points to
-``sdm_top_bumps.txt`` in the top's results for the drop analysis.
+rail's bumps 50 um apart. Each pad joins the three M9 straps of its rail that
+lie under it. The top's grid script writes the feed points to
+``sdm_top_bumps.txt`` in the top's results for the drop analysis, and
+``make top_power_sources`` copies them into the top's sign-off file.
 The chip must feed the mesh at those positions, or better. The
 static drop inside the block is held to 3% of the supply, 0.5% in the lanes
 and 2.5% in the top's grid, and the chip's own drop to the bumps adds to it.

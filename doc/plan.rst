@@ -376,6 +376,16 @@ lane     0.5%   3.5 mV    M5 supply pins and straps down to the M1 and M2 rails
 top      2.5%   17.5 mV   bumps through the M9 and M8 mesh and M7 and M6 straps
 =======  =====  ========  =====================================================
 
+The top's M8 and M9 mesh carries the whole block's current from the bumps,
+about 0.83 A on each rail at the typical corner. Each rail's bumps stand 50 um
+apart, so one bump feeds about 13 mA. M9's sheet resistance is about
+0.4 ohm per square, and a bump that feeds a single 1.6 um strap crowds its
+current into that strap near the pad (2.9% of drop in record Top sign-off 1).
+The mesh therefore has one 1.75 um strap of each rail every ninth of the bump
+pitch (5.56 um), the densest odd division that keeps the kit's 1 um spacing
+between wide M8 and M9 edges, and each 16 um pad feeds the three straps of its
+rail that lie under it.
+
 The lane grid is fed from above over its whole area, so its current paths are
 short. The narrow table macro draws its current only through the M4-M5 vias
 where straps cross its supply bars, which sets the strap pitch at 1.296 um

@@ -99,6 +99,11 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(LANE_GDS) flow/top/fina
 $(TOP_BUILD)/sdm_top_routed.png: $(TOP_RESULTS)/6_final.gds flow/top/picture.tcl flow/top/picture.py
 	$(call TOP_RUN,picture,6_picture) PICTURE_STAGE=6_final
 
+# The sign-off file's feed points, from the list the floorplan writes
+.PHONY: top_power_sources
+top_power_sources: $(TOP_RESULTS)/2_floorplan.odb
+	tclsh scripts/power_sources.tcl $(TOP_RESULTS)/sdm_top_bumps.txt signoff/sdm_top.toml
+
 top_clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports \
 	  $(TOP_BUILD)/objects $(TOP_BUILD)/run_rows.txt $(TOP_BUILD)/sdm_top_placed.png \

@@ -33,11 +33,15 @@ add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 1.000
 
-# The M8 and M9 mesh has one strap of each rail every fifth of the bump
+# The M8 and M9 mesh has one strap of each rail every ninth of the bump
 # pitch, offset so that a strap of the bump's own rail runs through the
-# centre of every bump.
-set mesh_width  1.6
-set mesh_pitch  [expr { $::top_bump_pitch / 5 }]
+# centre of every bump. Nine is the densest odd division at which 1.75 um
+# straps keep the kit's 1 um spacing between wide M8 and M9 edges. The odd
+# division puts the other rail's strap through the bumps half a pitch away.
+# At a fifth of the pitch and 1.6 um, the bump current crowded into the one
+# strap under each pad and the top read 2.9% of static drop.
+set mesh_width  1.75
+set mesh_pitch  [expr { $::top_bump_pitch / 9 }]
 set mesh_offset [expr { $mesh_pitch / 2 - $mesh_width }]
 lassign [lindex $::top_bumps 0] first_net first_x first_y
 set m9_offset [expr { fmod($first_x - $::top_core_x0 - $mesh_width / 2, $mesh_pitch) }]
@@ -78,19 +82,27 @@ add_pdn_connect -grid lanes -layers {M5 M6}
 # Bump feed points
 # ============================================================================
 
-# Each bump feeds its rail at points along the M9 strap under its pad, 2 um
-# apart. The list is written for the grid analysis, and the flow builds the
-# grid after this script. The straps end at the core, so pads of the outer
-# rows that overhang it lose their outermost points.
+# Each bump feeds its rail at points along every M9 strap of that rail that
+# lies wholly under its pad, 2 um apart. The list is written for the grid
+# analysis, and the flow builds the grid after this script. The straps end at
+# the core, so pads of the outer rows that overhang it lose their outermost
+# points.
 set half_pad [expr { $::top_bump_size / 2 }]
+set reach [expr { int(floor(($half_pad - $mesh_width / 2) / $mesh_pitch)) }]
 set sources [open $::env(RESULTS_DIR)/sdm_top_bumps.txt w]
 puts $sources "# net layer x_um y_um"
 foreach bump $::top_bumps {
   lassign $bump net x y
-  for { set offset -$half_pad } { $offset <= $half_pad } { set offset [expr { $offset + 2.0 }] } {
-    set point_y [expr { $y + $offset }]
-    if { $point_y >= $::top_core_y0 && $point_y <= $::top_core_y1 } {
-      puts $sources [format "%s M9 %.3f %.3f" $net $x $point_y]
+  for { set strap -$reach } { $strap <= $reach } { incr strap } {
+    set point_x [expr { $x + $strap * $mesh_pitch }]
+    if { $point_x - $mesh_width / 2 < $::top_core_x0 || $point_x + $mesh_width / 2 > $::top_core_x1 } {
+      continue
+    }
+    for { set offset -$half_pad } { $offset <= $half_pad } { set offset [expr { $offset + 2.0 }] } {
+      set point_y [expr { $y + $offset }]
+      if { $point_y >= $::top_core_y0 && $point_y <= $::top_core_y1 } {
+        puts $sources [format "%s M9 %.3f %.3f" $net $point_x $point_y]
+      }
     }
   }
 }
