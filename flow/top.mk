@@ -81,8 +81,16 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/top/clock.tcl flow/top
 # Routing and fill
 # ============================================================================
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb flow/top/route.tcl flow/top/fill.tcl flow/top/check.tcl
-	$(TOP_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell
+# The router's result is kept apart, so that the repair on its extracted
+# wires can be run again on its own
+$(TOP_RESULTS)/5_2_route_unrepaired.odb: $(TOP_RESULTS)/4_cts.odb flow/top/route.tcl
+	$(TOP_ORFS) do-5_1_grt do-5_2_route
+	mv $(TOP_RESULTS)/5_2_route.odb $@
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route_unrepaired.odb flow/top/eco.tcl \
+  flow/top/fill.tcl flow/top/check.tcl
+	$(call TOP_RUN,eco,5_2_eco)
+	$(TOP_ORFS) do-5_3_fillcell
 	$(call TOP_RUN,fill,5_3_fillcell_connect)
 	$(TOP_ORFS) do-5_route do-5_route.sdc
 	$(call TOP_CHECK,5_route)

@@ -63,10 +63,10 @@ dict for {sync stages} $synchronisers {
 # Chain order
 # ============================================================================
 
-# Core registers are split into four groups of equal count by x. Chain c
-# takes group c with lanes c and c+4, runs east through the north half in
-# 5 um strips and comes back west through the south half, so it starts and
-# ends near the west edge where its pins are.
+# Core registers east of the west column are split into four groups of
+# equal count by x.
+# Chain c takes group c with lanes c and c+4, runs east through the north
+# half in 5 um strips and comes back west through the south half.
 proc strip_order { items strip east } {
   set keyed {}
   foreach item $items {
@@ -96,11 +96,29 @@ proc out_and_back { items spine_y strip } {
   return [concat [strip_order $north $strip 1] [strip_order $south $strip 0]]
 }
 
-set core [lsort -integer -index 1 [dict get $members core]]
+# The west column's registers are dealt out among the four chains first, so
+# that every chain starts and ends beside its scan ports. A chain whose first
+# register lay in the east column read -59 ps of setup from scan_in[3] in
+# sign-off, with 500 ps of the period taken by the port budget.
+set west_edge [ord::microns_to_dbu [lindex [lane_origin 0] 0]]
+set west {}
+set rest {}
+foreach item [dict get $members core] {
+  if { [lindex $item 1] < $west_edge } {
+    lappend west $item
+  } else {
+    lappend rest $item
+  }
+}
+set west [lsort -integer -index 2 $west]
+set core [lsort -integer -index 1 $rest]
 set group_size [expr { int(ceil([llength $core] / 4.0)) }]
 for { set chain 0 } { $chain < 4 } { incr chain } {
   set items [lrange $core [expr { $chain * $group_size }] \
     [expr { ($chain + 1) * $group_size - 1 }]]
+  for { set index $chain } { $index < [llength $west] } { incr index 4 } {
+    lappend items [lindex $west $index]
+  }
   lappend items {*}[dict get $members lane$chain] {*}[dict get $members lane[expr { $chain + 4 }]]
   set order($chain) [out_and_back $items $spine_y $strip]
 

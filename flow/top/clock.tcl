@@ -151,8 +151,21 @@ clock_buffer clock_root_buffer $::top_trunk_master [expr { $::top_core_x0 + 1.0 
 
 set trunk_input $root_net
 set clock_nets {}
+set previous_x ""
 for { set column 0 } { $column < 4 } { incr column } {
   set x [expr { [lindex [lane_origin $column] 0] + $::top_lane_width / 2 }]
+
+  # A repeater halfway along each span between columns. Without it the
+  # global-route repair buffered the spans after the columns were balanced,
+  # which made the trunk three times faster than the balance had measured.
+  if { $previous_x ne "" } {
+    set repeated_net [odb::dbNet_create $block clock_trunk_repeated_$column]
+    clock_buffer clock_trunk_repeater_$column $::top_trunk_master \
+      [expr { ($previous_x + $x) / 2 }] $y $trunk_input $repeated_net
+    set trunk_input $repeated_net
+  }
+  set previous_x $x
+
   set trunk_net [odb::dbNet_create $block clock_trunk_$column]
   clock_buffer clock_trunk_buffer_$column $::top_trunk_master $x $y $trunk_input $trunk_net
   set trunk_input $trunk_net
@@ -211,7 +224,11 @@ for { set column 0 } { $column < 4 } { incr column } {
 # built, so the trunk and taps above stay as placed.
 set ring_net [[$block findBTerm ring_clk] getNet]
 lappend clock_nets [$ring_net getName] {*}[gated_nets $ring_net]
+# The spine's registers lie along thin rows across the whole die. With the
+# default clusters, leaf buffers there drove sinks up to 110 um apart, took
+# 140 ps and broke the clock-pin slew limit, so clusters are kept small.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_max_diameter 20 -sink_clustering_size 10 \
   -clk_nets [join $clock_nets] -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L]
 utl::report "Clock nets for the tree builder: [llength $clock_nets]"

@@ -95,6 +95,9 @@ export LANE_VIEWS
 
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route.tcl
 
+# Hold margin of the repair on the routed wires (eco.tcl)
+export ECO_HOLD_MARGIN      = 10
+
 # ============================================================================
 # Final database and GDS
 # ============================================================================

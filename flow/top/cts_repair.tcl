@@ -173,5 +173,20 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 
-# Clock, delay and hold buffers join the supplies
+# Clock, delay and hold buffers join the supplies. This comes before the
+# tree is fixed, because global_connect leaves dont_touch cells alone.
 global_connect
+
+# ============================================================================
+# Fixed part of the tree
+# ============================================================================
+
+# The trunk, taps, column roots and delay lines keep their cells and wires
+# through every later repair, so that the balance measured here holds on the
+# routed wires.
+set fixed_cells [get_cells {clock_root_buffer clock_trunk_* clock_tap_buffer_* clock_lane_buffer_*
+  clock_u_lane*_buffer clock_column_buffer_* clock_plain_buffer_* clock_delay_*}]
+set fixed_nets [get_nets {clock_root clock_trunk_* clock_tap_* clock_lane_* clock_u_lane* clock_delay_*}]
+set_dont_touch $fixed_cells
+set_dont_touch $fixed_nets
+utl::report "Clock cells and nets kept fixed: [llength $fixed_cells] and [llength $fixed_nets]"
