@@ -224,9 +224,9 @@ for { set column 0 } { $column < 4 } { incr column } {
 # built, so the trunk and taps above stay as placed.
 set ring_net [[$block findBTerm ring_clk] getNet]
 lappend clock_nets [$ring_net getName] {*}[gated_nets $ring_net]
-# The spine's registers lie along thin rows across the whole die. With the
-# default clusters, leaf buffers there drove sinks up to 110 um apart, took
-# 140 ps and broke the clock-pin slew limit, so clusters are kept small.
+# Leaves are kept to ten sinks (sixteen with the defaults), to ease the
+# clock-pin slew. The spine's registers lie along thin rows across the die,
+# and leaves there still span up to 110 um.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_max_diameter 20 -sink_clustering_size 10 \
   -clk_nets [join $clock_nets] -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
