@@ -42,19 +42,21 @@ set_load 5 [all_outputs]
 # Port budgets
 # ============================================================================
 
-# One set of budgets holds in all eight placements of the lane.
+# One set of budgets holds in all eight placements of the lane. The negative
+# minimum delays and the statistics output delay come from flat timing of
+# both levels, where the spine paths were shorter or longer than assumed.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Symbols and frame markers from the spine
 set symbol_inputs [get_ports {in_valid in_sym[*] in_acc_flip in_tab_flip}]
 set_input_delay {*}$outside -max 550 $symbol_inputs
-set_input_delay {*}$outside -min 0   $symbol_inputs
+set_input_delay {*}$outside -min -30 $symbol_inputs
 
 # LLRs to the spine
 set llr_outputs [get_ports {out_valid out_llr[*]}]
 set_output_delay {*}$outside -max 550 $llr_outputs
-set_output_delay {*}$outside -min 0   $llr_outputs
+set_output_delay {*}$outside -min -35 $llr_outputs
 
 # Table writes from the estimator
 set table_inputs [get_ports {tw_valid tw_page tw_dim[*] tw_sc[*] tw_data[*]}]
@@ -63,7 +65,7 @@ set_input_delay {*}$outside -min 0   $table_inputs
 
 # Statistics words to the spine
 set statistics_outputs [get_ports {st_valid st_pilot st_count[*] st_sqerr[*]}]
-set_output_delay {*}$outside -max 550 $statistics_outputs
+set_output_delay {*}$outside -max 750 $statistics_outputs
 set_output_delay {*}$outside -min 0   $statistics_outputs
 
 # Reset, synchronised at the top
@@ -76,6 +78,6 @@ set_input_delay {*}$outside -max 550 $test_inputs
 set_input_delay {*}$outside -min 0   $test_inputs
 
 set_input_delay  {*}$outside -max 500 [get_ports {scan_in[*]}]
-set_input_delay  {*}$outside -min 0   [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min -5  [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -10 [get_ports {scan_out[*]}]

@@ -49,3 +49,10 @@ set_input_delay  {*}$outside -max 4000 [all_inputs -no_clocks]
 set_input_delay  {*}$outside -min 0    [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0    [all_outputs]
+
+# Hold margins as in the functional mode, because the spine paths are the
+# same in shift
+set_input_delay  {*}$outside -min -30 [get_ports {in_valid in_sym[*] in_acc_flip in_tab_flip}]
+set_input_delay  {*}$outside -min -5  [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -min -35 [get_ports {out_valid out_llr[*]}]
+set_output_delay {*}$outside -min -10 [get_ports {scan_out[*]}]

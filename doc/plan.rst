@@ -277,6 +277,12 @@ the macro inputs. About 18 um of each slice's width remains for its metric,
 LLR and accumulator logic, and the rows beside the macros stay wider than
 14 um so that they get taps.
 
+Each accumulator's registers and clock gates, with the logic between them, are
+held in a fence in front of the macro's pin edge, beyond its hold band, from
+the macro's foot to the core's edge. The fence is sized for 45% fill by those
+cells, so that it keeps room for the spare cells and the late change
+(section 10).
+
 6.2 Die
 -------
 
@@ -408,7 +414,7 @@ Port budgets count from the mean clock arrival at the port registers
 (``at_mean_arrival`` of ``/opt/signoff/sdc.tcl``), so the clock pin's position
 and the tree's insertion delay do not enter them. Every port has a budget in
 every mode. The budgets of both levels are given in the table below, in ps,
-with every minimum delay 0.
+with every minimum delay 0 except the lane's, which section 7.2 derives.
 
 ==========  ================================  ============  ======  ======  ==============
 Level       Ports                             Clock         Input   Output  Driver or load
@@ -428,6 +434,7 @@ top func    ``scan_in[3:0]``,                 ``clk``       500     500     BUFx
 top func    ``scan_in[4]``, ``scan_out[4]``   ``ring_clk``  2500    2500    BUFx4, 5 fF
 top shift   every port                        10 ns clocks  4000    4000    as in func
 lane func   every other input                 ``clk``       550     .       BUFx4
+lane func   ``st_*``                          ``clk``       .       750     5 fF
 lane func   every other output                ``clk``       .       550     5 fF
 lane func   ``scan_in``, ``scan_out``         ``clk``       500     500     BUFx4, 5 fF
 lane shift  every port                        10 ns clock   4000    4000    as in func
@@ -463,9 +470,37 @@ Lane ports are registered at the pins (ranks 1 and 13), so the inside part is
 a pin buffer and a short wire, and 420 ps leaves it a wide margin. The outside
 part holds the spine wire to the nearest spine register and, for ``st_*``, the
 column adder ahead of its register. The lane's ``rst_n`` is synchronous to
-``clk`` and takes the same 550 ps budget as the other inputs. Once flat timing
-with extracted parasitics exists, the split is moved toward the measured paths
-and the lane's constraints are written again.
+``clk`` and takes the same 550 ps budget as the other inputs.
+
+The split was then moved toward the paths that flat timing of both levels
+measured on the final netlists with extracted parasitics, in all eight
+copies. For setup, the statistics outputs need up to 746 ps outside the lane,
+in the column adder ahead of the spine register (``u_lane4``), so their
+output budget is 750 ps and the lane keeps 220 ps for them. Every other
+group used less than its budget outside the lane (symbols at most 280 ps,
+table writes 276 ps, LLR outputs 448 ps) and keeps it.
+
+For hold, the zero minimum delay assumes that the spine's data changes no
+earlier than the lane's mean clock arrival. The difference between a group's
+worst hold slack in flat timing and in the lane alone at FF is the part of
+that assumption that the spine does not meet. It lies outside the lane, so it
+does not change when the lane is laid out again. Every group that flat timing
+reads worse than the lane alone gets that difference, rounded up to 5 ps, as
+a negative minimum delay in both modes, as the table below shows in ps. The
+lane's own hold repair then leaves the margin in place of the flat misses.
+
+============  ============  ============  ============  =============
+Lane ports    Flat, worst   Lane alone    Difference    Minimum delay
+              copy
+============  ============  ============  ============  =============
+``in_*``      -8.8          +18.0         -26.8         -30
+``out_*``     +6.0          +38.9         -32.9         -35
+``scan_out``  +61.6         +71.6         -10.0         -10
+``scan_in``   +18.3         +21.1         -2.8          -5
+``tw_*``      +26.6         +16.5         +10.1         0
+``rst_n``     +39.3         +11.0         +28.3         0
+``st_*``      +110.7        +55.5         +55.2         0
+============  ============  ============  ============  =============
 
 7.3 LLR output path
 -------------------
@@ -586,7 +621,10 @@ The plan prepares it as follows:
   per-frame pilot count that is read out, summed and shown on the ring, so
   synthesis keeps it.
 * Each accumulator loop keeps its 80 ps reserve, SLVT spare cells and placement
-  room beside it.
+  room beside it. Each fence holds 34 spare gates (24 OR2x2, 2 BUFx4, 4 AND2x2
+  and 4 INVx2), each with its inputs on a tie cell of its own and marked
+  do-not-touch, against the 20 OR2 and one BUFx4 that the saturation needs
+  (section 7.4).
 * The spine's column adders already carry three more bits than the lane's
   fields, so the top's RTL is final at the change.
 

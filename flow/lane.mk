@@ -49,7 +49,8 @@ $(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_synth.odb flow/lane/config.mk
 	$(LANE_ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb flow/lane/config.mk \
-  flow/lane/stitch.tcl flow/lane/repair.tcl | $(LANE_CHECKED)/2_floorplan
+  flow/lane/stitch.tcl flow/lane/fence.tcl flow/lane/spares.tcl flow/lane/repair.tcl \
+  | $(LANE_CHECKED)/2_floorplan
 	$(LANE_ORFS) do-place
 
 $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb flow/lane/tree.tcl \

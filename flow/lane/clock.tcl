@@ -37,6 +37,7 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 estimate_parasitics -placement
 repair_timing_helper
+join_fences
 detailed_placement
 check_placement -verbose
 

@@ -94,12 +94,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(LANE_FLOW_DIR)/tree.tcl
 export POST_CTS_TCL           = $(LANE_FLOW_DIR)/clock.tcl
 
-# Leaf clusters stay within a few rows of their buffer. At the default
-# diameter a 21 um leaf in slice 2 read 145 ps of clock-pin slew at TT after
-# routing, against the 60 ps that sign-off allows.
-export CTS_CLUSTER_DIAMETER   = 12
-export CTS_CLUSTER_SIZE       = 16
-
 # Hold is repaired at both corners with 15 ps in hand. Flat timing reads
 # hold inside a block 4 to 6 ps worse than the block alone, and the flow's
 # estimate has differed from sign-off's by a few ps more.

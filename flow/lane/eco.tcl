@@ -43,6 +43,7 @@ repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
   -setup_margin 0 -skip_gate_cloning -skip_buffer_removal -verbose
 
+join_fences
 detailed_placement
 check_placement -verbose
 global_connect

@@ -47,6 +47,44 @@ set ::lane_hold_band     4.32
 set ::lane_row_min_width 14.0
 
 # ============================================================================
+# Accumulator fences
+# ============================================================================
+
+# Fill of each accumulator's fence by its own cells, which leaves room for
+# the spare cells and the late change
+set ::lane_fence_density 0.45
+
+# Repair and hold buffers join no group, so the legaliser would move those
+# that repair puts inside a fence out of it. Once the placement is legal, any
+# cell inside a fence is new and joins that fence's group before the next
+# legalising.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if { $region eq "NULL" } {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      foreach inst [$block getInsts] {
+        if { [$inst getGroup] ne "NULL" || ![$inst isPlaced] || [$inst isFixed] } {
+          continue
+        }
+        set bounds [$inst getBBox]
+        set x [expr { ([$bounds xMin] + [$bounds xMax]) / 2 }]
+        set y [expr { ([$bounds yMin] + [$bounds yMax]) / 2 }]
+        if { $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax] } {
+          $group addInst $inst
+          incr joined
+        }
+      }
+    }
+  }
+  utl::report "Cells joined to the accumulator fences: $joined"
+}
+
+# ============================================================================
 # Pins
 # ============================================================================
 
