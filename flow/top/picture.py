@@ -17,9 +17,10 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
 
-# Cell outlines only, so that placed cells show as shading and the lanes as
-# frames, with the M9 straps faintly across them
-styles = {"OUTLINE": (0x303030, 1), "M9": (0x9fc5e8, 1)}
+# Cell outlines, so that placed cells show as shading and the lanes as
+# frames, with the M9 straps faintly across them. The top's own M7 wires
+# show where they are routed.
+styles = {"OUTLINE": (0x303030, 1), "M9": (0x9fc5e8, 1), "M7": (0xe69138, 1)}
 layers = view.begin_layers()
 while not layers.at_end():
     node = layers.current().dup()

@@ -7,6 +7,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set stage [expr { [info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "3_place" }]
 set image [expr { $stage eq "3_place" ? "sdm_top_placed.png" : "sdm_top_routed.png" }]
 read_db $::env(RESULTS_DIR)/$stage.odb
+
+# Fill would cover every gap, so the routed picture leaves it out
+if { $stage ne "3_place" } {
+  remove_fillers
+}
 set def_file $::env(OBJECTS_DIR)/$stage.def
 write_def $def_file
 
