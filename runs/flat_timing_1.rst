@@ -302,3 +302,27 @@ setup at SS -66.6 ps without scan data, and hold at FF -39.5 ps. The lane's
 port budgets were therefore not changed. The worst lane group is the
 statistics outputs with +11.5 ps, and the routed top's remaining misses
 are to be repaired first.
+
+8. Rebuilt top
+==============
+
+The script was run again on the top of record Top routing 4 (trunk fixed,
+chains from the west column, repair on the routed wires) and the same lane,
+``make -j2 flat_timing`` with 2 threads a session:
+
+.. code-block:: text
+
+   mode   corner check      worst  failing         tns   no_scan  boundary      east
+   func   SS     setup      -46.3       25      -623.5     -46.3       7.0     151.9
+   func   SS     hold        11.2        0         0.0      16.9      48.5      77.2
+   func   FF     hold       -53.8       37     -1269.1     -53.8       3.7      41.9
+   shift  SS     setup      212.8        0         0.0     212.8    9007.0    5805.1
+   shift  SS     hold        11.2        0         0.0      20.2      48.5      69.9
+   shift  FF     hold       -47.3       37     -1025.5     -47.3       3.7      35.3
+
+Paths through the lane pins now meet setup and hold in all eight copies
+(+7.0 ps setup at SS on the statistics outputs of ``u_lane0``, +3.7 ps hold
+at FF on the symbol inputs of ``u_lane6``). The remaining misses are the
+top's report buffer, as in the top's own sign-off run: setup from registers
+on a late clock leaf, and hold on the 37 report inputs at FF. The lane pins
+keep less than 8 ps in hand, which the lane's rebudget is to widen.

@@ -303,6 +303,133 @@ each run that decided something.
      - .
      - top_route_3, 0 violations in 50 min, fill failed
 
+   * - lane
+     - placement
+     - +35.1
+     - 0
+     - .
+     - .
+     - .
+     - 4,925.4
+     - lane_place_6, accumulator fences, 136 spare gates, st_* at 750 ps
+   * - lane
+     - clock tree
+     - +27.8
+     - 0
+     - +31.2
+     - .
+     - .
+     - 5,477.9
+     - lane_place_6, loop +169.4, clock-pin slew 48.8 ps at TT estimated
+   * - lane
+     - clock tree, FF
+     - +109.8
+     - 0
+     - +14.4
+     - .
+     - .
+     - 5,477.9
+     - 
+   * - lane
+     - global route
+     - +6.5
+     - 0
+     - +33.6
+     - 0
+     - .
+     - 5,529.8
+     - lane_place_6, loop +154.3, 22 hold buffers
+   * - lane
+     - global route, FF
+     - +126.4
+     - 0
+     - -6.2
+     - 0
+     - .
+     - 5,529.8
+     - 
+   * - lane
+     - detailed route
+     - +78.4
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 5,529.8
+     - lane_place_6, 81 min, before the repair stage, which was stopped
+   * - lane
+     - detailed route, FF
+     - +140.3
+     - 0
+     - -26.1
+     - 0
+     - 0
+     - 5,529.8
+     - 
+   * - top
+     - sign-off 1
+     - -59.2
+     - .
+     - -60.1
+     - 0
+     - 0
+     - 5,074.4
+     - top_signoff_1, drop 2.95%, scan_in[3] link
+   * - top
+     - clock tree
+     - -16.1
+     - -141.2
+     - -62.7
+     - .
+     - .
+     - 5,010.5
+     - top_route_4, trunk fixed, chains from the west column
+   * - top
+     - clock tree, FF
+     - +105.9
+     - 0
+     - -98.8
+     - .
+     - .
+     - 5,010.5
+     - 
+   * - top
+     - global route
+     - +0.7
+     - 0
+     - -92.7
+     - 0
+     - .
+     - .
+     - top_route_4, report inputs left by the repair
+   * - top
+     - detailed route
+     - .
+     - .
+     - .
+     - 0
+     - 0
+     - .
+     - top_route_4, 0 violations in 41 min
+   * - top
+     - final, repaired
+     - -46.3
+     - -280.9
+     - -17.6
+     - 0
+     - 0
+     - 5,114.9
+     - top_route_4, repair on routed wires and full reroute
+   * - top
+     - final, repaired, FF
+     - +154.1
+     - 0
+     - -59.9
+     - 0
+     - 0
+     - 5,114.9
+     - 
+
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the
 lane's routed views. Sign-off rows give the lane's hold at FF, its worst
