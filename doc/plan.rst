@@ -395,14 +395,17 @@ rail that lie under it.
 The lane grid is fed from above over its whole area, so its current paths are
 short. The narrow table macro draws its current only through the M4-M5 vias
 where straps cross its supply bars, which sets the strap pitch at 1.296 um
-(about 0.41% on the routed lane, against 1.4% at a 4.32 um pitch). The top carries the current of all eight lanes and its own logic from
-the bumps, and takes the larger share.
+(about 0.41% on the routed lane, against 1.4% at a 4.32 um pitch). The top
+carries the current of all eight lanes and its own logic from the bumps,
+and takes the larger share.
 
 The SRAM power assumptions are the specification's, 0.6 mW for each 32x46 and
 0.9 mW for each 128x64 macro. A lane's macros draw 4 x 0.6 + 4 x 0.9 = 6.0 mW,
 about 8.6 mA at 0.7 V, and the block's 64 macros draw 48 mW. The cell power
-comes from the testbench's workload run on the final netlist, which has not
-been run yet.
+comes from the testbench's workload run on the final netlist. At the
+typical corner a lane draws 70.1 mW and the block 578.8 mW, about 0.83 A a
+rail, and the top's grid then drops 1.78% on VDD and 1.56% on VSS. These are
+estimates, since the register files have typical views only.
 
 7. Timing budgets
 =================

@@ -429,6 +429,15 @@ each run that decided something.
      - 0
      - 5,114.9
      - 
+   * - top
+     - sign-off 2
+     - -46.3
+     - .
+     - -73.3
+     - 0
+     - 0
+     - 5,114.9
+     - top_route_4, drop 1.78%, report buffer clock open
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the

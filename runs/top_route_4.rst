@@ -63,3 +63,83 @@ Detailed route              .          .           0 violations in 41 min
 Repair stage, before        -36.5 ps   -72.0 ps    63 slew pins over 320 ps at SS
 Repair stage, after         +0.4 ps    -72.0 ps    170 hold buffers, slew pins 0
 ==========================  =========  ==========  =====================================
+
+The stage checks of the final database, one corner a session with the
+extraction read, give setup -46.3 ps and hold -17.6 ps at SS, and hold
+-59.9 ps at FF. The SLVT share is 15.3% and the floorplan check finds every
+feed point on its strap. The scan flush on the final netlists passes every
+chain (``make scan_flush_top``, 0 wrong bits in each of the five).
+
+3. Repair stage
+===============
+
+The repair on the extracted wires fixed setup and slew in its own view, but
+the full reroute that follows it changed the wires it had judged. Read again
+on the new wires, setup at SS fell back to -46.3 ps, and 22 pins were over
+the slew limit again (63 before the repair). Hold on the report inputs did not move, for the
+reason given in section 1.
+
+.. code-block:: text
+
+   worst slack max -36.5        (before the repair)
+   worst slack min -72.0
+   final |  0 | 170 | 0 | +0.0% | -71.990 | -1908.139 | u_report_buffer/input_report[34]/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   worst slack max -46.3        (after the reroute)
+   worst slack min -72.2
+
+4. Sign-off 2
+=============
+
+The whole ``signoff run signoff/sdm_top.toml`` on the rebuilt top took 47
+minutes with 6 threads (DRC 44) and ended in ``SIGNOFF FAIL`` only on the
+pending row for the static drop, which now passes and was removed. Every
+other check that passed in the first run passes again, and equivalence and
+the RTL comparison now pass too. The open lines are below.
+
+.. code-block:: text
+
+   setup/func/SS   -0.046327 ns, u_report_buffer/drain_report[34]/QN to
+                   u_report_buffer/total_corrected[15][15]/D; 14 of 11378 endpoints
+   hold/func/FF    -0.073251 ns, rpt_valid to u_report_buffer/input_report[34]/D; 37 endpoints
+   hold/func/TT    -0.05091 ns, same path; 34 endpoints
+   hold/func/SS    -0.01009 ns, same path; 19 endpoints
+   port_skew/func/FF/clk  0.07225 ns (at most 0.05), u_report_buffer/input_report[31]/CLK; 24 of 966
+   slew/func/TT    126.19 ps (at most 60), u_report_buffer/drain_report[26]/CLK; 5 of 5293 pins
+   slew/func/SS    22 pins over; worst u_llr_stage3/out_llr[505]/D 0.3888 ns (at most 0.32)
+   levels          build/signoff/sdm_lane/report.json says FAIL
+
+The table below compares the two runs.
+
+===========================  ======================  ======================
+Figure                       Sign-off 1              Sign-off 2
+===========================  ======================  ======================
+Setup slack, SS              -59.2 ps (scan link)    -46.3 ps (report buffer)
+Hold slack, SS / TT / FF     pass / -36.5 / -60.1    -10.1 / -50.9 / -73.3
+Port-register skew, FF       52.7 ps, 8 registers    72.3 ps, 24 registers
+Clock-pin slew at TT         66.1 ps, 2 pins         126.2 ps, 5 pins
+Signal slew pins, SS         53, worst 399 ps        22, worst 389 ps
+Static drop, VDD / VSS       2.95% / 2.62%           1.78% / 1.56%
+Equivalence, RTL             16 lane scan inputs     pass
+DRC, LVS, routing            pass                    pass
+Power at TT                  578.6 mW                578.8 mW
+Cell area                    5,074.4 um2             5,114.9 um2
+===========================  ======================  ======================
+
+The scan link and the static drop are closed. The report buffer's clock is
+now the one cause of every timing and clock miss: the leaf stage of column
+3's plain branch that reaches it (``clkbuf_2_2__f`` and ``clkbuf_2_3__f``
+of ``clock_plain_3``, at the spine) drives its leaf buffers in the east
+column over about 50 um of wire (ten leaves 45 to 60 um away for
+``clkbuf_2_3__f``), which reads about 100 ps at SS. A clock branch of
+their own, placed among them and balanced like the gated branches, is the
+fix this points at. It needs the clock tree stage and everything after it
+again, and was not tried. The own IR split passes (``make ir_split``:
+0.414% + 1.781% = 2.194% against 3%).
+
+5. Not done
+===========
+
+The run was not recorded, since it did not pass. The top is still built on
+the lane of commit 6c327d4, not on the fenced lane of the current flow
+(record Lane placement 6), whose views do not exist yet.
