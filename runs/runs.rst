@@ -438,6 +438,33 @@ each run that decided something.
      - 0
      - 5,114.9
      - top_route_4, drop 1.78%, report buffer clock open
+   * - top
+     - clock tree
+     - -18.0
+     - -181.6
+     - -63.0
+     - .
+     - .
+     - .
+     - top_cts_3, edge columns as branches, port registers -13.7 to +8.9
+   * - top
+     - clock tree, FF
+     - +157.4
+     - 0
+     - -98.9
+     - .
+     - .
+     - .
+     - 
+   * - top
+     - global route
+     - +1.4
+     - 0
+     - -18.6
+     - 0
+     - .
+     - .
+     - top_cts_3, 4 hold buffers, report inputs left
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the

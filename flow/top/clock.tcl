@@ -68,6 +68,14 @@ proc clock_column { x } {
   return 3
 }
 
+# Whether a point lies in the west or east column, outside every lane
+proc in_edge_column { x } {
+  set x [ord::dbu_to_microns $x]
+  set west_edge [lindex [lane_origin 0] 0]
+  set east_edge [expr { [lindex [lane_origin 3] 0] + $::top_lane_width }]
+  return [expr { $x < $west_edge || $x > $east_edge }]
+}
+
 # Clock nets behind the gates on a net, to any depth
 proc gated_nets { net } {
   set found {}
@@ -198,6 +206,7 @@ for { set column 0 } { $column < 4 } { incr column } {
   set plain_buffer [clock_buffer clock_plain_buffer_$column $::top_tap_master \
     [expr { $x + 6.0 }] $y $column_net $plain_net]
   set ::top_branches($column) [list [list [$plain_buffer findITerm A] {}]]
+  set edge_registers {}
   foreach iterm $sinks($column) {
     set inst [$iterm getInst]
     if { [string match ICG* [[$inst getMaster] getName]] } {
@@ -206,12 +215,38 @@ for { set column 0 } { $column < 4 } { incr column } {
       if { [llength $gated] } {
         lappend ::top_branches($column) [list $iterm $gated]
       }
+    } elseif { [in_edge_column [lindex [$inst getLocation] 0]] } {
+      lappend edge_registers $iterm
     } else {
       $iterm connect $plain_net
     }
   }
   lset ::top_branches($column) 0 1 [register_clock_pins $plain_net]
   lappend clock_nets clock_column_$column clock_plain_$column {*}[gated_nets $column_net]
+
+  # Plain registers in the west and east columns get a branch of their own,
+  # rooted among them. On the column's plain tree the report buffer's
+  # registers hung 50 um from their last tree stage, about 100 ps of wire,
+  # and missed hold on the report inputs and the port-skew bound.
+  if { [llength $edge_registers] } {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $edge_registers {
+      lassign [[$iterm getInst] getLocation] register_x register_y
+      set sum_x [expr { $sum_x + $register_x }]
+      set sum_y [expr { $sum_y + $register_y }]
+    }
+    set count [llength $edge_registers]
+    set edge_net [odb::dbNet_create $block clock_edge_$column]
+    set edge_buffer [clock_buffer clock_edge_buffer_$column $::top_tap_master \
+      [ord::dbu_to_microns [expr { $sum_x / $count }]] \
+      [ord::dbu_to_microns [expr { $sum_y / $count }]] $column_net $edge_net]
+    foreach iterm $edge_registers {
+      $iterm connect $edge_net
+    }
+    lappend ::top_branches($column) [list [$edge_buffer findITerm A] [register_clock_pins $edge_net]]
+    lappend clock_nets clock_edge_$column
+  }
   utl::report [format "Clock column %d: tap at x %.1f um, %d lane pins, %d registers and gates" \
     $column $x [llength $lanes($column)] [llength $sinks($column)]]
 }

@@ -185,7 +185,7 @@ global_connect
 # through every later repair, so that the balance measured here holds on the
 # routed wires.
 set fixed_cells [get_cells {clock_root_buffer clock_trunk_* clock_tap_buffer_* clock_lane_buffer_*
-  clock_u_lane*_buffer clock_column_buffer_* clock_plain_buffer_* clock_delay_*}]
+  clock_u_lane*_buffer clock_column_buffer_* clock_plain_buffer_* clock_edge_buffer_* clock_delay_*}]
 set fixed_nets [get_nets {clock_root clock_trunk_* clock_tap_* clock_lane_* clock_u_lane* clock_delay_*}]
 set_dont_touch $fixed_cells
 set_dont_touch $fixed_nets

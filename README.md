@@ -125,8 +125,11 @@ Every open item stands in `signoff/pending` with its figure.
   about 50 um to a star of leaves, takes about 100 ps. Those registers clock
   late against the rest, which sets the top's setup miss (-46.3 ps), the
   hold misses on the 37 report inputs (-73.3 ps at FF), the port-register
-  skew (72.3 ps at FF) and the clock-pin slew (126.2 ps at TT). A clock
-  branch of their own, built and balanced beside them, is the next change.
+  skew (72.3 ps at FF) and the clock-pin slew (126.2 ps at TT). The flow
+  now gives the edge columns' plain registers a clock branch of their own
+  (runs/top_cts_3.rst). Judged through global route on the same placement,
+  the report inputs' hold after repair went from -92.7 ps to -18.6 ps; the
+  top has not been routed or signed off with it.
 - The top's 22 signal pins over the slew limit at SS (worst 388.8 ps), on
   the spine's table-write and symbol stages.
 - The lane built by the current flow (accumulator fences, spare gates, new
