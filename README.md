@@ -22,9 +22,11 @@ a whole `signoff run`. The lane's run (sign-off 3, on the lane of commit
 `6c327d4`) passes static drop, setup and hold at every corner, routing,
 DRC, LVS, equivalence, crossings, the gate runs, coverage and mutants, and
 misses clock-pin slew, signal slew and port-register skew in one
-accumulator. The lane flow now fences each accumulator beside its macro,
-which cures those misses in the project's own reading of the routed lane,
-but that lane has not been through its repair stage or sign-off yet. The
+accumulator. The lane flow now fences each accumulator beside its macro.
+In the project's own reading of that lane's routed wires the accumulators
+are clear, and the clock-pin slew falls to 113.1 ps on 27 pins of two
+slices' metric registers, but that lane has not been through its repair
+stage or sign-off yet. The
 top's second run, on the top rebuilt at commit `5b8aef6` on the views of the
 lane of `6c327d4`, passes static drop (1.78%), routing, DRC, LVS,
 equivalence, crossings, the gate runs, coverage and mutants, and misses
