@@ -159,9 +159,8 @@ global route, and the slice 1 multiplier (``table_word`` to
 Hold at FF on the routed wires misses on the symbol inputs (``in_valid`` to
 ``accumulator_flip``, -26.1 ps), which the new minimum delay of -30 ps asks
 the repair stage to mend. That stage reads both corners in one session and
-took its own worst hold from -8.4 to +6.4 ps there (section 4). Whether that
-clears the -26.1 ps at FF alone was not seen, because the stage was stopped
-before its closing report.
+took its own worst hold from -8.4 to +6.4 ps there (section 4), and read
++7.0 ps after its reroute (section 6). Hold at FF alone was not read.
 
 The early sign-off run on the placed lane accepts the new SDC against the
 port entries of the sign-off configuration:
@@ -171,11 +170,35 @@ port entries of the sign-off configuration:
    PASS  constrained  19 of 19 items passed, 39 s
    PASS  sdc          20 of 20 items passed, 39 s
 
-6. Not done
+6. Repair stage
+===============
+
+The repair stage was then run to its end on the same database from the
+project's checkout, with 8 threads (15:09 to 16:17). Its repair met setup
+and hold in its own view, and the full reroute on the updated guides ended
+with 0 violations after about a dozen passes. Read again on the new wires,
+setup at SS fell to -12.0 ps and 24 pins were over the slew limit, most of
+them scan enable pins of the slice 2 metric registers, as on the top
+(record Top routing 4, section 3):
+
+.. code-block:: text
+
+   worst slack max 6.2          (before the repair, both corners)
+   worst slack min -8.4
+   final |  0 |  33 |  0 | +0.0% |  6.446 |  0.000 | symbol[2]$_DFF_P_/D
+   [INFO DRT-0199]   Number of violations = 0.
+   worst slack max -12.0        (after the reroute)
+   worst slack min 7.0
+
+A full reroute after the repair changes the wires that the repair judged,
+at both levels. A second repair round on the new wires, or a reroute of the
+changed nets alone, is the next step for the repair stage.
+
+7. Not done
 ===========
 
-The repair stage was stopped in its reroute for lack of time, so fill, the final database, GDS, views and the whole sign-off run were not
-made. There is no sign-off figure for this lane (drop, DRC, LVS, power,
+Fill, the final database, GDS, views and the whole sign-off run of this
+lane were not made in time to be recorded. There is no sign-off figure for this lane (drop, DRC, LVS, power,
 port skew, timing after repair). The clock slew and arrivals above are the
 project's own reading on unrepaired wires, not sign-off's. Flat timing of
 both levels was not run again with the new lane or budgets. The remaining
