@@ -133,7 +133,10 @@ Every open item stands in `signoff/pending` with its figure.
   the report inputs' hold after repair went from -92.7 ps to -18.6 ps; the
   top has not been routed or signed off with it.
 - The top's 22 signal pins over the slew limit at SS (worst 388.8 ps), on
-  the spine's table-write and symbol stages.
+  the spine's table-write and symbol stages. At both levels the repair stage
+  on the routed wires is followed by a full reroute, which changes the
+  wires it judged: setup fell back to -46.3 ps at the top and -12.0 ps on
+  the fenced lane after it (runs/top_route_4.rst, runs/lane_place_6.rst).
 - The lane built by the current flow (accumulator fences, spare gates, new
   port budgets) is routed but has not been through its repair stage, GDS or
   sign-off. Its own reading on routed wires leaves 27 clock pins at up to
