@@ -31,3 +31,10 @@ uncertainty_ns = [0.008, 0.030]
 [power]
 macro_mw.fakeregfile_32x46  = 0.6
 macro_mw.fakeregfile_128x64 = 0.9
+
+# Outline, fixed at RTL freeze: the lane sized at the 52% starting
+# utilization of the requirements is 144.288 x 95.040 um (13,713 um2);
+# the bound adds 1% for snapping to the site and track grids
+[[goal]]
+figure = "die_area_um2"
+max    = 13850

@@ -78,3 +78,17 @@ min    = 96
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 18
+
+# Outline, fixed at RTL freeze: four lanes at the 52% starting utilization
+# of the requirements in each row, channels of at most 12 um, the spine and
+# the edge columns give 646.3 x 217.6 um (140,654 um2); the bound adds 1%
+[[goal]]
+figure = "die_area_um2"
+max    = 142100
+
+# A rectangle of about 3:1
+[[goal]]
+figure = "die_aspect_ratio"
+value  = "die_width_um / die_height_um"
+min    = 2.85
+max    = 3.15
