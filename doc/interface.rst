@@ -6,7 +6,8 @@ Okanagan-SDM takes eight dual-polarization symbols per core cycle and returns
 their 96 six-bit log-likelihood ratios (LLRs) 18 cycles later. Symbol k is
 demapped by lane partition ``u_lane<k>``. This document gives everything that
 is visible at the ports of ``sdm_top`` and of the lane partition ``sdm_lane``,
-and at the register ring, to the bit.
+and at the register ring, to the bit. Sections 1 to 8 describe revision A,
+the design at RTL freeze, and section 9 gives revision B, the late change.
 
 1. Ports
 ========
@@ -412,3 +413,41 @@ Two ring writes closer than 400 ns         The second may be refused
 Frame end while the estimator is busy      Cannot occur (section 4.4)
 Report in the frame start window           Counts for either frame (section 5.2)
 =========================================  ======================================
+
+9. Revisions
+============
+
+9.1 Revision B
+--------------
+
+Revision B changes only the statistics that each lane accumulates (section
+4.2). Pilot symbols no longer update them, and the squared-error field
+saturates instead of wrapping. The table below lists the two changes.
+
+===========================  ===============================  ====================================
+Item                         Revision A                       Revision B
+===========================  ===============================  ====================================
+Symbol with ``PILOT`` set    adds 1 to COUNT and ``e^2`` to   leaves COUNT and SQERR unchanged in
+                             SQERR in each dimension          every dimension
+SQERR                        sum of ``e^2``, modulo 2^20      sum of ``e^2``, held at 2^20 - 1
+                                                              once it reaches that value
+===========================  ===============================  ====================================
+
+Saturation applies to every update, including updates to one entry in
+consecutive cycles (section 8). A saturated field stays at 2^20 - 1 until
+the readout clears it. COUNT still cannot wrap within a frame.
+
+Revision B acts from frame 0 after a core reset. The first tables that
+differ from revision A are those estimated from frame 0, which are in use
+from frame 2 (section 4.4).
+
+The following are unchanged:
+
+* Every dimension still counts, per frame, each pilot symbol presented
+  outside its own readout slot, and ``PILOT0`` to ``PILOT3`` show the sums as
+  before.
+* The readout windows, the order of the readout stream and the spine's
+  19-bit and 23-bit sums. Eight saturated fields sum to 8 x (2^20 - 1),
+  which is below 2^23.
+* The estimator, the tables, the ports of both levels, the register ring,
+  the report channel and the resets.
