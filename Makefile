@@ -21,3 +21,4 @@ include flow/top.mk
 include flow/checks.mk
 include flow/signoff.mk
 -include flow/ci.mk
+-include flow/eco.mk
