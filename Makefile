@@ -18,6 +18,7 @@ export FLOW_HOME
 
 include flow/lane.mk
 include flow/top.mk
+include flow/handoff.mk
 include flow/checks.mk
 include flow/signoff.mk
 -include flow/ci.mk
