@@ -10,26 +10,32 @@ credits) lies on the east edge. What the block does at its ports is specified
 in the Okanagan-SDM interface specification. Its structure and budgets are
 derived in the Okanagan-SDM design plan.
 
-No layout of the block has been built yet. The outline, pin spans and power
-figures below are estimates from the plan, and the views of section 10 exist
-only once make has built them.
+The views and figures in these notes come from two layouts. Top run 4 is the
+top's final database of record Top routing 4, built with the flow of commit
+``5b8aef6`` on the views of the lane of commit ``6c327d4``, and top sign-off 2
+is its whole sign-off run (same record, section 4). Lane sign-off 3 is the
+lane's run on that lane (record Lane sign-off 2 and 3). The block is not
+signed off. The misses that concern the chip are listed in section 11, and
+figures that rest on the register files' typical-only views are estimates
+(section 10).
 
 1. Outline and edges
 ====================
 
-The block is about 529 x 175 um. Its signals route on M1 to M7, and M8 and M9
-carry its power mesh, so chip signals must route around the block. It may be
-placed in R0 or MX, which keep the edge roles. The pins are divided between the
-edges as the table below shows.
+The block is 646.326 x 217.620 um (top run 4, LEF abstract). Its signals route
+on M1 to M7, and M8 and M9 carry its power mesh. The abstract obstructs M1 to
+M9 over the block, so chip wiring must stay off the outline. The block
+may be placed in R0 or MX, which keep the edge roles. The pins are divided
+between the edges as the table below shows.
 
-=======  =====  ===========  ==============================================
-Edge     Pins   Span (um)    Interfaces
-=======  =====  ===========  ==============================================
-west     347    about 52     symbols, register ring, clocks, resets, scan
-east     615    about 90     LLRs, FEC reports, report credit
-north    0      .            .
-south    0      .            .
-=======  =====  ===========  ==============================================
+=======  =====  ==============================================
+Edge     Pins   Interfaces
+=======  =====  ==============================================
+west     347    symbols, register ring, clocks, resets, scan
+east     615    LLRs, FEC reports, report credit
+north    0      .
+south    0      .
+=======  =====  ==============================================
 
 2. Ports and budgets
 ====================
@@ -37,9 +43,7 @@ south    0      .            .
 The ports are listed in the table below with the budgets that the block was
 built to. A budget is the time in ps that the chip may take outside the block
 (input) or needs outside it (output), counted from the mean clock arrival at
-the block's port registers. The block's Liberty view includes its clock
-insertion delay, so the chip times these paths with that view. Every minimum
-delay is 0.
+the block's port registers (section 4). Every minimum delay is 0.
 
 ================================  =====  ====  ============  ========  ================
 Ports                             Dir    Edge  Clock         Budget    Assumed
@@ -66,126 +70,160 @@ Ports                             Dir    Edge  Clock         Budget    Assumed
 The functional budgets of the symbol, FEC-side and ring ports are the
 specification's. The driver is ``BUFx4_ASAP7_75t_R``, and a weaker driver or a
 larger load must be timed by the chip. In shift mode every port has a budget of
-4000 ps against the 10 ns shift clocks.
+4000 ps against the 10 ns shift clocks. Both resets are bounded only to the
+first synchroniser stage inside, one period of their own clock.
 
-3. Pin order
-============
+3. Pins
+=======
 
-All pins are on M4, three tracks (0.144 um) apart. ``clk`` on the west edge and
-``llr_valid`` on the east edge lie on the spine's centre line, and the symbol
-and LLR buses of the north lanes run north from it and those of the south lanes
-south. The order is given in the table below, from north to south. The exact
-coordinates are those of the block's LEF.
+Every signal pin is a rectangle on M4 at the die edge, three tracks apart
+along the west and east edges. The pins are listed in the table below from
+north to south, as top run 4's LEF abstract places them. Positions are the
+pin centres along the edge, measured from the block's lower left corner, and
+a bus runs from its first to its last bit at the pitch given.
 
-=======  =====================================================================
-Edge     North to south
-=======  =====================================================================
-west     ``scan_out[4]``, ``scan_in[4]``, ``ring_out_data[15:0]``,
-         ``ring_out_valid``, ``ring_in_data[15:0]``, ``ring_in_valid``,
-         ``ring_rst_n``, ``ring_clk``, gap, ``sym_data[147:0]`` (symbols 0 to
-         3), ``sym_valid``, ``clk``, ``rst_n``, ``sym_data[148]`` to
-         ``sym_data[295]`` (symbols 4 to 7), gap, ``scan_en``, ``test_mode``,
-         ``scan_in[0]`` to ``scan_in[3]``, ``scan_out[0]`` to ``scan_out[3]``
-east     ``rpt_credit``, ``rpt_checked[15:0]``, ``rpt_corrected[15:0]``,
-         ``rpt_sc[3:0]``, ``rpt_valid``, gap, ``llr_data[287:0]`` (lanes 0 to
-         3), ``llr_valid``, ``llr_data[288]`` to ``llr_data[575]`` (lanes 4
-         to 7)
-=======  =====================================================================
+.. include:: ../handoff/sdm_top/sdm_top_pins.rst
+
+``clk`` on the west edge and ``llr_valid`` on the east edge lie on the spine's
+centre line (y = 108.828 um). The symbols and LLRs of the north lanes lie
+north of it and those of the south lanes south of it. The power pins are the
+M9 straps of the mesh (section 8), 1.75 um wide across the full height of the
+block, 117 for ``VDD`` and 116 for ``VSS``.
 
 4. Clocks
 =========
 
 ``clk`` (1.0 GHz) enters at the west edge beside the spine and feeds a trunk
 along the spine, with one tap for each column of lanes. ``ring_clk`` (200 MHz)
-is asynchronous to ``clk`` and also enters at the west edge. The ring is synchronous from node to node, so
-``ring_clk`` must reach neighbouring nodes with a skew that the 2250 ps ring
-budgets can absorb. In scan shift every clock runs at 100 MHz.
+is asynchronous to ``clk``, enters at the west edge and drives a small tree in
+the west column. In scan shift every clock runs at 100 MHz.
 
-5. Resets
-=========
+The port budgets of section 2 count from the mean clock arrival at the port
+registers, so they assume the insertion delay that the table below gives.
+The figures were read with OpenSTA from top run 4 with its extracted
+parasitics, one corner a session, from the clock pin with an ideal edge (no
+driving cell), as the Liberty views are written. A register's arrival is
+midway between its early and late edge. Port registers are those that an
+input with a budget reaches, or that drive an output, through logic alone.
 
-Both resets are active low and asynchronous at the pins, and each is
-synchronised inside in its own domain. Their minimum lengths are given in the
-table below, with both clocks running.
+.. include:: ../handoff/sdm_top/sdm_top_clock.rst
 
-================  ======================  ==========================================
-Reset             Minimum length          Effect of the reset alone
-================  ======================  ==========================================
-``rst_n``         16 ``clk`` cycles       core to its reset state, ring keeps
-                                          forwarding
-``ring_rst_n``    4 ``ring_clk`` cycles   ring node cleared, core and its registers
-                                          unchanged
-================  ======================  ==========================================
+The Liberty views carry this insertion delay in their arcs, so the chip can
+time the interfaces with them directly. A chip that budgets the interfaces
+instead must clock the block's ``clk`` pin earlier than the neighbouring
+registers by the mean arrival of the corner. ``ring_clk`` must reach
+neighbouring ring nodes with a skew that the 2250 ps ring budgets absorb.
 
-After ``rst_n`` rises the block initialises its tables and accumulators.
-Symbols presented in the first 140 cycles are dropped, and symbols are accepted
-from cycle 256 (interface specification, section 7.2). STATUS bit 0 shows when
-symbols are accepted. ``ring_out_valid`` is low while ``ring_rst_n`` is low.
+5. Resets and report credits
+============================
 
-6. FEC side
-===========
+Both resets are active low, asynchronous at the pins and synchronised inside
+in their own domain. Their minimum lengths, with both clocks running, are
+given in the interface specification, section 7.1. A core reset alone leaves
+the ring forwarding, and a ring reset alone leaves the core and its registers
+unchanged (sections 7.2 and 7.3). The chip must bring the block up in the
+order below.
 
-``llr_valid`` marks the 96 LLRs of one symbol cycle, 18 cycles after the
-symbols, equally for every lane. The report channel is credit based with a
-buffer depth of 4 (interface specification, section 5). ``rpt_credit`` is low
-while the core is in reset, and a report presented then is not taken. After
-``rst_n`` rises the block returns its 4 credits, the first no earlier than
-cycle 200 and the last by cycle 300.
+#. Run ``clk`` and ``ring_clk``, and hold ``rst_n`` and ``ring_rst_n`` low for
+   at least their minimum lengths.
+#. Reset the decoder's credit count for this block together with ``rst_n``.
+   The block's credit count restarts at zero with its core reset.
+#. Release the resets. The block initialises its tables and accumulators and
+   then returns its report credits as single pulses on ``rpt_credit``, in
+   the window of section 5.1. The decoder must be counting credits from the
+   start of that window, since a missed pulse is lost for good and the
+   channel then runs with fewer reports in flight.
+#. Send symbols once STATUS bit 0 reads 1, or from the cycle after ``rst_n``
+   rises that section 7.2 gives for acceptance. Symbols sent earlier may be
+   dropped.
 
-The decoder's credit count restarts at zero with this block's core reset. The
-chip must therefore reset the decoder's count for this block whenever
-``rst_n`` is asserted, and the decoder must be counting credits by cycle 200
-after ``rst_n`` rises. A credit pulse that the decoder misses is lost for good,
-and the channel then runs with fewer reports in flight.
+``llr_valid`` marks the 96 LLRs of one symbol cycle, a fixed number of cycles
+after the symbols and equally for every lane (section 2.4). A report uses one
+credit, and the block returns one credit for each report that it takes
+(section 5.1).
 
-7. Register ring
+6. Register ring
 ================
 
 The ring node lies in the block's west column, between ``ring_in_*`` and
-``ring_out_*``, and passes every word on one ``ring_clk`` cycle later. The
-chip chains the 16 blocks' nodes into one ring. To reach a node with p other
-nodes between it and the ring master, a packet carries ``HOP`` = p in its
-header. Each node that it passes lowers ``HOP`` by one, and the node that
-receives it with ``HOP`` = 0 serves it and sets ``DONE``. The 5-bit field
-reaches the first 32 nodes after the master, and a served packet travels on
-unchanged to the master. Every block returns the same ``ID`` (0x5D40), so a block is told apart only by
-its position. A write that arrives within 400 ns of the previous write to the
-same block may come back ``REFUSED``, and the master must send it again. The
-packet format and registers are in the interface specification, section 6.
+``ring_out_*``, and passes every word on one ``ring_clk`` cycle later. The chip
+chains the 16 blocks' nodes into one ring and addresses each block by its
+position with the ``HOP`` field, because every block returns the same ``ID``.
+A write that comes back ``REFUSED`` must be sent again. The packet format, the
+registers and the spacing of writes are given in the interface specification,
+section 6.
 
-8. Scan
+7. Scan
 =======
 
-The block has five scan chains, which the table below lists. Chains never mix
-clock domains.
+The block has five scan chains, and no chain mixes clock domains. The table
+below gives each chain's ports, clock and length, from the chain lists that
+the flow wrote for top run 4 and for its lane (``scan_chains.txt`` of the top,
+``3_3_scan_chains.txt`` of the lane). Each core chain passes both chains of
+two lanes.
 
-=====  ============  =====================================================
-Chain  Clock         Contents
-=====  ============  =====================================================
-0..3   ``clk``       chain c passes lanes c and c + 4 (two chains each) and
-                     part of the top's ``clk`` registers
-4      ``ring_clk``  the ring node and the ring side of the handshake
-=====  ============  =====================================================
+.. include:: ../handoff/sdm_top/sdm_top_scan.rst
 
-In shift the chip holds ``scan_en`` and ``test_mode`` at 1, and in functional
-mode at 0. ``test_mode`` and ``scan_en`` also open every clock gate. The kit's
-scan flip-flops have only an inverted output, so the data inverts at every
-stage, and the chain lengths are those of the netlist after stitching.
+Shift runs at 100 MHz on both clocks, as the shift constraints set them. The
+values of the test controls in each mode are given in the table below.
 
-9. Power
+=============  ===========  =============
+Mode           ``scan_en``  ``test_mode``
+=============  ===========  =============
+functional     0            0
+scan shift     1            1
+=============  ===========  =============
+
+``test_mode`` and ``scan_en`` both open every clock gate. The kit's scan
+flip-flops have only an inverted output, so the data inverts at every stage.
+Every chain of top run 4 was shifted through on the final netlists of both
+levels with no wrong bit (``make scan_flush_top``, record Top routing 4,
+section 2). The hand-off constrains only the two modes above, and a capture
+mode has no constraint set of its own.
+
+8. Power
 ========
 
-The block's grid ends in an M8 and M9 mesh, which is fed at 16 um bumps, each
-rail's bumps 50 um apart. Each pad joins the three M9 straps of its rail that
-lie under it. The top's grid script writes the feed points to
-``sdm_top_bumps.txt`` in the top's results for the drop analysis, and
-``make top_power_sources`` copies them into the top's sign-off file.
-The chip must feed the mesh at those positions, or better. The
-static drop inside the block is held to 3% of the supply, 0.5% in the lanes
-and 2.5% in the top's grid, and the chip's own drop to the bumps adds to it.
+The block's grid ends in an M8 and M9 mesh with one 1.75 um strap of each rail
+every 5.556 um. It is fed at 16 um bumps, which the top's floorplan places
+as the table below gives for top run 4. Each pad joins the three M9 straps of
+its rail that lie under it.
 
-The SRAM power assumptions are the specification's and rest on typical-only
-macro views, so they are estimates. They are totalled in the table below.
+=======  ====  =================================  ===================
+Rail     Pads  Pad centres x (um)                 Pad centres y (um)
+=======  ====  =================================  ===================
+``VDD``  65    10.663 to 610.663, every 50 um     8.81 to 208.81,
+                                                  every 50 um
+``VSS``  65    35.663 to 635.663, every 50 um     8.81 to 208.81,
+                                                  every 50 um
+=======  ====  =================================  ===================
+
+The drop analysis feeds each rail at 1,677 points on the M9 straps under its
+pads, 2 um apart. The floorplan writes them to ``sdm_top_bumps.txt`` in the
+top's results, and ``make top_power_sources`` writes them into the power
+table of the top's sign-off configuration. The chip must feed the mesh at
+those positions, or more densely.
+
+The specification allows a static drop of 3% per rail, shared as 0.5% in the
+lanes and 2.5% in the top's grid, and the chip's own drop to the bumps adds
+to it. The figures of the analysis are given in the table below.
+
+=============================  ================  ==========================
+Figure                         Value             Run
+=============================  ================  ==========================
+Block power at TT, workload    578.8 mW          top sign-off 2
+Lane power at TT, workload     70.14 mW          lane sign-off 3
+Register files in one lane     50.1 mW           lane sign-off 3
+Static drop, lane              0.414%            lane sign-off 3
+Static drop, top, VDD / VSS    1.78% / 1.56%     top sign-off 2
+Both levels, worst rail        2.19%             ``make ir_split``
+=============================  ================  ==========================
+
+The block power counts each lane at the power of its own run. A lane's
+register files are counted at their Liberty power in the workload (about
+5.5 mW each) plus the specification's assumptions, which are totalled in the
+table below. At 0.7 V the block of top sign-off 2 draws about 0.83 A on
+each rail.
 
 ======================  =============  ===========  ===========  ============
 Macro                   Count          Each         Per block    16 blocks
@@ -195,34 +233,90 @@ Macro                   Count          Each         Per block    16 blocks
 Total                   64             .            48.0 mW      768.0 mW
 ======================  =============  ===========  ===========  ============
 
-The cell power comes from the workload run on the final netlist, which has not
-been made yet.
+9. Hand-off views
+=================
 
-10. Hand-off views
-==================
+``make top_handoff`` writes the views from the top's final database into
+``build/sdm_top/handoff/``. The top on the changed lane passes its own build
+folder, lane views and output folder (``HANDOFF_TOP_BUILD``,
+``HANDOFF_LANE_VIEWS``, ``HANDOFF_DIR``). The views are listed in the table
+below.
 
-``make handoff`` collects the views from the final routed databases of both
-levels into ``build/handoff/``. They are listed in the table below.
+=====================  ===============================  ===========================
+View                   Files                            Made from
+=====================  ===============================  ===========================
+LEF abstract           ``sdm_top.lef``                  final database, slow session
+Liberty, SS, TT, FF    ``sdm_top_slow.lib``,            final database and its
+                       ``sdm_top_typical.lib``,         extraction, one session a
+                       ``sdm_top_fast.lib``             corner
+SDC, both modes        ``sdm_top_func.sdc``,            ``constraints/``, with the
+                       ``sdm_top_shift.sdc``            budgets' reference registers
+                                                        written out
+Netlists               ``sdm_top.v``, ``sdm_lane.v``    final netlists of both levels
+SPEF, SS, TT, FF       ``sdm_top_slow.spef``,           ``extract_parasitics`` on the
+                       ``sdm_top_typical.spef``,        final database
+                       ``sdm_top_fast.spef``
+GDS                    ``sdm_top.gds``                  final layout, lane merged
+=====================  ===============================  ===========================
 
-==============  ================================================  ==========================
-View            Files                                             Source
-==============  ================================================  ==========================
-GDS             ``sdm_top.gds``, ``sdm_lane.gds``                 final layout of each level
-LEF             ``sdm_top.lef``                                   abstract of the top
-Liberty         ``sdm_top_slow.lib``, ``sdm_top_fast.lib``        timing model, one corner
-                                                                  per view
-Netlist         ``sdm_top.v``, ``sdm_lane.v``                     final netlist of each level
-SPEF            ``sdm_top.spef``, ``sdm_lane.spef``               extracted parasitics
-SDC             ``sdm_top_func.sdc``, ``sdm_top_shift.sdc``       ``constraints/``
-==============  ================================================  ==========================
+The Liberty views are written from the functional constraints without a
+driving cell, because ``write_timing_model`` would count that cell into every
+arc, and with the scan controls free, so the views keep the scan arcs. The SDC
+files stand alone. The block's own constraints count the port budgets from
+the register nearest the mean clock arrival, which a helper of the sign-off
+tool finds on the layout. The hand-off names that register in each file, as chosen on top
+run 4 with all three corners loaded, and each file must read without a
+warning on ``sdm_top.v``. ``make top_handoff_sdc_broken`` shows that a missing
+register fails that check.
 
-The Liberty views are written from a constraint set without a driving cell on
-the clock port, because the timing model would otherwise count that cell into
-every arc. The late change is delivered as its own script and patch in
-``eco/``, and ``make signoff`` rebuilds both levels with it from a clean
-checkout.
+The kit has one set of extraction rules, so the three SPEF files hold the
+same values, and the corners differ only in their cells. The SPEF covers the
+top's own nets. The lanes are timed by their Liberty views in the top's
+models.
 
-11. Integrator's tasks
+The LEF, the Liberty and SDC files and the tables in these notes are kept in
+``handoff/sdm_top/``, each with a first line that names its make target. The
+sign-off run of the top compares them with the ones just built, so a rebuilt
+top whose views differ fails until ``make top_handoff_copy`` has renewed them
+and these notes have been read again.
+
+10. Estimates from the register files
+=====================================
+
+The register files have a typical Liberty view only, and no layout. That
+leaves the following as estimates:
+
+* The lanes' timing around the macros at SS and FF (table reads and the
+  accumulator loops), which uses the typical arcs with a 10% derate. The
+  top's Liberty arcs end at registers of the top, since every lane pin is
+  registered, so no top interface arc passes through a register file.
+* The power of the register files and everything built on it, namely the
+  block power and both static drops of section 8.
+* The GDS, which holds an empty cell for each of the 64 register files. The
+  chip must place the real memories' layout there, and DRC and LVS inside
+  those cells are not covered.
+
+11. Open items at hand-off
+==========================
+
+The hand-off views come from the best routed database, which is not signed
+off. Top sign-off 2 leaves the misses in the table below, all in the report
+buffer, whose registers are clocked late by one leaf stage of column 3's
+branch.
+
+=================================  ======================  =====================
+Miss                               Value                   Effect on the chip
+=================================  ======================  =====================
+Hold on ``rpt_*`` inputs, FF       -73.3 ps, 37 endpoints  the decoder's report
+                                                           data must hold that
+                                                           much past the edge
+Setup inside the report buffer,    -46.3 ps                none at the ports
+SS
+Port-register skew, FF             72.3 ps, 24 registers   part of the hold miss
+Clock-pin slew at TT               126.2 ps, 5 pins        none at the ports
+=================================  ======================  =====================
+
+12. Integrator's tasks
 ======================
 
 The chip integration must do the following:
@@ -231,13 +325,10 @@ The chip integration must do the following:
    toward the FEC decoder, and route no signal over it.
 #. Drive ``clk`` and ``ring_clk`` to their west pins, and time every interface
    path with the block's Liberty views against the budgets of section 2.
-#. Hold ``rst_n`` and ``ring_rst_n`` for their minimum lengths with both clocks
-   running, and send symbols only once STATUS bit 0 is set or 256 cycles after
-   ``rst_n`` rises.
-#. Reset the decoder's credit count with this block's ``rst_n`` and have it
-   counting by cycle 200 after ``rst_n`` rises.
+#. Bring the block up in the order of section 5.
 #. Chain the ring nodes, address each block by its position with ``HOP``, and
    send a refused write again.
 #. Connect the five scan chains to the chip's scan controller by clock domain.
 #. Feed the power mesh at the block's bump positions and add the chip's own
    drop to the block's 3%.
+#. Put the real register files' layout in place of the empty cells.
