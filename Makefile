@@ -17,6 +17,7 @@ export FLOW_HOME
 .DELETE_ON_ERROR:
 
 include flow/lane.mk
+include flow/lane_eco.mk
 include flow/top.mk
 include flow/handoff.mk
 include flow/checks.mk

@@ -1,0 +1,95 @@
+# ============================================================================
+# lane_eco.mk : late change on the routed lane
+# ============================================================================
+
+LANE_ECO_BUILD   ?= $(CURDIR)/build/sdm_lane_eco
+LANE_ECO_FROM    ?= $(LANE_RESULTS)
+LANE_ECO_SOURCE  := $(LANE_ECO_BUILD)/src
+LANE_ECO_SYNTH   := $(LANE_ECO_BUILD)/synth/results/asap7/sdm_lane/base
+LANE_ECO_RESULTS := $(LANE_ECO_BUILD)/results/asap7/sdm_lane/base
+LANE_ECO_REPORTS := $(LANE_ECO_BUILD)/reports/asap7/sdm_lane/base
+LANE_ECO_VIEWS   := $(LANE_ECO_BUILD)/views
+
+LANE_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_ECO_BUILD) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+LANE_ECO_RUN = $(LANE_ECO_ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
+
+# The patched copy of the lane's sources, in the order of the lane's own list
+LANE_ECO_VERILOG = $(addprefix $(LANE_ECO_SOURCE)/,rtl/common/sdm_pkg.sv \
+  $(filter-out %/sdm_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) $(sort $(wildcard rtl/lane/*.sv)))
+
+LANE_ECO_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib* \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_*.lib
+
+.PHONY: lane_eco lane_eco_synth lane_eco_views lane_eco_loops lane_eco_clean
+
+lane_eco:       $(LANE_ECO_RESULTS)/6_final.gds lane_eco_loops
+lane_eco_synth: $(LANE_ECO_SYNTH)/1_2_yosys.v
+lane_eco_views: $(LANE_ECO_VIEWS)/READY
+lane_eco_loops: $(LANE_ECO_REPORTS)/eco_start_loops.txt $(LANE_ECO_REPORTS)/6_final_loops.txt
+
+# ============================================================================
+# Patched netlist
+# ============================================================================
+
+$(LANE_ECO_SOURCE)/PATCHED: eco/late_change.patch $(LANE_SOURCES)
+	rm -rf $(LANE_ECO_SOURCE)
+	mkdir -p $(LANE_ECO_SOURCE)
+	cp -r rtl $(LANE_ECO_SOURCE)/
+	patch -p1 -d $(LANE_ECO_SOURCE) < eco/late_change.patch
+	touch $@
+
+$(LANE_ECO_SYNTH)/1_2_yosys.v: $(LANE_ECO_SOURCE)/PATCHED
+	$(MAKE) --no-print-directory lane_synth LANE_BUILD=$(LANE_ECO_BUILD)/synth \
+	  LANE_VERILOG='$(LANE_ECO_VERILOG)'
+
+# ============================================================================
+# Change on the routed lane
+# ============================================================================
+
+# The lane's final database is copied in, so that the flow's steps find
+# every input in the stage's own results
+$(LANE_ECO_RESULTS)/eco_start.odb: $(LANE_ECO_FROM)/6_final.odb
+	mkdir -p $(LANE_ECO_RESULTS)
+	cp $(LANE_ECO_FROM)/6_final.sdc $(LANE_ECO_RESULTS)/eco_start.sdc
+	cp $< $@
+
+$(LANE_ECO_RESULTS)/eco_patch.tcl: $(LANE_ECO_FROM)/1_2_yosys.v $(LANE_ECO_SYNTH)/1_2_yosys.v \
+  flow/lane_eco/patch.py
+	mkdir -p $(LANE_ECO_RESULTS) $(LANE_ECO_REPORTS)
+	python3 flow/lane_eco/patch.py --frozen $(LANE_ECO_FROM)/1_2_yosys.v \
+	  --patched $(LANE_ECO_SYNTH)/1_2_yosys.v --liberty $(LANE_ECO_LIBERTY) \
+	  --output $@ | tee $(LANE_ECO_REPORTS)/eco_patch.txt
+
+$(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_ECO_RESULTS)/eco_start.odb $(LANE_ECO_RESULTS)/eco_patch.tcl \
+  flow/lane_eco/eco.tcl
+	$(call LANE_ECO_RUN,$(CURDIR)/flow/lane_eco/eco.tcl,6_eco) \
+	  ECO_PATCH=$(LANE_ECO_RESULTS)/eco_patch.tcl
+
+# The stock final step writes the database, DEF, netlist and SPEF
+$(LANE_ECO_RESULTS)/6_final.odb: $(LANE_ECO_RESULTS)/6_1_fill.odb
+	$(LANE_ECO_ORFS) do-6_report
+	cp $(LANE_ECO_RESULTS)/6_1_fill.sdc $(LANE_ECO_RESULTS)/6_final.sdc
+
+$(LANE_ECO_RESULTS)/6_final.gds: $(LANE_ECO_RESULTS)/6_final.odb
+	$(LANE_ECO_ORFS) do-gds GDS_ALLOW_EMPTY='fake.*'
+
+# ============================================================================
+# Loops and views
+# ============================================================================
+
+$(LANE_ECO_REPORTS)/%_loops.txt: $(LANE_ECO_RESULTS)/%.odb flow/lane_eco/timing.tcl
+	$(call LANE_ECO_RUN,$(CURDIR)/flow/lane_eco/timing.tcl,$*_loops) TIMING_STAGE=$*
+
+# One corner a session, as for the lane's own views
+$(LANE_ECO_VIEWS)/READY: $(LANE_ECO_RESULTS)/6_final.odb flow/lane/abstract.tcl constraints/sdm_lane_func.sdc
+	mkdir -p $(LANE_ECO_VIEWS)
+	$(foreach corner,fast typical slow,$(call LANE_ECO_RUN,$(CURDIR)/flow/lane/abstract.tcl,7_abstract_$(corner)) \
+	  CORNERS=$(corner) VIEW_STAGE=6_final LANE_VIEWS=$(LANE_ECO_VIEWS) &&) true
+	date -u +%Y-%m-%dT%H:%M:%SZ > $@
+
+lane_eco_clean:
+	rm -rf $(LANE_ECO_BUILD)/results $(LANE_ECO_BUILD)/logs $(LANE_ECO_BUILD)/reports \
+	  $(LANE_ECO_BUILD)/objects $(LANE_ECO_VIEWS)

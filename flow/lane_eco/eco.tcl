@@ -1,0 +1,401 @@
+# ============================================================================
+# eco.tcl : late change patched into the routed lane
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_start.odb eco_start.sdc
+source $::env(ECO_PATCH)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set changed_nets [dict create]
+
+# ============================================================================
+# Patch references
+# ============================================================================
+
+proc output_iterm { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# A frozen net is named by its driver's pin, or by the net's name where
+# repair has replaced the driver. Buffers on it do not change its value.
+proc frozen_net { candidates } {
+  set block [ord::get_db_block]
+  foreach candidate $candidates {
+    lassign $candidate kind name pin net_name
+    if { $kind eq "port" } {
+      set bterm [$block findBTerm $name]
+      if { $bterm ne "NULL" && [$bterm getNet] ne "NULL" } {
+        return [$bterm getNet]
+      }
+      continue
+    }
+    set inst [$block findInst $name]
+    if { $inst ne "NULL" } {
+      set iterm [$inst findITerm $pin]
+      if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
+        return [$iterm getNet]
+      }
+    }
+  }
+  foreach candidate $candidates {
+    lassign $candidate kind name pin net_name
+    if { $kind eq "pin" } {
+      set net [$block findNet $net_name]
+      if { $net ne "NULL" && [$net getFirstOutput] ne "NULL" } {
+        return $net
+      }
+    }
+  }
+  utl::error FLW 501 "No net in the database for [lindex $candidates 0]."
+}
+
+proc mark_changed { net } {
+  dict set ::changed_nets [$net getName] 1
+}
+
+# ============================================================================
+# Fences and spare gates
+# ============================================================================
+
+proc cell_family { master_name } {
+  regexp {^([A-Z]+[0-9]*)x} $master_name -> family
+  return $family
+}
+
+# A spare is unused while its inputs hang on a tie cell's net
+proc is_free_spare { inst } {
+  if { ![$inst isDoNotTouch] } {
+    return 0
+  }
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net eq "NULL" } {
+      return 0
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]] } {
+      return 0
+    }
+    incr inputs
+  }
+  return [expr { $inputs > 0 }]
+}
+
+set spares [dict create]
+foreach group [$block getGroups] {
+  if { [$group getRegion] eq "NULL" } {
+    continue
+  }
+  foreach inst [$group getInsts] {
+    if { [is_free_spare $inst] } {
+      dict lappend spares [$group getName] $inst
+    }
+  }
+  utl::report "Free spares in [$group getName]: [llength [dict get $spares [$group getName]]]"
+}
+
+proc fence_box { group } {
+  return [lindex [[$group getRegion] getBoundaries] 0]
+}
+
+proc inside_fence { group x y width height } {
+  set box [fence_box $group]
+  set x [expr { max([$box xMin], min($x, [$box xMax] - $width)) }]
+  set y [expr { max([$box yMin], min($y, [$box yMax] - $height)) }]
+  return [list $x $y]
+}
+
+# ============================================================================
+# Patch
+# ============================================================================
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+set new_nets [dict create]
+set placed [dict create]
+set added {}
+set reused {}
+set removed_ties {}
+
+# The global router keeps the nets that it marks as changed, so nets and
+# ties are destroyed only once it has rerouted them
+set empty_nets {}
+set unused_ties {}
+set index 0
+
+foreach entry $eco_cells {
+  lassign $entry cell master pin owner connections
+  set owner_inst [$block findInst $owner]
+  if { $owner_inst eq "NULL" } {
+    utl::error FLW 502 "Register $owner is not in the database."
+  }
+  set group [$owner_inst getGroup]
+  if { $group eq "NULL" } {
+    utl::error FLW 503 "Register $owner is in no fence."
+  }
+  set fence [$group getName]
+  set prefix [string map {fence eco} $fence]
+
+  # Inputs first, so that the cell goes to the middle of its drivers and
+  # its register
+  set inputs {}
+  set points [list [$owner_inst getLocation]]
+  foreach connection $connections {
+    lassign $connection input_pin reference
+    lassign $reference kind value
+    if { $kind eq "new" } {
+      set net [dict get $new_nets $value]
+      lappend points [dict get $placed $value]
+    } else {
+      set net [frozen_net $value]
+      set driver [$net getFirstOutput]
+      if { $driver ne "NULL" } {
+        lappend points [[$driver getInst] getLocation]
+      }
+    }
+    lappend inputs $input_pin $net
+  }
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr { $x + [lindex $point 0] }]
+    set y [expr { $y + [lindex $point 1] }]
+  }
+  set x [expr { $x / [llength $points] }]
+  set y [expr { $y / [llength $points] }]
+
+  # Nearest free spare of the same function, else a new cell
+  set family [cell_family $master]
+  set inst ""
+  set best 0
+  if { [dict exists $spares $fence] } {
+    foreach spare [dict get $spares $fence] {
+      if { [cell_family [[$spare getMaster] getName]] ne $family } {
+        continue
+      }
+      lassign [$spare getLocation] spare_x spare_y
+      set distance [expr { abs($spare_x - $x) + abs($spare_y - $y) }]
+      if { $inst eq "" || $distance < $best } {
+        set inst $spare
+        set best $distance
+      }
+    }
+  }
+
+  if { $inst ne "" } {
+    dict set spares $fence [lsearch -all -inline -not -exact [dict get $spares $fence] $inst]
+    $inst setDoNotTouch 0
+    set tie_nets {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend tie_nets [$iterm getNet]
+      }
+    }
+    foreach tie_net [lsort -unique $tie_nets] {
+      set tie [[$tie_net getFirstOutput] getInst]
+      $tie_net setDoNotTouch 0
+      $tie setDoNotTouch 0
+      lappend removed_ties [$tie getName] [[$tie getMaster] getName]
+      foreach iterm [$tie_net getITerms] {
+        if { [$iterm getInst] ne $tie } {
+          $iterm disconnect
+        }
+      }
+      lappend empty_nets $tie_net
+      lappend unused_ties $tie
+    }
+    lappend reused [list [$inst getName] [[$inst getMaster] getName] $cell $master]
+  } else {
+    set inst [odb::dbInst_create $block [$db findMaster $master] "${prefix}_$index"]
+    if { $inst eq "NULL" } {
+      utl::error FLW 504 "Cell $master is not in the library."
+    }
+    lassign [inside_fence $group $x $y [[$inst getMaster] getWidth] [[$inst getMaster] getHeight]] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $group addInst $inst
+    lappend added [list [$inst getName] $master $cell]
+  }
+
+  foreach {input_pin net} $inputs {
+    [$inst findITerm $input_pin] connect $net
+    mark_changed $net
+  }
+  set output [odb::dbNet_create $block "${prefix}_net_$index"]
+  [$inst findITerm $pin] connect $output
+  dict set new_nets $cell $output
+  dict set placed $cell [$inst getLocation]
+  incr index
+}
+
+# ============================================================================
+# Registers onto the new logic
+# ============================================================================
+
+set dead {}
+foreach entry $eco_sinks {
+  lassign $entry register pin reference
+  set inst [$block findInst $register]
+  if { $inst eq "NULL" } {
+    utl::error FLW 505 "Register $register is not in the database."
+  }
+  lassign $reference kind value
+  set net [expr { $kind eq "new" ? [dict get $new_nets $value] : [frozen_net $value] }]
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  mark_changed $net
+  if { $old ne "NULL" } {
+    mark_changed $old
+    set driver [$old getFirstOutput]
+    if { $driver ne "NULL" } {
+      lappend dead [[$driver getInst] getName]
+    }
+  }
+}
+
+# ============================================================================
+# Dead gates
+# ============================================================================
+
+# Gates of the old cones that now drive nothing are removed, and so on
+# back through their inputs. Registers, macros and fixed cells stay.
+set removed {}
+while { [llength $dead] } {
+  set inst [$block findInst [lindex $dead end]]
+  set dead [lrange $dead 0 end-1]
+  if { $inst eq "NULL" } {
+    continue
+  }
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$inst isDoNotTouch] || [$inst isFixed] || [$master isSequential] } {
+    continue
+  }
+  set output [output_iterm $inst]
+  if { $output eq "NULL" } {
+    continue
+  }
+  set net [$output getNet]
+  if { $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]]) } {
+    continue
+  }
+  set drivers {}
+  foreach iterm [$inst getITerms] {
+    set input_net [$iterm getNet]
+    if { [$iterm isInputSignal] && $input_net ne "NULL" } {
+      mark_changed $input_net
+      set driver [$input_net getFirstOutput]
+      if { $driver ne "NULL" } {
+        lappend drivers [[$driver getInst] getName]
+      }
+    }
+  }
+  lappend removed [$inst getName] [$master getName]
+  odb::dbInst_destroy $inst
+  if { $net ne "NULL" } {
+    lappend empty_nets $net
+  }
+  set dead [concat $dead $drivers]
+}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# Every other cell is locked, so that only the new cells move
+set unlocked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    set name [$inst getName]
+    if { ![string match "*_eco_*" $name] } {
+      $inst setPlacementStatus LOCKED
+      lappend unlocked $inst
+    }
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $unlocked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set rerouted 0
+dict for {name _} $changed_nets {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+utl::report "Wires removed from $rerouted nets whose pins changed"
+
+global_route -end_incremental
+
+foreach tie $unused_ties {
+  odb::dbInst_destroy $tie
+}
+foreach net $empty_nets {
+  odb::dbNet_destroy $net
+}
+
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+
+if { ![design_is_routed] } {
+  error "Nets left unrouted after the change"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# ============================================================================
+# Cell list
+# ============================================================================
+
+set channel [open $::env(REPORTS_DIR)/6_eco_cells.txt w]
+puts $channel [format "%-34s %-24s %s" cell master function]
+foreach entry $reused {
+  lassign $entry name spare_master cell master
+  puts $channel [format "%-34s %-24s spare used for %s (%s)" $name $spare_master $cell $master]
+}
+foreach entry $added {
+  lassign $entry name master cell
+  puts $channel [format "%-34s %-24s added for %s" $name $master $cell]
+}
+foreach {name master} $removed {
+  puts $channel [format "%-34s %-24s removed, drives nothing after the change" $name $master]
+}
+foreach {name master} $removed_ties {
+  puts $channel [format "%-34s %-24s removed, tie of a spare now in use" $name $master]
+}
+close $channel
+utl::report "Change: [llength $reused] spares used, [llength $added] cells added, [expr { [llength $removed] / 2 }] removed"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
