@@ -17,8 +17,8 @@ CI_LANE_PLACED ?= $(LANE_RESULTS)/3_place.odb
 CI_TOP_SYNTH   ?= $(TOP_RESULTS)/1_2_yosys.v
 CI_TOP_START   ?= $(TOP_RESULTS)/2_floorplan.odb
 
-CI_STEPS ?= function_top function_lane four_state lane_place early_lane top_floorplan \
-            early_top floorplan floorplan_fault
+CI_STEPS ?= function_top function_lane eco_function eco_frozen_tests four_state lane_place \
+            early_lane top_floorplan early_top floorplan floorplan_fault
 
 # ---------------------------------------------------------------------------
 # Test
@@ -62,6 +62,20 @@ ci_function_top:
 ci_function_lane:
 	$(SIGNOFF) run signoff/sdm_lane.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_CORES) \
 	  --out $(CI_DIR)/sdm_lane.function
+
+# The late change's sources at both levels, side by side to save time, each
+# level's lines kept together in the log. Its new runs must fail on the
+# frozen RTL.
+CI_ECO = ECO_OUT=$(CI_DIR) ECO_CORES=$(CI_CORES)
+
+.PHONY: ci_eco_function ci_eco_frozen_tests
+ci_eco_function:
+	$(MAKE) --no-print-directory eco_src
+	$(MAKE) --no-print-directory -j2 -Otarget eco_function_lane eco_function_top \
+	  $(CI_ECO) ECO_CHECKS=$(CI_FUNCTION_CHECKS)
+
+ci_eco_frozen_tests:
+	$(MAKE) --no-print-directory eco_frozen_tests $(CI_ECO)
 
 # ---------------------------------------------------------------------------
 # Flow through placement

@@ -5,6 +5,7 @@
 ECO_DIR          ?= build/eco
 ECO_SRC          ?= $(ECO_DIR)/src
 ECO_FROZEN       ?= $(ECO_DIR)/frozen
+ECO_OUT          ?= $(ECO_DIR)
 ECO_RTL_PATCH    := eco/late_change.patch
 ECO_BENCH_PATCH  := eco/late_change_bench.patch
 ECO_CORES        ?= 3
@@ -63,12 +64,12 @@ ECO_CHECKS ?= lock,design,bench
 
 .PHONY: eco_function_lane eco_function_top
 eco_function_lane: $(ECO_SRC)/PATCHED
-	$(SIGNOFF) run signoff/sdm_lane_eco.toml --only $(ECO_CHECKS) -j $(ECO_CORES) \
-	  --out $(ECO_DIR)/sdm_lane_eco.function
+	$(SIGNOFF) run signoff/sdm_lane_eco.toml --only $(ECO_CHECKS) -j $(ECO_CORES) -D eco_src=$(ECO_SRC) \
+	  --out $(ECO_OUT)/sdm_lane_eco.function
 
 eco_function_top: $(ECO_SRC)/PATCHED
-	$(SIGNOFF) run signoff/sdm_top_eco.toml --only $(ECO_CHECKS) -j $(ECO_CORES) \
-	  --out $(ECO_DIR)/sdm_top_eco.function
+	$(SIGNOFF) run signoff/sdm_top_eco.toml --only $(ECO_CHECKS) -j $(ECO_CORES) -D eco_src=$(ECO_SRC) \
+	  --out $(ECO_OUT)/sdm_top_eco.function
 
 # ---------------------------------------------------------------------------
 # New tests on the frozen RTL
@@ -76,10 +77,11 @@ eco_function_top: $(ECO_SRC)/PATCHED
 
 # Each new test must fail on the frozen RTL, and on an LLR mismatch of its
 # own, not on a compile error, a scenario check or a time-out.
-ECO_FROZEN_RUN = $(ECO_DIR)/frozen_tests
+ECO_FROZEN_RUN = $(ECO_OUT)/eco_frozen_tests
 
 .PHONY: eco_frozen_tests
 eco_frozen_tests: $(ECO_FROZEN)/PATCHED
+	mkdir -p $(ECO_OUT)
 	-$(SIGNOFF) run signoff/sdm_top_eco.toml --only bench -v -j $(ECO_CORES) -D eco_src=$(ECO_FROZEN) \
 	  --out $(ECO_FROZEN_RUN) >$(ECO_FROZEN_RUN).log 2>&1
 	cat $(ECO_FROZEN_RUN).log
