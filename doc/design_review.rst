@@ -76,8 +76,11 @@ twice and not taken.
      - The spine adds each field separately with three more bits (19-bit
        count, 23-bit squared error).
      - model test of the sum with all eight lanes saturated; ``wrap``
-       drives lanes near 2^20 - 1 through the spine; ECO bench cases
-     - passed before the late change; ECO cases pending
+       drives lanes near 2^20 - 1 through the spine; after the late
+       change ``saturate`` sums eight saturated lanes, and one saturated
+       lane with its partner's 1
+     - passed before the late change; ``saturate`` passed on the patched
+       RTL and failed on the frozen RTL (record ECO function 1)
    * - R6
      - With the pilot flag only at a lane pin, synthesis removes it, and the
        late change needs new registers per lane.

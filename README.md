@@ -105,7 +105,7 @@ Icarus Verilog and KLayout.
 
 | Command | Does |
 | --- | --- |
-| `make test` | What CI runs: lock, design, bench, mutants and coverage at both levels, the four-state check and its planted fault, the lane flow through placement, the early sign-off runs, the top floorplan and the floorplan check with its planted fault |
+| `make test` | What CI runs: lock, design, bench, mutants and coverage at both levels and both ECO levels, the late change's new runs on the frozen RTL, the four-state check and its planted fault, the lane flow through placement, the early sign-off runs, the top floorplan and the floorplan check with its planted fault |
 | `make signoff` | Rebuilds both levels to GDS, runs `signoff run` on each and the project's own scripts, and fails unless both levels end in `SIGNOFF PASS`; takes hours, outside CI |
 | `make lane_place`, `make top_place` | Each level through global placement and repair |
 | `make lane_final lane_views` | The lane's clock tree, routing, repair on the routed wires, final database, GDS, picture and routed views (LEF and three Liberty corners) |
@@ -146,4 +146,8 @@ Every open item stands in `signoff/pending` with its figure.
   is recorded in `runs/signoff.csv`.
 - A missing forced-on term in a clock-gate enable is caught by the netlist
   four-state run only at the estimator's gate (design review R2).
-- The late change (ECO).
+- The late change (ECO). Its function side is in place: revision B of the
+  interface specification, the model and bench patch, and the `pilots` and
+  `saturate` runs, which fail on the frozen RTL and pass on the patched RTL
+  with lock, design, bench, coverage and mutants passing at both ECO levels
+  (runs/eco_function_1.rst). The ECO script and its sign-off are open.
