@@ -29,46 +29,39 @@ four_state_fault:
 	! grep -qx 'FOUR-STATE PASS' $(FOUR_STATE_FAULT_DIR)/bench.log
 
 # ---------------------------------------------------------------------------
-# Four-state reset simulation of the synthesised netlists
+# Four-state reset simulation of the final netlists
 # ---------------------------------------------------------------------------
 
-FOUR_STATE_NETLIST_DIR   ?= build/four_state_netlist
-FOUR_STATE_NETLIST_FAULT ?= tests/faults/four_state_no_forced_gate.patch
+FOUR_STATE_NETLIST_DIR  ?= build/four_state_netlist
+FOUR_STATE_NETLIST_TOP  ?= $(TOP_RESULTS)/6_final.v
+FOUR_STATE_NETLIST_LANE ?= $(LANE_RESULTS)/6_final.v
+FOUR_STATE_NETLIST_RUN   = scripts/four_state_netlist.sh $(FOUR_STATE_NETLIST_TOP) $(FOUR_STATE_NETLIST_LANE)
 
 .PHONY: four_state_netlist four_state_netlist_fault
 four_state_netlist:
-	scripts/four_state_netlist.sh $(TOP_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.v \
-	  $(FOUR_STATE_NETLIST_DIR)
+	$(FOUR_STATE_NETLIST_RUN) $(FOUR_STATE_NETLIST_DIR)
 
-# Both levels are synthesised again from a patched copy of the RTL, with the
-# lane views of the real design as the top's black box. The bench must fail
-# on its own verdict, after the cell model check has passed.
-NETLIST_FAULT_DIR  = $(CURDIR)/$(FOUR_STATE_NETLIST_DIR)/fault
-NETLIST_FAULT_LANE = $(NETLIST_FAULT_DIR)/lane/results/asap7/sdm_lane/base/1_2_yosys.v
-NETLIST_FAULT_TOP  = $(NETLIST_FAULT_DIR)/top/results/asap7/sdm_top/base/1_2_yosys.v
+# Each fault copy of a final netlist loses the reset term of some clock
+# gate enables, and the bench must fail on a check that the real netlists
+# pass, after the cell model check has passed. The report buffer's gate is
+# left out, because its missed reset shows only in the LLRs after a table
+# flip, which the real netlists already leave unknown.
+FOUR_STATE_NETLIST_FAULTS := pilot_gates estimator_gate
+FAULT_CHECK_pilot_gates    = frame_registers
+FAULT_CHECK_estimator_gate = registers
 
-four_state_netlist_fault:
-	rm -rf $(NETLIST_FAULT_DIR)
-	mkdir -p $(NETLIST_FAULT_DIR)
-	cp -r rtl $(NETLIST_FAULT_DIR)/rtl
-	patch -p1 -d $(NETLIST_FAULT_DIR) <$(FOUR_STATE_NETLIST_FAULT)
+four_state_netlist_fault: $(addprefix four_state_netlist_fault_,$(FOUR_STATE_NETLIST_FAULTS))
 
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LANE_CONFIG) \
-	  WORK_HOME=$(NETLIST_FAULT_DIR)/lane NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
-	  LANE_VERILOG='$(addprefix $(NETLIST_FAULT_DIR)/,$(LANE_SOURCES))' \
-	  do-yosys-canonicalize do-yosys
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
-	  WORK_HOME=$(NETLIST_FAULT_DIR)/top NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
-	  LANE_VIEWS=$(LANE_VIEWS) VERILOG_FILES='$(addprefix $(NETLIST_FAULT_DIR)/,$(TOP_SOURCES))' \
-	  do-yosys-canonicalize do-yosys
-
-	-scripts/four_state_netlist.sh $(NETLIST_FAULT_TOP) $(NETLIST_FAULT_LANE) $(NETLIST_FAULT_DIR) \
-	  >$(NETLIST_FAULT_DIR)/bench.log 2>&1
-	cat $(NETLIST_FAULT_DIR)/bench.log
-	grep -x 'CELL-MODEL PASS' $(NETLIST_FAULT_DIR)/bench.log
-	grep '^FAIL  registers ' $(NETLIST_FAULT_DIR)/bench.log
-	grep -x 'FOUR-STATE FAIL' $(NETLIST_FAULT_DIR)/bench.log
-	! grep -qx 'FOUR-STATE PASS' $(NETLIST_FAULT_DIR)/bench.log
+$(addprefix four_state_netlist_fault_,$(FOUR_STATE_NETLIST_FAULTS)): four_state_netlist_fault_%:
+	rm -rf $(FOUR_STATE_NETLIST_DIR)/$*
+	mkdir -p $(FOUR_STATE_NETLIST_DIR)/$*
+	-$(FOUR_STATE_NETLIST_RUN) $(FOUR_STATE_NETLIST_DIR)/$* $* >$(FOUR_STATE_NETLIST_DIR)/$*/bench.log 2>&1
+	cat $(FOUR_STATE_NETLIST_DIR)/$*/bench.log
+	grep '^four_state_fault: .* gates without their reset term' $(FOUR_STATE_NETLIST_DIR)/$*/bench.log
+	grep -x 'CELL-MODEL PASS' $(FOUR_STATE_NETLIST_DIR)/$*/bench.log
+	grep '^FAIL  $(FAULT_CHECK_$*) ' $(FOUR_STATE_NETLIST_DIR)/$*/bench.log
+	grep -x 'FOUR-STATE FAIL' $(FOUR_STATE_NETLIST_DIR)/$*/bench.log
+	! grep -qx 'FOUR-STATE PASS' $(FOUR_STATE_NETLIST_DIR)/$*/bench.log
 
 # ---------------------------------------------------------------------------
 # Static drop shared between the levels
@@ -161,3 +154,5 @@ scan_flush_top_broken:
 	grep -q "BENCH FAIL" $(SCAN_TOP_BROKEN_DIR)/run.log
 	test $$(grep -c '^chain [0-3]: .*, [1-9][0-9]* wrong$$' $(SCAN_TOP_BROKEN_DIR)/run.log) -eq 4
 	grep -q '^chain 4: .*, 0 wrong$$' $(SCAN_TOP_BROKEN_DIR)/run.log
+
+cell_breakdown: ; for db in $(LANE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb; do CELL_BREAKDOWN_DB=$$db $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/cell_breakdown.tcl || exit 1; done

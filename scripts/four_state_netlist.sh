@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
 # ---------------------------------------------------------------------------
-# four_state_netlist.sh : four-state reset simulation of the synthesised netlists
+# four_state_netlist.sh : four-state reset simulation of the final netlists
 # ---------------------------------------------------------------------------
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-top_netlist=${1:-build/sdm_top/results/asap7/sdm_top/base/1_2_yosys.v}
-lane_netlist=${2:-build/sdm_lane/results/asap7/sdm_lane/base/1_2_yosys.v}
+top_netlist=${1:-build/sdm_top/results/asap7/sdm_top/base/6_final.v}
+lane_netlist=${2:-build/sdm_lane/results/asap7/sdm_lane/base/6_final.v}
 out_dir=${3:-build/four_state_netlist}
+fault=${4:-}
 run_limit=${FOUR_STATE_NETLIST_LIMIT:-1800}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 model_dir=$flow_home/platforms/asap7/verilog/stdcell
@@ -37,6 +38,43 @@ for file in "$top_netlist" "$lane_netlist"; do
 done
 
 mkdir -p "$out_dir"
+
+# ---------------------------------------------------------------------------
+# Fault copy
+# ---------------------------------------------------------------------------
+# A fault copy loses the reset term of the named clock gates' enables and
+# must then fail the run at a port.
+if [ -n "$fault" ]; then
+  case $fault in
+    pilot_gates)    fault_design=sdm_lane; fault_gates='*u_pilot_gate*';    fault_count=4 ;;
+    report_gate)    fault_design=sdm_top;  fault_gates='*u_report_buffer*'; fault_count=1 ;;
+    estimator_gate) fault_design=sdm_top;  fault_gates='*u_estimator*';     fault_count=1 ;;
+    *)
+      echo "four_state_netlist: unknown fault $fault (pilot_gates, report_gate, estimator_gate)" >&2
+      exit 1
+      ;;
+  esac
+
+  fault_netlist=$out_dir/${fault_design}_$fault.v
+  if [ $fault_design = sdm_lane ]; then
+    fault_source=$lane_netlist
+    lane_netlist=$fault_netlist
+  else
+    fault_source=$top_netlist
+    top_netlist=$fault_netlist
+  fi
+  rm -f "$fault_netlist"
+
+  if ! FAULT_NETLIST=$fault_source FAULT_DESIGN=$fault_design FAULT_GATES=$fault_gates \
+       FAULT_COUNT=$fault_count FAULT_OUT=$fault_netlist \
+       sta -no_init -exit scripts/four_state_fault.tcl >"$out_dir/fault.log" 2>&1; then
+    grep -v 'Warning 1212' "$out_dir/fault.log" >&2
+    echo "four_state_netlist: fault copy $fault not made" >&2
+    exit 1
+  fi
+  grep '^four_state_fault:' "$out_dir/fault.log"
+  test -s "$fault_netlist"
+fi
 
 # ---------------------------------------------------------------------------
 # Cell names

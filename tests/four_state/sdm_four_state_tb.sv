@@ -22,16 +22,29 @@ module sdm_four_state_tb;
   localparam int CREDIT_LAST  = 300;
   localparam int CREDITS      = 4;
 
-  // Known symbols follow the idle window, and their LLRs must be known
-  localparam int TRAFFIC_FIRST   = CORE_LAST_CYCLE + 10;
-  localparam int TRAFFIC_SYMBOLS = 32;
-  localparam int TRAFFIC_LAST    = TRAFFIC_FIRST + TRAFFIC_SYMBOLS + 40;
-
   // Every register is then read once over the ring. A read returns a copy
   // at most 400 ns old, which by then was taken after the core reset.
   localparam int REGISTERS  = 9;
   localparam int READ_FIRST = RING_LAST_CYCLE + 4;
   localparam int READ_LAST  = READ_FIRST + 3*REGISTERS + 4;
+
+  // FRAME_LEN is then written to its minimum, and symbols follow once the
+  // write is in effect. Two whole frames and a short third one are sent.
+  localparam int FRAME_LENGTH  = 384;
+  localparam int FRAME_WRITE   = READ_LAST + 1;
+  localparam int FRAME_SYMBOLS = 2*FRAME_LENGTH;
+  localparam int TAIL_SYMBOLS  = 16;
+  localparam int SYMBOLS       = FRAME_SYMBOLS + TAIL_SYMBOLS;
+  localparam int LLR_LATENCY   = 18;
+
+  // A pilot count that missed its reset shows in frame 0's counts, and
+  // report totals that missed theirs in the tables that frame 2 uses. Frame
+  // 0's counts reach PILOT0 to PILOT3 within 320 cycles of the start of
+  // frame 1, and they are read back before frame 2 starts, because its
+  // first symbol brings frame 1's counts.
+  localparam int ESTIMATOR_CYCLES = 320;
+  localparam int COPY_AGE_NS      = 400;
+  localparam int FRAME_REGISTERS  = 6;
 
   // =========================================================================
   // Clocks and ports
@@ -122,41 +135,90 @@ module sdm_four_state_tb;
   end
 
   // =========================================================================
-  // Known symbols
+  // Symbols and ring traffic
   // =========================================================================
 
-  initial begin
-    wait (core_cycle == TRAFFIC_FIRST);
-    for (int i = 0; i < TRAFFIC_SYMBOLS; i++) begin
+  function automatic logic [36:0] symbol(input int i, input int k);
+    return {1'((i + k) % 3 == 0), 4'(i + k), 8'(7*i + k), 8'(5*i - k), 8'(3*i + 2*k), 8'(11*i - 3*k)};
+  endfunction
+
+  // Each access is a header for this node and a data word, then one idle cycle
+  task automatic ring_access(input logic [15:0] header, input logic [15:0] data);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data  = header;
+    @(negedge ring_clk);
+    ring_in_data  = data;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data  = 'x;
+  endtask
+
+  task automatic send_symbols(input int first, input int count);
+    for (int i = first; i < first + count; i++) begin
       @(negedge clk);
       sym_valid = 1'b1;
       for (int k = 0; k < 8; k++) begin
-        sym_data[37*k +: 37] = {1'(i), 4'(i + k), 8'(7*i + k), 8'(5*i - k), 8'(3*i + 2*k), 8'(11*i - 3*k)};
+        sym_data[37*k +: 37] = symbol(i, k);
       end
     end
     @(negedge clk);
     sym_valid = 1'b0;
     sym_data  = 'x;
-  end
+  endtask
 
-  // =========================================================================
-  // Register reads
-  // =========================================================================
+  int traffic_first = -1;
+  int frame1_first  = -1;
+  int frame2_first  = -1;
+  int read2_first   = -1;
+  int read2_last    = -1;
+  int traffic_last  = -1;
+  bit stimulus_done = 1'b0;
 
-  // Each read is a header for this node and a data word, then one idle cycle
   initial begin
     wait (ring_cycle == READ_FIRST);
     for (int address = 0; address < REGISTERS; address++) begin
-      @(negedge ring_clk);
-      ring_in_valid = 1'b1;
-      ring_in_data  = {8'h00, 8'(address)};
-      @(negedge ring_clk);
-      ring_in_data  = 16'h0000;
-      @(negedge ring_clk);
-      ring_in_valid = 1'b0;
-      ring_in_data  = 'x;
+      ring_access({8'h00, 8'(address)}, 16'h0000);
     end
+
+    wait (ring_cycle == FRAME_WRITE);
+    ring_access({8'h80, 8'd2}, 16'(FRAME_LENGTH));
+
+    // Frames 0 and 1
+    #(COPY_AGE_NS);
+    traffic_first = core_cycle + 1;
+    frame1_first  = traffic_first + FRAME_LENGTH;
+    send_symbols(0, FRAME_SYMBOLS);
+
+    // Frame 0's pilot counts
+    wait (core_cycle >= frame1_first + ESTIMATOR_CYCLES);
+    #(COPY_AGE_NS);
+    read2_first = ring_cycle + 1;
+    for (int address = 3; address < 3 + FRAME_REGISTERS; address++) begin
+      ring_access({8'h00, 8'(address)}, 16'h0000);
+    end
+    read2_last = ring_cycle + 4;
+
+    // Frame 2 on the tables of frame 0
+    wait (ring_cycle >= read2_last);
+    frame2_first = core_cycle + 1;
+    send_symbols(FRAME_SYMBOLS, TAIL_SYMBOLS);
+    traffic_last = frame2_first + TAIL_SYMBOLS + LLR_LATENCY + 20;
+    wait (core_cycle >= traffic_last && ring_cycle > read2_last);
+    stimulus_done = 1'b1;
   end
+
+  function automatic int frame0_pilots();
+    int count = 0;
+    logic [36:0] field;
+    for (int i = 0; i < FRAME_LENGTH; i++) begin
+      for (int k = 0; k < 8; k++) begin
+        field = symbol(i, k);
+        count += field[36];
+      end
+    end
+    return count;
+  endfunction
 
   function automatic string register_name(input int address);
     case (address)
@@ -201,7 +263,10 @@ module sdm_four_state_tb;
   int first_credit             = -1;
   int last_credit              = -1;
 
-  logic [15:0] ring_words [2*REGISTERS];
+  // Words of both read-backs and of the FRAME_LEN write, in ring order
+  localparam int RING_WORDS = 2*REGISTERS + 2 + 2*FRAME_REGISTERS;
+
+  logic [15:0] ring_words [RING_WORDS];
 
   int ring_words_seen     = 0;
   int read_valid_unknown  = 0;
@@ -244,7 +309,7 @@ module sdm_four_state_tb;
     end
 
     // LLRs of the known symbols
-    if (rst_n && core_cycle > CORE_LAST_CYCLE && core_cycle <= TRAFFIC_LAST) begin
+    if (rst_n && core_cycle > CORE_LAST_CYCLE && !stimulus_done) begin
       if ($isunknown(llr_valid)) begin
         traffic_valid_unknown++;
       end else if (llr_valid) begin
@@ -272,11 +337,11 @@ module sdm_four_state_tb;
     end
 
     // Words returned by the register reads
-    if (ring_rst_n && ring_cycle > RING_LAST_CYCLE && ring_cycle <= READ_LAST) begin
+    if (ring_rst_n && ring_cycle > RING_LAST_CYCLE && !stimulus_done) begin
       if ($isunknown(ring_out_valid)) begin
         read_valid_unknown++;
       end else if (ring_out_valid) begin
-        if (ring_words_seen < 2*REGISTERS) begin
+        if (ring_words_seen < RING_WORDS) begin
           ring_words[ring_words_seen] = ring_out_data;
         end
         ring_words_seen++;
@@ -302,8 +367,19 @@ module sdm_four_state_tb;
     return $sformatf("unknown in %0d cycles, first in cycle %0d", cycles, first);
   endfunction
 
+  // One register read of a read-back, checked against its expected value.
+  // STATUS has no fixed value and is checked for known bits only.
+  function automatic bit read_correct(input int word, input int address, input logic [15:0] expected);
+    logic [15:0] header;
+    logic [15:0] value;
+    header = ring_words[word];
+    value  = ring_words[word + 1];
+    return header[14] === 1'b1 && header[7:0] === 8'(address) && !$isunknown(value)
+           && (address == 3 || value === expected);
+  endfunction
+
   initial begin
-    wait (core_cycle > TRAFFIC_LAST && ring_cycle > READ_LAST);
+    wait (stimulus_done);
     @(negedge clk);
 
     $display("core cycles %0d to %0d after rst_n rises, ring cycles %0d to %0d after ring_rst_n rises",
@@ -326,40 +402,76 @@ module sdm_four_state_tb;
                      credits_inside, CREDIT_FIRST, CREDIT_LAST, credits_outside, first_credit, last_credit));
 
     // Known symbols give known LLRs
-    report(traffic_valid_unknown == 0 && traffic_valid_high == TRAFFIC_SYMBOLS, "traffic_valid",
-           $sformatf("%0d symbols sent in cycles %0d to %0d, llr_valid high in %0d cycles, unknown in %0d",
-                     TRAFFIC_SYMBOLS, TRAFFIC_FIRST, TRAFFIC_FIRST + TRAFFIC_SYMBOLS - 1,
-                     traffic_valid_high, traffic_valid_unknown));
-    report(traffic_data_unknown == 0, "traffic_llr",
-           unknown_text(traffic_data_unknown, first_traffic_unknown));
+    report(traffic_valid_unknown == 0 && traffic_valid_high == SYMBOLS, "traffic_valid",
+           $sformatf("%0d symbols sent from cycles %0d (frame 0), %0d (frame 1) and %0d (frame 2), llr_valid high in %0d cycles, unknown in %0d",
+                     SYMBOLS, traffic_first, frame1_first, frame2_first, traffic_valid_high,
+                     traffic_valid_unknown));
+    if (traffic_data_unknown == 0) begin
+      report(1'b1, "traffic_llr", "llr_data never unknown with llr_valid high");
+    end else begin
+      report(1'b0, "traffic_llr", $sformatf("llr_data unknown with llr_valid high in %0d cycles, first in cycle %0d",
+                                            traffic_data_unknown, first_traffic_unknown));
+    end
+
+    // Ring words
+    report(read_valid_unknown == 0 && ring_words_seen == RING_WORDS, "ring_reads",
+           $sformatf("%0d words returned for %0d accesses, ring_out_valid unknown in %0d cycles",
+                     ring_words_seen, RING_WORDS/2, read_valid_unknown));
 
     // Registers at their reset values
-    report(read_valid_unknown == 0 && ring_words_seen == 2*REGISTERS, "ring_reads",
-           $sformatf("%0d words returned for %0d reads, ring_out_valid unknown in %0d cycles",
-                     ring_words_seen, REGISTERS, read_valid_unknown));
-
     begin
       string wrong   = "";
       int    correct = 0;
-      logic [15:0] header;
-      logic [15:0] value;
 
       for (int address = 0; address < REGISTERS && 2*address + 1 < ring_words_seen; address++) begin
-        header = ring_words[2*address];
-        value  = ring_words[2*address + 1];
-        if (header[14] !== 1'b1 || header[7:0] !== 8'(address) || $isunknown(value)
-            || (address != 3 && value !== register_reset(address))) begin
-          wrong = {wrong, $sformatf(" %s %h", register_name(address), value)};
-        end else begin
+        if (read_correct(2*address, address, register_reset(address))) begin
           correct++;
+        end else begin
+          wrong = {wrong, $sformatf(" %s %h", register_name(address), ring_words[2*address + 1])};
         end
       end
       // Icarus drops a string built by the conditional operator
       if (correct == REGISTERS) begin
         report(1'b1, "registers", $sformatf("%0d read at their reset values, STATUS known", correct));
       end else begin
-        report(1'b0, "registers", $sformatf("%0d of %0d as expected, wrong or unknown:%s",
+        report(1'b0, "registers", $sformatf("%0d of %0d as expected, ring_out_data wrong or unknown:%s",
                                            correct, REGISTERS, wrong));
+      end
+    end
+
+    // FRAME_LEN write served
+    begin
+      logic [15:0] header;
+      header = ring_words[2*REGISTERS];
+      report(ring_words_seen >= 2*REGISTERS + 2 && header[15:13] === 3'b110 && header[7:0] === 8'd2,
+             "frame_len", $sformatf("write of %0d returned with header %h", FRAME_LENGTH, header));
+    end
+
+    // Frame count, status and frame 0's pilot counts
+    begin
+      string wrong    = "";
+      int    correct  = 0;
+      int    first;
+      int    expected;
+
+      first    = 2*REGISTERS + 2;
+      expected = frame0_pilots();
+
+      for (int n = 0; n < FRAME_REGISTERS && first + 2*n + 1 < ring_words_seen; n++) begin
+        if (read_correct(first + 2*n, 3 + n, (3 + n == 4) ? 16'd1 : 16'(expected))) begin
+          correct++;
+        end else begin
+          wrong = {wrong, $sformatf(" %s %h", register_name(3 + n), ring_words[first + 2*n + 1])};
+        end
+      end
+      if (correct == FRAME_REGISTERS) begin
+        report(1'b1, "frame_registers",
+               $sformatf("read from ring cycle %0d: FRAME_COUNT 1, PILOT0 to PILOT3 %0d, STATUS known",
+                         read2_first, expected));
+      end else begin
+        report(1'b0, "frame_registers",
+               $sformatf("%0d of %0d as expected (FRAME_COUNT 1, PILOT %0d), ring_out_data wrong or unknown:%s",
+                         correct, FRAME_REGISTERS, expected, wrong));
       end
     end
 
