@@ -46,10 +46,13 @@ twice and not taken.
      - Every clock-gate enable is forced on while its domain's reset is
        asserted, and the minimum reset length counts it.
      - ``scripts/four_state.sh`` (Icarus, inputs unknown through reset) on
-       the RTL, ``scripts/four_state_netlist.sh`` on the synthesised
-       netlists; every bench run starts this way
-     - passed on RTL and netlists; a missing forced-on term is caught only
-       at the estimator's gate (see section 3)
+       the RTL, ``scripts/four_state_netlist.sh`` on the final netlists
+       through a minimum-length frame, with fault copies from
+       ``scripts/four_state_fault.tcl``; every bench run starts this way
+     - passed on RTL; the final netlists miss ``scan_out[3:0]`` and the
+       LLRs after a table flip (simulator pessimism); a missing term is
+       caught at ``ring_out_data`` for the pilot-count and estimator gates,
+       not for the report buffer's (Four-state netlist run 2)
    * - R3
      - A core reset with the report buffer full returns no credit, so
        reports stop. A report in a reset cycle or a credit in flight leaks or
