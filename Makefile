@@ -11,6 +11,11 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
 
 export FLOW_HOME
 
+# Repair rounds on the routed wires, each rerouting only the nets it changed
+ECO_ROUNDS   = 3
+ECO_SCRIPTS  = flow/lib/eco.tcl flow/lib/eco_extract.tcl flow/lib/eco_repair.tcl \
+  flow/lib/eco_route.tcl flow/lib/eco_rounds.sh
+
 .DEFAULT_GOAL := lane_place
 
 # A stage whose checks fail must not leave its database looking finished.

@@ -68,8 +68,9 @@ $(LANE_RESULTS)/5_2_route_unrepaired.odb: $(LANE_RESULTS)/5_1_grt.odb | $(LANE_C
 	$(LANE_ORFS) do-5_2_route
 	mv $(LANE_RESULTS)/5_2_route.odb $@
 
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_2_route_unrepaired.odb flow/lane/eco.tcl
-	$(call LANE_RUN,eco,5_2_eco)
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_2_route_unrepaired.odb flow/lane/eco.tcl $(ECO_SCRIPTS)
+	flow/lib/eco_rounds.sh "$(LANE_ORFS) run" $(CURDIR)/flow/lane/eco.tcl $(LANE_RESULTS) \
+	  $(LANE_BUILD)/logs/asap7/sdm_lane/base $(LANE_BUILD)/reports/asap7/sdm_lane/base $(ECO_ROUNDS)
 	$(LANE_ORFS) do-5_3_fillcell
 	$(call LANE_RUN,connect,5_3_fillcell_connect) CONNECT_STAGE=5_3_fillcell
 	$(LANE_ORFS) do-5_route do-5_route.sdc

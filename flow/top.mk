@@ -87,9 +87,10 @@ $(TOP_RESULTS)/5_2_route_unrepaired.odb: $(TOP_RESULTS)/4_cts.odb flow/top/route
 	$(TOP_ORFS) do-5_1_grt do-5_2_route
 	mv $(TOP_RESULTS)/5_2_route.odb $@
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route_unrepaired.odb flow/top/eco.tcl \
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route_unrepaired.odb flow/top/eco.tcl $(ECO_SCRIPTS) \
   flow/top/fill.tcl flow/top/check.tcl
-	$(call TOP_RUN,eco,5_2_eco)
+	flow/lib/eco_rounds.sh "$(TOP_ORFS) run" $(CURDIR)/flow/top/eco.tcl $(TOP_RESULTS) \
+	  $(TOP_BUILD)/logs/asap7/sdm_top/base $(TOP_BUILD)/reports/asap7/sdm_top/base $(ECO_ROUNDS)
 	$(TOP_ORFS) do-5_3_fillcell
 	$(call TOP_RUN,fill,5_3_fillcell_connect)
 	$(TOP_ORFS) do-5_route do-5_route.sdc

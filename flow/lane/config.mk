@@ -107,6 +107,10 @@ export HOLD_SLACK_MARGIN      = 15
 # and flat timing read hold worse than the flow
 export ECO_HOLD_MARGIN        = 8
 
+# Leaf clock buffers farther than this from their registers, in um, are
+# moved back to them in the first round
+export ECO_LEAF_DISTANCE      = 8
+
 # ============================================================================
 # Checks
 # ============================================================================

@@ -98,6 +98,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route.tcl
 # Hold margin of the repair on the routed wires (eco.tcl)
 export ECO_HOLD_MARGIN      = 10
 
+
 # ============================================================================
 # Final database and GDS
 # ============================================================================

@@ -1,86 +1,9 @@
 # ============================================================================
-# eco.tcl : timing and slew repair on the routed top
+# eco.tcl : top constraints for the repair rounds
 # ============================================================================
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_unrepaired.odb 5_1_grt.sdc
-
-# ============================================================================
-# Constraints and extracted wires
-# ============================================================================
-
+# The clock tree's fixed part is dont_touch and stays as balanced
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FUNC_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
-
-# The extraction annotates one corner only, so each corner reads its file
-proc read_extraction { spef_file } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef_file
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef_file
-  }
-}
-
-define_process_corner -ext_model_index 0 X
-read_extraction $::env(RESULTS_DIR)/5_2_route_unrepaired.spef
-
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -violators -digits 1
-
-# ============================================================================
-# Repair
-# ============================================================================
-
-set block [ord::get_db_block]
-
-# Buffer removal is left out, so that every change is a new or resized cell.
-# The clock tree's fixed part is dont_touch and stays as balanced.
-global_route -start_incremental
-
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -setup_margin 0 -skip_gate_cloning -skip_buffer_removal -verbose
-
-detailed_placement
-check_placement -verbose
-global_connect
-
-# The router reads every net with guides as unrouted, so old wires would lie
-# under a second copy of each net. Every signal wire is removed and the top
-# is routed again on the updated guides.
-set removed 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
-  }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-    incr removed
-  }
-}
-utl::report "Wires removed from $removed nets"
-
-global_route -end_incremental
-
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
-
-if { ![design_is_routed] } {
-  error "Nets left unrouted after the repair"
-}
-
-# Written before any extraction, which drops the router's min-area patches
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-
-# ============================================================================
-# Result
-# ============================================================================
-
-read_extraction $::env(RESULTS_DIR)/5_2_route_repaired.spef
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -violators -digits 1

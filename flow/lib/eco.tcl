@@ -1,0 +1,237 @@
+# ============================================================================
+# eco.tcl : incremental repair rounds on a routed database
+# ============================================================================
+
+# ============================================================================
+# Extracted wires
+# ============================================================================
+
+# The extraction reaches timing only through a SPEF file, and one read
+# annotates one corner, so each corner reads the file. A database written
+# after an extraction loses the router's min-area patches, so the session
+# that extracts writes no database.
+proc eco_extract { spef_file } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef_file
+}
+
+proc eco_read_spef { spef_file } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef_file
+  }
+}
+
+# Figures that decide whether another round is needed
+proc eco_figures {} {
+  return [dict create \
+    setup [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    hold  [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    slew  [sta::max_slew_violation_count] \
+    cap   [sta::max_capacitance_violation_count]]
+}
+
+proc eco_is_clean { figures } {
+  return [expr { [dict get $figures setup] >= 0 && [dict get $figures hold] >= 0
+    && [dict get $figures slew] == 0 && [dict get $figures cap] == 0 }]
+}
+
+proc eco_report_round { round when figures } {
+  utl::report [format "ECO round %d %-6s setup %7.1f ps  hold %7.1f ps  slew pins %d  cap pins %d" \
+    $round $when [dict get $figures setup] [dict get $figures hold] \
+    [dict get $figures slew] [dict get $figures cap]]
+}
+
+# ============================================================================
+# Cells before the repair
+# ============================================================================
+
+# Master and location of every placed cell
+proc eco_snapshot {} {
+  set placed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $placed
+}
+
+# Cells that kept their master and place are locked while the new, moved
+# and resized ones are legalised, so that only those move. The fences take the new cells
+# that landed inside them first.
+proc eco_legalise { placed } {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $placed $name] || [$inst getPlacementStatus] ne "PLACED" } {
+      continue
+    }
+    lassign [dict get $placed $name] master x y
+    lassign [$inst getLocation] new_x new_y
+    if { $master eq [[$inst getMaster] getName] && $x == $new_x && $y == $new_y } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if { [llength [info procs join_fences]] } {
+    join_fences
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+}
+
+# Signal nets on every cell that is new or moved, or whose new master has
+# other pin shapes. A swap to another threshold voltage keeps the pins, so
+# its nets keep their wires.
+proc eco_changed_nets { placed } {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $placed $name] } {
+      lassign [dict get $placed $name] master x y
+      lassign [$inst getLocation] new_x new_y
+      set same_pins [expr { $master eq [[$inst getMaster] getName]
+        || [eco_pin_shapes [[ord::get_db] findMaster $master]] eq [eco_pin_shapes [$inst getMaster]] }]
+      if { $same_pins && $x == $new_x && $y == $new_y } {
+        continue
+      }
+    }
+    incr cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  utl::report "ECO cells new, moved or with new pins: $cells; nets touched: [dict size $nets]"
+  return [dict keys $nets]
+}
+
+proc eco_pin_shapes { master } {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  return $shapes
+}
+
+# ============================================================================
+# Clock leaves
+# ============================================================================
+
+# The tree builder legalises its buffers before any fence takes them, and
+# pushed some leaf buffers out of the accumulator fences, up to 30 um from
+# their registers (113 ps of slew at TT on 27 pins of the first fenced
+# lane). Each leaf buffer that stands farther than the given distance from
+# the middle of its registers is moved there, with the builder's dummy
+# loads beside it, and the legaliser then places it among them.
+proc eco_place_clock_leaves { distance_um } {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $distance_um]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { ![string match clkbuf_* [$inst getName]] } {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set registers 0
+    foreach load [[$output getNet] getITerms] {
+      set load_inst [$load getInst]
+      if { ![$load isInputSignal] || [string match clkload* [$load_inst getName]] } {
+        continue
+      }
+      if { [[$load_inst getMaster] isSequential] } {
+        incr registers
+      }
+      set box [$load_inst getBBox]
+      lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    if { $registers == 0 } {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set middle [expr { [llength $xs] / 2 }]
+    set box [$inst getBBox]
+    set x [expr { [lindex $xs $middle] - [$box getDX] / 2 }]
+    set y [expr { [lindex $ys $middle] - [$box getDY] / 2 }]
+    if { abs($x - [$box xMin]) + abs($y - [$box yMin]) <= $limit } {
+      continue
+    }
+    $inst setLocation $x $y
+    foreach load [[$output getNet] getITerms] {
+      if { [string match clkload* [[$load getInst] getName]] } {
+        [$load getInst] setLocation $x $y
+      }
+    }
+    incr moved
+  }
+  utl::report "Leaf clock buffers moved to their registers: $moved"
+}
+
+# ============================================================================
+# Routing the changed nets
+# ============================================================================
+
+# The router routes every net that has guides, and a routed database keeps
+# the guides of its first global route, so a net that kept its wires would
+# get a second copy over them. The nets to route again lose their wires, the
+# rest lose their guides.
+proc eco_prepare_route { names } {
+  set block [ord::get_db_block]
+  set routed [dict create]
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      error "ECO: net $name is not in the database"
+    }
+    dict set routed $name 1
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set kept 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [dict exists $routed [$net getName]] || [$net getWire] eq "NULL" } {
+      continue
+    }
+    $net clearGuides
+    incr kept
+  }
+  utl::report "ECO route: [dict size $routed] nets routed again, $kept keep their wires"
+}
+
+proc eco_write_lines { file_name lines } {
+  set stream [open $file_name w]
+  puts $stream [join $lines \n]
+  close $stream
+}
+
+proc eco_read_lines { file_name } {
+  if { ![file exists $file_name] } {
+    return {}
+  }
+  set stream [open $file_name]
+  set lines [split [string trim [read $stream]] \n]
+  close $stream
+  return [lsearch -all -inline -not -exact $lines ""]
+}

@@ -1,0 +1,42 @@
+# ============================================================================
+# eco_repair.tcl : one repair round on the extracted wires
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco.tcl]
+load_design $::env(ECO_INPUT) 5_1_grt.sdc
+source $::env(ECO_CONSTRAINTS)
+eco_read_spef $::env(ECO_SPEF)
+
+set placed [eco_snapshot]
+global_route -start_incremental
+
+if { [info exists ::env(ECO_LEAF_DISTANCE)] && $::env(ECO_ROUND) == 1 } {
+  eco_place_clock_leaves $::env(ECO_LEAF_DISTANCE)
+}
+
+# Buffer removal is left out, so that every change is a new or resized cell
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -setup_margin 0 -skip_gate_cloning -skip_buffer_removal -verbose
+
+eco_legalise $placed
+set changed [eco_changed_nets $placed]
+
+# The incremental global route stops on a tree net that keeps the tree's
+# non-default rule (GRT-0183, heap underflow in its maze route), so the
+# changed nets route on the default rule
+set block [ord::get_db_block]
+foreach name $changed {
+  set net [$block findNet $name]
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    utl::report "ECO: default rule for $name"
+  }
+}
+global_route -end_incremental
+
+eco_write_lines $::env(ECO_NETS) $changed
+if { [llength $changed] } {
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+}

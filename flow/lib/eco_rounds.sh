@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# eco_rounds.sh : repair rounds on a routed database
+# ---------------------------------------------------------------------------
+# Arguments: the flow's run command (ending in "run"), the level's constraint
+# script, the results, logs and reports folders, and the number of rounds.
+set -euo pipefail
+
+run="$1"
+constraints="$2"
+results="$3"
+logs="$4"
+reports="$5"
+rounds="$6"
+lib="$(cd "$(dirname "$0")" && pwd)"
+
+# The router's markers of the last routing stand in 5_2_eco_drc.rpt
+input=5_2_route_unrepaired.odb
+cp "$reports/5_route_drc.rpt" "$reports/5_2_eco_drc.rpt"
+for round in $(seq 1 $((rounds + 1))); do
+  stem=5_2_eco_round$round
+  eval "$run RUN_SCRIPT=$lib/eco_extract.tcl RUN_LOG_NAME_STEM=${stem}_extract" \
+    "ECO_INPUT=$input ECO_ROUND=$round ECO_CONSTRAINTS=$constraints" \
+    "ECO_SPEF=$results/$stem.spef ECO_STATE=$results/$stem.state"
+  cp "$results/$stem.spef" "$results/5_2_route_repaired.spef"
+  if [ "$(head -1 "$results/$stem.state")" = clean ] || [ "$round" -gt "$rounds" ]; then
+    break
+  fi
+
+  eval "$run RUN_SCRIPT=$lib/eco_repair.tcl RUN_LOG_NAME_STEM=${stem}_repair" \
+    "ECO_INPUT=$input ECO_ROUND=$round ECO_CONSTRAINTS=$constraints ECO_SPEF=$results/$stem.spef" \
+    "ECO_NETS=$results/$stem.nets ECO_OUTPUT=${stem}_prep.odb"
+  if [ ! -s "$results/$stem.nets" ]; then
+    echo "ECO round $round changed no cell"
+    break
+  fi
+
+  # A pin without an access point stops the router; its net is then routed
+  # again too, at most four times
+  rm -f "$results/$stem.pins"
+  touch "$results/$stem.pins"
+  for attempt in 1 2 3 4 5; do
+    if eval "$run RUN_SCRIPT=$lib/eco_route.tcl RUN_LOG_NAME_STEM=${stem}_route" \
+      "ECO_INPUT=${stem}_prep.odb ECO_NETS=$results/$stem.nets ECO_PINS=$results/$stem.pins" \
+      "ECO_DRC=$reports/${stem}_drc.rpt ECO_OUTPUT=$stem.odb"; then
+      break
+    fi
+    pin=$(grep -o 'Pin [^ ]* does not have access point' "$logs/${stem}_route.log" | tail -1 | cut -d' ' -f2)
+    if [ -z "$pin" ] || [ "$attempt" -eq 5 ] || grep -qxF "$pin" "$results/$stem.pins"; then
+      echo "ECO round $round: detailed route failed" >&2
+      exit 1
+    fi
+    echo "$pin" >> "$results/$stem.pins"
+  done
+  cp "$reports/${stem}_drc.rpt" "$reports/5_2_eco_drc.rpt"
+  input=$stem.odb
+done
+
+cp "$results/$input" "$results/5_2_route.odb"
