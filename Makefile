@@ -24,6 +24,7 @@ ECO_SCRIPTS  = flow/lib/eco.tcl flow/lib/eco_extract.tcl flow/lib/eco_repair.tcl
 include flow/lane.mk
 include flow/lane_eco.mk
 include flow/top.mk
+include flow/top_eco.mk
 include flow/handoff.mk
 include flow/checks.mk
 include flow/signoff.mk
