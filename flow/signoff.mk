@@ -9,15 +9,16 @@ OPENROAD      ?= openroad
 
 # Builds first, then the sign-off command on each level, then the project's
 # own scripts. Each step runs even after one has failed.
-SIGNOFF_STEPS ?= build_lane build_top signoff_lane signoff_top four_state four_state_fault \
+SIGNOFF_STEPS ?= build_lane build_lane_eco build_top build_top_eco signoff_lane signoff_lane_eco \
+                 signoff_top signoff_top_eco four_state four_state_fault \
                  scan_flush_lane scan_flush_lane_broken scan_flush_top scan_flush_top_broken \
-                 flat_timing floorplan ir_split ir_split_fault
+                 flat_timing flat_timing_eco floorplan ir_split ir_split_fault
 
 # ---------------------------------------------------------------------------
 # Run
 # ---------------------------------------------------------------------------
 
-# The design is signed off only when both levels end in SIGNOFF PASS and
+# The design is signed off only when every level ends in SIGNOFF PASS and
 # every script passes. An open verdict, with its misses on the pending
 # list, still fails this target.
 .PHONY: signoff
@@ -46,12 +47,18 @@ signoff:
 # Builds
 # ---------------------------------------------------------------------------
 
-.PHONY: so_build_lane so_build_top
+.PHONY: so_build_lane so_build_lane_eco so_build_top so_build_top_eco
 so_build_lane:
 	$(MAKE) --no-print-directory lane_final lane_views NUM_CORES=$(SIGNOFF_CORES)
 
+so_build_lane_eco:
+	$(MAKE) --no-print-directory lane_eco lane_eco_views NUM_CORES=$(SIGNOFF_CORES)
+
 so_build_top:
-	$(MAKE) --no-print-directory top_final NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory top_final top_handoff NUM_CORES=$(SIGNOFF_CORES)
+
+so_build_top_eco:
+	$(MAKE) --no-print-directory top_eco NUM_CORES=$(SIGNOFF_CORES)
 
 # ---------------------------------------------------------------------------
 # Sign-off command
@@ -61,7 +68,7 @@ so_build_top:
 # as well.
 SIGNOFF_VERDICT = tail -n 1 $(1) | grep -x 'SIGNOFF PASS'
 
-.PHONY: so_signoff_lane so_signoff_top
+.PHONY: so_signoff_lane so_signoff_lane_eco so_signoff_top so_signoff_top_eco
 so_signoff_lane:
 	$(SIGNOFF) run signoff/sdm_lane.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/sdm_lane \
 	  | tee $(SIGNOFF_DIR)/sdm_lane.log
@@ -72,15 +79,29 @@ so_signoff_top:
 	  | tee $(SIGNOFF_DIR)/sdm_top.log
 	$(call SIGNOFF_VERDICT,$(SIGNOFF_DIR)/sdm_top.log)
 
+# The ECO levels read the patched sources, and the top reads the changed
+# lane's run from $(SIGNOFF_DIR)/sdm_lane_eco.
+so_signoff_lane_eco:
+	$(MAKE) --no-print-directory eco_src
+	$(SIGNOFF) run signoff/sdm_lane_eco.toml -j $(SIGNOFF_CORES) -D eco_src=$(ECO_SRC) \
+	  --out $(SIGNOFF_DIR)/sdm_lane_eco | tee $(SIGNOFF_DIR)/sdm_lane_eco.log
+	$(call SIGNOFF_VERDICT,$(SIGNOFF_DIR)/sdm_lane_eco.log)
+
+so_signoff_top_eco:
+	$(MAKE) --no-print-directory eco_src
+	$(SIGNOFF) run signoff/sdm_top_eco.toml -j $(SIGNOFF_CORES) -D eco_src=$(ECO_SRC) \
+	  --out $(SIGNOFF_DIR)/sdm_top_eco | tee $(SIGNOFF_DIR)/sdm_top_eco.log
+	$(call SIGNOFF_VERDICT,$(SIGNOFF_DIR)/sdm_top_eco.log)
+
 # ---------------------------------------------------------------------------
 # Own scripts
 # ---------------------------------------------------------------------------
 
 .PHONY: so_four_state so_four_state_fault so_scan_flush_lane so_scan_flush_lane_broken \
-  so_scan_flush_top so_scan_flush_top_broken so_flat_timing so_floorplan so_ir_split \
-  so_ir_split_fault
+  so_scan_flush_top so_scan_flush_top_broken so_flat_timing so_flat_timing_eco so_floorplan \
+  so_ir_split so_ir_split_fault
 so_four_state so_four_state_fault so_scan_flush_lane so_scan_flush_lane_broken \
-so_scan_flush_top so_scan_flush_top_broken so_flat_timing so_ir_split so_ir_split_fault:
+so_scan_flush_top so_scan_flush_top_broken so_flat_timing so_flat_timing_eco so_ir_split so_ir_split_fault:
 	$(MAKE) --no-print-directory $(patsubst so_%,%,$@) NUM_CORES=$(SIGNOFF_CORES)
 
 # Floorplan and scan targets on the lane's final database. The top is read
