@@ -5,9 +5,27 @@
 include = "signoff/sdm_lane_eco.limits.toml"
 design  = "$eco_src/designs/sdm_lane.json"
 
-# Patched sources, as make eco_src writes them
+# Patched sources, as make eco_src writes them, the frozen lane and the
+# change on it, as make lane_final and make lane_eco write them
 [vars]
-eco_src = "build/eco/src"
+eco_src  = "build/eco/src"
+lane     = "build/sdm_lane/results/asap7/sdm_lane/base"
+lane_eco = "build/sdm_lane_eco"
+
+[files]
+synth = "$lane_eco/synth/results/asap7/sdm_lane/base/1_2_yosys.v"
+odb   = "$lane_eco/results/asap7/sdm_lane/base/6_final.odb"
+gds   = "$lane_eco/results/asap7/sdm_lane/base/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Frozen lane
+# ---------------------------------------------------------------------------
+
+# The change adds cells in the accumulator fences and removes the old
+# cones, so placement and the base layers are not kept
+[frozen]
+start = "$lane/6_final.odb"
+keep  = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 
 # ---------------------------------------------------------------------------
 # Bench
