@@ -88,6 +88,7 @@ proc eco_legalise { placed } {
 # other pin shapes. A swap to another threshold voltage keeps the pins, so
 # its nets keep their wires.
 proc eco_changed_nets { placed } {
+  set ::eco_changed_cells {}
   set block [ord::get_db_block]
   set nets [dict create]
   set cells 0
@@ -103,6 +104,7 @@ proc eco_changed_nets { placed } {
       }
     }
     incr cells
+    lappend ::eco_changed_cells $name
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net ne "NULL" && ![$net isSpecial] } {
@@ -218,6 +220,77 @@ proc eco_prepare_route { names } {
     incr kept
   }
   utl::report "ECO route: [dict size $routed] nets routed again, $kept keep their wires"
+}
+
+# The given nets and the signal nets with a pin on a cell within the
+# distance of a changed cell. The router rips up and routes again old nets
+# that a new wire meets, and then stops on a pin of one without an access
+# point (DRT-1231), so the nets of the cells that abut a changed one are
+# routed again from the start. Clock nets and nets of more pins than the
+# bound keep their wires.
+proc eco_neighbour_nets { names cell_names distance_um max_pins } {
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu $distance_um]
+  set bin [ord::microns_to_dbu 5.0]
+
+  set grid [dict create]
+  foreach inst [$block getInsts] {
+    if { ![$inst isPlaced] || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    for { set i [expr { [$box xMin] / $bin }] } { $i <= [$box xMax] / $bin } { incr i } {
+      for { set j [expr { [$box yMin] / $bin }] } { $j <= [$box yMax] / $bin } { incr j } {
+        dict lappend grid $i,$j $inst
+      }
+    }
+  }
+
+  set cells [dict create]
+  foreach name $cell_names {
+    set inst [$block findInst $name]
+    if { $inst ne "NULL" } {
+      dict set cells $inst 1
+    }
+  }
+
+  set result [dict create]
+  foreach name $names {
+    dict set result $name 1
+  }
+  set added 0
+  foreach cell [dict keys $cells] {
+    set box [$cell getBBox]
+    set x0 [expr { [$box xMin] - $margin }]
+    set y0 [expr { [$box yMin] - $margin }]
+    set x1 [expr { [$box xMax] + $margin }]
+    set y1 [expr { [$box yMax] + $margin }]
+    for { set i [expr { $x0 / $bin }] } { $i <= $x1 / $bin } { incr i } {
+      for { set j [expr { $y0 / $bin }] } { $j <= $y1 / $bin } { incr j } {
+        if { ![dict exists $grid $i,$j] } {
+          continue
+        }
+        foreach other [dict get $grid $i,$j] {
+          set other_box [$other getBBox]
+          if { [$other_box xMax] < $x0 || [$other_box xMin] > $x1
+               || [$other_box yMax] < $y0 || [$other_box yMin] > $y1 } {
+            continue
+          }
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"
+                 || [dict exists $result [$net getName]] || [$net getITermCount] > $max_pins } {
+              continue
+            }
+            dict set result [$net getName] 1
+            incr added
+          }
+        }
+      }
+    }
+  }
+  utl::report "ECO route: $added neighbouring nets routed again with the changed ones"
+  return [dict keys $result]
 }
 
 proc eco_write_lines { file_name lines } {

@@ -37,6 +37,7 @@ foreach name $changed {
 global_route -end_incremental
 
 eco_write_lines $::env(ECO_NETS) $changed
+eco_write_lines $::env(ECO_NETS).cells $::eco_changed_cells
 if { [llength $changed] } {
   orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 }

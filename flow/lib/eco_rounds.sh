@@ -3,7 +3,9 @@
 # eco_rounds.sh : repair rounds on a routed database
 # ---------------------------------------------------------------------------
 # Arguments: the flow's run command (ending in "run"), the level's constraint
-# script, the results, logs and reports folders, and the number of rounds.
+# script, the results, logs and reports folders, the number of rounds, and
+# optionally the database to start from and the first round's number, to
+# go on from an earlier run of rounds.
 set -euo pipefail
 
 run="$1"
@@ -12,18 +14,21 @@ results="$3"
 logs="$4"
 reports="$5"
 rounds="$6"
+input="${7:-5_2_route_unrepaired.odb}"
+first="${8:-1}"
 lib="$(cd "$(dirname "$0")" && pwd)"
 
 # The router's markers of the last routing stand in 5_2_eco_drc.rpt
-input=5_2_route_unrepaired.odb
-cp "$reports/5_route_drc.rpt" "$reports/5_2_eco_drc.rpt"
-for round in $(seq 1 $((rounds + 1))); do
+if [ "$first" -eq 1 ]; then
+  cp "$reports/5_route_drc.rpt" "$reports/5_2_eco_drc.rpt"
+fi
+for round in $(seq "$first" $((first + rounds))); do
   stem=5_2_eco_round$round
   eval "$run RUN_SCRIPT=$lib/eco_extract.tcl RUN_LOG_NAME_STEM=${stem}_extract" \
     "ECO_INPUT=$input ECO_ROUND=$round ECO_CONSTRAINTS=$constraints" \
     "ECO_SPEF=$results/$stem.spef ECO_STATE=$results/$stem.state"
   cp "$results/$stem.spef" "$results/5_2_route_repaired.spef"
-  if [ "$(head -1 "$results/$stem.state")" = clean ] || [ "$round" -gt "$rounds" ]; then
+  if [ "$(head -1 "$results/$stem.state")" = clean ] || [ "$round" -ge $((first + rounds)) ]; then
     break
   fi
 
@@ -36,13 +41,14 @@ for round in $(seq 1 $((rounds + 1))); do
   fi
 
   # A pin without an access point stops the router; its net is then routed
-  # again too, at most four times
+  # again too, at most four times. ECO_FULL_ROUTE=1 in the environment
+  # routes the whole design again instead.
   rm -f "$results/$stem.pins"
   touch "$results/$stem.pins"
   for attempt in 1 2 3 4 5; do
     if eval "$run RUN_SCRIPT=$lib/eco_route.tcl RUN_LOG_NAME_STEM=${stem}_route" \
       "ECO_INPUT=${stem}_prep.odb ECO_NETS=$results/$stem.nets ECO_PINS=$results/$stem.pins" \
-      "ECO_DRC=$reports/${stem}_drc.rpt ECO_OUTPUT=$stem.odb"; then
+      "ECO_DRC=$reports/${stem}_drc.rpt ECO_OUTPUT=$stem.odb ECO_FULL_ROUTE=${ECO_FULL_ROUTE:-0}"; then
       break
     fi
     pin=$(grep -o 'Pin [^ ]* does not have access point' "$logs/${stem}_route.log" | tail -1 | cut -d' ' -f2)

@@ -7,9 +7,9 @@ source [file join [file dirname [info script]] eco.tcl]
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
 
 # Nets of pins that an earlier attempt found without an access point
-# (DRT-1231), which their own wires beside the pin can cause, are routed
-# again too
-set names [eco_read_lines $::env(ECO_NETS)]
+# (DRT-1231) are routed again too
+set names [eco_neighbour_nets [eco_read_lines $::env(ECO_NETS)] \
+  [eco_read_lines $::env(ECO_NETS).cells] 0.3 64]
 set block [ord::get_db_block]
 foreach pin_name [eco_read_lines $::env(ECO_PINS)] {
   set split [string last / $pin_name]
@@ -19,6 +19,16 @@ foreach pin_name [eco_read_lines $::env(ECO_PINS)] {
   }
   set iterm [$inst findITerm [string range $pin_name [expr { $split + 1 }] end]]
   lappend names [[$iterm getNet] getName]
+}
+
+# The whole design can be routed again instead, where the incremental route
+# does not converge
+if { [info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) } {
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      lappend names [$net getName]
+    }
+  }
 }
 eco_prepare_route [lsort -unique $names]
 
