@@ -363,9 +363,61 @@ foreach net $empty_nets {
   odb::dbNet_destroy $net
 }
 
+# Every net keeps the guides of the lane's own routing, and the router
+# takes any net with guides as unrouted. Only nets without wires keep theirs.
+set guided 0
+set saved_guides [dict create]
+foreach net [$block getNets] {
+  if { [$net getWire] eq "NULL" } {
+    incr guided [expr { [llength [$net getGuides]] > 0 }]
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  dict set saved_guides [$net getName] $guides
+  $net clearGuides
+}
+utl::report "Nets to route: $guided"
+
+# The router can stop on a pin without an access point (DRT-1231) on a
+# net that the change did not touch. That net's wires are removed as well,
+# its guides are given back, and the router runs again.
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+for { set attempt 1 } { 1 } { incr attempt } {
+  utl::redirectStringBegin
+  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 } message]
+  set text [utl::redirectStringEnd]
+  puts -nonewline $text
+  if { !$failed } {
+    break
+  }
+  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $text]
+  if { $attempt >= 3 || ![llength $pins] } {
+    error $message
+  }
+  foreach {_ pin_name} $pins {
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr { $split - 1 }]]]
+    set net [[$inst findITerm [string range $pin_name [expr { $split + 1 }] end]] getNet]
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if { [dict exists $saved_guides [$net getName]] } {
+      foreach saved [dict get $saved_guides [$net getName]] {
+        lassign $saved layer via_layer box congested term jumper
+        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $guide setIsConnectedToTerm $term
+        $guide setIsJumper $jumper
+      }
+      dict unset saved_guides [$net getName]
+    }
+    utl::report "Net [$net getName] routed again for $pin_name"
+  }
+}
 
 if { ![design_is_routed] } {
   error "Nets left unrouted after the change"
