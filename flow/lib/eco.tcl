@@ -295,7 +295,9 @@ proc eco_neighbour_nets { names cell_names distance_um max_pins } {
 
 proc eco_write_lines { file_name lines } {
   set stream [open $file_name w]
-  puts $stream [join $lines \n]
+  if { [llength $lines] } {
+    puts $stream [join $lines \n]
+  }
   close $stream
 }
 

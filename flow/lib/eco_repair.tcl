@@ -15,10 +15,18 @@ if { [info exists ::env(ECO_LEAF_DISTANCE)] && $::env(ECO_ROUND) == 1 } {
   eco_place_clock_leaves $::env(ECO_LEAF_DISTANCE)
 }
 
-# Buffer removal is left out, so that every change is a new or resized cell
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -setup_margin 0 -skip_gate_cloning -skip_buffer_removal -verbose
+# A round of threshold-voltage swaps alone changes no pin and needs no
+# routing. Otherwise buffer removal is left out, so that every change is a
+# new or resized cell.
+if { [info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY) } {
+  repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_pin_swap \
+    -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down \
+    -skip_last_gasp -verbose
+} else {
+  repair_design -slew_margin 5 -cap_margin 5
+  repair_timing -setup -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+    -setup_margin 0 -skip_gate_cloning -skip_buffer_removal -verbose
+}
 
 eco_legalise $placed
 set changed [eco_changed_nets $placed]
@@ -38,6 +46,14 @@ global_route -end_incremental
 
 eco_write_lines $::env(ECO_NETS) $changed
 eco_write_lines $::env(ECO_NETS).cells $::eco_changed_cells
-if { [llength $changed] } {
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if { [dict exists $placed $name] && [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName] } {
+    incr swapped
+  }
+}
+utl::report "ECO cells with a new master: $swapped"
+if { [llength $changed] || $swapped } {
   orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 }

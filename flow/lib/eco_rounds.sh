@@ -32,12 +32,18 @@ for round in $(seq "$first" $((first + rounds))); do
     break
   fi
 
+  rm -f "$results/${stem}_prep.odb"
   eval "$run RUN_SCRIPT=$lib/eco_repair.tcl RUN_LOG_NAME_STEM=${stem}_repair" \
     "ECO_INPUT=$input ECO_ROUND=$round ECO_CONSTRAINTS=$constraints ECO_SPEF=$results/$stem.spef" \
-    "ECO_NETS=$results/$stem.nets ECO_OUTPUT=${stem}_prep.odb"
+    "ECO_NETS=$results/$stem.nets ECO_OUTPUT=${stem}_prep.odb ECO_SWAP_ONLY=${ECO_SWAP_ONLY:-0}"
   if [ ! -s "$results/$stem.nets" ]; then
-    echo "ECO round $round changed no cell"
-    break
+    if [ ! -f "$results/${stem}_prep.odb" ]; then
+      echo "ECO round $round changed no cell"
+      break
+    fi
+    echo "ECO round $round changed no pin, so nothing is routed again"
+    input=${stem}_prep.odb
+    continue
   fi
 
   # A pin without an access point stops the router; its net is then routed
