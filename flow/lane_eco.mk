@@ -3,6 +3,11 @@
 # ============================================================================
 
 LANE_ECO_BUILD   ?= $(CURDIR)/build/sdm_lane_eco
+
+# The changed nets alone did not route to the end on the fenced lane
+# (DRT-1231, then a crash of the second router run), so every net is routed
+# again on the changed placement
+LANE_ECO_FULL_ROUTE ?= 1
 LANE_ECO_FROM    ?= $(LANE_RESULTS)
 LANE_ECO_SOURCE  := $(LANE_ECO_BUILD)/src
 LANE_ECO_SYNTH   := $(LANE_ECO_BUILD)/synth/results/asap7/sdm_lane/base
@@ -66,7 +71,7 @@ $(LANE_ECO_RESULTS)/eco_patch.tcl: $(LANE_ECO_FROM)/1_2_yosys.v $(LANE_ECO_SYNTH
 $(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_ECO_RESULTS)/eco_start.odb $(LANE_ECO_RESULTS)/eco_patch.tcl \
   flow/lane_eco/eco.tcl
 	$(call LANE_ECO_RUN,$(CURDIR)/flow/lane_eco/eco.tcl,6_eco) \
-	  ECO_PATCH=$(LANE_ECO_RESULTS)/eco_patch.tcl
+	  ECO_PATCH=$(LANE_ECO_RESULTS)/eco_patch.tcl ECO_FULL_ROUTE=$(LANE_ECO_FULL_ROUTE)
 
 # The stock final step writes the database, DEF, netlist and SPEF
 $(LANE_ECO_RESULTS)/6_final.odb: $(LANE_ECO_RESULTS)/6_1_fill.odb

@@ -363,6 +363,18 @@ foreach net $empty_nets {
   odb::dbNet_destroy $net
 }
 
+# With ECO_FULL_ROUTE=1 every signal net is routed again on its guides,
+# where the route of the changed nets alone does not converge (the lane's
+# repair rounds met DRT-1231 and a standstill at about 350 violations)
+if { [info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) } {
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::report "Every signal net is routed again"
+}
+
 # Every net keeps the guides of the lane's own routing, and the router
 # takes any net with guides as unrouted. Only nets without wires keep theirs.
 set guided 0

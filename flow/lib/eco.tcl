@@ -84,9 +84,10 @@ proc eco_legalise { placed } {
   global_connect
 }
 
-# Signal nets on every cell that is new or moved, or whose new master has
-# other pin shapes. A swap to another threshold voltage keeps the pins, so
-# its nets keep their wires.
+# Signal nets on every cell that is new, moved or has a new master. A swap
+# to another threshold voltage keeps the pin shapes, but its nets' wires no
+# longer reached the pins in the GDS (5 nets open at LVS on lane build 5),
+# so they are routed again too.
 proc eco_changed_nets { placed } {
   set ::eco_changed_cells {}
   set block [ord::get_db_block]
@@ -97,9 +98,7 @@ proc eco_changed_nets { placed } {
     if { [dict exists $placed $name] } {
       lassign [dict get $placed $name] master x y
       lassign [$inst getLocation] new_x new_y
-      set same_pins [expr { $master eq [[$inst getMaster] getName]
-        || [eco_pin_shapes [[ord::get_db] findMaster $master]] eq [eco_pin_shapes [$inst getMaster]] }]
-      if { $same_pins && $x == $new_x && $y == $new_y } {
+      if { $master eq [[$inst getMaster] getName] && $x == $new_x && $y == $new_y } {
         continue
       }
     }
@@ -112,21 +111,8 @@ proc eco_changed_nets { placed } {
       }
     }
   }
-  utl::report "ECO cells new, moved or with new pins: $cells; nets touched: [dict size $nets]"
+  utl::report "ECO cells new, moved or with a new master: $cells; nets touched: [dict size $nets]"
   return [dict keys $nets]
-}
-
-proc eco_pin_shapes { master } {
-  set shapes [list [$master getWidth] [$master getHeight]]
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [$mterm getName] [[$box getTechLayer] getName] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      }
-    }
-  }
-  return $shapes
 }
 
 # ============================================================================

@@ -15,9 +15,9 @@ if { [info exists ::env(ECO_LEAF_DISTANCE)] && $::env(ECO_ROUND) == 1 } {
   eco_place_clock_leaves $::env(ECO_LEAF_DISTANCE)
 }
 
-# A round of threshold-voltage swaps alone changes no pin and needs no
-# routing. Otherwise buffer removal is left out, so that every change is a
-# new or resized cell.
+# A round of threshold-voltage swaps alone adds no cell, so only the
+# swapped cells' nets are routed again. Otherwise buffer removal is left
+# out, so that every change is a new or resized cell.
 if { [info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY) } {
   repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_pin_swap \
     -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down \
