@@ -313,6 +313,13 @@ The top's own logic (15,000 cells, about 1,950 um2 at the assumed mean cell
 area) fills about 10% of the west column, spine and east column together, so
 the die is set by the lanes and the spine tracks, not by the top's cells.
 
+The routed top holds about half again as many cells as its synthesis
+(24,458 synthesised, 35,886 in top routing 4). The growth is hold buffers
+(6,305), repeaters on the spine buses (5,543) and the clock tree (931), less
+the 1,411 buffers of synthesis that the floorplan step removes. Most hold
+buffers stand on the paths into the spine's LLR and symbol stage registers.
+The counts come from ``scripts/cell_breakdown.tcl`` (record Cell breakdown 1).
+
 6.3 Lane pins
 -------------
 

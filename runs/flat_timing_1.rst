@@ -326,3 +326,29 @@ at FF on the symbol inputs of ``u_lane6``). The remaining misses are the
 top's report buffer, as in the top's own sign-off run: setup from registers
 on a late clock leaf, and hold on the 37 report inputs at FF. The lane pins
 keep less than 8 ps in hand, which the lane's rebudget is to widen.
+
+9. Lane build 5 and top build 5
+===============================
+
+The script was run again on the final netlists and SPEF of top build 5 and
+lane build 5 (``runs/top_route_5.rst``, ``runs/lane_route_5.rst``),
+``make flat_timing`` with 2 threads a session:
+
+.. code-block:: text
+
+   mode   corner check      worst  failing         tns   no_scan  boundary      east
+   func   SS     setup      -25.1       10       -57.3     -25.1     -25.1     144.8
+   func   SS     hold        12.3        0         0.0      28.6      93.2      66.4
+   func   FF     hold       -10.6       54      -249.8     -10.6      -4.3      43.0
+   shift  SS     setup      232.7        0         0.0     232.7    8974.9    5784.3
+   shift  SS     hold        12.3        0         0.0      19.9      93.2      75.2
+   shift  FF     hold       -18.6       60      -524.3     -18.6      -4.3      51.0
+
+The report buffer no longer sets the worst setup. The worst setup paths
+now cross the lane pins: the statistics outputs reach the spine adders
+25.1 ps late in the worst copy, with the lanes' mean clock arrivals spread
+from 700.6 to 760.1 ps at SS over the eight copies. Hold at FF misses by
+10.6 ps on top paths and by 4.3 ps on the symbol inputs of ``u_lane6``.
+The lane's port budgets were not changed in this run; the statistics
+outputs are the group to rebudget, with the lanes' latency spread taken
+into the top's tree.

@@ -465,6 +465,96 @@ each run that decided something.
      - .
      - .
      - top_cts_3, 4 hold buffers, report inputs left
+   * - lane
+     - clock tree, build 4
+     - +31.0
+     - 0
+     - +31.0
+     - .
+     - .
+     - 5,473.5
+     - lane_route_5, leaf buffers moved at the tree (not kept)
+   * - lane
+     - global route, build 4
+     - -170.1
+     - -1,517.6
+     - +28.2
+     - 0
+     - .
+     - 5,518.2
+     - lane_route_5, one net sent 42 um out of its way; detailed route killed for memory
+   * - lane
+     - repair round 1, build 5
+     - +6.2
+     - .
+     - -8.4
+     - 0
+     - 0
+     - 5,529.8
+     - lane_route_5, before; both corners loaded; 39 leaves moved
+   * - lane
+     - repair round 1 routed
+     - -11.9
+     - .
+     - -2.5
+     - 0
+     - 0
+     - .
+     - lane_route_5, whole reroute after the incremental one stalled
+   * - lane
+     - sign-off 4
+     - -3.3
+     - .
+     - -2.5
+     - 0
+     - 0
+     - 5,533.5
+     - lane_route_5, lane of record
+   * - top
+     - clock tree, build 5
+     - -83.3
+     - -2,626.4
+     - -83.7
+     - .
+     - .
+     - .
+     - top_route_5, on the fenced lane's views
+   * - top
+     - clock tree, build 5, FF
+     - +89.4
+     - 0
+     - -110.0
+     - .
+     - .
+     - .
+     - 
+   * - top
+     - global route, build 5
+     - +0.7
+     - 0
+     - -12.5
+     - 0
+     - .
+     - .
+     - top_route_5, report inputs left
+   * - top
+     - repair round 1
+     - -52.2
+     - .
+     - -9.0
+     - 0
+     - 0
+     - .
+     - top_route_5, before; routed whole after
+   * - top
+     - sign-off 3
+     - -19.2
+     - .
+     - -31.1
+     - 0
+     - 0
+     - .
+     - top_route_5, lane build 5's views
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the
