@@ -17,21 +17,20 @@ straps, the spine registers between them, the estimator and report buffer in
 the east column, and the top's M7 wires in orange. The routed lane is shown
 in `doc/images/sdm_lane_routed.png`.
 
-**Status: not signed off.** Both levels are routed, streamed to GDS and have
-a whole `signoff run`. The lane's run (sign-off 3, on the lane of commit
-`6c327d4`) passes static drop, setup and hold at every corner, routing,
-DRC, LVS, equivalence, crossings, the gate runs, coverage and mutants, and
-misses clock-pin slew, signal slew and port-register skew in one
-accumulator. The lane flow now fences each accumulator beside its macro.
-In the project's own reading of that lane's routed wires the accumulators
-are clear, and the clock-pin slew falls to 113.1 ps on 27 pins of two
-slices' metric registers, but that lane has not been through its repair
-stage or sign-off yet. The
-top's second run, on the top rebuilt at commit `5b8aef6` on the views of the
-lane of `6c327d4`, passes static drop (1.78%), routing, DRC, LVS,
-equivalence, crossings, the gate runs, coverage and mutants, and misses
-timing, clock slew and port skew at the report buffer and 22 slew pins.
-Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** Both levels are routed, streamed to GDS and
+have a whole `signoff run`, on the lane of lane build 5 and the top of top
+build 5 (records `runs/lane_route_5.rst`, `runs/top_route_5.rst`). The
+lane's run (sign-off 4) passes routing, DRC, LVS, static drop, equivalence,
+crossings, port-register skew, the gate runs, coverage and mutants, and
+misses setup by 3.3 ps, hold by 2.5 ps at FF, clock-pin slew (66.0 ps on 5
+pins) and signal slew (8 pins at 333.4 ps). The top's run (sign-off 3)
+passes routing, LVS, static drop, equivalence, crossings, port-register
+skew, the rebuilt hand-off views, the gate runs, coverage and mutants, and
+misses setup on one lane output (-19.2 ps), hold on the report inputs
+(-31.1 ps at FF), 6 clock pins, 13 slew pins and the lane abstract in its
+database. Every miss stands in `signoff/pending` with its figure. The late
+change has its patch, tests, ECO stage and sign-off configurations, but no
+finished ECO layout, so nothing is released.
 
 **RTL freeze.** The RTL is frozen at commit `270711f` (the files under
 `rtl/` as they stand there). Any later change to them needs a reason from a
@@ -42,35 +41,37 @@ applied as an ECO to this frozen design.
 
 Timing is at SS (0.63 V, 100 C) in the functional mode unless stated, with
 scan flops, clock gates, 5% derates (10% on the register files) and 30 ps
-setup uncertainty. Lane figures come from the lane's third whole sign-off
-run, on the lane built at commit `6c327d4` (record `runs/lane_signoff_2.rst`).
-Top figures come from the top's second whole sign-off run, on the top built
-with the flow of commit `5b8aef6` on that lane's views (record
-`runs/top_route_4.rst`). Bench figures come from the runs at commit
-`270711f`. Figures that rest on the register files' typical-only views are
-estimates.
+setup uncertainty. Lane figures come from the lane's fourth whole sign-off
+run, on lane build 5 (record `runs/lane_route_5.rst`). Top figures come from
+the top's third whole sign-off run, on top build 5 with that lane's views
+(record `runs/top_route_5.rst`). Flat timing is `make flat_timing` on both
+final netlists and SPEF. The builds and runs were made with the flow of
+commit `ee8d407`; the lane's run was made at that commit and the top's at
+`00c7a2f`, which adds only the rebuilt hand-off views. Bench figures come
+from the runs at commit `270711f`. Figures that rest on the register files'
+typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, lane | 1.0 GHz | setup +25.3 ps (SS), +147.6 ps (TT), +215.5 ps (FF); hold +32.7 ps (SS), +20.0 ps (TT), +9.7 ps (FF) | lane sign-off 3 |
-| Core clock, top | 1.0 GHz | setup -46.3 ps (SS, report buffer); hold -10.1 ps (SS), -50.9 ps (TT), -73.3 ps (FF) on the report inputs; open | top sign-off 2 |
-| Flat timing, both levels | closes | setup -46.3 ps (SS), hold -53.8 ps (FF), all in the top's report buffer; through the lane pins +7.0 ps setup and +3.7 ps hold (FF) in all eight copies; east outputs +151.9 ps setup, +41.9 ps hold (FF) | `make flat_timing` (runs/flat_timing_1.rst, section 8) |
-| Scan | full scan, chains within one clock domain | five top chains (four with two lanes each, 11,409 to 11,417 flops; 165 flops on `ring_clk`), every chain flushed with 0 wrong bits | `make scan_flush_top` on the rebuilt top's final netlist |
-| Accumulator loop reserve | 80 ps at SS | +101.8 ps on global routes | lane global-route check (runs/lane_route_4.rst) |
+| Core clock, lane | 1.0 GHz | setup -3.3 ps (SS, one metric endpoint), +58.6 ps (TT), +92.8 ps (FF); hold +26.4 ps (SS), +11.1 ps (TT), -2.5 ps (FF, two scan links); open | lane sign-off 4 |
+| Core clock, top | 1.0 GHz | setup -19.2 ps (SS, a lane statistics output into the spine adder); hold -12.2 ps (SS), -21.3 ps (TT), -31.1 ps (FF) on the report inputs; open | top sign-off 3 |
+| Flat timing, both levels | closes | func: setup -25.1 ps (SS) on the lanes' statistics outputs, hold +12.3 ps (SS), -10.6 ps (FF); shift: hold -18.6 ps (FF); through the lane pins -25.1 ps setup and -4.3 ps hold (FF); east outputs +144.8 ps setup, +43.0 ps hold (FF); open | `make flat_timing` (runs/flat_timing_1.rst, section 9) |
+| Scan | full scan, chains within one clock domain | five top chains (four with two lanes each, 11,409 to 11,417 flops; 165 flops on `ring_clk`) and the lane's two chains (2,532 and 2,533 flops), every chain flushed with 0 wrong bits | `make scan_flush_top` and `scripts/scan_flush.sh` on the final netlists of top build 5 and lane build 5 |
+| Accumulator loop reserve | 80 ps at SS | +320.4 ps worst of the four loops on extracted wires, on the fenced lane before its repair rounds | `make lane_eco_loops` (runs/lane_eco_1.rst) |
 | Throughput | 96 LLRs per cycle | 96 | bench `workload` |
 | Symbol-to-LLR latency | at most 18 cycles, equal in every lane | 18 in each of the eight lanes | bench `workload` |
-| Lane size | about 22,000 cells | 34,214 synthesised (32,407 logic, 5,065 flip-flops) at `METRIC_WIDTH` 12; 39,505 placed after routing | `make lane_synth`, lane sign-off 3 |
-| Top size | about 15,000 cells | 24,458 synthesised; 35,886 after routing | top sign-off 2 (synthesis), the top's final stage check |
-| Lane starting utilization | 52% | 52.0% sized, 55.8% routed | `make lane_floorplan`, lane sign-off 3 |
+| Lane size | about 22,000 cells | 34,214 synthesised (32,407 logic, 5,065 flip-flops) at `METRIC_WIDTH` 12; 38,676 placed after routing | `make lane_synth`, lane sign-off 4 |
+| Top size | about 15,000 cells | 24,458 synthesised; 35,774 in the final database of top build 5, taps and fill apart | top sign-off 2 (synthesis), count on the final database |
+| Lane starting utilization | 52% | 52.0% sized, 55.3% routed | `make lane_floorplan`, lane sign-off 4 |
 | Channels between lanes | at most 12 um | 9.98 to 10.03 um | `make top_floorplan` |
 | Die aspect ratio | about 3:1 | 646 x 218 um, 2.97:1 | `scripts/check_floorplan.tcl` on the top floorplan of commit `72e086f` |
 | Mirrored pin alignment | within the channel limit | 0.000 um offset | `make top_floorplan` |
-| SLVT share | at most 35% | lane 12.9% (global route), top 15.3% (final) | lane and top stage checks |
-| Static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.414%; top 1.78% (VDD), 1.56% (VSS); 2.19% together | lane sign-off 3, top sign-off 2, `make ir_split` |
-| Clock-pin slew at TT | 60 ps (sign-off, ASAP7) | lane 238.3 ps on 115 of 5,065 pins; top 126.2 ps on 5 of 5,293 pins; open | lane sign-off 3, top sign-off 2 |
-| Port-register skew | 50 ps about the mean | lane 54.0 ps at FF, one register; top 72.3 ps at FF, 24 report buffer registers; open | lane sign-off 3, top sign-off 2 |
-| DRC, LVS, routing | clean | both levels: 0 router violations, 0 DRC markers beyond the stock cells' own, LVS passed | lane sign-off 3, top sign-off 2 |
-| Port budgets | 400 ps in, 650 ps FEC side, 45% of the ring period | in the SDC of both modes; at the top met on the symbol, LLR, credit and ring ports, and missed in hold on the report inputs (above); the lane's budgets were rebudgeted from flat timing (plan section 7.2) after these runs | top sign-off 2, `make flat_timing` |
+| SLVT share | at most 35% | lane 13.5%, top 15.9% of the standard cells in the final databases (taps and fill apart) | count on the final databases of lane build 5 and top build 5 |
+| Static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.414%; top 1.78% (VDD), 1.56% (VSS) with the lanes' power, 2.19% together. Top sign-off 3 read 0.435% without the lanes' power, which it takes only from a lane run that passes, so that figure is not counted | lane sign-off 4, top sign-off 2, `make ir_split` (sign-off 2 figures) |
+| Clock-pin slew at TT | 60 ps (sign-off, ASAP7) | lane 66.0 ps on 5 of 5,065 pins; top 78.1 ps on 6 of 5,293 pins; open | lane sign-off 4, top sign-off 3 |
+| Port-register skew | 50 ps about the mean | lane 36.9 ps; top within the bound at every corner | lane sign-off 4, top sign-off 3 |
+| DRC, LVS, routing | clean | both levels: 0 router violations, 0 DRC markers beyond the stock cells' own, LVS passed | lane sign-off 4, top sign-off 3 |
+| Port budgets | 400 ps in, 650 ps FEC side, 45% of the ring period | in the SDC of both modes; at the top met on the symbol, LLR, credit and ring ports, and missed in hold on the report inputs (above); the lanes' statistics outputs miss in flat timing and are the group to rebudget | top sign-off 3, `make flat_timing` |
 | Coverage | 90% of lines and branches | lane 100% / 98.8%, top 100% / 99.7% | `signoff run --only coverage`, in CI |
 | Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 (top) | `signoff run --only mutants` (runs/bench_mutants_1.rst) |
 
@@ -106,15 +107,20 @@ Icarus Verilog and KLayout.
 | Command | Does |
 | --- | --- |
 | `make test` | What CI runs: lock, design, bench, mutants and coverage at both levels and both ECO levels, the late change's new runs on the frozen RTL, the four-state check and its planted fault, the lane flow through placement, the early sign-off runs, the top floorplan and the floorplan check with its planted fault |
-| `make signoff` | Rebuilds both levels to GDS, runs `signoff run` on each and the project's own scripts, and fails unless both levels end in `SIGNOFF PASS`; takes hours, outside CI |
+| `make signoff` | Rebuilds both levels to GDS, the late change on the lane and the top on it, runs `signoff run` on all four levels and the project's own scripts, and fails unless every level ends in `SIGNOFF PASS`; takes hours, outside CI |
 | `make lane_place`, `make top_place` | Each level through global placement and repair |
 | `make lane_final lane_views` | The lane's clock tree, routing, repair on the routed wires, final database, GDS, picture and routed views (LEF and three Liberty corners) |
 | `make top_cts`, `make top_route`, `make top_final` | The same for the top, on the lane's views, with the lane's GDS merged |
 | `make top_power_sources` | Writes the bump feed points of the top's floorplan into `signoff/sdm_top.toml` |
-| `make four_state`, `make four_state_netlist` | Four-state reset runs on the RTL and on the synthesised netlists, each with a `_fault` target that must fail |
+| `make four_state`, `make four_state_netlist` | Four-state reset runs on the RTL and on both final netlists, each with a `_fault` target that must fail |
 | `make scan_flush_lane`, `make scan_flush_top` | Scan shift through every chain, each with a `_broken` target that must fail |
 | `make flat_timing` | Both levels' final netlists and SPEF timed flat, setup and hold at SS and hold at FF in both modes |
 | `make ir_split` | The two levels' worst static drops against the 3% total |
+| `make eco_src`, `make eco_frozen_tests` | The patched copy of RTL, model and bench in `build/eco/src`, and the late change's new runs on the frozen RTL, which must fail |
+| `make lane_eco lane_eco_views` | The late change on the lane's final database (spares in the fences, new cells, routing), its GDS, netlist, SPEF and views |
+| `make top_eco`, `make flat_timing_eco` | The top's own layout with the changed lane's GDS merged, and flat timing with the changed lane in all eight places |
+| `make top_handoff top_handoff_copy` | The top's hand-off views (LEF, Liberty at SS, TT and FF, stand-alone SDC per mode, netlists, SPEF, GDS) and the copy of the small ones into `handoff/sdm_top` |
+| `make cell_breakdown` | Cell counts and area of a final database by class |
 
 The test command is `make test`. CI calls it through `.ci/run`.
 
@@ -122,32 +128,44 @@ The test command is `make test`. CI calls it through `.ci/run`.
 
 Every open item stands in `signoff/pending` with its figure.
 
-- The top's report buffer. Column 3's plain clock branch reaches the report
-  buffer's registers in the east column over a last tree stage whose wire,
-  about 50 um to a star of leaves, takes about 100 ps. Those registers clock
-  late against the rest, which sets the top's setup miss (-46.3 ps), the
-  hold misses on the 37 report inputs (-73.3 ps at FF), the port-register
-  skew (72.3 ps at FF) and the clock-pin slew (126.2 ps at TT). The flow
-  now gives the edge columns' plain registers a clock branch of their own
-  (runs/top_cts_3.rst). Judged through global route on the same placement,
-  the report inputs' hold after repair went from -92.7 ps to -18.6 ps; the
-  top has not been routed or signed off with it.
-- The top's 22 signal pins over the slew limit at SS (worst 388.8 ps), on
-  the spine's table-write and symbol stages. At both levels the repair stage
-  on the routed wires is followed by a full reroute, which changes the
-  wires it judged: setup fell back to -46.3 ps at the top and -12.0 ps on
-  the fenced lane after it (runs/top_route_4.rst, runs/lane_place_6.rst).
-- The lane built by the current flow (accumulator fences, spare gates, new
-  port budgets) is routed but has not been through its repair stage, GDS or
-  sign-off. Its own reading on routed wires leaves 27 clock pins at up to
-  113.1 ps at TT, on the metric registers of slices 0 and 1
-  (runs/lane_place_6.rst). The top must then be built again on its views.
+- Timing at both levels misses by small margins. The lane misses setup by
+  3.3 ps on one metric endpoint and hold by 2.5 ps at FF on two scan links;
+  a second repair round closed both (two SLVT swaps and 21 hold buffers)
+  but its incremental route did not finish (runs/lane_route_5.rst,
+  section 6). The top misses setup by 19.2 ps on a lane statistics output
+  into the spine adder, and hold on the report inputs (-31.1 ps at FF),
+  whose registers still clock late in the east column. Flat timing misses
+  25.1 ps of setup on the same statistics outputs and 10.6 ps (func) and
+  18.6 ps (shift) of hold at FF; the lanes' statistics outputs are the port
+  group to rebudget.
+- The repair rounds on the routed wires route only the nets they change,
+  but on both levels the router then rips up nets that kept their wires and
+  stops on their pins (`DRT-1231`) or stalls at a few hundred violations.
+  The rounds of record were routed whole. A swap of threshold voltage
+  without routing left its nets open in the GDS, so swapped cells' nets are
+  routed again.
+- Clock-pin slew at TT: 5 lane pins at 66.0 ps on one leaf whose registers
+  lie 16 um apart, and 6 top pins at 78.1 ps on `u_sym_stage1` (limit 60).
+  The tree builder bounds no leaf span on nets under 200 sinks, so the
+  leaves are the flow's own to split.
+- Signal slew at SS: 8 lane pins at up to 333.4 ps and 13 top pins at up to
+  363.6 ps (limit 320), on the spine's LLR and symbol stages.
+- The top's database carries the lane abstract read at its floorplan, from
+  the lane of `6c327d4`: the obstruction rectangles on 11 layers differ from
+  the final lane's LEF (`macros` check). Pins and outline are the same. The
+  top must be built again from its floorplan on the final lane's views.
 - `levels` at the top waits for a lane run that passes, and neither level
   is recorded in `runs/signoff.csv`.
-- A missing forced-on term in a clock-gate enable is caught by the netlist
-  four-state run only at the estimator's gate (design review R2).
-- The late change (ECO). Its function side is in place: revision B of the
-  interface specification, the model and bench patch, and the `pilots` and
-  `saturate` runs, which fail on the frozen RTL and pass on the patched RTL
-  with lock, design, bench, coverage and mutants passing at both ECO levels
-  (runs/eco_function_1.rst). The ECO script and its sign-off are open.
+- Design review R2: the netlist four-state run now covers the lanes' pilot
+  count gates and the estimator's gate through two minimum-length frames,
+  but not the report buffer's, and on the real netlists it misses
+  `scan_out[3:0]` and, through Icarus pessimism, the LLRs after the table
+  switch (runs/four_state_netlist_2.rst).
+- The late change (ECO). Revision B of the interface specification, the
+  model and bench patch and the `pilots` and `saturate` runs are in place
+  and run in CI on both ECO levels (runs/eco_function_1.rst). The ECO stage
+  (`make lane_eco`) maps the changed cones onto the fences' spares and new
+  cells (runs/lane_eco_1.rst); on the fenced lane its incremental route
+  stopped in the router, and it now routes the whole lane. Its run on the
+  lane of record was not finished when these figures were taken, so no ECO
+  sign-off, hand-off of the changed top or release exists.
