@@ -92,6 +92,8 @@ the top's database holds the lane abstract read at its floorplan, that of
 the lane of ``6c327d4``; this build started from top run 4's placement. Its
 pins and outline equal the final lane's, and only the obstruction
 rectangles on 11 layers differ. And power (17.6 mW) and static drop
-(0.435%) leave out the lanes, since the run takes a lane's power only from
-a lane run that passes; the drop of record stays sign-off 2's 1.78%. Both
-chains' scan flush passed on the final netlist (five chains, 0 wrong bits).
+(0.435%) leave out the lanes: the run notes that a lane's power is only
+what its Liberty states, and the lane views state none. Sign-off 2 counted
+578.8 mW with the lanes; the cause of the difference was not found, so the
+drop of record stays sign-off 2's 1.78%. Both
+The top's scan flush passed on the final netlist (five chains, 0 wrong bits).

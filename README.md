@@ -67,7 +67,7 @@ typical-only views are estimates.
 | Die aspect ratio | about 3:1 | 646 x 218 um, 2.97:1 | `scripts/check_floorplan.tcl` on the top floorplan of commit `72e086f` |
 | Mirrored pin alignment | within the channel limit | 0.000 um offset | `make top_floorplan` |
 | SLVT share | at most 35% | lane 13.5%, top 15.9% of the standard cells in the final databases (taps and fill apart) | count on the final databases of lane build 5 and top build 5 |
-| Static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.414%; top 1.78% (VDD), 1.56% (VSS) with the lanes' power, 2.19% together. Top sign-off 3 read 0.435% without the lanes' power, which it takes only from a lane run that passes, so that figure is not counted | lane sign-off 4, top sign-off 2, `make ir_split` (sign-off 2 figures) |
+| Static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.414%; top 1.78% (VDD), 1.56% (VSS) with the lanes' power, 2.19% together. Top sign-off 3 read 0.435% with no power in the lanes (its note: a lane's power is only what its Liberty states, and the lane views state none; why sign-off 2 counted them was not found), so that figure is not counted | lane sign-off 4, top sign-off 2, `make ir_split` (sign-off 2 figures) |
 | Clock-pin slew at TT | 60 ps (sign-off, ASAP7) | lane 66.0 ps on 5 of 5,065 pins; top 78.1 ps on 6 of 5,293 pins; open | lane sign-off 4, top sign-off 3 |
 | Port-register skew | 50 ps about the mean | lane 36.9 ps; top within the bound at every corner | lane sign-off 4, top sign-off 3 |
 | DRC, LVS, routing | clean | both levels: 0 router violations, 0 DRC markers beyond the stock cells' own, LVS passed | lane sign-off 4, top sign-off 3 |
