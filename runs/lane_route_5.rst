@@ -186,3 +186,10 @@ pass. The remaining clock pins hang on one leaf of slice 1's metric rank 5,
 whose registers lie in two groups 16 um apart, so a buffer at their middle
 still drives a long wire. The setup and hold misses are those the second
 round closed before its routing failed (section 6).
+
+The project's own checks on the final database also ran. The floorplan and
+scan targets (``scripts/check_floorplan.tcl``) pass: 55.3% placed, 8 of 8
+macros facing their logic, 213 of 213 pins on the spine edge, 5,065 scan
+flops on 2 chains. The scan flush of the final netlist passes on both
+chains (2,532 and 2,533 flops, ``scripts/scan_flush.sh``). SLVT cells are
+13.5% of the standard cells, taps and fill apart (a count on the database).
