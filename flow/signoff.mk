@@ -11,6 +11,7 @@ OPENROAD      ?= openroad
 # own scripts. Each step runs even after one has failed.
 SIGNOFF_STEPS ?= build_lane build_lane_eco build_top build_top_eco signoff_lane signoff_lane_eco \
                  signoff_top signoff_top_eco four_state four_state_fault \
+                 four_state_netlist four_state_netlist_fault \
                  scan_flush_lane scan_flush_lane_broken scan_flush_top scan_flush_top_broken \
                  flat_timing flat_timing_eco floorplan ir_split ir_split_fault
 
@@ -97,10 +98,12 @@ so_signoff_top_eco:
 # Own scripts
 # ---------------------------------------------------------------------------
 
-.PHONY: so_four_state so_four_state_fault so_scan_flush_lane so_scan_flush_lane_broken \
+.PHONY: so_four_state so_four_state_fault so_four_state_netlist so_four_state_netlist_fault \
+  so_scan_flush_lane so_scan_flush_lane_broken \
   so_scan_flush_top so_scan_flush_top_broken so_flat_timing so_flat_timing_eco so_floorplan \
   so_ir_split so_ir_split_fault
-so_four_state so_four_state_fault so_scan_flush_lane so_scan_flush_lane_broken \
+so_four_state so_four_state_fault so_four_state_netlist so_four_state_netlist_fault \
+so_scan_flush_lane so_scan_flush_lane_broken \
 so_scan_flush_top so_scan_flush_top_broken so_flat_timing so_flat_timing_eco so_ir_split so_ir_split_fault:
 	$(MAKE) --no-print-directory $(patsubst so_%,%,$@) NUM_CORES=$(SIGNOFF_CORES)
 
