@@ -11,8 +11,14 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
 
 export FLOW_HOME
 
-# Repair rounds on the routed wires, each rerouting only the nets it changed
+# Repair rounds on the routed wires
 ECO_ROUNDS   = 3
+
+# The rounds route the whole level again. Routing only the changed nets
+# stopped on pins of untouched nets (DRT-1231) and stalled at about 350
+# violations on both levels.
+export ECO_FULL_ROUTE = 1
+
 ECO_SCRIPTS  = flow/lib/eco.tcl flow/lib/eco_extract.tcl flow/lib/eco_repair.tcl \
   flow/lib/eco_route.tcl flow/lib/eco_rounds.sh
 

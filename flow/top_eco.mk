@@ -7,8 +7,14 @@ TOP_ECO_RESULTS  := $(TOP_ECO_BUILD)/results/asap7/sdm_top/base
 TOP_ECO_LANE_GDS := $(LANE_ECO_RESULTS)/6_final.gds
 
 # The top's own layout does not change, so its final files are taken over
-# as they are and only the GDS is streamed again.
-TOP_ECO_FINAL = $(addprefix $(TOP_ECO_RESULTS)/6_final.,odb def v sdc spef)
+# as they are. Its database is read again on the changed lane's LEF
+# (flow/top/relink.tcl), and the GDS is streamed again.
+TOP_ECO_FINAL = $(addprefix $(TOP_ECO_RESULTS)/6_final.,def v sdc spef)
+
+TOP_ECO_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+  WORK_HOME=$(abspath $(TOP_ECO_BUILD)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  LANE_VIEWS=$(abspath $(LANE_ECO_VIEWS)) run RUN_SCRIPT=$(CURDIR)/flow/top/relink.tcl \
+  RELINK_STAGE=6_final
 
 .PHONY: top_eco top_eco_clean flat_timing_eco
 
@@ -22,13 +28,20 @@ $(TOP_ECO_FINAL): $(TOP_ECO_RESULTS)/%: $(TOP_RESULTS)/%
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $< $@
 
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.sdc \
+  $(LANE_ECO_VIEWS)/READY flow/top/relink.tcl
+	mkdir -p $(TOP_ECO_BUILD)/logs/asap7/sdm_top/base
+	cp $< $@
+	$(TOP_ECO_RUN) RUN_LOG_NAME_STEM=6_relink_def RELINK_STEP=def
+	$(TOP_ECO_RUN) RUN_LOG_NAME_STEM=6_relink_db RELINK_STEP=db
+
 # ============================================================================
 # GDS with the changed lane
 # ============================================================================
 
 # The top flow's own GDS step on the copied DEF, with the changed lane's
 # abstract and layout in place of the frozen lane's
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_FINAL) $(TOP_ECO_LANE_GDS) $(LANE_ECO_VIEWS)/READY
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_FINAL) $(TOP_ECO_LANE_GDS)
 	mkdir -p $(TOP_ECO_BUILD)/logs/asap7/sdm_top/base
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	  WORK_HOME=$(abspath $(TOP_ECO_BUILD)) LANE_VIEWS=$(abspath $(LANE_ECO_VIEWS)) \

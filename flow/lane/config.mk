@@ -103,13 +103,26 @@ export HOLD_SLACK_MARGIN      = 15
 # Repair on the routed lane
 # ============================================================================
 
-# Hold margin in ps on the extracted wires, for the few ps by which sign-off
-# and flat timing read hold worse than the flow
-export ECO_HOLD_MARGIN        = 8
+# Margins of the repair on the extracted wires. A round that is routed whole
+# moves slack on wires it never judged: lane build 5's first round went from
+# +6.2 to -11.9 ps of setup and from +8 to -2.5 ps of hold at its next
+# extraction. Slew margin in percent.
+export ECO_SETUP_MARGIN       = 25
+export ECO_HOLD_MARGIN        = 15
+export ECO_SLEW_MARGIN        = 15
+
+# Buffer put ahead of a hold endpoint that the repair left
+export ECO_HOLD_BUFFER        = BUFx2_ASAP7_75t_R
 
 # Leaf clock buffers farther than this from their registers, in um, are
 # moved back to them in the first round
 export ECO_LEAF_DISTANCE      = 8
+
+# Leaves whose register clock pins read more than this at the slow corner
+# (ps) give their registers farther than ECO_LEAF_REACH (um) a buffer of
+# their own
+export ECO_LEAF_SLEW          = 60
+export ECO_LEAF_REACH         = 8
 
 # ============================================================================
 # Checks

@@ -165,6 +165,7 @@ proc eco_place_clock_leaves { distance_um } {
       continue
     }
     $inst setLocation $x $y
+    lappend ::eco_moved_leaves [$inst getName]
     foreach load [[$output getNet] getITerms] {
       if { [string match clkload* [[$load getInst] getName]] } {
         [$load getInst] setLocation $x $y
@@ -173,6 +174,156 @@ proc eco_place_clock_leaves { distance_um } {
     incr moved
   }
   utl::report "Leaf clock buffers moved to their registers: $moved"
+}
+
+# A leaf whose register clock pins read more slew than the given bound
+# (at the slowest corner loaded), or that was moved in this round, and that
+# drives registers farther than the given distance from it gets a second
+# buffer of its own master, on the same parent net, for those registers.
+# A moved leaf's slew on the old wires says nothing about its new place.
+# Both buffers of such a pair hang on one parent, so their registers keep
+# the leaf's insertion delay within the parent's wire. Lane build 5 kept 5
+# pins over 60 ps at TT this way: 3 metric registers 16 um from their leaf
+# buffer, and 2 statistics port registers 60 um from theirs.
+set ::eco_moved_leaves {}
+
+# The leaves to split and their far registers, as names, read before the
+# repair. They are split after it, by odb edits alone: a timing query that
+# followed such edits in the same session aborted in the timing graph.
+proc eco_find_split_leaves { slew_ps distance_um } {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $distance_um]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if { ![string match clkbuf_* [$inst getName]] } {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+      continue
+    }
+    set box [$inst getBBox]
+    set buffer_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set buffer_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set worst 0.0
+    set far {}
+    foreach load [[$output getNet] getITerms] {
+      set load_inst [$load getInst]
+      if { ![$load isInputSignal] || ![[$load_inst getMaster] isSequential] } {
+        continue
+      }
+      set pin [get_pins -quiet [$load_inst getName]/[[$load getMTerm] getName]]
+      if { [llength $pin] } {
+        set worst [expr { max($worst, [get_property $pin slew_max]) }]
+      }
+      set load_box [$load_inst getBBox]
+      set x [expr { ([$load_box xMin] + [$load_box xMax]) / 2 }]
+      set y [expr { ([$load_box yMin] + [$load_box yMax]) / 2 }]
+      if { abs($x - $buffer_x) + abs($y - $buffer_y) > $limit } {
+        lappend far [list [$load_inst getName] [[$load getMTerm] getName]]
+      }
+    }
+    set moved [expr { [lsearch -exact $::eco_moved_leaves [$inst getName]] >= 0 }]
+    if { ($worst <= $slew_ps && !$moved) || [llength $far] == 0 } {
+      continue
+    }
+    utl::report [format "Leaf %s at %.1f ps%s: %d registers farther than %.0f um" \
+      [$inst getName] $worst [expr { $moved ? " (moved)" : "" }] [llength $far] $distance_um]
+    lappend leaves [list [$inst getName] $far]
+  }
+  return $leaves
+}
+
+proc eco_split_clock_leaves { leaves } {
+  set block [ord::get_db_block]
+  set split 0
+  foreach leaf $leaves {
+    lassign $leaf inst_name far
+    set inst [$block findInst $inst_name]
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        set input $iterm
+      }
+    }
+    set buffer [odb::dbInst_create $block [$inst getMaster] clkbuf_split$::env(ECO_ROUND)_$split]
+    set net [odb::dbNet_create $block clknet_split$::env(ECO_ROUND)_$split]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm connect [$input getNet]
+      } elseif { [$iterm isOutputSignal] } {
+        $iterm connect $net
+      }
+    }
+    set xs {}
+    set ys {}
+    foreach entry $far {
+      lassign $entry load_name terminal
+      set load_inst [$block findInst $load_name]
+      set load [$load_inst findITerm $terminal]
+      $load disconnect
+      $load connect $net
+      set load_box [$load_inst getBBox]
+      lappend xs [expr { ([$load_box xMin] + [$load_box xMax]) / 2 }]
+      lappend ys [expr { ([$load_box yMin] + [$load_box yMax]) / 2 }]
+    }
+    set middle [expr { [llength $xs] / 2 }]
+    set buffer_box [$buffer getBBox]
+    $buffer setLocation [expr { [lindex [lsort -integer $xs] $middle] - [$buffer_box getDX] / 2 }] \
+      [expr { [lindex [lsort -integer $ys] $middle] - [$buffer_box getDY] / 2 }]
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+  utl::report "Leaf clock buffers split: $split"
+}
+
+# ============================================================================
+# Hold endpoints left by the repair
+# ============================================================================
+
+# repair_timing -hold stops on some endpoints without a reason it can act
+# on (RSZ-0064; 21.8 ps left on the top's report inputs in build 5). Each
+# endpoint still under the margin gets a buffer straight ahead of its pin,
+# one at a time and at most the given number, and keeps it only while its
+# setup slack stays above the setup margin.
+proc eco_mend_hold { hold_margin_ps setup_margin_ps buffer_cell most } {
+  set mended 0
+  set endpoints [dict create]
+  for { set pass 1 } { $pass <= $most } { incr pass } {
+    # A later timing query frees the path ends of an earlier one, so the
+    # endpoints are read out first
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max [expr { $hold_margin_ps - 0.01 }]] {
+      lappend pins [get_full_name [[$path vertex] pin]]
+    }
+    set added 0
+    foreach pin_name $pins {
+      if { [llength [get_ports -quiet $pin_name]] } {
+        continue
+      }
+      set pin [get_pins $pin_name]
+      if { [get_property [get_cells -of_objects $pin] is_memory] } {
+        continue
+      }
+      set setup [find_timing_paths -path_delay max -to $pin]
+      if { [llength $setup] && [sta::time_sta_ui [[lindex $setup 0] slack]] < $setup_margin_ps + 10.0 } {
+        continue
+      }
+      set count [expr { [dict exists $endpoints $pin_name] ? [dict get $endpoints $pin_name] + 1 : 1 }]
+      dict set endpoints $pin_name $count
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+        -buffer_name hold_mend -net_name hold_mend_net
+      incr added
+    }
+    utl::report "Hold mend pass $pass: $added buffers"
+    incr mended $added
+    if { $added == 0 } {
+      break
+    }
+  }
+  utl::report "Hold mend: $mended buffers ahead of [dict size $endpoints] endpoints"
 }
 
 # ============================================================================

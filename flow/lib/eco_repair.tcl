@@ -14,6 +14,10 @@ global_route -start_incremental
 if { [info exists ::env(ECO_LEAF_DISTANCE)] && $::env(ECO_ROUND) == 1 } {
   eco_place_clock_leaves $::env(ECO_LEAF_DISTANCE)
 }
+set split_leaves {}
+if { [info exists ::env(ECO_LEAF_SLEW)] } {
+  set split_leaves [eco_find_split_leaves $::env(ECO_LEAF_SLEW) $::env(ECO_LEAF_REACH)]
+}
 
 # A round of threshold-voltage swaps alone adds no cell, so only the
 # swapped cells' nets are routed again. Otherwise buffer removal is left
@@ -23,11 +27,13 @@ if { [info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY) } {
     -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down \
     -skip_last_gasp -verbose
 } else {
-  repair_design -slew_margin 5 -cap_margin 5
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
   repair_timing -setup -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
-    -setup_margin 0 -skip_gate_cloning -skip_buffer_removal -verbose
+    -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal -verbose
+  eco_mend_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_BUFFER) 6
 }
 
+eco_split_clock_leaves $split_leaves
 eco_legalise $placed
 set changed [eco_changed_nets $placed]
 

@@ -95,8 +95,21 @@ export LANE_VIEWS
 
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route.tcl
 
-# Hold margin of the repair on the routed wires (eco.tcl)
-export ECO_HOLD_MARGIN      = 10
+# Margins of the repair on the routed wires (eco.tcl). Top build 5's first
+# round, routed whole, went from +0.9 to -19.2 ps of setup on wires it never
+# judged. Slew margin in percent.
+export ECO_SETUP_MARGIN     = 25
+export ECO_HOLD_MARGIN      = 15
+export ECO_SLEW_MARGIN      = 15
+
+# Buffer put ahead of a hold endpoint that the repair left
+export ECO_HOLD_BUFFER      = BUFx2_ASAP7_75t_R
+
+# Leaves whose register clock pins read more than ECO_LEAF_SLEW at the slow
+# corner (ps) give their registers farther than ECO_LEAF_REACH (um) a buffer
+# of their own
+export ECO_LEAF_SLEW        = 60
+export ECO_LEAF_REACH       = 8
 
 
 # ============================================================================
