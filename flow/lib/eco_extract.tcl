@@ -5,10 +5,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco.tcl]
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
-source $::env(ECO_CONSTRAINTS)
-
 eco_extract $::env(ECO_SPEF)
+
+# Wires first, so that at_mean_arrival picks its reference register from
+# the extracted clock arrivals
 eco_read_spef $::env(ECO_SPEF)
+source $::env(ECO_CONSTRAINTS)
 
 set figures [eco_figures]
 eco_report_round $::env(ECO_ROUND) before $figures

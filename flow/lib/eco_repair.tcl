@@ -5,8 +5,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco.tcl]
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
-source $::env(ECO_CONSTRAINTS)
+
+# The wires are read before the constraints, because at_mean_arrival picks
+# its reference register from the clock arrivals it sees. Chosen on unwired
+# arrivals, it made top build 5's report inputs read -4.1 ps of hold in the
+# flow and -31.1 ps at FF in sign-off.
 eco_read_spef $::env(ECO_SPEF)
+source $::env(ECO_CONSTRAINTS)
 
 set placed [eco_snapshot]
 global_route -start_incremental
