@@ -108,12 +108,12 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(LANE_GDS) flow/top/fina
 $(TOP_BUILD)/sdm_top_routed.png: $(TOP_RESULTS)/6_final.gds flow/top/picture.tcl flow/top/picture.py
 	$(call TOP_RUN,picture,6_picture) PICTURE_STAGE=6_final
 
-# A top routed on an earlier lane abstract is read again on the current
-# lane LEF, where the lane was finished later with the same outline and pins
+# A top routed on an earlier lane abstract is put on the current lane LEF,
+# where the lane was finished later with the same outline and pins
 .PHONY: top_relink
 top_relink:
-	$(call TOP_RUN,relink,6_relink_def) RELINK_STAGE=6_final RELINK_STEP=def
-	$(call TOP_RUN,relink,6_relink_db) RELINK_STAGE=6_final RELINK_STEP=db
+	openroad -python -exit flow/top/relink.py $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb \
+	  $(LANE_VIEWS)/sdm_lane.lef
 
 # The sign-off file's feed points, from the list the floorplan writes
 .PHONY: top_power_sources

@@ -8,13 +8,8 @@ TOP_ECO_LANE_GDS := $(LANE_ECO_RESULTS)/6_final.gds
 
 # The top's own layout does not change, so its final files are taken over
 # as they are. Its database is read again on the changed lane's LEF
-# (flow/top/relink.tcl), and the GDS is streamed again.
+# (flow/top/relink.py), and the GDS is streamed again.
 TOP_ECO_FINAL = $(addprefix $(TOP_ECO_RESULTS)/6_final.,def v sdc spef)
-
-TOP_ECO_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
-  WORK_HOME=$(abspath $(TOP_ECO_BUILD)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
-  LANE_VIEWS=$(abspath $(LANE_ECO_VIEWS)) run RUN_SCRIPT=$(CURDIR)/flow/top/relink.tcl \
-  RELINK_STAGE=6_final
 
 .PHONY: top_eco top_eco_clean flat_timing_eco
 
@@ -28,12 +23,9 @@ $(TOP_ECO_FINAL): $(TOP_ECO_RESULTS)/%: $(TOP_RESULTS)/%
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $< $@
 
-$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.sdc \
-  $(LANE_ECO_VIEWS)/READY flow/top/relink.tcl
-	mkdir -p $(TOP_ECO_BUILD)/logs/asap7/sdm_top/base
-	cp $< $@
-	$(TOP_ECO_RUN) RUN_LOG_NAME_STEM=6_relink_def RELINK_STEP=def
-	$(TOP_ECO_RUN) RUN_LOG_NAME_STEM=6_relink_db RELINK_STEP=db
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(LANE_ECO_VIEWS)/READY flow/top/relink.py
+	mkdir -p $(TOP_ECO_RESULTS)
+	openroad -python -exit flow/top/relink.py $< $@ $(LANE_ECO_VIEWS)/sdm_lane.lef
 
 # ============================================================================
 # GDS with the changed lane
