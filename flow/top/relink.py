@@ -23,10 +23,14 @@ database = odb.dbDatabase.create()
 odb.read_db(database, source)
 block = database.getChip().getBlock()
 
-# The library takes the file's name, so each LEF gets a name of its own
+# The library takes the file's name, so each LEF gets a name of its own. The
+# copy stays out of the results folder, because the GDS step reads every LEF
+# beside the DEF and then finds sdm_lane twice.
 with open(lef, "rb") as stream:
     digest = hashlib.sha256(stream.read()).hexdigest()[:12]
-copy = os.path.join(os.path.dirname(os.path.abspath(target)), f"sdm_lane_{digest}.lef")
+folder = os.path.join(os.path.dirname(os.path.abspath(target)), "relink")
+os.makedirs(folder, exist_ok=True)
+copy = os.path.join(folder, f"sdm_lane_{digest}.lef")
 if database.findLib(os.path.basename(copy)) is not None:
     odb.write_db(database, target)
     print(f"relink: the lanes are already on {lef}")
