@@ -220,18 +220,53 @@ proc eco_find_split_leaves { slew_ps distance_um } {
       set x [expr { ([$load_box xMin] + [$load_box xMax]) / 2 }]
       set y [expr { ([$load_box yMin] + [$load_box yMax]) / 2 }]
       if { abs($x - $buffer_x) + abs($y - $buffer_y) > $limit } {
-        lappend far [list [$load_inst getName] [[$load getMTerm] getName]]
+        lappend far [list [$load_inst getName] [[$load getMTerm] getName] $x $y]
       }
     }
     set moved [expr { [lsearch -exact $::eco_moved_leaves [$inst getName]] >= 0 }]
     if { ($worst <= $slew_ps && !$moved) || [llength $far] == 0 } {
       continue
     }
-    utl::report [format "Leaf %s at %.1f ps%s: %d registers farther than %.0f um" \
-      [$inst getName] $worst [expr { $moved ? " (moved)" : "" }] [llength $far] $distance_um]
-    lappend leaves [list [$inst getName] $far]
+    set groups [eco_register_groups $far $limit]
+    utl::report [format "Leaf %s at %.1f ps%s: %d registers farther than %.0f um, in %d groups" \
+      [$inst getName] $worst [expr { $moved ? " (moved)" : "" }] [llength $far] $distance_um \
+      [llength $groups]]
+    foreach group $groups {
+      lappend leaves [list [$inst getName] $group]
+    }
   }
   return $leaves
+}
+
+# Far registers that lie on both sides of their leaf buffer are split into
+# groups at every gap wider than the limit, first along x and then along y,
+# so that each group gets a buffer in its own middle. With one buffer for
+# all of them, a split buffer of the top's symbol stage stood among eight
+# of its registers and 112 um from the other two, which read 105 ps at TT in
+# top sign-off 4.
+proc eco_register_groups { registers limit } {
+  set groups {}
+  foreach column [eco_split_at_gaps $registers 2 $limit] {
+    lappend groups {*}[eco_split_at_gaps $column 3 $limit]
+  }
+  return $groups
+}
+
+proc eco_split_at_gaps { registers index limit } {
+  set groups {}
+  set group {}
+  set last {}
+  foreach register [lsort -integer -index $index $registers] {
+    set position [lindex $register $index]
+    if { $last ne "" && $position - $last > $limit } {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $register
+    set last $position
+  }
+  lappend groups $group
+  return $groups
 }
 
 proc eco_split_clock_leaves { leaves } {
