@@ -352,3 +352,36 @@ from 700.6 to 760.1 ps at SS over the eight copies. Hold at FF misses by
 The lane's port budgets were not changed in this run; the statistics
 outputs are the group to rebudget, with the lanes' latency spread taken
 into the top's tree.
+
+10. Lane build 5 and top build 6
+================================
+
+The script was run on the final netlists and SPEF of top build 6
+(``runs/top_route_6.rst``) and lane build 5, ``make flat_timing -j2`` with 2
+threads a session:
+
+.. code-block:: text
+
+   mode   corner check      worst  failing         tns   no_scan  boundary      east
+   func   SS     setup      -39.1       45      -790.1     -39.1       7.4     142.1
+   func   SS     hold        -8.4        1        -8.4      29.2      92.9      66.1
+   func   FF     hold        -9.8       21       -90.0      -8.3       2.2      43.6
+   shift  SS     setup      232.8        0         0.0     232.8    9007.4    5781.1
+   shift  SS     hold        -8.4        1        -8.4      29.2      92.9      75.5
+   shift  FF     hold        -9.8       38      -149.2      -8.9       2.2      51.7
+
+Every path through a lane pin now passes, in all eight copies: the
+statistics outputs by 7.4 ps of setup and the symbol inputs by 2.2 ps of
+hold at FF. The worst setup paths are the report inputs. Their input delay
+counts from the register nearest the mean clock arrival of all 45,712
+registers (721.5 ps at SS, a register of ``u_lane5``), while the report
+buffer's registers clock at 586.6 ps, and the round's hold buffers on those
+inputs add about 190 ps. At the top alone the mean counts only the top's
+5,128 registers (676.4 ps), and its sign-off reads the same inputs 18.6 ps
+short of hold at FF. The report buffer's branch therefore sits early at SS
+and late at FF against the mean. A likely cause, not checked corner by
+corner, is the tree's balance by chains of BUFx2 delay cells (ten on the
+branch to ``u_lane5`` in this path, two on the report buffer's), whose delay
+scales with the corner unlike the trunk's large buffers and wires. Moving
+that branch to the mean at both corners, rather than adding hold buffers,
+is the fix this points to; it was not made.

@@ -73,7 +73,7 @@ set_output_delay {*}$outside -min 0   $core_scan_outputs
 # Ring clock interfaces
 # ============================================================================
 
-set ring_outside [list -clock ring_clk -reference_pin [get_pins {u_ring_node/write_data[12]$_DFFE_PP_/CLK}]]
+set ring_outside [list -clock ring_clk -reference_pin [get_pins {u_ring_node/ring_pilot[2][0]$_SDFFCE_PN0P_/CLK}]]
 
 # Register ring, west edge
 set ring_inputs  [get_ports {ring_in_valid ring_in_data[*]}]
