@@ -555,6 +555,42 @@ each run that decided something.
      - 0
      - .
      - top_route_5, lane build 5's views
+   * - lane
+     - repair round 1 routed, build 6
+     - -4.5
+     - .
+     - +1.4
+     - 0
+     - 0
+     - .
+     - lane_route_6, split leaves and margins; 28 slew pins; trial, not finished
+   * - top
+     - repair round 2, build 6
+     - -19.2
+     - .
+     - -25.5
+     - 0
+     - 0
+     - .
+     - top_route_6, before, with the wires read before the constraints
+   * - top
+     - repair round 2 routed
+     - +8.3
+     - .
+     - -13.5
+     - 0
+     - 0
+     - .
+     - top_route_6, whole reroute
+   * - top
+     - sign-off 4
+     - +1.5
+     - .
+     - -18.6
+     - 0
+     - 199
+     - 5,238.3
+     - top_route_6, relinked on lane build 5's LEF; the 199 are routing markers against its obstructions, DRC 0
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the
