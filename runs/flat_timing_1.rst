@@ -385,3 +385,23 @@ branch to ``u_lane5`` in this path, two on the report buffer's), whose delay
 scales with the corner unlike the trunk's large buffers and wires. Moving
 that branch to the mean at both corners, rather than adding hold buffers,
 is the fix this points to; it was not made.
+
+11. Lane build 5 and top build 7
+================================
+
+The same run on top build 7 (``runs/top_route_7.rst``) and lane build 5:
+
+.. code-block:: text
+
+   mode   corner check      worst  failing         tns   no_scan  boundary      east
+   func   SS     setup      -41.3       45      -778.5     -41.3      21.4     142.7
+   func   SS     hold         0.8        0         0.0      25.0      93.1      66.0
+   func   FF     hold        -6.6       29       -93.2      -6.6       3.8      43.1
+   shift  SS     setup      233.8        0         0.0     233.8    9021.4    5782.1
+   shift  SS     hold         0.8        0         0.0      25.0      93.1      75.0
+   shift  FF     hold        -9.5       40      -132.1      -9.5       3.8      50.8
+
+Hold at SS now closes in both modes, and every path through a lane pin
+passes with more margin (setup +21.4 ps, hold at FF +3.8 ps). The setup
+misses are all report inputs, as in section 10, and hold at FF misses by
+6.6 ps (func) and 9.5 ps (shift) on top paths.

@@ -591,6 +591,33 @@ each run that decided something.
      - 199
      - 5,238.3
      - top_route_6, relinked on lane build 5's LEF; the 199 are routing markers against its obstructions, DRC 0
+   * - top
+     - repair round 3, build 7
+     - +8.3
+     - .
+     - -13.5
+     - 0
+     - 0
+     - .
+     - top_route_7, on the relinked database; 25 split buffers
+   * - top
+     - repair round 3 routed
+     - +6.3
+     - .
+     - -14.5
+     - 0
+     - 0
+     - .
+     - top_route_7, whole reroute; 1 slew pin
+   * - top
+     - sign-off 5
+     - +0.8
+     - .
+     - -20.0
+     - 0
+     - 0
+     - 5,256.5
+     - top_route_7, top of record; open, no failed check
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the
