@@ -49,7 +49,7 @@ run, on lane build 5 (record `runs/lane_route_5.rst`, flow of commit
 `ee8d407`). Top figures come from the top's fifth whole sign-off run, on
 top build 7 with that lane's views (record `runs/top_route_7.rst`), made
 with the flow and sign-off files of commit `0147f45` and the pending list
-of this commit. Flat timing is `make
+committed in `c018e6a`. Flat timing is `make
 flat_timing` on both final netlists and SPEF. Bench figures come from the
 runs at commit `270711f`. Figures that rest on the register files'
 typical-only views are estimates.
