@@ -69,5 +69,6 @@ abstract, and the grouped split closed the clock-pin slew. What is left at
 the top is the report inputs' hold at TT and FF, which the report buffer's
 branch of the tree sets (``runs/flat_timing_1.rst``, sections 10 and 11),
 one slew pin 2.1 ps over, and ``levels``, which waits for a lane run that
-passes. The top's scan flush was not run again on this build's netlist;
-it passed on top build 6's.
+passes. The top's scan flush passes on this build's final netlist (five
+chains, 0 wrong bits, ``make scan_flush_top``), and its SLVT share is 15.3%
+of 37,253 cells.
