@@ -29,10 +29,12 @@ to make room for the new gates (HPWL 171,216.6 to 171,988.3 um).
 
 Every signal net was routed again on its saved guides, as the stage does
 since the fenced lane's run. The route started at 01:57 and had not
-finished at 04:40, after 2 hours 43 minutes and about 7 hours of processor
-time at 6 threads, against 62 minutes for a whole route of lane build 6
-with its repair round. In its last half hour it kept fewer than three of
-its six threads busy, which suggests late iterations over a few regions.
+finished at 04:55, after 3 hours 5 minutes and 10.6 hours of processor time
+at 6 threads, against 62 minutes for a whole route of lane build 6 with its
+repair round. It was then stopped for the end of the session. In its last
+hour it kept fewer than three of its six threads busy, which suggests late
+iterations over a few regions, such as the accumulator fences that the
+609 new gates fill.
 Its violation count is not known: the stage captures the router's output
 with ``utl::redirectStringBegin`` to find pins without an access point
 (``DRT-1231``), so nothing reaches the log until the router returns. The

@@ -31,9 +31,9 @@ gate runs, coverage and mutants, and misses hold on the report inputs at
 TT and FF (-20.0 ps at FF), one slew pin by 2.1 ps and `levels`, which
 waits for a passing lane. Every miss stands in `signoff/pending` with its
 figure. The late change has its patch, tests, ECO stage and sign-off
-configurations, but its run on lane build 5 had not finished its
-whole-lane route when these figures were taken (runs/lane_eco_2.rst), so
-no ECO layout, ECO sign-off, changed top or release exists.
+configurations, but its run on lane build 5 did not finish its whole-lane
+route in three hours and was stopped (runs/lane_eco_2.rst), so no ECO
+layout, ECO sign-off, changed top or release exists.
 
 **RTL freeze.** The RTL is frozen at commit `270711f` (the files under
 `rtl/` as they stand there). Any later change to them needs a reason from a
@@ -170,9 +170,9 @@ Every open item stands in `signoff/pending` with its figure.
   and run in CI on both ECO levels (runs/eco_function_1.rst). The ECO stage
   (`make lane_eco`) maps the changed cones onto the fences' spares and new
   cells and routes the whole lane again (runs/lane_eco_1.rst). On lane
-  build 5 that route had run for more than two and a half hours without
-  finishing, against about an hour for a whole route of the lane, and its
-  progress is not visible because the stage captures the router's output
-  to look for pins without access (runs/lane_eco_2.rst). The ECO sign-off
+  build 5 that route ran for three hours without finishing, against about
+  an hour for a whole route of the lane, and was stopped. Its progress
+  was not visible, because the stage captures the router's output to look
+  for pins without access (runs/lane_eco_2.rst). The ECO sign-off
   runs, the top on the changed lane, the hand-off of the changed top and
   release 1.0 wait for it.
