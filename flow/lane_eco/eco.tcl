@@ -354,7 +354,8 @@ dict for {name _} $changed_nets {
 }
 utl::report "Wires removed from $rerouted nets whose pins changed"
 
-global_route -end_incremental
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
 foreach tie $unused_ties {
   odb::dbInst_destroy $tie
@@ -373,6 +374,13 @@ if { [info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) } {
     }
   }
   utl::report "Every signal net is routed again"
+}
+
+# ECO_ROUTE=0 stops after the global route, to judge the change there
+if { [info exists ::env(ECO_ROUTE)] && !$::env(ECO_ROUTE) } {
+  orfs_write_db $::env(RESULTS_DIR)/6_eco_grt.odb
+  utl::report "Stopped after the global route (ECO_ROUTE=0)"
+  exit
 }
 
 # Every net keeps the guides of the lane's own routing, and the router
@@ -399,15 +407,12 @@ utl::report "Nets to route: $guided"
 # its guides are given back, and the router runs again.
 set_thread_count $::env(NUM_CORES)
 for { set attempt 1 } { 1 } { incr attempt } {
-  utl::redirectStringBegin
   set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 } message]
-  set text [utl::redirectStringEnd]
-  puts -nonewline $text
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log -drc_report_iter_step 5 -verbose 1 } message]
   if { !$failed } {
     break
   }
-  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $text]
+  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $message]
   if { $attempt >= 3 || ![llength $pins] } {
     error $message
   }

@@ -320,8 +320,8 @@ proc eco_split_clock_leaves { leaves } {
 # repair_timing -hold stops on some endpoints without a reason it can act
 # on (RSZ-0064; 21.8 ps left on the top's report inputs in build 5). Each
 # endpoint still under the margin gets a buffer straight ahead of its pin,
-# one at a time and at most the given number, and keeps it only while its
-# setup slack stays above the setup margin.
+# one at a time and at most the given number, while its setup slack before
+# the buffer is 25 ps (one BUFx2 at SS with derating) above the setup margin.
 proc eco_mend_hold { hold_margin_ps setup_margin_ps buffer_cell most } {
   set mended 0
   set endpoints [dict create]
@@ -343,7 +343,7 @@ proc eco_mend_hold { hold_margin_ps setup_margin_ps buffer_cell most } {
         continue
       }
       set setup [find_timing_paths -path_delay max -to $pin]
-      if { [llength $setup] && [sta::time_sta_ui [[lindex $setup 0] slack]] < $setup_margin_ps + 10.0 } {
+      if { [llength $setup] && [sta::time_sta_ui [[lindex $setup 0] slack]] < $setup_margin_ps + 25.0 } {
         continue
       }
       set count [expr { [dict exists $endpoints $pin_name] ? [dict get $endpoints $pin_name] + 1 : 1 }]

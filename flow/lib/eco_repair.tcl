@@ -33,9 +33,17 @@ if { [info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY) } {
     -skip_last_gasp -verbose
 } else {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-  repair_timing -setup -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
-    -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal -verbose
-  eco_mend_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_BUFFER) 6
+  # Hold buffers may spend setup slack down to their own margin: the top's
+  # report inputs sit in a window between SS setup and FF hold that the
+  # setup margin of the whole reroute left closed (setup 25 to 34 ps where
+  # hold at FF missed by up to 14.5 ps, top build 7)
+  set hold_setup_margin [expr { [info exists ::env(ECO_HOLD_SETUP_MARGIN)]
+    ? $::env(ECO_HOLD_SETUP_MARGIN) : $::env(ECO_SETUP_MARGIN) }]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+    -skip_gate_cloning -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+    -setup_margin $hold_setup_margin -skip_gate_cloning -skip_buffer_removal -verbose
+  eco_mend_hold $::env(ECO_HOLD_MARGIN) $hold_setup_margin $::env(ECO_HOLD_BUFFER) 6
 }
 
 eco_split_clock_leaves $split_leaves

@@ -102,6 +102,13 @@ export ECO_SETUP_MARGIN     = 25
 export ECO_HOLD_MARGIN      = 15
 export ECO_SLEW_MARGIN      = 15
 
+# Setup slack that hold buffers may not cross. The report inputs' capture
+# registers clock about 69 ps after their input delay's reference register
+# at FF (derating, no common-path credit on a reference pin), so their hold
+# buffers need 25 to 40 ps of their 25 to 34 ps of setup slack at SS; these
+# paths are short and local, so the reroute moves them little.
+export ECO_HOLD_SETUP_MARGIN = 8
+
 # Buffer put ahead of a hold endpoint that the repair left
 export ECO_HOLD_BUFFER      = BUFx2_ASAP7_75t_R
 
