@@ -318,47 +318,67 @@ proc eco_split_clock_leaves { leaves } {
 # ============================================================================
 
 # repair_timing -hold stops on some endpoints without a reason it can act
-# on (RSZ-0064; 21.8 ps left on the top's report inputs in build 5). Each
-# endpoint still under the margin gets a buffer straight ahead of its pin,
-# one at a time and at most the given number, while its setup slack before
-# the buffer is 25 ps (one BUFx2 at SS with derating) above the setup margin.
+# on (RSZ-0064). On each endpoint still under the margin, the mend walks the
+# hold path back to the last input pin whose setup slack is 25 ps (one BUFx2
+# at SS with derating) above the setup margin, and puts a buffer ahead of
+# that pin alone. On the top's report inputs that pin is the enable leg of
+# the capture mux, since the data legs already carry setup-critical hold
+# buffers; a buffer on the endpoint itself would take setup from both.
 proc eco_mend_hold { hold_margin_ps setup_margin_ps buffer_cell most } {
   set mended 0
   set endpoints [dict create]
+  set limit [expr { $setup_margin_ps + 25.0 }]
   for { set pass 1 } { $pass <= $most } { incr pass } {
     # A later timing query frees the path ends of an earlier one, so the
-    # endpoints are read out first
-    set pins {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 1000 \
-                    -endpoint_path_count 1 -slack_max [expr { $hold_margin_ps - 0.01 }]] {
-      lappend pins [get_full_name [[$path vertex] pin]]
+    # paths are read out first, each from its endpoint back
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 \
+                        -endpoint_path_count 1 -slack_max [expr { $hold_margin_ps - 0.01 }]] {
+      set names {}
+      foreach pin [[$path_end path] pins] {
+        lappend names [get_full_name $pin]
+      }
+      lappend paths $names
     }
-    set added 0
-    foreach pin_name $pins {
-      if { [llength [get_ports -quiet $pin_name]] } {
+
+    set targets {}
+    foreach names $paths {
+      set endpoint [lindex $names 0]
+      if { [llength [get_ports -quiet $endpoint]] } {
         continue
       }
-      set pin [get_pins $pin_name]
-      if { [get_property [get_cells -of_objects $pin] is_memory] } {
+      if { [get_property [get_cells -of_objects [get_pins $endpoint]] is_memory] } {
         continue
       }
-      set setup [find_timing_paths -path_delay max -to $pin]
-      if { [llength $setup] && [sta::time_sta_ui [[lindex $setup 0] slack]] < $setup_margin_ps + 25.0 } {
-        continue
+      foreach name $names {
+        if { [llength [get_ports -quiet $name]] } {
+          break
+        }
+        set pin [get_pins $name]
+        if { [get_property $pin direction] ne "input" } {
+          continue
+        }
+        if { [get_property $pin slack_max] >= $limit } {
+          if { $name ni $targets } {
+            lappend targets $name
+          }
+          dict incr endpoints $endpoint
+          break
+        }
       }
-      set count [expr { [dict exists $endpoints $pin_name] ? [dict get $endpoints $pin_name] + 1 : 1 }]
-      dict set endpoints $pin_name $count
-      insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+    }
+
+    foreach name $targets {
+      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $name] \
         -buffer_name hold_mend -net_name hold_mend_net
-      incr added
     }
-    utl::report "Hold mend pass $pass: $added buffers"
-    incr mended $added
-    if { $added == 0 } {
+    utl::report "Hold mend pass $pass: [llength $targets] buffers"
+    incr mended [llength $targets]
+    if { [llength $targets] == 0 } {
       break
     }
   }
-  utl::report "Hold mend: $mended buffers ahead of [dict size $endpoints] endpoints"
+  utl::report "Hold mend: $mended buffers on the paths of [dict size $endpoints] endpoints"
 }
 
 # ============================================================================

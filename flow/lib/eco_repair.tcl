@@ -6,6 +6,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco.tcl]
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
 
+# New and changed nets are estimated from their placement, and the
+# extracted wires replace the estimate on every net they hold. Without it
+# the repair timed new nets on wire-load models (EST-0027), and the lane's
+# first round of leaf splits left 28 slew pins after routing.
+estimate_parasitics -placement
+
 # The wires are read before the constraints, because at_mean_arrival picks
 # its reference register from the clock arrivals it sees. Chosen on unwired
 # arrivals, it made top build 5's report inputs read -4.1 ps of hold in the
