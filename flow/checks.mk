@@ -43,12 +43,13 @@ four_state_netlist:
 
 # Each fault copy of a final netlist loses the reset term of some clock
 # gate enables, and the bench must fail on a check that the real netlists
-# pass, after the cell model check has passed. The report buffer's gate is
-# left out, because its missed reset shows only in the LLRs after a table
-# flip, which the real netlists already leave unknown.
-FOUR_STATE_NETLIST_FAULTS := pilot_gates estimator_gate
+# pass, after the cell model check has passed. The report buffer's copy is
+# run in the held pass only, since its missed reset shows in the LLRs after
+# a table flip, which the plain pass leaves unknown on the real netlists.
+FOUR_STATE_NETLIST_FAULTS := pilot_gates estimator_gate report_gate
 FAULT_CHECK_pilot_gates    = frame_registers
 FAULT_CHECK_estimator_gate = registers
+FAULT_CHECK_report_gate    = report_llr
 
 four_state_netlist_fault: $(addprefix four_state_netlist_fault_,$(FOUR_STATE_NETLIST_FAULTS))
 

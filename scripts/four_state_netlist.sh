@@ -43,12 +43,14 @@ mkdir -p "$out_dir"
 # Fault copy
 # ---------------------------------------------------------------------------
 # A fault copy loses the reset term of the named clock gates' enables and
-# must then fail the run at a port.
+# must then fail the run at a port. The real netlists run in both passes,
+# a fault copy only in the pass whose check it must fail.
+passes="plain held"
 if [ -n "$fault" ]; then
   case $fault in
-    pilot_gates)    fault_design=sdm_lane; fault_gates='*u_pilot_gate*';    fault_count=4 ;;
-    report_gate)    fault_design=sdm_top;  fault_gates='*u_report_buffer*'; fault_count=1 ;;
-    estimator_gate) fault_design=sdm_top;  fault_gates='*u_estimator*';     fault_count=1 ;;
+    pilot_gates)    fault_design=sdm_lane; fault_gates='*u_pilot_gate*';    fault_count=4; passes=plain ;;
+    report_gate)    fault_design=sdm_top;  fault_gates='*u_report_buffer*'; fault_count=1; passes=held ;;
+    estimator_gate) fault_design=sdm_top;  fault_gates='*u_estimator*';     fault_count=1; passes=plain ;;
     *)
       echo "four_state_netlist: unknown fault $fault (pilot_gates, report_gate, estimator_gate)" >&2
       exit 1
@@ -123,14 +125,26 @@ if ! grep -qx 'CELL-MODEL PASS' "$model_log"; then
 fi
 
 # ---------------------------------------------------------------------------
+# Held flip-flop
+# ---------------------------------------------------------------------------
+# The held pass holds the output of the estimator's group_count[19] around
+# its first load, so the flip-flop is looked up by its register name.
+hold_cell=$(grep -oE '\\u_estimator/group_count\[19\]\$[A-Za-z0-9_]+' "$top_netlist" | sort -u)
+if [ "$(printf '%s' "$hold_cell" | grep -c .)" -ne 1 ]; then
+  echo "four_state_netlist: expected one flip-flop for u_estimator/group_count[19] in $top_netlist, found:" $hold_cell >&2
+  exit 1
+fi
+
+# ---------------------------------------------------------------------------
 # Compile
 # ---------------------------------------------------------------------------
 image=$out_dir/sdm_four_state_netlist.vvp
 compile_log=$out_dir/compile.log
 rm -f "$image"
 
-if ! iverilog -g2012 -s sdm_four_state_tb -o "$image" "${kit_models[@]}" "${cell_maps[@]}" \
-     "${macro_models[@]}" "$lane_netlist" "$top_netlist" tests/four_state/sdm_four_state_tb.sv \
+if ! iverilog -g2012 -DHOLD_CELL="$hold_cell" -s sdm_four_state_tb -s sdm_four_state_hold -o "$image" \
+     "${kit_models[@]}" "${cell_maps[@]}" "${macro_models[@]}" "$lane_netlist" "$top_netlist" \
+     tests/four_state/sdm_four_state_tb.sv tests/four_state/sdm_four_state_hold.sv \
      >"$compile_log" 2>&1; then
   cat "$compile_log" >&2
   echo "four_state_netlist: compile failed, see $compile_log" >&2
@@ -140,20 +154,30 @@ fi
 # ---------------------------------------------------------------------------
 # Simulate
 # ---------------------------------------------------------------------------
-run_log=$out_dir/run.log
-status=0
-timeout "$run_limit" vvp -n "$image" >"$run_log" 2>&1 || status=$?
-cat "$run_log"
+# The plain pass starts every register unknown. The held pass differs only
+# in the held flip-flop and checks the LLRs that rest on the report totals.
+failed=0
+for pass in $passes; do
+  run_log=$out_dir/run_$pass.log
+  plusargs=(+netlist)
+  if [ $pass = held ]; then
+    plusargs+=(+hold_group_count)
+  fi
 
-if [ $status -eq 124 ]; then
-  echo "four_state_netlist: vvp timed out after $run_limit s" >&2
-  exit 1
-fi
-if [ $status -ne 0 ]; then
-  echo "four_state_netlist: vvp exited with status $status" >&2
-  exit 1
-fi
-if ! grep -qx 'FOUR-STATE PASS' "$run_log"; then
-  echo "four_state_netlist: no FOUR-STATE PASS line in $run_log" >&2
-  exit 1
-fi
+  echo "four_state_netlist: $pass pass" "${plusargs[@]}"
+  status=0
+  timeout "$run_limit" vvp -n "$image" "${plusargs[@]}" >"$run_log" 2>&1 || status=$?
+  cat "$run_log"
+
+  if [ $status -eq 124 ]; then
+    echo "four_state_netlist: $pass pass timed out after $run_limit s" >&2
+    failed=1
+  elif [ $status -ne 0 ]; then
+    echo "four_state_netlist: $pass pass exited with status $status" >&2
+    failed=1
+  elif ! grep -qx 'FOUR-STATE PASS' "$run_log"; then
+    echo "four_state_netlist: no FOUR-STATE PASS line in $run_log" >&2
+    failed=1
+  fi
+done
+exit $failed

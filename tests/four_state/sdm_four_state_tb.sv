@@ -46,6 +46,18 @@ module sdm_four_state_tb;
   localparam int COPY_AGE_NS      = 400;
   localparam int FRAME_REGISTERS  = 6;
 
+  // Report totals reach a port only through W. Frame 0's samples on
+  // REPORT_SC lie within 4 of a point, so that each correction class gives
+  // its own W in the tables of frame 2. The reports on REPORT_SC give the
+  // middle class, and those on OTHER_SC would give the highest if they were
+  // added to REPORT_SC.
+  localparam logic [3:0] REPORT_SC    = 4'd5;
+  localparam logic [3:0] OTHER_SC     = 4'd12;
+  localparam int         REPORTS      = 6;
+  localparam int         REPORT_DELAY = 16;
+  localparam int         REPORT_LLRS  = TAIL_SYMBOLS * 8 / 16;
+  localparam int         METRIC_WIDTH = 12;
+
   // =========================================================================
   // Clocks and ports
   // =========================================================================
@@ -138,8 +150,32 @@ module sdm_four_state_tb;
   // Symbols and ring traffic
   // =========================================================================
 
+  // Offsets from the point on REPORT_SC in frame 0, squares summing to 68
+  localparam logic [31:0] REPORT_OFFSETS = 32'hF3E4_D2C3;
+
   function automatic logic [36:0] symbol(input int i, input int k);
-    return {1'((i + k) % 3 == 0), 4'(i + k), 8'(7*i + k), 8'(5*i - k), 8'(3*i + 2*k), 8'(11*i - 3*k)};
+    logic [36:0] field;
+    int          point;
+    field = {1'((i + k) % 3 == 0), 4'(i + k), 8'(7*i + k), 8'(5*i - k), 8'(3*i + 2*k), 8'(11*i - 3*k)};
+    if (i < FRAME_LENGTH && field[35:32] == REPORT_SC) begin
+      for (int d = 0; d < 4; d++) begin
+        point = 16*(2*((i + 3*d) % 8) - 7);
+        field[8*d +: 8] = 8'(point + int'($signed(REPORT_OFFSETS[4*((i + d) % 8) +: 4])));
+      end
+    end
+    return field;
+  endfunction
+
+  // Reports as {sc, corrected, checked}
+  function automatic logic [35:0] report_word(input int n);
+    case (n)
+      0:       return {REPORT_SC, 16'd7, 16'd700};
+      1:       return {OTHER_SC, 16'd60000, 16'd60000};
+      2:       return {REPORT_SC, 16'd6, 16'd650};
+      3:       return {REPORT_SC, 16'd7, 16'd1000};
+      4:       return {OTHER_SC, 16'd50000, 16'd50000};
+      default: return {REPORT_SC, 16'd0, 16'd2000};
+    endcase
   endfunction
 
   // Each access is a header for this node and a data word, then one idle cycle
@@ -167,6 +203,40 @@ module sdm_four_state_tb;
     sym_data  = 'x;
   endtask
 
+  // The decoder presents a report only while it holds a credit, and counts
+  // credits from the first cycle after rst_n rises.
+  int decoder_credits  = 0;
+  int credits_most     = 0;
+  int credits_returned = 0;
+  int reports_sent     = 0;
+  int first_report     = -1;
+
+  always @(negedge clk) begin
+    if (rst_n && core_cycle >= 1 && rpt_credit === 1'b1) begin
+      decoder_credits++;
+      credits_returned++;
+      if (decoder_credits > credits_most) credits_most = decoder_credits;
+    end
+  end
+
+  task automatic send_reports(input int start);
+    wait (core_cycle >= start);
+    for (int n = 0; n < REPORTS; n++) begin
+      @(negedge clk);
+      rpt_valid = 1'b0;
+      {rpt_sc, rpt_corrected, rpt_checked} = 'x;
+      while (decoder_credits == 0) @(negedge clk);
+      decoder_credits--;
+      rpt_valid = 1'b1;
+      {rpt_sc, rpt_corrected, rpt_checked} = report_word(n);
+      reports_sent++;
+      if (first_report < 0) first_report = core_cycle + 1;
+    end
+    @(negedge clk);
+    rpt_valid = 1'b0;
+    {rpt_sc, rpt_corrected, rpt_checked} = 'x;
+  endtask
+
   int traffic_first = -1;
   int frame1_first  = -1;
   int frame2_first  = -1;
@@ -188,7 +258,10 @@ module sdm_four_state_tb;
     #(COPY_AGE_NS);
     traffic_first = core_cycle + 1;
     frame1_first  = traffic_first + FRAME_LENGTH;
-    send_symbols(0, FRAME_SYMBOLS);
+    fork
+      send_symbols(0, FRAME_SYMBOLS);
+      send_reports(traffic_first + REPORT_DELAY);
+    join
 
     // Frame 0's pilot counts
     wait (core_cycle >= frame1_first + ESTIMATOR_CYCLES);
@@ -242,6 +315,182 @@ module sdm_four_state_tb;
   endfunction
 
   // =========================================================================
+  // Expected LLRs on REPORT_SC
+  // =========================================================================
+
+  // f(d) for d = 0 to 31 and T[u] for u = 0 to 15, entry 0 in the low nibble
+  localparam logic [127:0] CORRECTION = 128'h0000000000_111111111_2222_3333_44_55_6;
+  localparam logic [63:0]  LOG_STEPS  = 64'hFFED_CBA9_8765_4310;
+
+  function automatic longint log_value(input longint x);
+    int     leading = 0;
+    longint fraction;
+    for (int b = 0; b < 40; b++) begin
+      if (x[b]) leading = b;
+    end
+    fraction = (leading >= 4) ? (x >> (leading - 4)) & 15 : (x << (4 - leading)) & 15;
+    return 16*leading + LOG_STEPS[4*fraction +: 4];
+  endfunction
+
+  // Report total of REPORT_SC for frame 0, of the checked field if checked is set
+  function automatic longint report_total(input bit checked);
+    logic [35:0] word;
+    longint      total = 0;
+    for (int n = 0; n < REPORTS; n++) begin
+      word = report_word(n);
+      if (word[35:32] == REPORT_SC) begin
+        total += checked ? word[15:0] : word[31:16];
+      end
+    end
+    return (total > 20'hfffff) ? 20'hfffff : total;
+  endfunction
+
+  // Table word of REPORT_SC in dimension d, from frame 0's statistics
+  function automatic logic [45:0] report_table(input int d);
+    longint      counts [4];
+    longint      errors [4];
+    longint      total = 0;
+    longint      error = 0;
+    longint      corrected;
+    longint      checked;
+    longint      w;
+    longint      logs [4];
+    longint      log_max = 0;
+    logic [45:0] word;
+    logic [36:0] field;
+    int          magnitude;
+    int          level;
+
+    for (int k = 0; k < 4; k++) begin
+      counts[k] = 0;
+      errors[k] = 0;
+    end
+
+    // Level and error by the fixed midpoints
+    for (int i = 0; i < FRAME_LENGTH; i++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        field = symbol(i, lane);
+        if (field[35:32] == REPORT_SC) begin
+          magnitude = int'($signed(field[8*d +: 8]));
+          if (magnitude < 0) magnitude = -magnitude;
+          level = (magnitude < 32) ? 0 : (magnitude < 64) ? 1 : (magnitude < 96) ? 2 : 3;
+          counts[level]++;
+          errors[level] += (magnitude - 16*(2*level + 1)) ** 2;
+        end
+      end
+    end
+
+    // Inverse variance with the FEC correction
+    corrected = report_total(1'b0);
+    checked   = report_total(1'b1);
+    for (int k = 0; k < 4; k++) begin
+      total += counts[k];
+      error += errors[k];
+    end
+    if (32*corrected > checked) begin
+      error = error + (error >> 2);
+    end else if (256*corrected > checked) begin
+      error = error + (error >> 4);
+    end
+    if (total == 0) begin
+      w = 512;
+    end else if (error == 0) begin
+      w = 16383;
+    end else begin
+      w = (total << 15) / error;
+      if (w > 16383) w = 16383;
+    end
+    word[13:0] = w[13:0];
+
+    // Prior offsets
+    for (int k = 0; k < 4; k++) begin
+      logs[k] = log_value(counts[k] + 1);
+      if (logs[k] > log_max) log_max = logs[k];
+    end
+    for (int k = 0; k < 4; k++) begin
+      longint offset;
+      offset = ((log_max - logs[k]) * 89) >> 8;
+      word[14 + 8*k +: 8] = (offset > 255) ? 8'd255 : 8'(offset);
+    end
+    return word;
+  endfunction
+
+  // Three LLRs of one sample, bit j at [6j+5:6j]
+  function automatic logic [17:0] demap(input logic [7:0] sample, input logic [45:0] word);
+    longint      y;
+    longint      w;
+    longint      metric [8];
+    longint      best;
+    longint      lowest;
+    logic [17:0] llrs;
+
+    y      = longint'($signed(sample));
+    w      = longint'(word[13:0]);
+    lowest = -(longint'(1) <<< (METRIC_WIDTH - 1));
+
+    // Point metrics, normalised
+    for (int m = 0; m < 8; m++) begin
+      longint amplitude;
+      int     level;
+      amplitude = 2*m - 7;
+      level     = (amplitude < 0) ? (-amplitude - 1)/2 : (amplitude - 1)/2;
+      metric[m] = ((amplitude*y*w - 8*amplitude*amplitude*w) >>> 8) - longint'(word[14 + 8*level +: 8]);
+    end
+    best = metric[0];
+    for (int m = 1; m < 8; m++) begin
+      if (metric[m] > best) best = metric[m];
+    end
+    for (int m = 0; m < 8; m++) begin
+      metric[m] = metric[m] - best;
+      if (metric[m] < lowest) metric[m] = lowest;
+    end
+
+    // Max-log with one correction per bit value
+    for (int j = 0; j < 3; j++) begin
+      longint joint [2];
+      longint llr;
+      for (int v = 0; v < 2; v++) begin
+        longint points [4];
+        longint a;
+        longint b;
+        longint gap;
+        int     count = 0;
+        for (int m = 0; m < 8; m++) begin
+          if ((((m ^ (m >> 1)) >> j) & 1) == v) begin
+            points[count] = metric[m];
+            count++;
+          end
+        end
+        a   = (points[0] > points[1]) ? points[0] : points[1];
+        b   = (points[2] > points[3]) ? points[2] : points[3];
+        gap = (a > b) ? a - b : b - a;
+        joint[v] = ((a > b) ? a : b) + ((gap < 32) ? longint'(CORRECTION[4*gap +: 4]) : 0);
+      end
+      llr = (joint[0] - joint[1] + 2) >>> 2;
+      if (llr > 31) llr = 31;
+      if (llr < -31) llr = -31;
+      llrs[6*j +: 6] = llr[5:0];
+    end
+    return llrs;
+  endfunction
+
+  logic [45:0] report_words [4];
+
+  initial begin
+    for (int d = 0; d < 4; d++) begin
+      report_words[d] = report_table(d);
+    end
+  end
+
+  function automatic logic [71:0] expected_llrs(input logic [36:0] field);
+    logic [71:0] llrs;
+    for (int d = 0; d < 4; d++) begin
+      llrs[18*d +: 18] = demap(field[8*d +: 8], report_words[d]);
+    end
+    return llrs;
+  endfunction
+
+  // =========================================================================
   // Observation
   // =========================================================================
 
@@ -275,6 +524,13 @@ module sdm_four_state_tb;
   int traffic_valid_high    = 0;
   int traffic_data_unknown  = 0;
   int first_traffic_unknown = -1;
+
+  int          report_symbols = 0;
+  int          report_wrong   = 0;
+  int          first_wrong    = -1;
+  int          first_lane     = -1;
+  logic [71:0] first_seen;
+  logic [71:0] first_expected;
 
   // Core domain
   always @(negedge clk) begin
@@ -317,6 +573,26 @@ module sdm_four_state_tb;
         if ($isunknown(llr_data)) begin
           traffic_data_unknown++;
           if (first_traffic_unknown < 0) first_traffic_unknown = core_cycle;
+        end
+
+        // Frame 2 symbols on REPORT_SC
+        if (traffic_valid_high > FRAME_SYMBOLS) begin
+          for (int k = 0; k < 8; k++) begin
+            logic [36:0] field;
+            field = symbol(traffic_valid_high - 1, k);
+            if (field[35:32] == REPORT_SC) begin
+              report_symbols++;
+              if (llr_data[72*k +: 72] !== expected_llrs(field)) begin
+                report_wrong++;
+                if (first_wrong < 0) begin
+                  first_wrong    = core_cycle;
+                  first_lane     = k;
+                  first_seen     = llr_data[72*k +: 72];
+                  first_expected = expected_llrs(field);
+                end
+              end
+            end
+          end
         end
       end
     end
@@ -411,6 +687,40 @@ module sdm_four_state_tb;
     end else begin
       report(1'b0, "traffic_llr", $sformatf("llr_data unknown with llr_valid high in %0d cycles, first in cycle %0d",
                                             traffic_data_unknown, first_traffic_unknown));
+    end
+
+    // Reports within their credits
+    report(reports_sent == REPORTS && credits_returned == CREDITS + REPORTS && credits_most <= CREDITS,
+           "reports", $sformatf("%0d presented from cycle %0d, %0d credits returned, at most %0d held",
+                                reports_sent, first_report, credits_returned, credits_most));
+
+    // Frame 2's LLRs on REPORT_SC, from frame 0's tables and report totals
+    begin
+      longint corrected;
+      longint checked;
+      string  tables = "";
+
+      corrected = report_total(1'b0);
+      checked   = report_total(1'b1);
+      for (int d = 0; d < 4; d++) begin
+        tables = {tables, $sformatf(" %0d", report_words[d][13:0])};
+      end
+      // A netlist run checks it only with group_count[19] held, because W
+      // stays unknown otherwise.
+      if ($test$plusargs("netlist") && !$test$plusargs("hold_group_count")) begin
+        $display("NOTE  %-15s not checked without +hold_group_count: %0d of %0d symbols on subcarrier %0d wrong or unknown",
+                 "report_llr", report_wrong, report_symbols, REPORT_SC);
+      end else if (report_symbols == REPORT_LLRS && report_wrong == 0) begin
+        report(1'b1, "report_llr", $sformatf("llr_data of %0d symbols on subcarrier %0d in frame 2 as expected (Cc %0d, Ck %0d, W%s)",
+                                             report_symbols, REPORT_SC, corrected, checked, tables));
+      end else if (report_wrong == 0) begin
+        report(1'b0, "report_llr", $sformatf("llr_data of %0d symbols on subcarrier %0d in frame 2 seen, %0d expected",
+                                             report_symbols, REPORT_SC, REPORT_LLRS));
+      end else begin
+        report(1'b0, "report_llr", $sformatf("llr_data of %0d of %0d symbols on subcarrier %0d in frame 2 wrong or unknown (Cc %0d, Ck %0d, W%s), first in cycle %0d lane %0d: %h, expected %h",
+                                             report_wrong, report_symbols, REPORT_SC, corrected, checked, tables,
+                                             first_wrong, first_lane, first_seen, first_expected));
+      end
     end
 
     // Ring words
