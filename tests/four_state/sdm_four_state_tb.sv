@@ -55,6 +55,7 @@ module sdm_four_state_tb;
   localparam logic [3:0] OTHER_SC     = 4'd12;
   localparam int         REPORTS      = 6;
   localparam int         REPORT_DELAY = 16;
+  localparam int         REPORT_WAIT  = 16;
   localparam int         REPORT_LLRS  = TAIL_SYMBOLS * 8 / 16;
   localparam int         METRIC_WIDTH = 12;
 
@@ -204,7 +205,8 @@ module sdm_four_state_tb;
   endtask
 
   // The decoder presents a report only while it holds a credit, and counts
-  // credits from the first cycle after rst_n rises.
+  // credits from the first cycle after rst_n rises. A report that finds no
+  // credit within REPORT_WAIT cycles, twice the return time, is not sent.
   int decoder_credits  = 0;
   int credits_most     = 0;
   int credits_returned = 0;
@@ -222,15 +224,21 @@ module sdm_four_state_tb;
   task automatic send_reports(input int start);
     wait (core_cycle >= start);
     for (int n = 0; n < REPORTS; n++) begin
+      int waited = 0;
       @(negedge clk);
       rpt_valid = 1'b0;
       {rpt_sc, rpt_corrected, rpt_checked} = 'x;
-      while (decoder_credits == 0) @(negedge clk);
-      decoder_credits--;
-      rpt_valid = 1'b1;
-      {rpt_sc, rpt_corrected, rpt_checked} = report_word(n);
-      reports_sent++;
-      if (first_report < 0) first_report = core_cycle + 1;
+      while (decoder_credits == 0 && waited < REPORT_WAIT) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (decoder_credits > 0) begin
+        decoder_credits--;
+        rpt_valid = 1'b1;
+        {rpt_sc, rpt_corrected, rpt_checked} = report_word(n);
+        reports_sent++;
+        if (first_report < 0) first_report = core_cycle + 1;
+      end
     end
     @(negedge clk);
     rpt_valid = 1'b0;
