@@ -124,6 +124,13 @@ export ECO_LEAF_DISTANCE      = 8
 export ECO_LEAF_SLEW          = 60
 export ECO_LEAF_REACH         = 8
 
+# Slice 1's rank 8 clock gate, whose 160 registers include largest[*], sits
+# about 93 ps ahead of rank 7's at SS (217 against 310 ps), and its largest[*]
+# inputs from rank 7 missed setup by 14.9 ps after the second round of lane
+# build 6. Two BUFx2 ahead of the gate's clock pin move its registers 46 ps
+# later (largest[17] to +31.4 ps), and their outputs keep about 38 ps.
+export ECO_GATE_DELAY         = g_slice[1].u_slice.u_metric.g_rank_gate[8].u_gate.u_icg/CLK:2
+
 # ============================================================================
 # Checks
 # ============================================================================

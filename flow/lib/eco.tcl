@@ -313,6 +313,27 @@ proc eco_split_clock_leaves { leaves } {
   utl::report "Leaf clock buffers split: $split"
 }
 
+# Clock pins that get a chain of delay buffers ahead of them, each given as
+# pin:count. A pin whose driver is already such a buffer is left alone, so
+# that a later round adds nothing.
+proc eco_delay_clock_pins { entries buffer_cell } {
+  set added 0
+  foreach entry $entries {
+    lassign [split $entry :] pin_name count
+    set pin [get_pins $pin_name]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if { [llength $driver] && [string match clock_gate_delay* [get_full_name [get_cells -of_objects $driver]]] } {
+      continue
+    }
+    for { set i 0 } { $i < $count } { incr i } {
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+        -buffer_name clock_gate_delay -net_name clock_gate_delay_net
+      incr added
+    }
+  }
+  utl::report "Clock delay buffers added: $added"
+}
+
 # ============================================================================
 # Hold endpoints left by the repair
 # ============================================================================

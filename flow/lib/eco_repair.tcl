@@ -22,6 +22,10 @@ source $::env(ECO_CONSTRAINTS)
 set placed [eco_snapshot]
 global_route -start_incremental
 
+if { [info exists ::env(ECO_GATE_DELAY)] } {
+  eco_delay_clock_pins $::env(ECO_GATE_DELAY) $::env(ECO_HOLD_BUFFER)
+}
+
 if { [info exists ::env(ECO_LEAF_DISTANCE)] && $::env(ECO_ROUND) == 1 } {
   eco_place_clock_leaves $::env(ECO_LEAF_DISTANCE)
 }
