@@ -91,12 +91,41 @@ it is not the cause. A likely cause, not checked, is that a round judges
 the nets it creates with no parasitics, because they have no entry in the
 SPEF that it reads.
 
-4. Not done
-===========
+4. Second round
+===============
 
-The second round of lane build 6 (4 buffers, 147 hold buffers) was stopped
-in its route, because a late change can only be signed off on the lane of
-record and there was no time for both. Lane build 5 stays of record, with
-the late change applied to it. Open for the next lane: parasitics for the
-nets a round creates (an estimate from the incremental global route for the
-changed nets), and the split and hold mend taken into the lane of record.
+The second round (4 slew buffers, 15 resized cells, 6 threshold swaps and
+147 hold buffers) was stopped in its route in the previous session and run
+again from the same database, routed whole (0 violations):
+
+.. code-block:: text
+
+   ECO round 2 before setup    -4.5 ps  hold     1.4 ps  slew pins 28  cap pins 0
+   ECO round 3 before setup   -14.9 ps  hold    11.7 ps  slew pins 3  cap pins 0
+
+Hold and slew now hold through the reroute, but setup fell by 40 ps on
+slice 1's ``largest[*]`` registers, whose inputs come from rank 7 of the
+same slice:
+
+.. code-block:: text
+
+   launch  ...g_rank_gate[7].u_gate.u_icg/GCLK   218.6   product_negative/CLK  309.9
+   capture ...g_rank_gate[8].u_gate.u_icg/GCLK  1143.7   largest[17]/CLK      1216.9
+   slack (VIOLATED)  -14.9
+
+Rank 8's gate clocks its 160 registers 93 ps ahead of rank 7's at SS
+(rank 7's branch carries one more tree buffer and a split buffer), and the
+path passes two long nets (``product_negative`` to 87 loads, 131 ps on one
+NAND2 input), which each whole reroute lays differently. The registers of
+rank 8 keep 82 ps of hold and at least 84.7 ps of setup on their outputs,
+so their clock can move later. Two BUFx2 ahead of the gate's clock pin
+(``ECO_GATE_DELAY``, ``eco_delay_clock_pins``) move them 46 ps later: in a
+session on the same wires ``largest[17]`` reads +31.4 ps and the worst
+setup of the lane +26.8 ps.
+
+5. Third round
+==============
+
+The third round takes the gate delay, the placement estimate for the nets
+it creates and the hold mend on the last pin with setup room
+(``runs/top_route_8.rst``, section 3).

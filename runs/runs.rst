@@ -618,6 +618,24 @@ each run that decided something.
      - 0
      - 5,256.5
      - top_route_7, top of record; open, no failed check
+   * - lane
+     - build 6 round 2 routed
+     - -14.9
+     - .
+     - +11.7
+     - 0
+     - 0
+     - .
+     - lane_route_6, s.5; 3 slew pins; slice 1 rank 8 gate 93 ps early
+   * - top
+     - build 8 round 4 routed
+     - -32.4
+     - .
+     - -12.3
+     - 0
+     - 0
+     - .
+     - top_route_8, not used; mend buffers on report-input endpoints
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the
