@@ -47,12 +47,15 @@ twice and not taken.
        asserted, and the minimum reset length counts it.
      - ``scripts/four_state.sh`` (Icarus, inputs unknown through reset) on
        the RTL, ``scripts/four_state_netlist.sh`` on the final netlists
-       through a minimum-length frame, with fault copies from
-       ``scripts/four_state_fault.tcl``; every bench run starts this way
-     - passed on RTL; the final netlists miss ``scan_out[3:0]`` and the
-       LLRs after a table flip (simulator pessimism); a missing term is
-       caught at ``ring_out_data`` for the pilot-count and estimator gates,
-       not for the report buffer's (Four-state netlist run 2)
+       through minimum-length frames with FEC reports, in a plain pass and
+       a pass with one estimator bit held around its first load, with
+       fault copies from ``scripts/four_state_fault.tcl``; every bench run
+       starts this way
+     - passed on RTL; the final netlists miss ``scan_out[3:0]`` and, in the
+       plain pass, the LLRs after a table flip (simulator pessimism); a
+       missing term is caught at ``ring_out_data`` for the pilot-count and
+       estimator gates and at ``llr_data`` for the report buffer's, in the
+       held pass (Four-state netlist run 3)
    * - R3
      - A core reset with the report buffer full returns no credit, so
        reports stop. A report in a reset cycle or a credit in flight leaks or
