@@ -128,4 +128,30 @@ setup of the lane +26.8 ps.
 
 The third round takes the gate delay, the placement estimate for the nets
 it creates and the hold mend on the last pin with setup room
-(``runs/top_route_8.rst``, section 3).
+(``runs/top_route_8.rst``, section 3). It changed 27 cells (the two delay
+buffers, two resized cells and 23 hold buffers; the mend found no endpoint
+left) and was routed whole in 64 minutes at 6 threads (0 violations):
+
+.. code-block:: text
+
+   ECO round 3 before setup   -14.9 ps  hold    11.7 ps  slew pins 3  cap pins 0
+   Clock delay buffers added: 2
+   [INFO RSZ-0032] Inserted 23 hold buffers.
+   ECO round 4 before setup    24.7 ps  hold    13.1 ps  slew pins 0  cap pins 0
+
+For the first time a round's figures held through the whole reroute: the
+worst setup read +26.8 ps in the session before the round and +24.7 ps on
+the new wires. The table below follows the three rounds on their routed
+wires (flow reading, both corners loaded).
+
+==========================  ==========  ==========  ==========
+Figure                      Round 1     Round 2     Round 3
+==========================  ==========  ==========  ==========
+Setup at SS                 -4.5 ps     -14.9 ps    +24.7 ps
+Hold                        +1.4 ps     +11.7 ps    +13.1 ps
+Slew pins over 320 ps       28          3           0
+Capacitance pins            0           0           0
+==========================  ==========  ==========  ==========
+
+The database went on through fill, the final step, the GDS and the three
+timing views as lane build 6.

@@ -626,7 +626,7 @@ each run that decided something.
      - 0
      - 0
      - .
-     - lane_route_6, s.5; 3 slew pins; slice 1 rank 8 gate 93 ps early
+     - lane_route_6, s.4; 3 slew pins; slice 1 rank 8 gate 93 ps early
    * - top
      - build 8 round 4 routed
      - -32.4
@@ -636,6 +636,15 @@ each run that decided something.
      - 0
      - .
      - top_route_8, not used; mend buffers on report-input endpoints
+   * - lane
+     - build 6 round 3 routed
+     - +24.7
+     - .
+     - +13.1
+     - 0
+     - 0
+     - .
+     - lane_route_6, s.5; rank 8 gate delay; 0 slew pins
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the
