@@ -122,7 +122,10 @@ proc inside_fence { group x y width height } {
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+set full_route [expr { [info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) }]
+if { !$full_route } {
+  global_route -start_incremental
+}
 
 set new_nets [dict create]
 set placed [dict create]
@@ -340,40 +343,55 @@ check_placement -verbose
 # Routing
 # ============================================================================
 
-set rerouted 0
-dict for {name _} $changed_nets {
-  set net [$block findNet $name]
-  if { $net eq "NULL" } {
-    continue
+# With ECO_FULL_ROUTE=1 every signal net is routed again, from a global
+# route of its own. The incremental global route of the change stopped on
+# lane build 6 (GRT-0183, heap underflow in the maze route of a scan enable
+# net) after disabling the rule of eleven clock nets for congestion, and on
+# lane build 5 its guides left the detailed route at 5,252 violations after
+# three iterations, twice those of a whole route from the flow's guides.
+if { $full_route } {
+  foreach tie $unused_ties {
+    odb::dbInst_destroy $tie
   }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-    incr rerouted
+  foreach net $empty_nets {
+    odb::dbNet_destroy $net
   }
-}
-utl::report "Wires removed from $rerouted nets whose pins changed"
-
-global_route -end_incremental \
-  -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
-
-foreach tie $unused_ties {
-  odb::dbInst_destroy $tie
-}
-foreach net $empty_nets {
-  odb::dbNet_destroy $net
-}
-
-# With ECO_FULL_ROUTE=1 every signal net is routed again on its guides,
-# where the route of the changed nets alone does not converge (the lane's
-# repair rounds met DRT-1231 and a standstill at about 350 violations)
-if { [info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) } {
   foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    if { [$net isSpecial] } {
+      continue
+    }
+    if { [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
+    $net clearGuides
   }
   utl::report "Every signal net is routed again"
+  global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt \
+    -congestion_iterations 30 -verbose
+} else {
+  set rerouted 0
+  dict for {name _} $changed_nets {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  utl::report "Wires removed from $rerouted nets whose pins changed"
+
+  global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+
+  foreach tie $unused_ties {
+    odb::dbInst_destroy $tie
+  }
+  foreach net $empty_nets {
+    odb::dbNet_destroy $net
+  }
 }
 
 # ECO_ROUTE=0 stops after the global route, to judge the change there
