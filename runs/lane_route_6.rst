@@ -155,3 +155,41 @@ Capacitance pins            0           0           0
 
 The database went on through fill, the final step, the GDS and the three
 timing views as lane build 6.
+
+6. Sign-off 5
+=============
+
+``signoff run -j 4 signoff/sdm_lane.toml`` on lane build 6 (flow and
+sign-off files of commit ``4b12f3d``, 6 threads for the flow) failed only
+because the pending list still held the rows of lane sign-off 4: nothing
+failed under them. With the rows removed, ``signoff run -j 4
+signoff/sdm_lane.toml --record`` (commit ``14c44b0``, 20 minutes) signed the lane
+off and wrote its figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: ... power_mw=70.267 period_ns=1 setup_slack_ns=0.024281 hold_slack_ns=0.013096 timed_endpoints=21510
+   SIGNOFF PASS sdm_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The table below compares it with sign-off 4 on lane build 5.
+
+=============================  ======================  ======================
+Figure                         Sign-off 4 (build 5)    Sign-off 5 (build 6)
+=============================  ======================  ======================
+Setup at SS                    -3.3 ps                 +24.3 ps
+Output setup at SS             -1.4 ps (st_valid)      +54.4 ps
+Hold at FF                     -2.5 ps                 +13.1 ps
+Hold at SS, TT                 +26.4 ps, +11.1 ps      +35.4 ps, +21.9 ps
+Clock-pin slew at TT           66.0 ps, 5 pins over    35.0 ps, none over
+Port-register skew             36.9 ps                 29.2 ps
+Signal slew at SS              8 pins, 333.4 ps        none, 302.1 ps worst
+Static drop VDD, VSS           0.414%                  0.407%, 0.414%
+Power (TT, workload)           69.97 mW                70.27 mW
+Routing, DRC, LVS              pass                    pass
+Coverage, mutants              pass                    pass (100%/98.8%, 28 of 30)
+=============================  ======================  ======================
