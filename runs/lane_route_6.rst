@@ -163,7 +163,7 @@ timing views as lane build 6.
 sign-off files of commit ``4b12f3d``, 6 threads for the flow) failed only
 because the pending list still held the rows of lane sign-off 4: nothing
 failed under them. With the rows removed, ``signoff run -j 4
-signoff/sdm_lane.toml --record`` (commit ``14c44b0``, 20 minutes) signed the lane
+signoff/sdm_lane.toml --record`` (commit ``62400e7``, 20 minutes) signed the lane
 off and wrote its figures to ``runs/signoff.csv``:
 
 .. code-block:: text

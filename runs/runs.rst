@@ -645,6 +645,15 @@ each run that decided something.
      - 0
      - .
      - lane_route_6, s.5; rank 8 gate delay; 0 slew pins
+   * - lane
+     - sign-off 5 (build 6)
+     - +24.3
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 5,580.4
+     - lane_route_6, s.6; SIGNOFF PASS, recorded
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the
