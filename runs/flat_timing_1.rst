@@ -405,3 +405,27 @@ Hold at SS now closes in both modes, and every path through a lane pin
 passes with more margin (setup +21.4 ps, hold at FF +3.8 ps). The setup
 misses are all report inputs, as in section 10, and hold at FF misses by
 6.6 ps (func) and 9.5 ps (shift) on top paths.
+
+12. Lane build 6 and top build 9
+================================
+
+The same run on top build 9 (``runs/top_route_9.rst``) and lane build 6
+(``runs/lane_route_6.rst``), the first pair in which the lane signs off:
+
+.. code-block:: text
+
+   # clk mean arrival at SS: 721.3 ps over 45712 registers, 675.0 ps over the top's 5128
+   mode   corner check      worst  failing         tns   no_scan  boundary      east
+   func   SS     setup      -66.9       37     -1771.4     -66.9      51.0     144.8
+   func   SS     hold        20.9        0         0.0      28.0      93.8      64.6
+   func   FF     hold         1.4        0         0.0       1.4       1.4      42.0
+   shift  SS     setup      231.1        0         0.0     231.1    9051.0    5786.5
+   shift  SS     hold        20.9        0         0.0      28.0      93.8      71.6
+   shift  FF     hold         1.4        0         0.0       1.4       1.4      47.7
+
+Hold now closes at SS and FF in both modes, and every path through a lane
+pin passes (setup +51.0 ps, hold at FF +1.4 ps on ``u_lane6``'s symbol
+inputs). Setup misses only on the report inputs, by more than in section
+11, because top build 9's hold mend delayed their enable legs (section 2
+of ``runs/top_route_9.rst``) and the flat mean clock arrival (721.3 ps)
+still lies 46 ps after the top's own (675.0 ps).

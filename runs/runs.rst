@@ -654,6 +654,24 @@ each run that decided something.
      - 0
      - 5,580.4
      - lane_route_6, s.6; SIGNOFF PASS, recorded
+   * - top
+     - build 9 round 4 routed
+     - -17.8
+     - .
+     - -2.7
+     - 0
+     - 0
+     - .
+     - top_route_9, on lane build 6's LEF; report inputs
+   * - top
+     - sign-off 6 (build 9)
+     - -26.3
+     - -347.4
+     - -8.2
+     - 0
+     - 0
+     - .
+     - top_route_9; open on report inputs only
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the
