@@ -72,7 +72,17 @@ The run (commit ``62400e7``, 45 minutes) ended as below:
 Both failures are pending rows of sign-off 5 that nothing fails under any
 more: signal slew passes (312.7 ps worst at SS) and ``levels`` reads lane
 sign-off 5 as a pass. The rows were removed and the slack row given the
-new figures. The table below compares it with sign-off 5.
+new figures. A run of those three groups alone with the new list
+(``signoff run --only slack,electrical,levels``, its own output folder)
+then read:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PARTIAL sdm_top (not signed off): 2 passed; open: slack
+
+The table below compares sign-off 6 with sign-off 5.
 
 ===============================  =====================  =====================
 Figure                           Sign-off 5 (build 7)   Sign-off 6 (build 9)
