@@ -49,3 +49,41 @@ flow's 30 congestion iterations, instead of the incremental one:
    [INFO GRT-0303] Global routing runtime = 00:00:46
 
 It ends with no overflow on any layer.
+
+3. Detailed route
+=================
+
+The whole-lane route on these guides (6 threads) ran like a route of the
+flow at first, then stalled on one marker:
+
+==========================  ==============  ==============
+Violations after iteration  ECO, build 6    Round, build 6
+==========================  ==============  ==============
+0                           12,207          11,741
+1                           3,752           3,350
+2                           3,074           2,552
+3                           794             480
+4                           443             233
+5                           212             128
+6                           132             44
+7 to 12                     63 down to 5    25, 25, 6, 6, 0
+13 to 38 and on             1               .
+==========================  ==============  ==============
+
+From the thirteenth iteration one marker stands, a metal spacing against
+the ground net that the router may not move:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: net:g_slice\[1\].u_slice.u_accumulator.sum_entry\[15\] net:VSS
+           bbox = (51.3540, 74.5030) - (51.3630, 74.5370) on Layer M3
+
+It lies in slice 1's accumulator fence, on the new input net of one
+``sum_entry`` register. Past the fortieth iteration each pass took about
+seven minutes on that one marker, so the route could not end (the router
+stops after 64 iterations) before the session's landing, and the run was
+stopped. No ECO database, GDS, views, sign-off, top on the changed lane or
+release exists. The next step is to move the new cell that drives this
+net a few sites from the ground via it meets, or to end the route early
+and repair the marker on the routed database.

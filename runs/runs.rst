@@ -672,6 +672,15 @@ each run that decided something.
      - 0
      - .
      - top_route_9; open on report inputs only
+   * - lane
+     - ECO on build 6, detailed route
+     - .
+     - .
+     - .
+     - 0
+     - 1
+     - .
+     - lane_eco_3; stopped at iteration 38+ on one spacing marker to VSS
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the

@@ -54,7 +54,7 @@ miss from one side of it to the other.
 
 After the hand-off views were rebuilt from it, ``signoff run -j 6
 signoff/sdm_top.toml`` ran with lane sign-off 5 in place.
-The run (commit ``62400e7``, 45 minutes) ended as below:
+The run (commit ``d7547d2``, 45 minutes) ended as below:
 
 .. code-block:: text
 

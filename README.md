@@ -17,23 +17,19 @@ straps, the spine registers between them, the estimator and report buffer in
 the east column, and the top's M7 wires in orange. The routed lane is shown
 in `doc/images/sdm_lane_routed.png`.
 
-**Status: not signed off.** Both levels are routed, streamed to GDS and
-have a whole `signoff run`: the lane of lane build 5 (sign-off 4, record
-`runs/lane_route_5.rst`) and the top of top build 7 on that lane's views
-(sign-off 5, record `runs/top_route_7.rst`). The lane's run passes routing,
-DRC, LVS, static drop, equivalence, crossings, port-register skew, the gate
-runs, coverage and mutants, and misses setup by 3.3 ps, hold by 2.5 ps at
-FF, clock-pin slew (66.0 ps on 5 pins) and signal slew (8 pins at
-333.4 ps). The top's run ends open with no failed check: it passes setup
-and hold at SS, routing, DRC, LVS, macros, clocks, static drop and power
-with the lanes, equivalence, crossings, the rebuilt hand-off views, the
-gate runs, coverage and mutants, and misses hold on the report inputs at
-TT and FF (-20.0 ps at FF), one slew pin by 2.1 ps and `levels`, which
-waits for a passing lane. Every miss stands in `signoff/pending` with its
-figure. The late change has its patch, tests, ECO stage and sign-off
-configurations, but its run on lane build 5 did not finish its whole-lane
-route in three hours and was stopped (runs/lane_eco_2.rst), so no ECO
-layout, ECO sign-off, changed top or release exists.
+**Status: the lane is signed off, the top is not.** `signoff run
+signoff/sdm_lane.toml --record` ends in `SIGNOFF PASS` on lane build 6
+(lane sign-off 5, commit `62400e7`, record `runs/lane_route_6.rst`), and
+its figures stand in `runs/signoff.csv`. The top of top build 9, on that
+lane's views (sign-off 6, record `runs/top_route_9.rst`), passes routing,
+DRC, LVS, macros, clocks, signal slew, static drop and power with the
+lanes, equivalence, crossings, the rebuilt hand-off views, the gate runs,
+coverage and mutants, and misses only on the report inputs: setup by
+26.3 ps at SS and hold by 8.2 ps at FF. Flat timing on both final
+netlists closes hold in both modes and every path through a lane pin, and
+misses setup on the same report inputs. The late change's whole-lane route
+on lane build 6 is described under open items (`runs/lane_eco_3.rst`).
+Every miss stands in `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen at commit `270711f` (the files under
 `rtl/` as they stand there). Any later change to them needs a reason from a
@@ -44,37 +40,36 @@ applied as an ECO to this frozen design.
 
 Timing is at SS (0.63 V, 100 C) in the functional mode unless stated, with
 scan flops, clock gates, 5% derates (10% on the register files) and 30 ps
-setup uncertainty. Lane figures come from the lane's fourth whole sign-off
-run, on lane build 5 (record `runs/lane_route_5.rst`, flow of commit
-`ee8d407`). Top figures come from the top's fifth whole sign-off run, on
-top build 7 with that lane's views (record `runs/top_route_7.rst`), made
-with the flow and sign-off files of commit `0147f45` and the pending list
-committed in `c018e6a`. Flat timing is `make
+setup uncertainty. Lane figures come from the lane's fifth whole sign-off
+run, on lane build 6 (record `runs/lane_route_6.rst`), run with `--record`
+at commit `62400e7`. Top figures come from the top's sixth whole sign-off
+run, on top build 9 with that lane's views (record `runs/top_route_9.rst`),
+at commit `d7547d2`, built with the flow of `3b09ed0`. Flat timing is `make
 flat_timing` on both final netlists and SPEF. Bench figures come from the
 runs at commit `270711f`. Figures that rest on the register files'
 typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, lane | 1.0 GHz | setup -3.3 ps (SS, one metric endpoint), +58.6 ps (TT), +92.8 ps (FF); hold +26.4 ps (SS), +11.1 ps (TT), -2.5 ps (FF, two scan links); open | lane sign-off 4 |
-| Core clock, top | 1.0 GHz | setup +0.8 ps (SS), +83.4 ps (TT), +126.0 ps (FF); hold +0.8 ps (SS), -8.3 ps (TT) and -20.0 ps (FF) on the report inputs; open | top sign-off 5 |
-| Flat timing, both levels | closes | func: setup -41.3 ps (SS) on the report inputs, hold +0.8 ps (SS), -6.6 ps (FF); shift: hold -9.5 ps (FF); every path through a lane pin passes (+21.4 ps setup, +3.8 ps hold at FF); east outputs +142.7 ps setup, +43.1 ps hold (FF); open | `make flat_timing` on top build 7 and lane build 5 (runs/flat_timing_1.rst, section 11) |
-| Scan | full scan, chains within one clock domain | five top chains (four with two lanes each, 11,409 to 11,417 flops; 165 flops on `ring_clk`) and the lane's two chains (2,532 and 2,533 flops), every chain flushed with 0 wrong bits | `make scan_flush_top` on the final netlists of top build 7 and lane build 5, `scripts/scan_flush.sh` on lane build 5 |
+| Core clock, lane | 1.0 GHz | setup +24.3 ps (SS), +102.0 ps (TT), +129.5 ps (FF), outputs included; hold +35.4 ps (SS), +21.9 ps (TT), +13.1 ps (FF); signed off | lane sign-off 5 |
+| Core clock, top | 1.0 GHz | setup -26.3 ps (SS) and hold -8.2 ps (FF) on the report inputs (26 and 27 endpoints); every other path passes; open | top sign-off 6 |
+| Flat timing, both levels | closes | func: setup -66.9 ps (SS) on the report inputs, hold +20.9 ps (SS), +1.4 ps (FF); shift: setup +231.1 ps, hold +1.4 ps (FF); every path through a lane pin passes (+51.0 ps setup, +1.4 ps hold at FF); east outputs +144.8 ps setup, +42.0 ps hold (FF); open | `make flat_timing` on top build 9 and lane build 6 (runs/flat_timing_1.rst, section 12) |
+| Scan | full scan, chains within one clock domain | five top chains (four with two lanes each, 11,409 to 11,417 flops; 165 flops on `ring_clk`) and the lane's two chains (2,532 and 2,533 flops), every chain flushed with 0 wrong bits | `make scan_flush_top` on the final netlists of top build 9 and lane build 6, `scripts/scan_flush.sh` on lane build 6 |
 | Accumulator loop reserve | 80 ps at SS | +320.4 ps worst of the four loops on extracted wires, on the fenced lane before its repair rounds | `make lane_eco_loops` (runs/lane_eco_1.rst) |
 | Throughput | 96 LLRs per cycle | 96 | bench `workload` |
 | Symbol-to-LLR latency | at most 18 cycles, equal in every lane | 18 in each of the eight lanes | bench `workload` |
-| Lane size | about 22,000 cells | 34,214 synthesised (32,407 logic, 5,065 flip-flops) at `METRIC_WIDTH` 12; 38,676 placed after routing | `make lane_synth`, lane sign-off 4 |
-| Top size | about 15,000 cells | 24,458 synthesised; 37,253 placed in the final database of top build 7, taps and fill apart | top sign-off 5 |
-| Lane starting utilization | 52% | 52.0% sized, 55.3% routed | `make lane_floorplan`, lane sign-off 4 |
+| Lane size | about 22,000 cells | 34,214 synthesised (32,407 logic, 5,065 flip-flops) at `METRIC_WIDTH` 12; 39,054 placed after routing | `make lane_synth`, lane sign-off 5 |
+| Top size | about 15,000 cells | 24,458 synthesised; 37,474 placed in the final database of top build 9, taps and fill apart | top sign-off 6 |
+| Lane starting utilization | 52% | 52.0% sized, 55.6% routed | `make lane_floorplan`, lane sign-off 5 |
 | Channels between lanes | at most 12 um | 9.98 to 10.03 um | `make top_floorplan` |
 | Die aspect ratio | about 3:1 | 646 x 218 um, 2.97:1 | `scripts/check_floorplan.tcl` on the top floorplan of commit `72e086f` |
 | Mirrored pin alignment | within the channel limit | 0.000 um offset | `make top_floorplan` |
-| SLVT share | at most 35% | lane 13.5%, top 15.3% of the standard cells in the final databases (taps and fill apart) | count on the final databases of lane build 5 and top build 7 |
-| Static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.414%; top 1.78% with each lane counted at its own run's 69.97 mW (577.5 mW in all); 2.19% together | lane sign-off 4, top sign-off 5, `make ir_split` |
-| Clock-pin slew at TT | 60 ps (sign-off, ASAP7) | lane 66.0 ps on 5 of 5,065 pins, open; top passes. Lane build 6, a trial with split leaves, read 35.6 ps at most on its routed wires | lane sign-off 4, top sign-off 5, runs/lane_route_6.rst |
-| Port-register skew | 50 ps about the mean | lane 36.9 ps; top within the bound at every corner | lane sign-off 4, top sign-off 5 |
-| DRC, LVS, routing | clean | both levels: 0 router markers, DRC and LVS pass | lane sign-off 4, top sign-off 5 |
-| Port budgets | 400 ps in, 650 ps FEC side, 45% of the ring period | in the SDC of both modes; at the top met in setup on every port and in hold on all but the report inputs (above); flat timing passes on every lane port group | top sign-off 5, `make flat_timing` |
+| SLVT share | at most 35% | lane 13.4% of 39,054, top 15.2% of 37,474 standard cells in the final databases (taps and fill apart) | count on the final databases of lane build 6 and top build 9 |
+| Static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.414%; top 1.78% with each lane counted at its own run's 70.27 mW (579.9 mW in all); 2.20% together | lane sign-off 5, top sign-off 6, `make ir_split` |
+| Clock-pin slew at TT | 60 ps (sign-off, ASAP7) | lane 35.0 ps at most over 5,065 pins; top passes | lane sign-off 5, top sign-off 6 |
+| Port-register skew | 50 ps about the mean | lane 29.2 ps; top within the bound at every corner | lane sign-off 5, top sign-off 6 |
+| DRC, LVS, routing | clean | both levels: 0 router markers, DRC and LVS pass | lane sign-off 5, top sign-off 6 |
+| Port budgets | 400 ps in, 650 ps FEC side, 45% of the ring period | in the SDC of both modes; at the top met on every port but the report inputs (above); flat timing passes on every lane port group | top sign-off 6, `make flat_timing` |
 | Coverage | 90% of lines and branches | lane 100% / 98.8%, top 100% / 99.7% | `signoff run --only coverage`, in CI |
 | Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 (top) | `signoff run --only mutants` (runs/bench_mutants_1.rst) |
 
@@ -132,47 +127,42 @@ The test command is `make test`. CI calls it through `.ci/run`.
 
 Every open item stands in `signoff/pending` with its figure.
 
-- Lane timing misses by small margins: setup by 3.3 ps on one metric
-  endpoint and hold by 2.5 ps at FF on two scan links (lane sign-off 4).
-  Repair rounds routed whole move slack on wires they never judged, by
-  10 to 18 ps on the lane. Lane build 6 repaired to 25 ps of setup and
-  15 ps of hold margin and still came out at -4.5 ps of setup
-  (runs/lane_route_6.rst).
-- Top hold: the report inputs miss by 20.0 ps at FF and 8.3 ps at TT.
-  Flat timing misses setup by 41.3 ps on the same inputs, because the flat
-  mean clock arrival counts the lanes' registers. The report buffer's
-  branch of the tree clocks early at SS and late at FF against the mean;
-  the fix is to move that branch to the mean at both corners
-  (runs/flat_timing_1.rst, sections 10 and 11).
-- Clock-pin slew at TT: 5 lane pins at 66.0 ps (limit 60). The repair
-  rounds now split slow leaves, one buffer for each group of far
-  registers; the top passes with them (sign-off 5), and lane build 6 read
-  35.6 ps at most, but the lane of record predates them.
-- Signal slew at SS: 8 lane pins at up to 333.4 ps and one top pin at
-  322.1 ps (limit 320). On lane build 6 the rounds' long-wire buffers gave
-  28 pins; a round judges the nets it creates without parasitics, which is
-  the likely cause, not checked.
+- Top report inputs. Their input delay refers to a register of the report
+  buffer's gated branch, and an input delay with a reference pin gets no
+  common-path credit, so the 5% derating of both whole clock paths
+  (about 55 ps at FF) opens a narrow window between hold at FF and setup
+  at SS (runs/top_route_8.rst). Top build 7 missed hold by 20.0 ps at FF;
+  top build 9, whose round buffered the enable legs of the capture muxes,
+  misses setup by 26.3 ps at SS and hold by 8.2 ps at FF (top sign-off 6).
+  Flat timing misses setup on the same inputs by 66.9 ps, because the flat
+  mean clock arrival (721.3 ps) lies 46 ps after the top's own. A fix
+  needs the data paths of these inputs restructured (the `rpt_valid` net
+  drives 73 loads over long wires) or their capture registers' clock moved,
+  rather than more hold buffers.
 - `make signoff` from a clean checkout has not been run on this flow. The
-  builds of record were made stage by stage from earlier builds: top build
-  7 from top build 6's second round, put on the final lane LEF
-  (`flow/top/relink.py`, because a top routed on an older abstract read 199
-  routing markers in sign-off 4) and routed again. A clean rebuild runs the
-  same scripts from synthesis and will not repeat their figures exactly.
-- `levels` at the top waits for a lane run that passes, and neither level
-  is recorded in `runs/signoff.csv`.
-- Design review R2: the netlist four-state run covers the lanes' pilot
-  count gates and the estimator's gate through two minimum-length frames,
-  but not the report buffer's, and on the real netlists it misses
-  `scan_out[3:0]` and, through Icarus pessimism, the LLRs after the table
-  switch (runs/four_state_netlist_2.rst).
+  builds of record were made stage by stage: lane build 6 from the fenced
+  lane's router output through three repair rounds, the second and third
+  with scripts changed between them (placement estimates, the hold mend on
+  the last pin with setup room, the delay of slice 1's rank 8 clock gate),
+  and top build 9 from top build 7's third round put on lane build 6's LEF.
+  A clean rebuild runs the current scripts from synthesis and will not
+  repeat their figures exactly.
+- The top is not recorded in `runs/signoff.csv`; the lane is.
+- Design review R2: the netlist four-state run catches the lanes' pilot
+  count gates and the estimator's gate, and the report buffer's gate only
+  in a second pass that holds one estimator flip-flop without reset at 0
+  around its first load; on the real netlists it misses `scan_out[3:0]`
+  and, in the plain pass, the LLRs after the table switch
+  (runs/four_state_netlist_3.rst).
 - The late change (ECO). Revision B of the interface specification, the
   model and bench patch and the `pilots` and `saturate` runs are in place
   and run in CI on both ECO levels (runs/eco_function_1.rst). The ECO stage
-  (`make lane_eco`) maps the changed cones onto the fences' spares and new
-  cells and routes the whole lane again (runs/lane_eco_1.rst). On lane
-  build 5 that route ran for three hours without finishing, against about
-  an hour for a whole route of the lane, and was stopped. Its progress
-  was not visible, because the stage captures the router's output to look
-  for pins without access (runs/lane_eco_2.rst). The ECO sign-off
-  runs, the top on the changed lane, the hand-off of the changed top and
-  release 1.0 wait for it.
+  maps the changed cones onto the fences' spares and new cells and routes
+  the whole lane again, now from a global route of its own, because the
+  incremental one stopped on lane build 6 (`GRT-0183`) and gave slow
+  guides on lane build 5 (runs/lane_eco_3.rst). On lane build 6 the
+  route came down to one metal-spacing marker against the ground net in
+  slice 1's accumulator fence by its thirteenth iteration and held it past
+  the fortieth, and was stopped for time. The ECO sign-off runs, the top on the
+  changed lane, the hand-off of the changed top and release 1.0 wait for
+  it.
