@@ -137,3 +137,29 @@ Running as root, a file without read permission could not be tried.
 Not checked: the class rules rest on the flow's instance names, so a cell
 that a later flow step names differently falls into logic. The split of
 hold buffers by load is a one-time reading and is not part of the script.
+
+6. Builds of record after closure
+=================================
+
+``scripts/cell_breakdown.tcl`` on the final databases of lane build 6
+(``runs/lane_route_6.rst``) and top build 9 (``runs/top_route_9.rst``) gives
+the counts below.
+
+======================================  ============  ============
+Class                                   Lane build 6  Top build 9
+======================================  ============  ============
+Logic                                   27,271        17,736
+Flip-flops, scan                        5,065         5,293
+Clock gates                             72            18
+Clock tree buffers and inverters        1,105         964
+Hold buffers and delay cells            3,517         7,837
+Repeaters and resizer buffers           1,200         5,566
+Spare gates and their ties              272           0
+Tie cells                               552           60
+Standard cells                          39,054        37,474
+======================================  ============  ============
+
+The lane's clock tree holds 25 split leaf buffers and the two delay buffers
+of slice 1's rank 8 gate. Its hold buffers are 3,177 ``hold*`` and
+``hold_mend*`` buffers and 340 HB4 delay cells. The top keeps the shape of
+section 3: hold buffers and repeaters make up 36% of its cells.

@@ -103,3 +103,17 @@ The top's scan flush passes on this build's final netlist with lane
 build 6's (five chains, 0 wrong bits, ``make scan_flush_top``), its SLVT
 share is 15.2% of 37,474 cells, and ``make ir_split`` passes (0.414%,
 1.784%, 2.198% together).
+
+4. What is left on the report inputs
+====================================
+
+Moving the capture registers' clock cannot close both misses with hold
+buffers added: the clock path scales by about 1.52 from FF to SS (the
+reference register at 380.4 and 577.6 ps, early), a BUFx2 by about 2.4
+(11.5 and 27.7 ps). A later capture clock by D at SS and buffers of d at FF
+change setup by D - 2.4 d and hold by d - D / 1.52, so setup at SS and hold
+at FF cannot both gain. What is left is delay whose FF-to-SS ratio lies
+below the clock's (wire), or a shorter setup leg: the worst setup path
+spends 69.8 ps at SS in one NOR2 on a 72 ps input slew, because the
+``rpt_valid`` buffer drives 73 loads over long wires. Splitting that net
+near its loads is the next step. It was not tried.
