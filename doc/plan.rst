@@ -107,6 +107,12 @@ with the test enable driven by ``scan_en`` or ``test_mode``. The accumulators,
 the metric pipeline in invalid cycles, the spine registers and the estimator
 are gated.
 
+After routing, the lane's repair rounds give a leaf whose far registers
+read over 60 ps of clock slew a second buffer on the same parent, and put
+two BUFx2 ahead of slice 1's rank 8 clock gate. That gate came out 93 ps
+ahead of rank 7's at SS, and rank 8's ``largest`` registers take their
+inputs from rank 7 (``runs/lane_route_6.rst``).
+
 3. Lane pipeline
 ================
 
