@@ -79,8 +79,13 @@ the ground net that the router may not move:
            srcs: net:g_slice\[1\].u_slice.u_accumulator.sum_entry\[15\] net:VSS
            bbox = (51.3540, 74.5030) - (51.3630, 74.5370) on Layer M3
 
-It lies in slice 1's accumulator fence, on the new input net of one
-``sum_entry`` register. Past the fortieth iteration each pass took about
+It lies in slice 1's accumulator fence at the row boundary at y = 74.52 um,
+between ``_42250_`` (OA211x2) and ``written_entry[15]``, on the net
+``sum_entry[15]``, which the change rewired (driver ``_31611_``, loads
+``written_entry[15]/D`` and ``place7288/A``). The database of the change,
+written after its global route (``ECO_ROUTE=0``), holds no ground wire of
+the grid within 0.4 um of the marker, so the ground shape is one of the
+cells' own. Past the fortieth iteration each pass took about
 seven minutes on that one marker, so the route could not end (the router
 stops after 64 iterations) before the session's landing, and the run was
 stopped. No ECO database, GDS, views, sign-off, top on the changed lane or
