@@ -135,10 +135,12 @@ Every open item stands in `signoff/pending` with its figure.
   top build 9, whose round buffered the enable legs of the capture muxes,
   misses setup by 26.3 ps at SS and hold by 8.2 ps at FF (top sign-off 6).
   Flat timing misses setup on the same inputs by 66.9 ps, because the flat
-  mean clock arrival (721.3 ps) lies 46 ps after the top's own. A fix
-  needs the data paths of these inputs restructured (the `rpt_valid` net
-  drives 73 loads over long wires) or their capture registers' clock moved,
-  rather than more hold buffers.
+  mean clock arrival (721.3 ps) lies 46 ps after the top's own. Moving the
+  capture registers' clock and adding hold buffers cannot close both,
+  because the clock path scales less from FF to SS than a buffer does. A
+  fix needs a shorter setup leg (the `rpt_valid` net drives 73 loads over
+  long wires) or hold delay that scales like wire (runs/top_route_9.rst,
+  section 4).
 - `make signoff` from a clean checkout has not been run on this flow. The
   builds of record were made stage by stage: lane build 6 from the fenced
   lane's router output through three repair rounds, the second and third
