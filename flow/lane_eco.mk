@@ -8,6 +8,9 @@ LANE_ECO_BUILD   ?= $(CURDIR)/build/sdm_lane_eco
 # (DRT-1231, then a crash of the second router run), so every net is routed
 # again on the changed placement
 LANE_ECO_FULL_ROUTE ?= 1
+
+# Setup margin (ps) of the change's timing repair on placement estimates
+LANE_ECO_SETUP_MARGIN ?= 50
 LANE_ECO_FROM    ?= $(LANE_RESULTS)
 LANE_ECO_SOURCE  := $(LANE_ECO_BUILD)/src
 LANE_ECO_SYNTH   := $(LANE_ECO_BUILD)/synth/results/asap7/sdm_lane/base
@@ -69,9 +72,10 @@ $(LANE_ECO_RESULTS)/eco_patch.tcl: $(LANE_ECO_FROM)/1_2_yosys.v $(LANE_ECO_SYNTH
 	  --output $@ | tee $(LANE_ECO_REPORTS)/eco_patch.txt
 
 $(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_ECO_RESULTS)/eco_start.odb $(LANE_ECO_RESULTS)/eco_patch.tcl \
-  flow/lane_eco/eco.tcl
+  $(LANE_ECO_REPORTS)/eco_start_loops.txt flow/lane_eco/eco.tcl flow/lib/eco.tcl flow/lane/eco.tcl
 	$(call LANE_ECO_RUN,$(CURDIR)/flow/lane_eco/eco.tcl,6_eco) \
-	  ECO_PATCH=$(LANE_ECO_RESULTS)/eco_patch.tcl ECO_FULL_ROUTE=$(LANE_ECO_FULL_ROUTE)
+	  ECO_PATCH=$(LANE_ECO_RESULTS)/eco_patch.tcl ECO_FULL_ROUTE=$(LANE_ECO_FULL_ROUTE) \
+	  ECO_CHANGE_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN)
 
 # The stock final step writes the database, DEF, netlist and SPEF
 $(LANE_ECO_RESULTS)/6_final.odb: $(LANE_ECO_RESULTS)/6_1_fill.odb

@@ -108,6 +108,31 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(LANE_GDS) flow/top/fina
 $(TOP_BUILD)/sdm_top_routed.png: $(TOP_RESULTS)/6_final.gds flow/top/picture.tcl flow/top/picture.py
 	$(call TOP_RUN,picture,6_picture) PICTURE_STAGE=6_final
 
+# A round on the report inputs alone (flow/top/report_inputs.tcl), from the
+# top of record's last routed round, then fill, final database, GDS and
+# picture (runs/top_route_10.rst). The round's own repair keeps margins
+# under the report inputs' targets, so that it leaves their legs alone.
+TOP_REPORT_ROUND_FROM ?= 5_2_eco_round4.odb
+TOP_REPORT_ROUND      ?= 5
+TOP_REPORT_ROUND_VARS  = ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/top/report_inputs.tcl \
+  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5
+
+.PHONY: top_report_round
+top_report_round:
+	rm -f $(TOP_RESULTS)/5_2_eco_round$(TOP_REPORT_ROUND)* $(TOP_RESULTS)/5_3_fillcell.odb \
+	  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/6_*
+	ECO_FULL_ROUTE=1 flow/lib/eco_rounds.sh "$(TOP_ORFS) $(TOP_REPORT_ROUND_VARS) run" \
+	  $(CURDIR)/flow/top/eco.tcl $(TOP_RESULTS) $(TOP_BUILD)/logs/asap7/sdm_top/base \
+	  $(TOP_BUILD)/reports/asap7/sdm_top/base 1 $(TOP_REPORT_ROUND_FROM) $(TOP_REPORT_ROUND)
+	$(TOP_ORFS) do-5_3_fillcell
+	$(call TOP_RUN,fill,5_3_fillcell_connect)
+	$(TOP_ORFS) do-5_route do-5_route.sdc
+	$(call TOP_CHECK,5_route)
+	$(TOP_ORFS) do-finish
+	$(call TOP_CHECK,6_final)
+	$(TOP_ORFS) do-gds
+	$(call TOP_RUN,picture,6_picture) PICTURE_STAGE=6_final
+
 # A top routed on an earlier lane abstract is put on the current lane LEF,
 # where the lane was finished later with the same outline and pins
 .PHONY: top_relink

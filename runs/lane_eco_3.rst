@@ -85,10 +85,30 @@ between ``_42250_`` (OA211x2) and ``written_entry[15]``, on the net
 ``written_entry[15]/D`` and ``place7288/A``). The database of the change,
 written after its global route (``ECO_ROUTE=0``), holds no ground wire of
 the grid within 0.4 um of the marker, so the ground shape is one of the
-cells' own. Past the fortieth iteration each pass took about
-seven minutes on that one marker, so the route could not end (the router
-stops after 64 iterations) before the session's landing, and the run was
-stopped. No ECO database, GDS, views, sign-off, top on the changed lane or
-release exists. The next step is to move the new cell that drives this
-net a few sites from the ground via it meets, or to end the route early
-and repair the marker on the routed database.
+cells' own. Past the fortieth iteration each pass took about seven minutes
+on that one marker.
+
+4. The route's end
+==================
+
+The run was left going at the landing and ended on its own: the router's
+43rd iteration (its "stubborn tiles" pass) cleared the marker.
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 43rd stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 07:55:14, elapsed time = 01:46:22, memory = 13284.01 (MB), peak = 15199.10 (MB)
+   Change: 59 spares used, 550 cells added, 466 removed
+
+The stage then wrote the final database, GDS, the loop timing and the
+views. The loop timing of the stage (``flow/lane_eco/timing.tcl``, flow
+constraints, the stage's own extraction) read, for the whole lane:
+
+.. code-block:: text
+
+   eco_start (lane build 6)   worst slack max   18.5   worst slack min   13.1
+   6_final (with the change)  worst slack max -142.0   worst slack min  -29.5
+
+So this database is not one to sign off, and no sign-off was run on it.
+The causes and the stage that replaced it are in ``runs/lane_eco_4.rst``.

@@ -3,8 +3,10 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. lib eco.tcl]
 load_design eco_start.odb eco_start.sdc
 source $::env(ECO_PATCH)
+
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -340,6 +342,59 @@ foreach inst $unlocked {
 check_placement -verbose
 
 # ============================================================================
+# Timing repair of the change
+# ============================================================================
+
+# The patch's cones come from synthesis unsized, and its registers' new
+# fan-out is unbuffered: on lane build 6 the unrepaired change read -142 ps
+# of setup at SS from written_hit through the new adder and saturation
+# (runs/lane_eco_4.rst). Clock nets are held; any other net may be
+# buffered and any cell resized, and the cell list names each. A resized
+# register's clock net is routed again with the changed nets. (Held
+# registers stop the rebuffering of their drivers, RSZ-3006.) Repair runs on the placement estimate of
+# the new nets and the frozen lane's wires elsewhere.
+set held 0
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" } {
+    $net setDoNotTouch 1
+    incr held
+  }
+}
+utl::report "Clock nets held: $held"
+# New nets are timed on their placement, every other net on the frozen
+# lane's extracted wires (written by the loop timing of eco_start, in a
+# session that writes no database). The constraints are those of the
+# lane's repair rounds, read after the wires. Estimated before the patch,
+# the parasitics stop repair_design (EST-0104).
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_start_$corner.spef
+}
+source [file join [file dirname [info script]] .. lane eco.tcl]
+set placed_patch [eco_snapshot]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+# The change's setup margin covers what routing adds to the placement
+# estimate: the unrepaired change read -84.7 ps there and -142.0 ps routed
+set change_margin [expr { [info exists ::env(ECO_CHANGE_SETUP_MARGIN)]
+  ? $::env(ECO_CHANGE_SETUP_MARGIN) : $::env(ECO_SETUP_MARGIN) }]
+repair_timing -setup -setup_margin $change_margin \
+  -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal -verbose
+eco_legalise $placed_patch
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" } {
+    $net setDoNotTouch 0
+  }
+}
+foreach net [eco_changed_nets $placed_patch] {
+  dict set changed_nets $net 1
+}
+set repair_cells $::eco_changed_cells
+utl::report "After repair: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+  hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps (placement estimate on changed nets)"
+
+# ============================================================================
 # Routing
 # ============================================================================
 
@@ -356,8 +411,17 @@ if { $full_route } {
   foreach net $empty_nets {
     odb::dbNet_destroy $net
   }
+  # Clock nets whose pins did not change keep their wires: routed again on
+  # lane build 6 they took detours round the new cells (one gated net from
+  # 101 to 178 um), which set -29.5 ps of hold at FF (runs/lane_eco_4.rst)
+  set kept 0
   foreach net [$block getNets] {
     if { [$net isSpecial] } {
+      continue
+    }
+    if { [$net getSigType] eq "CLOCK" && ![dict exists $changed_nets [$net getName]] } {
+      $net clearGuides
+      incr kept
       continue
     }
     if { [$net getWire] ne "NULL" } {
@@ -365,7 +429,7 @@ if { $full_route } {
     }
     $net clearGuides
   }
-  utl::report "Every signal net is routed again"
+  utl::report "Every signal net is routed again; $kept clock nets keep their wires"
   global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt \
     -congestion_iterations 30 -verbose
 } else {
@@ -477,6 +541,21 @@ foreach entry $added {
 }
 foreach {name master} $removed {
   puts $channel [format "%-34s %-24s removed, drives nothing after the change" $name $master]
+}
+foreach name $repair_cells {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if { ![dict exists $placed_patch $name] } {
+    puts $channel [format "%-34s %-24s added by timing repair of the change" $name $master]
+  } elseif { [lindex [dict get $placed_patch $name] 0] ne $master } {
+    puts $channel [format "%-34s %-24s resized by timing repair of the change (was %s)" $name $master \
+      [lindex [dict get $placed_patch $name] 0]]
+  } else {
+    puts $channel [format "%-34s %-24s moved by legalising beside a repaired cell" $name $master]
+  }
 }
 foreach {name master} $removed_ties {
   puts $channel [format "%-34s %-24s removed, tie of a spare now in use" $name $master]

@@ -269,6 +269,16 @@ proc eco_split_at_gaps { registers index limit } {
   return $groups
 }
 
+# A new buffer goes to the median of its loads' centres (database units),
+# for the legaliser to settle
+proc eco_place_at_median { inst xs ys } {
+  set middle [expr { [llength $xs] / 2 }]
+  set box [$inst getBBox]
+  $inst setLocation [expr { [lindex [lsort -integer $xs] $middle] - [$box getDX] / 2 }] \
+    [expr { [lindex [lsort -integer $ys] $middle] - [$box getDY] / 2 }]
+  $inst setPlacementStatus PLACED
+}
+
 proc eco_split_clock_leaves { leaves } {
   set block [ord::get_db_block]
   set split 0
@@ -303,11 +313,7 @@ proc eco_split_clock_leaves { leaves } {
       lappend xs [expr { ([$load_box xMin] + [$load_box xMax]) / 2 }]
       lappend ys [expr { ([$load_box yMin] + [$load_box yMax]) / 2 }]
     }
-    set middle [expr { [llength $xs] / 2 }]
-    set buffer_box [$buffer getBBox]
-    $buffer setLocation [expr { [lindex [lsort -integer $xs] $middle] - [$buffer_box getDX] / 2 }] \
-      [expr { [lindex [lsort -integer $ys] $middle] - [$buffer_box getDY] / 2 }]
-    $buffer setPlacementStatus PLACED
+    eco_place_at_median $buffer $xs $ys
     incr split
   }
   utl::report "Leaf clock buffers split: $split"

@@ -34,6 +34,11 @@ if { [info exists ::env(ECO_LEAF_SLEW)] } {
   set split_leaves [eco_find_split_leaves $::env(ECO_LEAF_SLEW) $::env(ECO_LEAF_REACH)]
 }
 
+# A level's own edits ahead of the round's repair
+if { [info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne "" } {
+  source $::env(ECO_PRE_REPAIR_TCL)
+}
+
 # A round of threshold-voltage swaps alone adds no cell, so only the
 # swapped cells' nets are routed again. Otherwise buffer removal is left
 # out, so that every change is a new or resized cell.

@@ -118,6 +118,28 @@ export ECO_HOLD_BUFFER      = BUFx2_ASAP7_75t_R
 export ECO_LEAF_SLEW        = 60
 export ECO_LEAF_REACH       = 8
 
+# The report inputs' round (flow/top/report_inputs.tcl, make
+# top_report_round). The capture leaf hangs one tree level above the old
+# leaves of its branch: judged on top build 9's wires it moves the capture
+# clock about 37 ps earlier at SS, which keeps those port registers about
+# 39 ps from the port registers' mean at SS (limit 50), where two levels
+# up would have put them about 59 ps away. Hold and setup targets are the
+# flow's reading; sign-off read the report inputs 8.5 ps worse in setup and
+# 5.5 ps worse in hold on top build 9 (runs/top_route_10.rst).
+export REPORT_CAPTURE_PARENT = clkbuf_0_clock_edge_3
+export REPORT_CAPTURE_CELL   = BUFx12f_ASAP7_75t_L
+export REPORT_HOLD_TARGET    = 9.5
+export REPORT_SETUP_TARGET   = 11
+export REPORT_HOLD_BUFFER    = BUFx2_ASAP7_75t_SL
+export REPORT_BUFFER_FAST    = 10
+export REPORT_BUFFER_SLOW    = 20
+# The split of rpt_valid's loads read no better in the flow's estimate
+# (setup 53.3 to 40.4 ps on the rpt_valid legs, hold -7.5 to -2.2 ps), so
+# it is off
+export REPORT_VALID_DRIVER   = u_report_buffer/place14849/Y
+export REPORT_VALID_GROUPS   = 0
+export REPORT_VALID_CELL     = BUFx6f_ASAP7_75t_SL
+
 
 # ============================================================================
 # Final database and GDS

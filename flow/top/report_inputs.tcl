@@ -1,0 +1,306 @@
+# ============================================================================
+# report_inputs.tcl : capture clock and hold legs of the FEC report inputs
+# ============================================================================
+# Sourced by a repair round (ECO_PRE_REPAIR_TCL) ahead of the round's own
+# repair, on the round's wires and constraints.
+#
+# The report inputs' input delay counts from a register of the report
+# buffer's gated branch, and derating acts on both whole clock paths with no
+# common-path credit. Hold buffers (ratio of slow to fast delay about 2.2)
+# then cost more setup at SS than they gain hold at FF, and three rounds in a
+# row moved the miss from one side to the other (runs/top_route_7.rst to
+# runs/top_route_9.rst). A clock shift trades at about 1.4, so the capture
+# registers move to a leaf of their own on an earlier tap of their branch,
+# and only what is left of hold is mended, on each leg's own pins:
+#
+#   1. every hold buffer on the legs from the report ports is removed;
+#   2. the 37 capture registers get one leaf, fed from REPORT_CAPTURE_PARENT;
+#   2b. rpt_valid's loads are split over buffers placed among them;
+#   3. each leg (rpt_valid, or its data port) with hold under
+#      REPORT_HOLD_TARGET gets buffers (REPORT_HOLD_BUFFER) on the nearest
+#      pin that the other leg does not pass, while its setup stays above
+#      REPORT_SETUP_TARGET.
+#
+# The round's own hold repair then runs with a margin under the target, so
+# that it leaves these legs alone: judged on top build 9, it put buffers
+# where both legs pass and took the rpt_valid legs from +34.1 to +1.7 ps of
+# setup (runs/top_route_10.rst).
+
+set block [ord::get_db_block]
+set report_hold_target  $::env(REPORT_HOLD_TARGET)
+set report_setup_target $::env(REPORT_SETUP_TARGET)
+set report_buffer_cell  $::env(REPORT_HOLD_BUFFER)
+
+set report_capture [get_cells -hier {u_report_buffer/input_report* u_report_buffer/input_valid*}]
+if { [llength $report_capture] != 37 } {
+  utl::error FLW 601 "Expected 37 report capture registers, found [llength $report_capture]."
+}
+set report_ends {}
+foreach cell $report_capture {
+  lappend report_ends [get_full_name [get_pins [get_full_name $cell]/D]]
+}
+set report_valid_port [get_ports rpt_valid]
+set report_data_ports [get_ports {rpt_sc[*] rpt_corrected[*] rpt_checked[*]}]
+
+# Worst slack of one leg: setup at SS, hold at FF
+proc report_leg_slack { from end delay corner } {
+  set paths [find_timing_paths -from $from -to [get_pins $end] -path_delay $delay -corner $corner]
+  if { ![llength $paths] } {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc report_legs { tag } {
+  set worst [dict create valid_setup 1e9 valid_hold 1e9 data_setup 1e9 data_hold 1e9]
+  foreach end $::report_ends {
+    foreach {leg from} [list valid $::report_valid_port data $::report_data_ports] {
+      set setup [report_leg_slack $from $end max slow]
+      set hold [report_leg_slack $from $end min fast]
+      if { $setup ne "" && $setup < [dict get $worst ${leg}_setup] } {
+        dict set worst ${leg}_setup $setup
+      }
+      if { $hold ne "" && $hold < [dict get $worst ${leg}_hold] } {
+        dict set worst ${leg}_hold $hold
+      }
+    }
+  }
+  utl::report [format "Report inputs %s: rpt_valid legs setup %.1f hold %.1f ps, data legs setup %.1f hold %.1f ps" \
+    $tag [dict get $worst valid_setup] [dict get $worst valid_hold] \
+    [dict get $worst data_setup] [dict get $worst data_hold]]
+}
+
+# Nets made or joined here are estimated from their placement, the rest
+# keep the round's extracted wires
+proc report_retime {} {
+  estimate_parasitics -placement
+  eco_read_spef $::env(ECO_SPEF)
+  source $::env(ECO_CONSTRAINTS)
+}
+
+# Clock arrival of the capture registers: latest at SS, earliest at FF
+proc report_capture_arrival { tag } {
+  set slow {}
+  set fast {}
+  foreach cell $::report_capture {
+    set pin [get_pins [get_full_name $cell]/CLK]
+    lappend slow [get_property $pin arrival_max_rise]
+    lappend fast [get_property $pin arrival_min_rise]
+  }
+  set slow [lsort -real $slow]
+  set fast [lsort -real $fast]
+  utl::report [format "Report capture clock %s: %.1f to %.1f ps at SS, %.1f to %.1f ps at FF" $tag \
+    [lindex $slow 0] [lindex $slow end] [lindex $fast 0] [lindex $fast end]]
+}
+
+report_legs "at the start of the round"
+report_capture_arrival "at the start of the round"
+
+# ============================================================================
+# 1. Hold buffers on the legs
+# ============================================================================
+
+set report_hold_buffers {}
+foreach end $report_ends {
+  foreach cell [get_fanin -to [get_pins $end] -flat -only_cells] {
+    set name [get_full_name $cell]
+    if { [string match *hold* [lindex [split $name /] end]] && [get_property [get_lib_cells -of_objects $cell] is_buffer] } {
+      lappend report_hold_buffers $name
+    }
+  }
+}
+set report_hold_buffers [lsort -unique $report_hold_buffers]
+# remove_buffers with no argument removes every buffer, the clock tree too
+if { [llength $report_hold_buffers] } {
+  remove_buffers {*}$report_hold_buffers
+}
+utl::report "Report inputs: [llength $report_hold_buffers] hold buffers removed from their legs"
+
+# ============================================================================
+# 2. Capture leaf
+# ============================================================================
+
+set parent_inst [$block findInst $::env(REPORT_CAPTURE_PARENT)]
+if { $parent_inst eq "NULL" } {
+  utl::error FLW 602 "No clock buffer $::env(REPORT_CAPTURE_PARENT)."
+}
+set parent_net [[$parent_inst findITerm Y] getNet]
+set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::env(REPORT_CAPTURE_CELL)] clkbuf_report_capture]
+set leaf_net [odb::dbNet_create $block clknet_report_capture]
+$leaf_net setSigType CLOCK
+set held [$parent_net isDoNotTouch]
+$parent_net setDoNotTouch 0
+[$leaf findITerm A] connect $parent_net
+$parent_net setDoNotTouch $held
+[$leaf findITerm Y] connect $leaf_net
+
+set old_leaves [dict create]
+set xs {}
+set ys {}
+foreach cell $report_capture {
+  set inst [sta::sta_to_db_inst $cell]
+  set clock_pin [$inst findITerm CLK]
+  set old_net [$clock_pin getNet]
+  dict set old_leaves [$old_net getName] $old_net
+  set held [$old_net isDoNotTouch]
+  $old_net setDoNotTouch 0
+  $clock_pin disconnect
+  $old_net setDoNotTouch $held
+  $clock_pin connect $leaf_net
+  set box [$inst getBBox]
+  lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+}
+eco_place_at_median $leaf $xs $ys
+
+# A leaf buffer left without a register goes
+set emptied 0
+dict for {name old_net} $old_leaves {
+  if { [llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]] } {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    $driver setDoNotTouch 0
+    $old_net setDoNotTouch 0
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    incr emptied
+  }
+}
+utl::report "Report inputs: capture leaf on $::env(REPORT_CAPTURE_PARENT) for [llength $report_capture] registers\
+  from [dict size $old_leaves] leaves, $emptied emptied leaf buffers removed"
+
+# ============================================================================
+# 2b. rpt_valid fan-out
+# ============================================================================
+
+# One buffer drove the 73 loads of rpt_valid over their whole 23 um column:
+# 51.6 ps of wire and a 161.8 ps slew at the far loads at SS, where each
+# ps of setup costs about 2 of hold. Each of REPORT_VALID_GROUPS groups of
+# loads, taken in order of height, gets a buffer at its median.
+set valid_driver [get_pins $::env(REPORT_VALID_DRIVER)]
+set valid_loads {}
+foreach pin [get_pins -of_objects [get_nets -of_objects $valid_driver] -filter "direction==input"] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set box [$inst getBBox]
+  lappend valid_loads [list [expr { ([$box yMin] + [$box yMax]) / 2 }] \
+    [expr { ([$box xMin] + [$box xMax]) / 2 }] [get_full_name $pin]]
+}
+set valid_loads [lsort -integer -index 0 $valid_loads]
+set groups $::env(REPORT_VALID_GROUPS)
+if { $groups < 1 } {
+  set valid_loads {}
+}
+set per [expr { $groups < 1 ? 1 : ([llength $valid_loads] + $groups - 1) / $groups }]
+for { set group 0 } { $group < $groups } { incr group } {
+  set members [lrange $valid_loads [expr { $group * $per }] [expr { $group * $per + $per - 1 }]]
+  if { ![llength $members] } {
+    continue
+  }
+  set pins {}
+  set xs {}
+  set ys {}
+  foreach member $members {
+    lassign $member y x name
+    lappend pins $name
+    lappend xs $x
+    lappend ys $y
+  }
+  insert_buffer -buffer_cell $::env(REPORT_VALID_CELL) -load_pins [get_pins $pins] \
+    -buffer_name report_valid_split -net_name report_valid_split_net
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $pins 0]]] -filter "direction==output"]
+  eco_place_at_median [sta::sta_to_db_inst [get_cells -of_objects $driver]] $xs $ys
+}
+utl::report "Report inputs: rpt_valid's [llength $valid_loads] loads split over $groups buffers"
+
+report_retime
+report_legs "after the capture leaf and the rpt_valid split"
+report_capture_arrival "on its own leaf"
+
+# ============================================================================
+# 3. Hold on each leg's own pins
+# ============================================================================
+
+# The nearest input pin to the endpoint on the leg's hold path that no
+# path from the other leg passes
+proc report_leg_pin { from other end } {
+  set paths [find_timing_paths -from $from -to [get_pins $end] -path_delay min -corner fast]
+  if { ![llength $paths] } {
+    return ""
+  }
+  set names {}
+  foreach pin [[[lindex $paths 0] path] pins] {
+    lappend names [get_full_name $pin]
+  }
+  foreach name $names {
+    if { [llength [get_ports -quiet $name]] || $name eq $end } {
+      continue
+    }
+    set pin [get_pins $name]
+    if { [get_property $pin direction] ne "input" } {
+      continue
+    }
+    if { ![llength $other] || ![llength [find_timing_paths -from $other -through $pin -path_delay max -corner slow]] } {
+      return $name
+    }
+  }
+  return ""
+}
+
+# Delay of one hold buffer at FF and at SS (ps), derated, as the kit's
+# tables give it at a small load; each pass reads the slack again. The
+# buffer is a SLVT one: its slow-to-fast ratio (1.67 in the tables, against
+# 1.90 for RVT) buys the most hold for the setup it costs.
+set report_buffer_fast $::env(REPORT_BUFFER_FAST)
+set report_buffer_slow $::env(REPORT_BUFFER_SLOW)
+set report_added 0
+for { set pass 1 } { $pass <= 3 } { incr pass } {
+  set inserts {}
+  foreach end $report_ends {
+    set data_from {}
+    foreach start [get_fanin -to [get_pins $end] -startpoints_only -flat] {
+      set name [get_full_name $start]
+      if { [regexp {^rpt_(sc|corrected|checked)\[} $name] } {
+        lappend data_from $name
+      }
+    }
+    foreach {from other} [list rpt_valid $data_from $data_from rpt_valid] {
+      if { ![llength $from] } {
+        continue
+      }
+      set from_ports [get_ports $from]
+      set other_ports [expr { [llength $other] ? [get_ports $other] : {} }]
+      set hold [report_leg_slack $from_ports $end min fast]
+      if { $hold eq "" || $hold >= $report_hold_target } {
+        continue
+      }
+      set setup [report_leg_slack $from_ports $end max slow]
+      set count [expr { int(ceil(($report_hold_target - $hold) / $report_buffer_fast)) }]
+      set room [expr { int(floor(($setup - $report_setup_target) / $report_buffer_slow)) }]
+      set count [expr { min($count, $room) }]
+      if { $count <= 0 } {
+        utl::report [format "Report inputs: %s from %s hold %.1f setup %.1f ps, no room" $end $from $hold $setup]
+        continue
+      }
+      set pin [report_leg_pin $from_ports $other_ports $end]
+      if { $pin eq "" } {
+        utl::report "Report inputs: no pin of its own on the leg from $from to $end"
+        continue
+      }
+      lappend inserts [list $pin $count]
+    }
+  }
+  foreach entry [lsort -unique $inserts] {
+    lassign $entry pin count
+    for { set i 0 } { $i < $count } { incr i } {
+      insert_buffer -buffer_cell $report_buffer_cell -load_pins [get_pins $pin] \
+        -buffer_name report_hold -net_name report_hold_net
+      incr report_added
+    }
+  }
+  utl::report "Report inputs hold pass $pass: [llength $inserts] legs given buffers"
+  if { ![llength $inserts] } {
+    break
+  }
+  report_retime
+}
+utl::report "Report inputs: $report_added hold buffers on the legs' own pins"
+report_legs "after the leg buffers"
