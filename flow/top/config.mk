@@ -119,23 +119,30 @@ export ECO_LEAF_SLEW        = 60
 export ECO_LEAF_REACH       = 8
 
 # The report inputs' round (flow/top/report_inputs.tcl, make
-# top_report_round). The capture leaf hangs one tree level above the old
-# leaves of its branch: judged on top build 9's wires it moves the capture
-# clock about 37 ps earlier at SS, which keeps those port registers about
-# 39 ps from the port registers' mean at SS (limit 50), where two levels
-# up would have put them about 59 ps away. Hold and setup targets are the
-# flow's reading; sign-off read the report inputs 8.5 ps worse in setup and
-# 5.5 ps worse in hold on top build 9 (runs/top_route_10.rst).
-export REPORT_CAPTURE_PARENT = clkbuf_0_clock_edge_3
+# top_report_round). The capture leaf hangs from the column's tree net
+# ahead of the report branch's own delay cells, through four RVT BUFx2: a
+# path whose slow-to-fast ratio (about 2.3 a cell) is above that of the
+# input delay's reference, so that the capture clock moves 28 to 33 ps
+# earlier at FF but only 27 to 33 ps at SS (derated), which keeps the
+# capture registers about 32 ps from the port registers' mean at SS (limit
+# 50). Judged on top build 9's wires, before any hold buffer, this leaves
+# the rpt_valid legs 77.7 ps of setup for -10.7 ps of hold, against 70.5
+# and -20.1 ps with a leaf one tree level up (runs/top_route_10.rst).
+# Targets are the flow's reading; sign-off read the report inputs 8.5 ps
+# worse in setup and 5.5 ps worse in hold on top build 9, because each
+# corner's run picks its own reference register.
+export REPORT_CAPTURE_PARENT = clkbuf_1_1_0_clock_column_3
+export REPORT_CAPTURE_DELAY  = BUFx2_ASAP7_75t_R:4
 export REPORT_CAPTURE_CELL   = BUFx12f_ASAP7_75t_L
-export REPORT_HOLD_TARGET    = 9.5
-export REPORT_SETUP_TARGET   = 11
+export REPORT_HOLD_TARGET    = 14
+export REPORT_SETUP_TARGET   = 14
 export REPORT_HOLD_BUFFER    = BUFx2_ASAP7_75t_SL
-export REPORT_BUFFER_FAST    = 10
-export REPORT_BUFFER_SLOW    = 20
+# In-place delay of one such buffer (ps), as the passes on top build 9 read
+export REPORT_BUFFER_FAST    = 7.5
+export REPORT_BUFFER_SLOW    = 16
 # The split of rpt_valid's loads read no better in the flow's estimate
-# (setup 53.3 to 40.4 ps on the rpt_valid legs, hold -7.5 to -2.2 ps), so
-# it is off
+# (setup 53.3 to 40.4 ps on the rpt_valid legs, hold -7.5 to -2.2 ps, with
+# a leaf one level up), so it is off
 export REPORT_VALID_DRIVER   = u_report_buffer/place14849/Y
 export REPORT_VALID_GROUPS   = 0
 export REPORT_VALID_CELL     = BUFx6f_ASAP7_75t_SL

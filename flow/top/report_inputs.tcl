@@ -6,15 +6,18 @@
 #
 # The report inputs' input delay counts from a register of the report
 # buffer's gated branch, and derating acts on both whole clock paths with no
-# common-path credit. Hold buffers (ratio of slow to fast delay about 2.2)
-# then cost more setup at SS than they gain hold at FF, and three rounds in a
-# row moved the miss from one side to the other (runs/top_route_7.rst to
-# runs/top_route_9.rst). A clock shift trades at about 1.4, so the capture
-# registers move to a leaf of their own on an earlier tap of their branch,
-# and only what is left of hold is mended, on each leg's own pins:
+# common-path credit. Hold buffers (ratio of slow to fast delay about 2.1
+# in place) then cost more setup at SS than they gain hold at FF, and three
+# rounds in a row moved the miss from one side to the other
+# (runs/top_route_7.rst to runs/top_route_9.rst). The capture registers
+# move instead to a leaf of their own, fed through delay cells whose ratio
+# is above that of the reference's clock path, so that their clock comes
+# earlier at FF than at SS; only what is left of hold is then mended, on
+# each leg's own pins:
 #
 #   1. every hold buffer on the legs from the report ports is removed;
-#   2. the 37 capture registers get one leaf, fed from REPORT_CAPTURE_PARENT;
+#   2. the 37 capture registers get one leaf, fed from REPORT_CAPTURE_PARENT
+#      through REPORT_CAPTURE_DELAY (CELL:COUNT);
 #   2b. rpt_valid's loads are split over buffers placed among them;
 #   3. each leg (rpt_valid, or its data port) with hold under
 #      REPORT_HOLD_TARGET gets buffers (REPORT_HOLD_BUFFER) on the nearest
@@ -110,9 +113,36 @@ foreach end $report_ends {
   }
 }
 set report_hold_buffers [lsort -unique $report_hold_buffers]
-# remove_buffers with no argument removes every buffer, the clock tree too
-if { [llength $report_hold_buffers] } {
-  remove_buffers {*}$report_hold_buffers
+
+# Each buffer is bypassed in the database: its loads go to its input's net,
+# and the buffer and its output net go. (remove_buffers stops inside the
+# round's incremental global route, GRT-0703, since it times the joined
+# net on routing that does not reach the new pins.)
+foreach name $report_hold_buffers {
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  set input_net NULL
+  set output_net NULL
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      set input_net [$iterm getNet]
+    } elseif { [$iterm isOutputSignal] } {
+      set output_net [$iterm getNet]
+    }
+  }
+  if { $input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]] } {
+    utl::error FLW 603 "Hold buffer $name cannot be bypassed."
+  }
+  set held [$input_net isDoNotTouch]
+  $input_net setDoNotTouch 0
+  foreach iterm [$output_net getITerms] {
+    if { [$iterm getInst] ne $inst } {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  $input_net setDoNotTouch $held
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
 }
 utl::report "Report inputs: [llength $report_hold_buffers] hold buffers removed from their legs"
 
@@ -125,6 +155,27 @@ if { $parent_inst eq "NULL" } {
   utl::error FLW 602 "No clock buffer $::env(REPORT_CAPTURE_PARENT)."
 }
 set parent_net [[$parent_inst findITerm Y] getNet]
+lassign [$parent_inst getLocation] parent_x parent_y
+# Optional delay cells between the tap and the leaf (REPORT_CAPTURE_DELAY,
+# CELL:COUNT), placed at the tap
+set chain_net $parent_net
+if { [info exists ::env(REPORT_CAPTURE_DELAY)] && $::env(REPORT_CAPTURE_DELAY) ne "" } {
+  lassign [split $::env(REPORT_CAPTURE_DELAY) :] delay_cell delay_count
+  for { set i 0 } { $i < $delay_count } { incr i } {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] clock_report_delay_$i]
+    set delay_net [odb::dbNet_create $block clknet_report_delay_$i]
+    $delay_net setSigType CLOCK
+    set held [$chain_net isDoNotTouch]
+    $chain_net setDoNotTouch 0
+    [$delay findITerm A] connect $chain_net
+    $chain_net setDoNotTouch $held
+    [$delay findITerm Y] connect $delay_net
+    $delay setLocation $parent_x $parent_y
+    $delay setPlacementStatus PLACED
+    set chain_net $delay_net
+  }
+}
+set parent_net $chain_net
 set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::env(REPORT_CAPTURE_CELL)] clkbuf_report_capture]
 set leaf_net [odb::dbNet_create $block clknet_report_capture]
 $leaf_net setSigType CLOCK
@@ -252,7 +303,7 @@ proc report_leg_pin { from other end } {
 set report_buffer_fast $::env(REPORT_BUFFER_FAST)
 set report_buffer_slow $::env(REPORT_BUFFER_SLOW)
 set report_added 0
-for { set pass 1 } { $pass <= 3 } { incr pass } {
+for { set pass 1 } { $pass <= 6 } { incr pass } {
   set inserts {}
   foreach end $report_ends {
     set data_from {}
