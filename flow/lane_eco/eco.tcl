@@ -411,27 +411,47 @@ if { $full_route } {
   foreach net $empty_nets {
     odb::dbNet_destroy $net
   }
-  # Clock nets whose pins did not change keep their wires: routed again on
-  # lane build 6 they took detours round the new cells (one gated net from
-  # 101 to 178 um), which set -29.5 ps of hold at FF (runs/lane_eco_4.rst)
+  # Clock nets whose pins did not change are routed again on the frozen
+  # lane's own guides. From a global route of their own on lane build 6 they
+  # took detours round the new cells (one gated net from 101 to 178 um),
+  # which set -29.5 ps of hold at FF; kept as wires, without guides, they
+  # held about 330 spacing markers against the rails that the router did not
+  # clear in ten iterations (runs/lane_eco_4.rst).
   set kept 0
+  set clock_guides [dict create]
   foreach net [$block getNets] {
     if { [$net isSpecial] } {
       continue
     }
     if { [$net getSigType] eq "CLOCK" && ![dict exists $changed_nets [$net getName]] } {
-      $net clearGuides
-      incr kept
-      continue
+      set guides {}
+      foreach guide [$net getGuides] {
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+          [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+      }
+      if { [llength $guides] } {
+        dict set clock_guides [$net getName] $guides
+        incr kept
+      }
     }
     if { [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
     $net clearGuides
   }
-  utl::report "Every signal net is routed again; $kept clock nets keep their wires"
   global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt \
     -congestion_iterations 30 -verbose
+  dict for {name guides} $clock_guides {
+    set net [$block findNet $name]
+    $net clearGuides
+    foreach saved $guides {
+      lassign $saved layer via_layer box congested term jumper
+      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $guide setIsConnectedToTerm $term
+      $guide setIsJumper $jumper
+    }
+  }
+  utl::report "Every signal net is routed again; $kept clock nets on the frozen lane's guides"
 } else {
   set rerouted 0
   dict for {name _} $changed_nets {

@@ -1,0 +1,129 @@
+===================================================
+Lane ECO 4: the change repaired, clock wires kept
+===================================================
+
+Lane ECO 3 (``runs/lane_eco_3.rst``) routed the change on lane build 6 to
+0 markers, but its own loop timing read -142.0 ps of setup at SS and
+-29.5 ps of hold at FF on the whole lane. This record gives the causes
+and the stage that replaced it (``flow/lane_eco/eco.tcl``, commits
+``9fb287b`` and later), run with ``make lane_eco lane_eco_views`` at 8
+threads on lane build 6's final database.
+
+1. What lane ECO 3 read
+=======================
+
+Both misses were read on lane ECO 3's final database with the flow's
+constraints and its own extraction (``6_final_slow.spef``,
+``6_final_fast.spef``), with ``report_checks``.
+
+Setup. The worst path starts at slice 1's forward select and runs
+through the change's new cones, unsized as synthesis left them:
+
+.. code-block:: text
+
+    34   31.6  196.3  175.3  469.7 ^ g_slice[1].u_slice.u_accumulator.written_hit$_SDFF_PN0_/QN (SDFHx3_ASAP7_75t_R)
+    19   19.2   86.2  111.6  581.3 ^ place7629/Y (BUFx3_ASAP7_75t_L)
+   ...  (13 cells of the change, accumulator1_eco_193 to accumulator1_eco_246)
+                40.9    1.9 1337.0 ^ g_slice[1].u_slice.u_accumulator.sum_entry[23]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+                      256.8 1256.8   clock network delay (propagated)
+                            -142.0   slack (VIOLATED)
+
+The launch clock arrived at 294.4 ps and the capture clock at 256.8 ps.
+
+Hold. Every miss lies in slice 1's metric ranks, at FF; the capture clock
+passes a split leaf buffer whose input net the change's reroute lengthened:
+
+.. code-block:: text
+
+    11   58.8   12.3   20.1  158.9 ^ clkbuf_0_g_slice[1].u_slice.u_metric.g_rank_gate[5].u_gate.gated_clk/Y (BUFx24_ASAP7_75t_L)
+     3    2.1   13.3   85.9  244.8 ^ clkbuf_split1_2/Y (BUFx24_ASAP7_75t_L)
+                             -29.5   slack (VIOLATED)
+
+The stage had routed every net again from a global route of its own, clock
+nets included. Clock wire lengths, lane build 6 against lane ECO 3 (read
+from both databases):
+
+==========================================================  ========  ========
+Net                                                         build 6   ECO 3
+==========================================================  ========  ========
+``clknet_0_..g_rank_gate[5].u_gate.gated_clk`` (slice 1)    101.4 um  177.6 um
+``delaynet_7_clk``                                          61.7 um   104.9 um
+``clknet_leaf_0_clk``                                       28.7 um   69.2 um
+all clock nets                                              11,920 um 12,245 um
+==========================================================  ========  ========
+
+The stage's loop report counted only paths from the sum registers back to
+them (+121.9 ps worst after the change), so it did not show the forward
+select's path.
+
+2. The stage's changes
+======================
+
+* The change is repaired before routing: the frozen lane's nets are timed on
+  its extracted wires (``eco_start_*.spef``, from the loop timing of
+  ``eco_start``, a session that writes no database), new nets on their
+  placement, with the lane's repair-round constraints. ``repair_design``,
+  then ``repair_timing`` for setup with a 50 ps margin
+  (``LANE_ECO_SETUP_MARGIN``) and for hold with the lane's 15 ps, then
+  legalising of the new and resized cells only. Clock nets are held. (With
+  every register held as well, the rebuffering of the change's fan-out
+  stopped on ``RSZ-3006``, so registers are not held; a resized register's
+  clock net would be routed again.) The cell list names every cell that
+  the repair added or resized.
+* In the whole reroute, every clock net whose pins did not change keeps its
+  wires; the rest of the signal nets are routed again from a global route of
+  their own, as in lane ECO 3.
+* The loop report gives each accumulator's loop (from its sum registers, the
+  figure held to the 80 ps reserve) and the whole cone into the sum
+  registers (any start), side by side.
+
+On lane build 6 (``eco_start``) the new report reads:
+
+.. code-block:: text
+
+   g_slice[0].u_slice.u_accumulator           loop    322.0 ps
+   g_slice[0].u_slice.u_accumulator           cone     55.6 ps  sum_hit -> sum_entry[35]
+   g_slice[1].u_slice.u_accumulator           loop    324.4 ps
+   g_slice[1].u_slice.u_accumulator           cone     62.5 ps  written_hit -> sum_entry[35]
+   g_slice[2].u_slice.u_accumulator           loop    355.3 ps
+   g_slice[2].u_slice.u_accumulator           cone    113.5 ps  written_hit -> sum_entry[35]
+   g_slice[3].u_slice.u_accumulator           loop    325.6 ps
+   g_slice[3].u_slice.u_accumulator           cone     66.8 ps  written_hit -> sum_entry[15]
+   Loops under the 80 ps reserve: 0 of 4
+
+and on lane ECO 3's final database (the unrepaired change):
+
+.. code-block:: text
+
+   g_slice[0].u_slice.u_accumulator           loop    121.9 ps
+   g_slice[0].u_slice.u_accumulator           cone   -125.3 ps  sum_hit -> sum_entry[23]
+   g_slice[1].u_slice.u_accumulator           loop    146.2 ps
+   g_slice[1].u_slice.u_accumulator           cone   -142.0 ps  written_hit -> sum_entry[23]
+   g_slice[2].u_slice.u_accumulator           loop    186.6 ps
+   g_slice[2].u_slice.u_accumulator           cone    -59.5 ps  written_hit -> sum_entry[24]
+   g_slice[3].u_slice.u_accumulator           loop    216.4 ps
+   g_slice[3].u_slice.u_accumulator           cone   -141.8 ps  written_hit -> sum_entry[15]
+
+So the loop kept the reserve before and after the change, but the cone
+through the forward selects had only 55.6 to 113.5 ps before it: the
+plan's reserve was kept on the loop, and the selects' paths, which the
+change lengthens as much, had less.
+
+3. Trial at the global route
+============================
+
+A trial of the new stage that stops after the global route
+(``ECO_ROUTE=0``, repair margin 25 ps) read:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 63 endpoints with setup violations.
+      0* | ... |  -84.668 | ...  g_slice\[1\].u_slice.u_accumulator.sum_entry\[25\]$_SDFF_PP0_/D
+   [INFO RSZ-0051] Resized 20 instances: 4 up, 0 up match, 0 down, 16 VT
+   [INFO RSZ-0032] Inserted 5 hold buffers.
+   After repair: setup 26.3 ps, hold 15.0 ps (placement estimate on changed nets)
+   Every signal net is routed again; 789 clock nets keep their wires
+   Total          1185514        342932           28.93%             0 /  0 /  0
+
+The unrepaired change read -84.7 ps on placement estimates against
+-142.0 ps routed, so the run of record takes a 50 ps setup margin.

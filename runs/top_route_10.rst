@@ -1,0 +1,124 @@
+=====================================================
+Top routing 10: the report inputs' capture clock
+=====================================================
+
+Top build 10 takes top build 9's routed fourth round
+(``5_2_eco_round4.odb``, ``runs/top_route_9.rst``) through one more repair
+round (``make top_report_round``), whose own edits come first
+(``flow/top/report_inputs.tcl``, sourced through ``ECO_PRE_REPAIR_TCL``).
+The round was routed whole, as before.
+
+1. The window, as sign-off reads it
+===================================
+
+Top sign-off 6's worst setup path on the report inputs (SS) and worst hold
+path (FF), from ``build/signoff/sdm_top/timing/func``:
+
+.. code-block:: text
+
+   SS  reference  u_sym_stage0/out_symbols[7]$_DFF_P_/CLK   0.6761 (late)
+       input external delay 0.6500, rpt_valid -> input_report[3]/D arrives 1.5598
+       capture    u_report_buffer/input_report[3]$_DFFE_PP_/CLK   1.5816 (early), required 1.5334
+       slack -0.0263
+   FF  reference  u_sym_stage3/out_symbols[12]$_DFF_P_/CLK  0.3743 (early)
+       rpt_sc[0] -> input_report[32]/D arrives 0.4546
+       capture    u_report_buffer/input_report[32]$_DFFE_PP_/CLK  0.4498 (late), required 0.4628
+       slack -0.0082
+
+Each corner's run picks its own reference register, the one nearest the
+mean arrival. The flow's rounds read a register of the report buffer
+instead (``total_checked[10][10]``), 8.6 ps earlier at SS and 5.5 ps later
+at FF, which is the whole gap between the flow's -17.8 / -2.7 ps and
+sign-off's -26.3 / -8.2 ps on top build 9.
+
+Sign-off's clock arrivals of the 966 port registers of ``clk`` (its own
+``sink`` and ``port_register`` lists) put the capture registers here:
+
+=======  ==============  ==================  ======================
+Corner   mean (ps)       all port registers  report capture
+=======  ==============  ==================  ======================
+SS       629.7           -11.3 to +7.6       -6.0 to -0.7
+TT       483.4           -27.3 to +18.4      +10.6 to +15.1
+FF       398.5           -39.2 to +24.7      +19.1 to +23.3
+=======  ==============  ==================  ======================
+
+So the capture registers sit at the mean at SS and 20 ps late at FF: their
+clock path has a lower slow-to-fast ratio than the mean's, which costs
+hold at FF for nothing at SS. Sign-off holds every port register within
+50 ps of the mean at every corner, which bounds how far they may move at SS.
+
+2. What the rounds' tools could not do
+======================================
+
+With every hold buffer taken off the report legs (297 cells), top build
+9's wires read, in the flow:
+
+.. code-block:: text
+
+   no hold buffers: valid legs setup 76.3 hold -32.8 | data legs setup 147.8 hold -61.0
+
+A BUFx2 costs about 2.1 ps of setup at SS for each ps of hold at FF in
+place (the SLVT ones measured 40.1 / 19.1 ps over three passes), so the
+rpt_valid legs could not reach both targets with buffers alone (76.3 -
+2.1 x 32.8 = 7.4 ps for both). ``repair_timing -hold`` put its buffers where
+both legs pass (the D pins), and took the rpt_valid legs from +34.1 to
++1.7 ps of setup in one trial.
+
+3. Trials, on top build 9's wires
+=================================
+
+Each trial ran the round's edits in a session of their own on
+``5_2_eco_round4.odb`` with ``5_2_eco_round5.spef`` and the round's
+constraints, before any leg buffer; the capture clock is the flow's
+derated arrival (latest at SS, earliest at FF).
+
+==========================================  =============  =============  ===============  ===============
+Capture leaf fed from                        clock SS (ps)  clock FF (ps)  rpt_valid S / H  data legs S / H
+==========================================  =============  =============  ===============  ===============
+(top build 9, 9 leaves of the edge branch)  667.7 - 673.4  389.3 - 393.1  76.3 / -32.8    147.8 / -61.0
+``clkbuf_0_clock_edge_3``, BUFx12f           632.5          370.6          70.5 / -20.1     127.7 / -40.8
+``clock_edge_buffer_3``, BUFx12f             612.1          359.7          53.3 / -7.5      110.5 / -28.2
+``clock_edge_buffer_3``, BUFx4f              626.4          364.8          68.6 / -15.9     122.9 / -36.5
+``clock_delay_80`` + 1 RVT BUFx2             630.6          365.6          67.2 / -14.9     124.4 / -35.5
+``clock_delay_80`` + 2 RVT BUFx2             654.8          376.2          88.1 / -26.8     145.3 / -47.5
+column net + 2 RVT BUFx2                     592.4          341.1          35.9 / 13.4      93.1 / -7.2
+column net + 3 RVT BUFx2                     616.6          351.7          56.9 / 1.4       114.0 / -19.3
+column net + 4 RVT BUFx2 (chosen)            640.8          362.3          77.7 / -10.7     134.9 / -31.3
+column net + 5 RVT BUFx2                     665.0          373.0          98.6 / -22.6     155.8 / -43.2
+==========================================  =============  =============  ===============  ===============
+
+The "column net" is ``clkbuf_1_1_0_clock_column_3``'s output, ahead of the
+report branch's own two delay cells. Reading the leg figures as setup + 2.1
+x hold (what buffers can trade): 7.4 ps for top build 9's leaves, 28 ps one
+level up the branch, 55 ps through four RVT BUFx2 from the column net,
+whose delay cells (about 24 ps at SS and 10.6 ps at FF each, derated) move
+the capture clock less at SS than at FF. The leaf one level up would move
+the capture registers about 37 ps earlier at SS; two levels up 57 ps, past
+the 50 ps bound; four RVT cells from the column net about 30 ps.
+
+A split of the rpt_valid net over four buffers among its loads (it drove
+73 loads over a 23 um column, 51.6 ps of wire at SS to the farthest) read
+no better in the flow's estimate (setup 53.3 to 40.4 ps, hold -7.5 to
+-2.2 ps with the leaf on ``clock_edge_buffer_3``), and was left off.
+
+4. The round
+============
+
+.. code-block:: text
+
+   Report inputs at the start of the round: rpt_valid legs setup -17.8 hold 2.6 ps, data legs setup 0.8 hold -2.7 ps
+   Report inputs: 297 hold buffers removed from their legs
+   Report inputs: capture leaf on clkbuf_1_1_0_clock_column_3 for 37 registers from 9 leaves, 1 emptied leaf buffers removed
+   Report inputs after the capture leaf and the rpt_valid split: rpt_valid legs setup 77.7 hold -10.7 ps, data legs setup 134.9 hold -31.3 ps
+   Report capture clock on its own leaf: 640.8 to 640.8 ps at SS, 362.3 to 362.3 ps at FF
+   Report inputs hold pass 1 to 4: 73, 36, 36, 36 legs given buffers
+   Report inputs: 465 hold buffers on the legs' own pins
+   Report inputs after the leg buffers: rpt_valid legs setup 27.1 hold 16.8 ps, data legs setup 33.4 hold 19.0 ps
+   [INFO RSZ-0034] Found 20 slew violations.
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 57 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 47 hold buffers.
+   ECO cells new, moved or with a new master: 517; nets touched: 627
+
+The round's own repair ran with a 10 ps setup margin and a 5 ps hold
+margin, under the legs' targets (14 ps each), so that it left them alone.
