@@ -112,10 +112,15 @@ $(TOP_BUILD)/sdm_top_routed.png: $(TOP_RESULTS)/6_final.gds flow/top/picture.tcl
 # top of record's last routed round, then fill, final database, GDS and
 # picture (runs/top_route_10.rst). The round's own repair keeps margins
 # under the report inputs' targets, so that it leaves their legs alone.
+# The stage checks (TOP_CHECK) are left out: they read the global route's
+# log of the top's first route, which a database taken over from an
+# earlier build does not carry, and the round's extraction reports the
+# figures. REPORT_ADJUST=1 on a database that already has the capture leaf
+# bypasses the delay cells named in REPORT_CAPTURE_BYPASS and mends the legs.
 TOP_REPORT_ROUND_FROM ?= 5_2_eco_round4.odb
 TOP_REPORT_ROUND      ?= 5
 TOP_REPORT_ROUND_VARS  = ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/top/report_inputs.tcl \
-  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5
+  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 $(TOP_REPORT_EXTRA)
 
 .PHONY: top_report_round
 top_report_round:
@@ -127,9 +132,7 @@ top_report_round:
 	$(TOP_ORFS) do-5_3_fillcell
 	$(call TOP_RUN,fill,5_3_fillcell_connect)
 	$(TOP_ORFS) do-5_route do-5_route.sdc
-	$(call TOP_CHECK,5_route)
 	$(TOP_ORFS) do-finish
-	$(call TOP_CHECK,6_final)
 	$(TOP_ORFS) do-gds
 	$(call TOP_RUN,picture,6_picture) PICTURE_STAGE=6_final
 

@@ -99,6 +99,37 @@ proc report_capture_arrival { tag } {
 report_legs "at the start of the round"
 report_capture_arrival "at the start of the round"
 
+# A database bypassed by database edits: loads to the input's net, then the
+# cell and its output net go
+proc report_bypass { inst } {
+  set input_net NULL
+  set output_net NULL
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      set input_net [$iterm getNet]
+    } elseif { [$iterm isOutputSignal] } {
+      set output_net [$iterm getNet]
+    }
+  }
+  if { $input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]] } {
+    utl::error FLW 603 "Buffer [$inst getName] cannot be bypassed."
+  }
+  set held [$input_net isDoNotTouch]
+  $input_net setDoNotTouch 0
+  foreach iterm [$output_net getITerms] {
+    if { [$iterm getInst] ne $inst } {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  $input_net setDoNotTouch $held
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+set report_adjust [expr { [info exists ::env(REPORT_ADJUST)] && $::env(REPORT_ADJUST) }]
+
+if { !$report_adjust } {
 # ============================================================================
 # 1. Hold buffers on the legs
 # ============================================================================
@@ -119,30 +150,7 @@ set report_hold_buffers [lsort -unique $report_hold_buffers]
 # round's incremental global route, GRT-0703, since it times the joined
 # net on routing that does not reach the new pins.)
 foreach name $report_hold_buffers {
-  set inst [sta::sta_to_db_inst [get_cells $name]]
-  set input_net NULL
-  set output_net NULL
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isInputSignal] } {
-      set input_net [$iterm getNet]
-    } elseif { [$iterm isOutputSignal] } {
-      set output_net [$iterm getNet]
-    }
-  }
-  if { $input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]] } {
-    utl::error FLW 603 "Hold buffer $name cannot be bypassed."
-  }
-  set held [$input_net isDoNotTouch]
-  $input_net setDoNotTouch 0
-  foreach iterm [$output_net getITerms] {
-    if { [$iterm getInst] ne $inst } {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-  }
-  $input_net setDoNotTouch $held
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
+  report_bypass [sta::sta_to_db_inst [get_cells $name]]
 }
 utl::report "Report inputs: [llength $report_hold_buffers] hold buffers removed from their legs"
 
@@ -265,6 +273,21 @@ utl::report "Report inputs: rpt_valid's [llength $valid_loads] loads split over 
 report_retime
 report_legs "after the capture leaf and the rpt_valid split"
 report_capture_arrival "on its own leaf"
+
+} else {
+  # Adjusting round: the leaf stays, named delay cells of its feed go
+  foreach name $::env(REPORT_CAPTURE_BYPASS) {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      utl::error FLW 604 "No delay cell $name on the capture leaf's feed."
+    }
+    report_bypass $inst
+  }
+  utl::report "Report inputs: bypassed on the capture leaf's feed: $::env(REPORT_CAPTURE_BYPASS)"
+  report_retime
+  report_legs "after the bypass"
+  report_capture_arrival "after the bypass"
+}
 
 # ============================================================================
 # 3. Hold on each leg's own pins
