@@ -127,3 +127,88 @@ A trial of the new stage that stops after the global route
 
 The unrepaired change read -84.7 ps on placement estimates against
 -142.0 ps routed, so the run of record takes a 50 ps setup margin.
+
+4. Lane ECO 4: clock wires kept, then clock nets on their own guides
+====================================================================
+
+The run of record started with the clock nets kept as wires without
+guides. Its router left them as they were, and they held spacing markers
+against the rails that it did not clear:
+
+==========================  =========
+Violations after iteration  ECO 4a
+==========================  =========
+0                           17,504
+1                           2,923
+2 to 10                     2,004, 775, 543, 472, 416, 362, 346, 333
+==========================  =========
+
+Of the 333 markers after the tenth iteration, 327 named a clock net
+(metal spacing to ``VSS`` or ``VDD``). The run was stopped. The stage now
+routes those clock nets again on the frozen lane's own guides (their
+saved guides replace the fresh global route's). That run (ECO 4b, 8
+threads, the same patch and repair) ended with 0 markers after its 21st
+iteration in 71 minutes:
+
+.. code-block:: text
+
+   After repair: setup 50.1 ps, hold 11.6 ps (placement estimate on changed nets)
+   Every signal net is routed again; 786 clock nets on the frozen lane's guides
+   [INFO DRT-0195] Start 21st stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   Change: 59 spares used, 550 cells added, 466 removed
+
+Its clock arrivals at the accumulators' registers equal lane build 6's to
+within 3 ps at SS and FF (slice 1's ``sum_hit``: 306.8 / 170.0 ps on lane
+build 6, 308.8 / 171.5 ps after the change). Its loop timing:
+
+.. code-block:: text
+
+   g_slice[0].u_slice.u_accumulator           loop    180.6 ps
+   g_slice[0].u_slice.u_accumulator           cone     -4.7 ps  sum_hit -> sum_entry[22]
+   g_slice[1].u_slice.u_accumulator           loop    138.9 ps
+   g_slice[1].u_slice.u_accumulator           cone    -33.6 ps  sum_hit -> sum_entry[25]
+   g_slice[2].u_slice.u_accumulator           loop    186.1 ps
+   g_slice[2].u_slice.u_accumulator           cone      8.0 ps  sum_hit -> sum_entry[23]
+   g_slice[3].u_slice.u_accumulator           loop    217.2 ps
+   g_slice[3].u_slice.u_accumulator           cone    -32.7 ps  sum_hit -> sum_entry[15]
+   Loops under the 80 ps reserve: 0 of 4
+   worst slack max -33.6
+   worst slack min 2.0
+
+The repair had read +50.1 ps. The worst routed path:
+
+.. code-block:: text
+
+     8   10.7   68.3   78.0  386.8 v g_slice[1].u_slice.u_accumulator.sum_hit$_SDFF_PN0_/QN (SDFHx2_ASAP7_75t_SL)
+    31   22.1   68.3   47.9  434.8 v place7630/Y (BUFx3_ASAP7_75t_SL)
+     3    2.7   31.7  118.0  552.8 v _34363_/Y (OA211x2_ASAP7_75t_R)
+   ...
+                             -33.6   slack (VIOLATED)
+
+``place7630`` is a frozen buffer that the change gave new loads. The
+repair timed its net, and every frozen net whose pins the change moved, on
+lane build 6's extracted wires, which do not reach the new pins, so it
+did not see the 68.3 ps slew. The stage now leaves those nets out of the
+SPEF it reads (``flow/lane_eco/spef_drop.py``; 762 nets), so that they are
+estimated from their placement like the change's new nets.
+
+5. Lane ECO 5
+=============
+
+The stage of section 4 with the changed frozen nets estimated and a
+60 ps margin (``LANE_ECO_SETUP_MARGIN=60``), on lane build 6 again:
+
+.. code-block:: text
+
+   spef_drop: 762 nets left out, 38200 kept, 609 listed nets not in the file
+   [INFO RSZ-0094] Found 155 endpoints with setup violations.
+          0* | ... | -111.363 | ... g_slice\[3\].u_slice.u_accumulator.sum_entry\[15\]$_SDFF_PP0_/D
+   [INFO RSZ-0051] Resized 98 instances: 14 up, 0 up match, 0 down, 84 VT
+   [INFO RSZ-0032] Inserted 20 hold buffers.
+   After repair: setup 61.3 ps, hold 11.6 ps (placement estimate on changed nets)
+   Every signal net is routed again; 784 clock nets on the frozen lane's guides
+
+(The 609 names not in the file are the change's new nets.) The unrepaired
+change now reads -111.4 ps before repair, against -142.0 ps routed in lane
+ECO 3.

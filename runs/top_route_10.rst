@@ -122,3 +122,51 @@ no better in the flow's estimate (setup 53.3 to 40.4 ps, hold -7.5 to
 
 The round's own repair ran with a 10 ps setup margin and a 5 ps hold
 margin, under the legs' targets (14 ps each), so that it left them alone.
+
+The round was routed whole (6 threads, 0 markers after the sixth
+iteration); its extraction then read:
+
+.. code-block:: text
+
+   ECO round 6 before setup    18.1 ps  hold   -38.5 ps  slew pins 0  cap pins 0
+
+5. Top build 10 routed, and the adjusting round
+===============================================
+
+On the routed wires (``5_2_eco_round5.odb``, ``5_2_eco_round6.spef``) the
+capture clock arrives far later than the trial's estimate, because the
+fourth RVT cell, at the tap, drives the 86 um wire to the leaf:
+
+.. code-block:: text
+
+     5   19.2   13.8   19.1  347.1 ^ clkbuf_1_1_0_clock_column_3/Y (BUFx12f_ASAP7_75t_L)
+     1    0.8    6.0   15.9  363.0 ^ clock_report_delay_0/Y (BUFx2_ASAP7_75t_R)
+     1    0.8    5.7   12.8  375.8 ^ clock_report_delay_1/Y (BUFx2_ASAP7_75t_R)
+     1    0.9    6.1   12.9  388.7 ^ clock_report_delay_2/Y (BUFx2_ASAP7_75t_R)
+     1   15.7   55.7   28.6  417.3 ^ clock_report_delay_3/Y (BUFx2_ASAP7_75t_R)
+    37   29.0   21.4   35.2  452.5 ^ clkbuf_report_capture/Y (BUFx12f_ASAP7_75t_L)
+                27.2    6.1  458.5 ^ u_report_buffer/input_report[9]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+
+(FF, late edge, hold path of ``rpt_checked[9]``.) Bypassing the delay
+cells one by one on these wires, in a session that writes nothing, read
+(flow, setup SS / hold FF, derated capture clock):
+
+==================  ===============  ==============  =====================  ==========================
+Feed of the leaf    rpt_valid S / H  data legs S / H  clock SS / FF (ps)     whole top S / H
+==================  ===============  ==============  =====================  ==========================
+4 RVT (as routed)   43.0 / -7.1      94.1 / -18.7    725.0 / 401.1          18.1 / -38.5
+3 RVT               19.9 / 6.5       71.0 / -5.0     697.9 / 389.0          18.1 / -11.9
+2 RVT               -2.4 / 19.2      48.7 / 7.6      672.4 / 377.8          -2.4 / 7.6
+1 RVT               -25.8 / 32.4     25.3 / 20.8     645.6 / 366.2          -25.8 / 8.9
+==================  ===============  ==============  =====================  ==========================
+
+As routed, the capture registers would also sit about 60 ps after the port
+registers' mean at SS (725.0 / 1.05 against 629.7), past the 50 ps bound,
+so top build 10 is not signed off. With three cells they sit about 35 ps
+after it. Top build 11 is top build 10 with one more round
+(``make top_report_round`` with ``TOP_REPORT_ROUND_FROM=5_2_eco_round5.odb
+TOP_REPORT_ROUND=6 TOP_REPORT_EXTRA="REPORT_ADJUST=1
+REPORT_CAPTURE_BYPASS=clock_report_delay_0 REPORT_HOLD_TARGET=10
+REPORT_SETUP_TARGET=14"``): the first delay cell is bypassed, the legs keep
+their buffers, and legs under 10 ps of hold get more where setup stays
+above 14 ps.

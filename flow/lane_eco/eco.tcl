@@ -361,14 +361,23 @@ foreach net [$block getNets] {
   }
 }
 utl::report "Clock nets held: $held"
-# New nets are timed on their placement, every other net on the frozen
-# lane's extracted wires (written by the loop timing of eco_start, in a
-# session that writes no database). The constraints are those of the
-# lane's repair rounds, read after the wires. Estimated before the patch,
-# the parasitics stop repair_design (EST-0104).
+# New nets, and frozen nets that the change gave or took pins, are timed
+# on their placement; every other net on the frozen lane's extracted wires
+# (written by the loop timing of eco_start, in a session that writes no
+# database). With the changed frozen nets on their old wires, lane ECO 4's
+# repair read +50.1 ps where its route read -33.6 ps: the forward select's
+# buffer, given new loads, drove them with a 68 ps slew the estimate did
+# not see (runs/lane_eco_4.rst). The constraints are those of the lane's
+# repair rounds, read after the wires. Estimated before the patch, the
+# parasitics stop repair_design (EST-0104).
+set changed_file $::env(RESULTS_DIR)/eco_changed_nets.txt
+eco_write_lines $changed_file [dict keys $changed_nets]
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_start_$corner.spef
+  set kept_spef $::env(RESULTS_DIR)/eco_start_${corner}_kept.spef
+  utl::report [exec python3 [file join [file dirname [info script]] spef_drop.py] \
+    $::env(RESULTS_DIR)/eco_start_$corner.spef $kept_spef $changed_file]
+  read_spef -corner $corner $kept_spef
 }
 source [file join [file dirname [info script]] .. lane eco.tcl]
 set placed_patch [eco_snapshot]
