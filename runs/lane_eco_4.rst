@@ -212,3 +212,36 @@ The stage of section 4 with the changed frozen nets estimated and a
 (The 609 names not in the file are the change's new nets.) The unrepaired
 change now reads -111.4 ps before repair, against -142.0 ps routed in lane
 ECO 3.
+
+6. Sign-off of lane ECO 4
+=========================
+
+``signoff run -j 4 signoff/sdm_lane_eco.toml`` on lane ECO 4 (commit
+``469931a``'s stage, 27 minutes, in parallel with other runs) ended:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 123 pins over; worst _48394_/A 0.3717 ns (at most 0.32), _46565_/A 0.3716 ns (at most 0.32)
+         fail slew/func/TT: 22 pins over; worst g_slice[0].u_slice.u_accumulator.pilot_running[13]$_SDFFE_PP0P_/SE 0.3519 ns (at most 0.32), ...
+         fail slew/func/FF: 23 pins over; worst g_slice[0].u_slice.u_accumulator.pilot_running[13]$_SDFFE_PP0P_/SE 0.3659 ns (at most 0.32), ...
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.033561 ns (at least 0), g_slice[1].u_slice.u_accumulator.sum_hit$_SDFF_PN0_/QN to g_slice[1].u_slice.u_accumulator.sum_entry[25]$_SDFF_PP0_/D; 16 of 10642 endpoints miss, by 0.3713 ns in all
+   FAIL  clocks       8 of 10 items passed
+         fail slew/func/TT: 73.2 ps (at most 60), symbol_valid$_SDFF_PN0_/CLK; 1 of 5065 pins over
+   PASS  routing, power, ir, bench, coverage, gatesim, drc, mutants, rtl, macros, crossings, sdc
+   SIGNOFF FAIL sdm_lane_eco (not signed off): 26 passed; failed: slack, clocks, electrical, record; not applicable: antenna, rebuilt, levels, faults
+
+So the stage's whole reroute keeps the lane's outline, pins and clock tree
+(``frozen``), and the layout matches the patched netlist (``lvs``,
+``equiv``). What it does not keep is lane build 6's repair of slew: the
+slew misses lie on nets of the change (``accumulator1_eco_*`` inputs, up
+to 355.8 ps) and on frozen nets that the fresh global route laid
+differently (``_48394_/A`` 371.7 ps, the scan enable of
+``pilot_running``). Lane build 6 read 302.1 ps at most. These need a
+repair round on the routed change (``flow/lib/eco_rounds.sh``), which the
+stage does not yet run. ``record`` fails because the level has no row in
+``runs/signoff.csv`` yet.

@@ -674,13 +674,40 @@ each run that decided something.
      - top_route_9; open on report inputs only
    * - lane
      - ECO on build 6, detailed route
+     - -142.0 ps
      - .
-     - .
-     - .
+     - -29.5 ps
      - 0
-     - 1
+     - 0
      - .
-     - lane_eco_3; stopped at iteration 38+ on one spacing marker to VSS
+     - lane_eco_3; marker cleared at iteration 43 (1 h 46 min); flow reading on its extraction; clock nets rerouted with detours; not signed off
+   * - lane
+     - ECO 4 (repair 50 ps, clock nets on frozen guides), routed
+     - -33.6 ps
+     - .
+     - +2.0 ps
+     - 0
+     - 0
+     - .
+     - lane_eco_4; flow reading; loops 138.9 ps worst, cone -33.6 ps
+   * - lane
+     - ECO 4 sign-off
+     - -33.6 ps
+     - .
+     - .
+     - .
+     - pass
+     - .
+     - lane_eco_4; frozen, LVS, equiv, routing, IR, power pass; 123 slew pins at SS (371.7 ps), 1 clock pin 73.2 ps at TT; not the ECO of record
+   * - top
+     - round 5 on build 9 (capture leaf, 4 RVT), routed
+     - +18.1 ps
+     - .
+     - -38.5 ps
+     - 0
+     - 0
+     - .
+     - top_route_10; flow reading; capture clock late (long wire after the last delay cell); not signed off
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the
