@@ -708,6 +708,15 @@ each run that decided something.
      - 0
      - .
      - top_route_10; flow reading; capture clock late (long wire after the last delay cell); not signed off
+   * - top
+     - round 6 on build 10 (3 RVT feed, leg buffers), routed
+     - +17.5 ps
+     - .
+     - +7.0 ps
+     - 0
+     - 0
+     - .
+     - top_route_10, section 6; flow reading on its extraction; top build 11
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the

@@ -170,3 +170,33 @@ REPORT_CAPTURE_BYPASS=clock_report_delay_0 REPORT_HOLD_TARGET=10
 REPORT_SETUP_TARGET=14"``): the first delay cell is bypassed, the legs keep
 their buffers, and legs under 10 ps of hold get more where setup stays
 above 14 ps.
+
+6. Top build 11
+===============
+
+The adjusting round (round 6 on top build 10's routed round 5):
+
+.. code-block:: text
+
+   Report inputs at the start of the round: rpt_valid legs setup 43.0 hold -7.1 ps, data legs setup 94.1 hold -18.7 ps
+   Report capture clock at the start of the round: 719.3 to 725.5 ps at SS, 396.5 to 401.4 ps at FF
+   Report inputs: bypassed on the capture leaf's feed: clock_report_delay_0
+   Report inputs after the bypass: rpt_valid legs setup 19.9 hold 6.5 ps, data legs setup 71.0 hold -5.0 ps
+   Report capture clock after the bypass: 692.3 to 698.5 ps at SS, 384.4 to 389.4 ps at FF
+   Report inputs hold pass 1 to 3: 40, 1, 0 legs given buffers
+   Report inputs: 71 hold buffers on the legs' own pins
+   Report inputs after the leg buffers: rpt_valid legs setup 19.9 hold 10.3 ps, data legs setup 41.3 hold 10.7 ps
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0032] Inserted 6 hold buffers.
+   ECO cells new, moved or with a new master: 77; nets touched: 124
+
+Routed whole in 52 minutes (6 threads, 0 markers), then fill, final
+database, GDS and picture. Its extraction and the legs on its wires read:
+
+.. code-block:: text
+
+   ECO round 7 before setup    17.5 ps  hold     7.0 ps  slew pins 0  cap pins 0
+   top build 11 routed: valid S 17.5 H 13.1 | data S 37.1 H 12.1 | clock SS 696.1 FF 387.8 | all S 17.5 H 7.0
+
+Top build 11 is in ``build/sdm_top``; top build 9 stays in
+``sdm_top_b9`` of the build cache.
