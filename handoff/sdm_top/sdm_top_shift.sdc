@@ -58,7 +58,7 @@ set_output_delay {*}$outside -min 0    $core_outputs
 # Ring clock ports
 # ============================================================================
 
-set ring_outside [list -clock ring_clk -reference_pin [get_pins {u_ring_node/write_data[5]$_DFFE_PP_/CLK}]]
+set ring_outside [list -clock ring_clk -reference_pin [get_pins {u_ring_node/write_data[12]$_DFFE_PP_/CLK}]]
 
 set ring_inputs  [get_ports {ring_in_valid ring_in_data[*] scan_in[4]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[4]}]
