@@ -429,3 +429,31 @@ inputs). Setup misses only on the report inputs, by more than in section
 11, because top build 9's hold mend delayed their enable legs (section 2
 of ``runs/top_route_9.rst``) and the flat mean clock arrival (721.3 ps)
 still lies 46 ps after the top's own (675.0 ps).
+
+13. Lane build 6 and top build 11
+=================================
+
+The same run (``make flat_timing``) on top build 11
+(``runs/top_route_10.rst``, section 6) and lane build 6:
+
+.. code-block:: text
+
+   # clk mean arrival at SS: 721.3 ps over 45712 registers, 674.7 ps over the top's 5128
+   mode   corner check      worst  failing         tns   no_scan  boundary      east
+   func   SS     setup      -32.4       34      -603.1     -32.4      60.4     147.6
+   func   SS     hold        22.3        0         0.0      27.6      90.5      62.1
+   func   FF     hold         1.9        0         0.0       1.9       1.9      40.2
+   shift  SS     setup      231.6        0         0.0     231.6    9060.4    5788.1
+   shift  SS     hold        22.3        0         0.0      27.6      90.5      70.1
+   shift  FF     hold         1.9        0         0.0       1.9       1.9      47.7
+
+Hold closes at SS and FF in both modes, and every path through a lane pin
+passes (setup +60.4 ps, hold at FF +1.9 ps). The ten worst setup paths
+that the run lists (``paths_func.rpt``) all run from ``rpt_valid`` to
+``u_report_buffer/input_report``, -32.4 to -30.2 ps; the other failing
+endpoints were not listed one by one. Top sign-off 7 passes the same
+paths by 9.9 ps: its input delay counts from the mean of the top's own
+5,128 registers, and the flat run's from all 45,712, 46.6 ps later at SS.
+The capture registers would have to clock about 45 ps later at SS to meet
+the flat reference, which sign-off's hold at FF (+6.6 ps) and the
+port-register bound (50 ps about the mean) do not leave room for.
