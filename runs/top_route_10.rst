@@ -200,3 +200,51 @@ database, GDS and picture. Its extraction and the legs on its wires read:
 
 Top build 11 is in ``build/sdm_top``; top build 9 stays in
 ``sdm_top_b9`` of the build cache.
+
+7. Sign-off 7 and 8
+===================
+
+The hand-off views were rebuilt from top build 11 (``make top_handoff
+top_handoff_copy``) and committed, and ``signoff run -j 6
+signoff/sdm_top.toml --record`` ran on it (top sign-off 7, commit
+``a2bbe31``, 40 minutes, lane sign-off 5 in place):
+
+.. code-block:: text
+
+   PASS  rebuilt      9 of 9 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        30 of 31 items passed
+         fail pending/*: nothing fails under the pending row sdm_top:slack: remove the row
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   FAIL  record       0 of 1 items passed
+         fail pending/*: nothing fails under the pending row sdm_top:record: remove the row
+   SIGNOFF FAIL sdm_top (not signed off): 29 passed; failed: slack, record; not applicable: frozen, antenna, faults
+
+Every timing check passed; the run failed only on the two pending rows of
+sign-off 6. Its worst paths (``timing/MODE/CORNER/setup.rpt`` and
+``hold.rpt``):
+
+.. code-block:: text
+
+   func SS setup  +9.9 ps  rpt_valid -> u_report_buffer/input_report[13]$_DFFE_PP_
+   func TT setup +72.9 ps
+   func FF setup +104.1 ps
+   func SS hold  +12.5 ps  rpt_valid -> u_report_buffer/input_report[17]$_DFFE_PP_
+   func TT hold  +10.9 ps  rpt_valid -> u_report_buffer/input_report[17]$_DFFE_PP_
+   func FF hold   +6.6 ps  rpt_corrected[9] -> u_report_buffer/input_report[25]$_DFFE_PP_
+   shift: setup +264.4 ps (SS), hold as in func
+
+The flow had read +17.5 / +13.1 ps on the rpt_valid legs and +12.1 ps of
+hold on the data legs, so the offsets of section 1 (8.5 ps of setup, 5.5
+ps of hold) held to within about a picosecond. The run wrote
+``runs/signoff.csv`` from a failing run; that file was put back, the two
+rows were removed, and the whole run was made again with ``--record``
+(top sign-off 8).
+
+Own checks on top build 11: the scan flush passes on its final netlist with
+lane build 6's (five chains, 0 wrong bits, ``make scan_flush_top``); its
+SLVT share is 16.2% (6,126 of 37,769 standard cells, taps and fill apart,
+counted on the final database as for top build 9, which read 15.2% of
+37,474); flat timing is in ``runs/flat_timing_1.rst``, section 13.

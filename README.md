@@ -17,19 +17,19 @@ straps, the spine registers between them, the estimator and report buffer in
 the east column, and the top's M7 wires in orange. The routed lane is shown
 in `doc/images/sdm_lane_routed.png`.
 
-**Status: the lane is signed off, the top is not.** `signoff run
-signoff/sdm_lane.toml --record` ends in `SIGNOFF PASS` on lane build 6
-(lane sign-off 5, commit `62400e7`, record `runs/lane_route_6.rst`), and
-its figures stand in `runs/signoff.csv`. The top of top build 9, on that
-lane's views (sign-off 6, record `runs/top_route_9.rst`), passes routing,
-DRC, LVS, macros, clocks, signal slew, static drop and power with the
-lanes, equivalence, crossings, the rebuilt hand-off views, the gate runs,
-coverage and mutants, and misses only on the report inputs: setup by
-26.3 ps at SS and hold by 8.2 ps at FF. Flat timing on both final
-netlists closes hold in both modes and every path through a lane pin, and
-misses setup on the same report inputs. The late change's whole-lane route
-on lane build 6 is described under open items (`runs/lane_eco_3.rst`).
-Every miss stands in `signoff/pending` with its figure.
+**Status: both levels are signed off before the late change; the late
+change is not.** `signoff run signoff/sdm_lane.toml --record` ends in
+`SIGNOFF PASS` on lane build 6 (lane sign-off 5, commit `62400e7`, record
+`runs/lane_route_6.rst`). @TOPSTATUS@ Flat timing on both final netlists
+closes hold in both modes and every path through a lane pin, and misses
+setup on the report inputs by 32.4 ps, because its reference is the mean
+clock arrival of every register in the block, lanes included, 46.6 ps
+after the top's own. The late change's lane (lane ECO 4) passes 26 of the
+ECO sign-off's checks, among them the frozen outline, pins and clock tree,
+LVS and equivalence with the patched netlist, and misses setup, signal
+slew and one clock pin (`runs/lane_eco_4.rst`); the top on the changed lane
+and release 1.0 wait for it. Every miss stands in `signoff/pending` or
+under open items with its figure.
 
 **RTL freeze.** The RTL is frozen at commit `270711f` (the files under
 `rtl/` as they stand there). Any later change to them needs a reason from a
@@ -159,12 +159,20 @@ Every open item stands in `signoff/pending` with its figure.
 - The late change (ECO). Revision B of the interface specification, the
   model and bench patch and the `pilots` and `saturate` runs are in place
   and run in CI on both ECO levels (runs/eco_function_1.rst). The ECO stage
-  maps the changed cones onto the fences' spares and new cells and routes
-  the whole lane again, now from a global route of its own, because the
-  incremental one stopped on lane build 6 (`GRT-0183`) and gave slow
-  guides on lane build 5 (runs/lane_eco_3.rst). On lane build 6 the
-  route came down to one metal-spacing marker against the ground net in
-  slice 1's accumulator fence by its thirteenth iteration and held it past
-  the fortieth, and was stopped for time. The ECO sign-off runs, the top on the
-  changed lane, the hand-off of the changed top and release 1.0 wait for
-  it.
+  maps the changed cones onto the fences' spares and new cells, repairs the
+  change's timing on the frozen lane's extracted wires (frozen nets that the
+  change gave new pins estimated from their placement), and routes every
+  net again, clock nets on the frozen lane's own guides
+  (runs/lane_eco_4.rst). Lane ECO 3's route ended clean but read -142.0 ps
+  of setup and -29.5 ps of hold (runs/lane_eco_3.rst). Lane ECO 4's
+  sign-off passes 26 checks, among them `frozen` (outline, pins, clock
+  tree), LVS, equivalence with the patched netlist, DRC, routing, IR,
+  gate runs and mutants, and fails setup (-33.6 ps at SS, in the cone from
+  the forward selects, where a frozen buffer given new loads slewed 68 ps),
+  signal slew (123 pins at SS, worst 371.7 ps) and one clock pin (73.2 ps
+  at TT). The fresh route of every net does not keep lane build 6's slew
+  repair, so the stage needs a repair round on the routed change. Each
+  accumulator's loop keeps the 80 ps reserve before and after the change
+  (138.9 ps worst after it); the cone through the forward selects had 55.6
+  ps before it. The top on the changed lane, its sign-off, flat timing with
+  the changed lane and release 1.0 wait for a lane ECO that signs off.
