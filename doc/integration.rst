@@ -10,19 +10,18 @@ credits) lies on the east edge. What the block does at its ports is specified
 in the Okanagan-SDM interface specification. Its structure and budgets are
 derived in the Okanagan-SDM design plan.
 
-The views and figures in these notes come from two layouts. Top run 4 is the
-top's final database of record Top routing 4, built with the flow of commit
-``5b8aef6`` on the views of the lane of commit ``6c327d4``, and top sign-off 2
-is its whole sign-off run (same record, section 4). Lane sign-off 3 is the
-lane's run on that lane (record Lane sign-off 2 and 3). The block is not
-signed off. The misses that concern the chip are listed in section 11, and
-figures that rest on the register files' typical-only views are estimates
+The views and figures in these notes come from two layouts. Top build 11
+is the top's final database of record Top routing 10 (section 6), built on
+the views of lane build 6, and top sign-off 7 is its whole sign-off run.
+Lane sign-off 5 is the lane's run on lane build 6 (record Lane routing 6),
+which signs it off. The top's state is given in section 11, and figures
+that rest on the register files' typical-only views are estimates
 (section 10).
 
 1. Outline and edges
 ====================
 
-The block is 646.326 x 217.620 um (top run 4, LEF abstract). Its signals route
+The block is 646.326 x 217.620 um (top build 11, LEF abstract). Its signals route
 on M1 to M7, and M8 and M9 carry its power mesh. The abstract obstructs M1 to
 M9 over the block, so chip wiring must stay off the outline. The block
 may be placed in R0 or MX, which keep the edge roles. The pins are divided
@@ -78,7 +77,7 @@ first synchroniser stage inside, one period of their own clock.
 
 Every signal pin is a rectangle on M4 at the die edge, three tracks apart
 along the west and east edges. The pins are listed in the table below from
-north to south, as top run 4's LEF abstract places them. Positions are the
+north to south, as top build 11's LEF abstract places them. Positions are the
 pin centres along the edge, measured from the block's lower left corner, and
 a bus runs from its first to its last bit at the pitch given.
 
@@ -100,7 +99,7 @@ the west column. In scan shift every clock runs at 100 MHz.
 
 The port budgets of section 2 count from the mean clock arrival at the port
 registers, so they assume the insertion delay that the table below gives.
-The figures were read with OpenSTA from top run 4 with its extracted
+The figures were read with OpenSTA from top build 11 with its extracted
 parasitics, one corner a session, from the clock pin with an ideal edge (no
 driving cell), as the Liberty views are written. A register's arrival is
 midway between its early and late edge. Port registers are those that an
@@ -158,7 +157,7 @@ section 6.
 
 The block has five scan chains, and no chain mixes clock domains. The table
 below gives each chain's ports, clock and length, from the chain lists that
-the flow wrote for top run 4 and for its lane (``scan_chains.txt`` of the top,
+the flow wrote for top build 11 and for its lane (``scan_chains.txt`` of the top,
 ``3_3_scan_chains.txt`` of the lane). Each core chain passes both chains of
 two lanes.
 
@@ -176,9 +175,9 @@ scan shift     1            1
 
 ``test_mode`` and ``scan_en`` both open every clock gate. The kit's scan
 flip-flops have only an inverted output, so the data inverts at every stage.
-Every chain of top run 4 was shifted through on the final netlists of both
-levels with no wrong bit (``make scan_flush_top``, record Top routing 4,
-section 2). The hand-off constrains only the two modes above, and a capture
+Every chain of top build 11 was shifted through on the final netlists of
+both levels with no wrong bit (``make scan_flush_top``, record Top routing
+10, section 7). The hand-off constrains only the two modes above, and a capture
 mode has no constraint set of its own.
 
 8. Power
@@ -186,7 +185,7 @@ mode has no constraint set of its own.
 
 The block's grid ends in an M8 and M9 mesh with one 1.75 um strap of each rail
 every 5.556 um. It is fed at 16 um bumps, which the top's floorplan places
-as the table below gives for top run 4. Each pad joins the three M9 straps of
+as the table below gives for top build 11. Each pad joins the three M9 straps of
 its rail that lie under it.
 
 =======  ====  =================================  ===================
@@ -211,18 +210,18 @@ to it. The figures of the analysis are given in the table below.
 =============================  ================  ==========================
 Figure                         Value             Run
 =============================  ================  ==========================
-Block power at TT, workload    578.8 mW          top sign-off 2
-Lane power at TT, workload     70.14 mW          lane sign-off 3
-Register files in one lane     50.1 mW           lane sign-off 3
-Static drop, lane              0.414%            lane sign-off 3
-Static drop, top, VDD / VSS    1.78% / 1.56%     top sign-off 2
-Both levels, worst rail        2.19%             ``make ir_split``
+Block power at TT, workload    580.0 mW          top sign-off 8
+Lane power at TT, workload     70.27 mW          lane sign-off 5
+Register files in one lane     50.1 mW           lane sign-off 5
+Static drop, lane              0.414%            lane sign-off 5
+Static drop, top, worst rail   1.784%            top sign-off 8
+Both levels, worst rail        2.198%            ``make ir_split``
 =============================  ================  ==========================
 
 The block power counts each lane at the power of its own run. A lane's
 register files are counted at their Liberty power in the workload (about
 5.5 mW each) plus the specification's assumptions, which are totalled in the
-table below. At 0.7 V the block of top sign-off 2 draws about 0.83 A on
+table below. At 0.7 V the block of top sign-off 8 draws about 0.83 A on
 each rail.
 
 ======================  =============  ===========  ===========  ============
@@ -299,21 +298,27 @@ leaves the following as estimates:
 11. Open items at hand-off
 ==========================
 
-The hand-off views come from the best routed database, which is not signed
-off. Top sign-off 2 leaves the misses in the table below, all in the report
-buffer, whose registers are clocked late by one leaf stage of column 3's
-branch.
+The hand-off views come from top build 11, which top sign-off 8 signs off
+on lane build 6's views (``SIGNOFF PASS``). What remains open for the chip
+is listed in the table below.
 
 =================================  ======================  =====================
-Miss                               Value                   Effect on the chip
+Item                               Value                   Effect on the chip
 =================================  ======================  =====================
-Hold on ``rpt_*`` inputs, FF       -73.3 ps, 37 endpoints  the decoder's report
-                                                           data must hold that
-                                                           much past the edge
-Setup inside the report buffer,    -46.3 ps                none at the ports
-SS
-Port-register skew, FF             72.3 ps, 24 registers   part of the hold miss
-Clock-pin slew at TT               126.2 ps, 5 pins        none at the ports
+Report inputs, flat timing at SS   -32.4 ps, 34 endpoints  flat timing counts
+                                                           the 650 ps budget
+                                                           from the mean of
+                                                           every register,
+                                                           lanes included,
+                                                           46.6 ps after the
+                                                           top's own mean
+Report inputs, sign-off margins    +9.9 ps setup (SS),     little room for the
+                                   +6.6 ps hold (FF)       decoder's timing
+                                                           beyond the budget
+Late change                        not signed off          the views are of the
+                                                           frozen lane; the
+                                                           changed lane's views
+                                                           follow its sign-off
 =================================  ======================  =====================
 
 12. Integrator's tasks

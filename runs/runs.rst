@@ -717,6 +717,33 @@ each run that decided something.
      - 0
      - .
      - top_route_10, section 6; flow reading on its extraction; top build 11
+   * - top
+     - sign-off 7 (build 11)
+     - +9.9 ps
+     - .
+     - +6.6 ps
+     - .
+     - pass
+     - .
+     - top_route_10, section 7; failed only on two stale pending rows
+   * - top
+     - sign-off 8 (build 11), --record
+     - +9.9 ps
+     - .
+     - +6.6 ps
+     - .
+     - pass
+     - .
+     - top_route_10, section 7; SIGNOFF PASS, 580.0 mW, drop 1.784%
+   * - flat
+     - make flat_timing, top 11 + lane 6
+     - -32.4 ps
+     - -603.1 ps
+     - +1.9 ps
+     - .
+     - .
+     - .
+     - flat_timing_1, section 13; report inputs against the flat mean
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the

@@ -248,3 +248,25 @@ lane build 6's (five chains, 0 wrong bits, ``make scan_flush_top``); its
 SLVT share is 16.2% (6,126 of 37,769 standard cells, taps and fill apart,
 counted on the final database as for top build 9, which read 15.2% of
 37,474); flat timing is in ``runs/flat_timing_1.rst``, section 13.
+
+Top sign-off 8, the same run with the two rows removed (``signoff run -j 8
+signoff/sdm_top.toml --record``, commit ``27a592c``, 41 minutes):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2138 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS sdm_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+Its figures (``runs/signoff.csv``): setup +9.9 ps and hold +6.6 ps, power
+580.0 mW, static drop 1.784%, clock-pin slew 44.0 ps at TT, port-register
+skew 43.9 ps, clock skew 125.7 ps, 37,769 placed cells. ``make ir_split``
+then passes (top 1.784%, both levels 2.198%).
+
+The netlist four-state run (``make four_state_netlist``) on top build 11's
+final netlist with lane build 6's reads as run 3 did on top build 9
+(``runs/four_state_netlist_3.rst``): ``scan_out[3:0]`` unknown in both
+passes, ``traffic_llr`` unknown in 16 cycles in the plain pass, and in the
+held pass ``traffic_llr`` and ``report_llr`` pass; it ends in FOUR-STATE
+FAIL, the listed misses. Its fault copies were not run again.

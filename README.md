@@ -20,7 +20,11 @@ in `doc/images/sdm_lane_routed.png`.
 **Status: both levels are signed off before the late change; the late
 change is not.** `signoff run signoff/sdm_lane.toml --record` ends in
 `SIGNOFF PASS` on lane build 6 (lane sign-off 5, commit `62400e7`, record
-`runs/lane_route_6.rst`). @TOPSTATUS@ Flat timing on both final netlists
+`runs/lane_route_6.rst`). `signoff run signoff/sdm_top.toml --record` ends in `SIGNOFF PASS` on top
+build 11 with that lane's views (top sign-off 8, commit `27a592c`, record
+`runs/top_route_10.rst`), and both levels' figures stand in
+`runs/signoff.csv`. The report inputs now pass with their capture
+registers on a leaf of their own (setup +9.9 ps at SS, hold +6.6 ps at FF). Flat timing on both final netlists
 closes hold in both modes and every path through a lane pin, and misses
 setup on the report inputs by 32.4 ps, because its reference is the mean
 clock arrival of every register in the block, lanes included, 46.6 ps
@@ -42,9 +46,9 @@ Timing is at SS (0.63 V, 100 C) in the functional mode unless stated, with
 scan flops, clock gates, 5% derates (10% on the register files) and 30 ps
 setup uncertainty. Lane figures come from the lane's fifth whole sign-off
 run, on lane build 6 (record `runs/lane_route_6.rst`), run with `--record`
-at commit `62400e7`. Top figures come from the top's sixth whole sign-off
-run, on top build 9 with that lane's views (record `runs/top_route_9.rst`),
-at commit `d7547d2`, built with the flow of `3b09ed0`. Flat timing is `make
+at commit `62400e7`. Top figures come from the top's eighth whole sign-off
+run, on top build 11 with that lane's views (record `runs/top_route_10.rst`),
+run with `--record` at commit `27a592c`. Flat timing is `make
 flat_timing` on both final netlists and SPEF. Bench figures come from the
 runs at commit `270711f`. Figures that rest on the register files'
 typical-only views are estimates.
@@ -52,24 +56,24 @@ typical-only views are estimates.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, lane | 1.0 GHz | setup +24.3 ps (SS), +102.0 ps (TT), +129.5 ps (FF), outputs included; hold +35.4 ps (SS), +21.9 ps (TT), +13.1 ps (FF); signed off | lane sign-off 5 |
-| Core clock, top | 1.0 GHz | setup -26.3 ps (SS) and hold -8.2 ps (FF) on the report inputs (26 and 27 endpoints); every other path passes; open | top sign-off 6 |
-| Flat timing, both levels | closes | func: setup -66.9 ps (SS) on the report inputs, hold +20.9 ps (SS), +1.4 ps (FF); shift: setup +231.1 ps, hold +1.4 ps (FF); every path through a lane pin passes (+51.0 ps setup, +1.4 ps hold at FF); east outputs +144.8 ps setup, +42.0 ps hold (FF); open | `make flat_timing` on top build 9 and lane build 6 (runs/flat_timing_1.rst, section 12) |
-| Scan | full scan, chains within one clock domain | five top chains (four with two lanes each, 11,409 to 11,417 flops; 165 flops on `ring_clk`) and the lane's two chains (2,532 and 2,533 flops), every chain flushed with 0 wrong bits | `make scan_flush_top` on the final netlists of top build 9 and lane build 6, `scripts/scan_flush.sh` on lane build 6 |
-| Accumulator loop reserve | 80 ps at SS | +320.4 ps worst of the four loops on extracted wires, on the fenced lane before its repair rounds | `make lane_eco_loops` (runs/lane_eco_1.rst) |
+| Core clock, top | 1.0 GHz | setup +9.9 ps (SS), +72.9 ps (TT), +104.1 ps (FF); hold +12.5 ps (SS), +10.9 ps (TT), +6.6 ps (FF), all on the report inputs; signed off | top sign-off 8 |
+| Flat timing, both levels | closes | func: setup -32.4 ps (SS) on the report inputs (34 endpoints), hold +22.3 ps (SS), +1.9 ps (FF); shift: setup +231.6 ps, hold +1.9 ps (FF); every path through a lane pin passes (+60.4 ps setup, +1.9 ps hold at FF); east outputs +147.6 ps setup, +40.2 ps hold (FF); open | `make flat_timing` on top build 11 and lane build 6 (runs/flat_timing_1.rst, section 13) |
+| Scan | full scan, chains within one clock domain | five top chains (four with two lanes each, 11,409 to 11,417 flops; 165 flops on `ring_clk`) and the lane's two chains (2,532 and 2,533 flops), every chain flushed with 0 wrong bits | `make scan_flush_top` on the final netlists of top build 11 and lane build 6, `scripts/scan_flush.sh` on lane build 6 |
+| Accumulator loop reserve | 80 ps at SS | loops +322.0 ps worst on lane build 6, +138.9 ps after the change (lane ECO 4); the whole cone into the sum registers, forward selects included, +55.6 ps before the change | `make lane_eco_loops` (runs/lane_eco_4.rst) |
 | Throughput | 96 LLRs per cycle | 96 | bench `workload` |
 | Symbol-to-LLR latency | at most 18 cycles, equal in every lane | 18 in each of the eight lanes | bench `workload` |
 | Lane size | about 22,000 cells | 34,214 synthesised (32,407 logic, 5,065 flip-flops) at `METRIC_WIDTH` 12; 39,054 placed after routing | `make lane_synth`, lane sign-off 5 |
-| Top size | about 15,000 cells | 24,458 synthesised; 37,474 placed in the final database of top build 9, taps and fill apart | top sign-off 6 |
+| Top size | about 15,000 cells | 24,458 synthesised; 37,769 placed in the final database of top build 11, taps and fill apart | top sign-off 8 |
 | Lane starting utilization | 52% | 52.0% sized, 55.6% routed | `make lane_floorplan`, lane sign-off 5 |
 | Channels between lanes | at most 12 um | 9.98 to 10.03 um | `make top_floorplan` |
 | Die aspect ratio | about 3:1 | 646 x 218 um, 2.97:1 | `scripts/check_floorplan.tcl` on the top floorplan of commit `72e086f` |
 | Mirrored pin alignment | within the channel limit | 0.000 um offset | `make top_floorplan` |
-| SLVT share | at most 35% | lane 13.4% of 39,054, top 15.2% of 37,474 standard cells in the final databases (taps and fill apart) | count on the final databases of lane build 6 and top build 9 |
-| Static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.414%; top 1.78% with each lane counted at its own run's 70.27 mW (579.9 mW in all); 2.20% together | lane sign-off 5, top sign-off 6, `make ir_split` |
-| Clock-pin slew at TT | 60 ps (sign-off, ASAP7) | lane 35.0 ps at most over 5,065 pins; top passes | lane sign-off 5, top sign-off 6 |
-| Port-register skew | 50 ps about the mean | lane 29.2 ps; top within the bound at every corner | lane sign-off 5, top sign-off 6 |
-| DRC, LVS, routing | clean | both levels: 0 router markers, DRC and LVS pass | lane sign-off 5, top sign-off 6 |
-| Port budgets | 400 ps in, 650 ps FEC side, 45% of the ring period | in the SDC of both modes; at the top met on every port but the report inputs (above); flat timing passes on every lane port group | top sign-off 6, `make flat_timing` |
+| SLVT share | at most 35% | lane 13.4% of 39,054, top 16.2% of 37,769 standard cells in the final databases (taps and fill apart) | count on the final databases of lane build 6 and top build 11 |
+| Static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.414%; top 1.784% with each lane counted at its own run's 70.27 mW (580.0 mW in all); 2.198% together | lane sign-off 5, top sign-off 8, `make ir_split` |
+| Clock-pin slew at TT | 60 ps (sign-off, ASAP7) | lane 35.0 ps at most over 5,065 pins; top 44.0 ps | lane sign-off 5, top sign-off 8 |
+| Port-register skew | 50 ps about the mean | lane 29.2 ps; top 43.9 ps | lane sign-off 5, top sign-off 8 |
+| DRC, LVS, routing | clean | both levels: 0 router markers, DRC and LVS pass | lane sign-off 5, top sign-off 8 |
+| Port budgets | 400 ps in, 650 ps FEC side, 45% of the ring period | in the SDC of both modes; met on every port at the top; flat timing passes on every lane port group and misses on the report inputs (above) | top sign-off 8, `make flat_timing` |
 | Coverage | 90% of lines and branches | lane 100% / 98.8%, top 100% / 99.7% | `signoff run --only coverage`, in CI |
 | Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 (top) | `signoff run --only mutants` (runs/bench_mutants_1.rst) |
 
@@ -109,6 +113,7 @@ Icarus Verilog and KLayout.
 | `make lane_place`, `make top_place` | Each level through global placement and repair |
 | `make lane_final lane_views` | The lane's clock tree, routing, repair on the routed wires, final database, GDS, picture and routed views (LEF and three Liberty corners) |
 | `make top_cts`, `make top_route`, `make top_final` | The same for the top, on the lane's views, with the lane's GDS merged |
+| `make top_report_round` | A repair round on the top's last routed round whose own edits come first (`flow/top/report_inputs.tcl`: the report inputs' capture leaf and hold legs), routed whole, then fill, final database, GDS and picture |
 | `make top_relink` | Puts a routed top on the current lane LEF, where the lane was finished again with the same outline and pins |
 | `make top_power_sources` | Writes the bump feed points of the top's floorplan into `signoff/sdm_top.toml` |
 | `make four_state`, `make four_state_netlist` | Four-state reset runs on the RTL and on both final netlists, each with a `_fault` target that must fail |
@@ -127,35 +132,33 @@ The test command is `make test`. CI calls it through `.ci/run`.
 
 Every open item stands in `signoff/pending` with its figure.
 
-- Top report inputs. Their input delay refers to a register of the report
-  buffer's gated branch, and an input delay with a reference pin gets no
-  common-path credit, so the 5% derating of both whole clock paths
-  (about 55 ps at FF) opens a narrow window between hold at FF and setup
-  at SS (runs/top_route_8.rst). Top build 7 missed hold by 20.0 ps at FF;
-  top build 9, whose round buffered the enable legs of the capture muxes,
-  misses setup by 26.3 ps at SS and hold by 8.2 ps at FF (top sign-off 6).
-  Flat timing misses setup on the same inputs by 66.9 ps, because the flat
-  mean clock arrival (721.3 ps) lies 46 ps after the top's own. Moving the
-  capture registers' clock and adding hold buffers cannot close both,
-  because the clock path scales less from FF to SS than a buffer does. A
-  fix needs a shorter setup leg (the `rpt_valid` net drives 73 loads over
-  long wires) or hold delay that scales like wire (runs/top_route_9.rst,
-  section 4).
+- Flat timing on the report inputs. Top build 11 hangs the 37 report
+  capture registers on a leaf of their own, fed from the column's tree net
+  through three RVT delay cells whose slow-to-fast ratio is above that of
+  the input delay's reference, with SLVT hold buffers on each leg's own
+  pins (`make top_report_round`, runs/top_route_10.rst); top sign-off 8
+  passes them by 9.9 ps of setup and 6.6 ps of hold. Flat timing counts
+  their input delay from the mean clock arrival of all 45,712 registers,
+  46.6 ps later at SS than the top's own, and misses setup by 32.4 ps. The
+  capture clock cannot move that much later at SS without losing the hold
+  at FF and the 50 ps port-register bound (43.9 ps now).
 - `make signoff` from a clean checkout has not been run on this flow. The
   builds of record were made stage by stage: lane build 6 from the fenced
   lane's router output through three repair rounds, the second and third
   with scripts changed between them (placement estimates, the hold mend on
   the last pin with setup room, the delay of slice 1's rank 8 clock gate),
-  and top build 9 from top build 7's third round put on lane build 6's LEF.
+  and top build 11 from top build 7's third round put on lane build 6's
+  LEF, then a fourth round and two report-input rounds (runs/top_route_9.rst,
+  runs/top_route_10.rst).
   A clean rebuild runs the current scripts from synthesis and will not
   repeat their figures exactly.
-- The top is not recorded in `runs/signoff.csv`; the lane is.
 - Design review R2: the netlist four-state run catches the lanes' pilot
   count gates and the estimator's gate, and the report buffer's gate only
   in a second pass that holds one estimator flip-flop without reset at 0
   around its first load; on the real netlists it misses `scan_out[3:0]`
   and, in the plain pass, the LLRs after the table switch
-  (runs/four_state_netlist_3.rst).
+  (runs/four_state_netlist_3.rst; the same on top build 11's netlist,
+  runs/top_route_10.rst, section 7).
 - The late change (ECO). Revision B of the interface specification, the
   model and bench patch and the `pilots` and `saturate` runs are in place
   and run in CI on both ECO levels (runs/eco_function_1.rst). The ECO stage
@@ -174,5 +177,9 @@ Every open item stands in `signoff/pending` with its figure.
   repair, so the stage needs a repair round on the routed change. Each
   accumulator's loop keeps the 80 ps reserve before and after the change
   (138.9 ps worst after it); the cone through the forward selects had 55.6
-  ps before it. The top on the changed lane, its sign-off, flat timing with
+  ps before it. Lane ECO 5, the same stage with the changed frozen nets
+  estimated and a 60 ps margin (its repair reached +61.3 ps from -111.4
+  ps), was still in its detailed route, on one marker past its 46th
+  iteration, when these figures were written; it has no timing or
+  sign-off yet. The top on the changed lane, its sign-off, flat timing with
   the changed lane and release 1.0 wait for a lane ECO that signs off.
