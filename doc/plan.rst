@@ -113,6 +113,14 @@ two BUFx2 ahead of slice 1's rank 8 clock gate. That gate came out 93 ps
 ahead of rank 7's at SS, and rank 8's ``largest`` registers take their
 inputs from rank 7 (``runs/lane_route_6.rst``).
 
+At the top, the 37 registers that capture the FEC report inputs hang on a
+leaf of their own, fed from column 3's tree net through three RVT BUFx2.
+Their input delay counts from the register nearest the mean clock arrival,
+and derating acts on both whole clock paths, so hold buffers alone could
+not meet setup at SS and hold at FF together. A feed whose slow-to-fast
+delay ratio is above the reference's brings their clock earlier at FF than
+at SS, within the 50 ps port-register bound (``runs/top_route_10.rst``).
+
 3. Lane pipeline
 ================
 
