@@ -32,8 +32,8 @@ after the top's own. The late change's lane (lane ECO 4) passes 26 of the
 ECO sign-off's checks, among them the frozen outline, pins and clock tree,
 LVS and equivalence with the patched netlist, and misses setup, signal
 slew and one clock pin (`runs/lane_eco_4.rst`); the top on the changed lane
-and release 1.0 wait for it. Every miss stands in `signoff/pending` or
-under open items with its figure.
+and release 1.0 wait for it. Every miss stands under open items with its
+figure.
 
 **RTL freeze.** The RTL is frozen at commit `270711f` (the files under
 `rtl/` as they stand there). Any later change to them needs a reason from a
@@ -130,7 +130,9 @@ The test command is `make test`. CI calls it through `.ci/run`.
 
 ## Open items
 
-Every open item stands in `signoff/pending` with its figure.
+Flat timing and the netlist four-state run stand in `signoff/pending` with
+their figures. The late change's levels have no rows there yet; their
+misses are given below and in `runs/lane_eco_4.rst`.
 
 - Flat timing on the report inputs. Top build 11 hangs the 37 report
   capture registers on a leaf of their own, fed from the column's tree net
