@@ -181,7 +181,6 @@ misses are given below and in `runs/lane_eco_4.rst`.
   (138.9 ps worst after it); the cone through the forward selects had 55.6
   ps before it. Lane ECO 5, the same stage with the changed frozen nets
   estimated and a 60 ps margin (its repair reached +61.3 ps from -111.4
-  ps), was still in its detailed route, on one marker past its 46th
-  iteration, when these figures were written; it has no timing or
-  sign-off yet. The top on the changed lane, its sign-off, flat timing with
+  ps), was stopped at the landing in its detailed route, on one marker
+  past its 46th iteration (71 minutes in); it has no timing or sign-off. The top on the changed lane, its sign-off, flat timing with
   the changed lane and release 1.0 wait for a lane ECO that signs off.
