@@ -246,6 +246,6 @@ repair round on the routed change (``flow/lib/eco_rounds.sh``), which the
 stage does not yet run. ``record`` fails because the level has no row in
 ``runs/signoff.csv`` yet.
 
-Its whole route (8 threads) came down to one marker by its 14th iteration
+Its whole route (8 threads) came down to one marker by its 21st iteration
 and still held it at the 46th, when the run was stopped for the landing.
 The change's database of record is therefore still lane ECO 4.
