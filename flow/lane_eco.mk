@@ -9,8 +9,16 @@ LANE_ECO_BUILD   ?= $(CURDIR)/build/sdm_lane_eco
 # again on the changed placement
 LANE_ECO_FULL_ROUTE ?= 1
 
+# Nets whose pins the change leaves are routed again on the frozen lane's
+# own guides (flow/lane_eco/eco.tcl gives the reason)
+LANE_ECO_KEEP_GUIDES ?= 1
+
+# The whole route ends at this iteration; the nets of any marker left are
+# then routed again alone
+LANE_ECO_DRT_END_ITER ?= 25
+
 # Setup margin (ps) of the change's timing repair on placement estimates
-LANE_ECO_SETUP_MARGIN ?= 50
+LANE_ECO_SETUP_MARGIN ?= 60
 LANE_ECO_FROM    ?= $(LANE_RESULTS)
 LANE_ECO_SOURCE  := $(LANE_ECO_BUILD)/src
 LANE_ECO_SYNTH   := $(LANE_ECO_BUILD)/synth/results/asap7/sdm_lane/base
@@ -72,10 +80,12 @@ $(LANE_ECO_RESULTS)/eco_patch.tcl: $(LANE_ECO_FROM)/1_2_yosys.v $(LANE_ECO_SYNTH
 	  --output $@ | tee $(LANE_ECO_REPORTS)/eco_patch.txt
 
 $(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_ECO_RESULTS)/eco_start.odb $(LANE_ECO_RESULTS)/eco_patch.tcl \
-  $(LANE_ECO_REPORTS)/eco_start_loops.txt flow/lane_eco/eco.tcl flow/lib/eco.tcl flow/lane/eco.tcl
+  $(LANE_ECO_REPORTS)/eco_start_loops.txt $(LANE_VIEWS)/READY_ROUTED flow/lane_eco/eco.tcl \
+  flow/lane_eco/edge_nets.py flow/lib/eco.tcl flow/lane/eco.tcl
 	$(call LANE_ECO_RUN,$(CURDIR)/flow/lane_eco/eco.tcl,6_eco) \
 	  ECO_PATCH=$(LANE_ECO_RESULTS)/eco_patch.tcl ECO_FULL_ROUTE=$(LANE_ECO_FULL_ROUTE) \
-	  ECO_CHANGE_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN)
+	  ECO_CHANGE_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_KEEP_GUIDES=$(LANE_ECO_KEEP_GUIDES) \
+	  ECO_DRT_END_ITER=$(LANE_ECO_DRT_END_ITER) ECO_KEEP_OUT_LEF=$(LANE_VIEWS)/sdm_lane.lef
 
 # The stock final step writes the database, DEF, netlist and SPEF
 $(LANE_ECO_RESULTS)/6_final.odb: $(LANE_ECO_RESULTS)/6_1_fill.odb

@@ -420,27 +420,67 @@ if { $full_route } {
   foreach net $empty_nets {
     odb::dbNet_destroy $net
   }
-  # Clock nets whose pins did not change are routed again on the frozen
-  # lane's own guides. From a global route of their own on lane build 6 they
+  # Nets whose pins did not change are routed again on the frozen lane's
+  # own guides. Clock nets from a global route of their own on lane build 6
   # took detours round the new cells (one gated net from 101 to 178 um),
   # which set -29.5 ps of hold at FF; kept as wires, without guides, they
   # held about 330 spacing markers against the rails that the router did not
-  # clear in ten iterations (runs/lane_eco_4.rst).
+  # clear in ten iterations (runs/lane_eco_4.rst). Signal nets laid anew by
+  # the fresh global route lost lane build 6's slew repair in lane ECO 4
+  # (the scan enable of pilot_running, 371.7 ps at SS against 302.1 ps on
+  # the lane), so with ECO_KEEP_GUIDES=1 they keep their guides as well and
+  # only the change's nets take the fresh global route's.
+  # Lane ECO 6 kept them on every such net, and its route held about
+  # 1,000 markers after nine iterations (lane ECO 5: 132), 90% of them in
+  # and beside accumulator 1's fence, where the change's nets met frozen
+  # guides that the global route had not planned round them. A signal net
+  # whose frozen guides reach into a fence (ECO_GUIDE_FENCE_MARGIN um
+  # about it) therefore takes the fresh global route's guides.
+  set keep_signal [expr { [info exists ::env(ECO_KEEP_GUIDES)] && $::env(ECO_KEEP_GUIDES) }]
+  set fence_margin [ord::microns_to_dbu [expr { [info exists ::env(ECO_GUIDE_FENCE_MARGIN)]
+    ? $::env(ECO_GUIDE_FENCE_MARGIN) : 2.0 }]]
+  set fence_boxes {}
+  foreach group [$block getGroups] {
+    if { [$group getRegion] ne "NULL" } {
+      set box [fence_box $group]
+      lappend fence_boxes [list [expr { [$box xMin] - $fence_margin }] [expr { [$box yMin] - $fence_margin }] \
+        [expr { [$box xMax] + $fence_margin }] [expr { [$box yMax] + $fence_margin }]]
+    }
+  }
   set kept 0
+  set kept_signal 0
+  set fresh_signal 0
   set clock_guides [dict create]
   foreach net [$block getNets] {
     if { [$net isSpecial] } {
       continue
     }
-    if { [$net getSigType] eq "CLOCK" && ![dict exists $changed_nets [$net getName]] } {
+    set is_clock [expr { [$net getSigType] eq "CLOCK" }]
+    if { ($is_clock || $keep_signal) && ![dict exists $changed_nets [$net getName]] } {
       set guides {}
+      set in_fence 0
       foreach guide [$net getGuides] {
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] $box \
           [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+        foreach fence $fence_boxes {
+          lassign $fence x0 y0 x1 y1
+          if { [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1 } {
+            set in_fence 1
+          }
+        }
+      }
+      if { !$is_clock && $in_fence } {
+        incr fresh_signal
+        set guides {}
       }
       if { [llength $guides] } {
         dict set clock_guides [$net getName] $guides
-        incr kept
+        if { $is_clock } {
+          incr kept
+        } else {
+          incr kept_signal
+        }
       }
     }
     if { [$net getWire] ne "NULL" } {
@@ -460,7 +500,8 @@ if { $full_route } {
       $guide setIsJumper $jumper
     }
   }
-  utl::report "Every signal net is routed again; $kept clock nets on the frozen lane's guides"
+  utl::report "Every signal net is routed again; on the frozen lane's guides: $kept clock nets,\
+    $kept_signal other nets; $fresh_signal unchanged nets reach into a fence and take fresh guides"
 } else {
   set rerouted 0
   dict for {name _} $changed_nets {
@@ -513,13 +554,76 @@ foreach net [$block getNets] {
 }
 utl::report "Nets to route: $guided"
 
+# ============================================================================
+# Keep-out at the lane's edges
+# ============================================================================
+
+# The top is routed against the frozen lane's abstract, whose obstruction
+# is the box of every shape in the lane (write_abstract_lef
+# -bloat_occupied_layers), and its wires use the strips between that box
+# and the outline. Lane ECO 4 put hold nets' wires at x = 0.477 um, inside
+# the west strip (box from 0.535 um), and the top on it read 23 shorts and
+# spacing markers against the lanes' obstruction at the west edges of
+# u_lane0, u_lane3 and u_lane7. The strips are blocked on every routing
+# layer while the change is routed, and the blockages are removed before
+# the database is written.
+proc eco_abstract_box { lef } {
+  set channel [open $lef r]
+  set text [read $channel]
+  close $channel
+  set obs [string first "\n  OBS" $text]
+  if { $obs < 0 || ![regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} [string range $text $obs end] \
+    -> x0 y0 x1 y1] } {
+    utl::error FLW 513 "No obstruction box in $lef."
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+set keep_out {}
+set keep_out_box {}
+if { [info exists ::env(ECO_KEEP_OUT_LEF)] && $::env(ECO_KEEP_OUT_LEF) ne "" } {
+  set keep_out_box [eco_abstract_box $::env(ECO_KEEP_OUT_LEF)]
+  lassign [lmap value $keep_out_box { ord::microns_to_dbu $value }] bx0 by0 bx1 by1
+  set die [$block getDieArea]
+  set strips {}
+  foreach {x0 y0 x1 y1} [list [$die xMin] [$die yMin] $bx0 [$die yMax] \
+    $bx1 [$die yMin] [$die xMax] [$die yMax] \
+    [$die xMin] [$die yMin] [$die xMax] $by0 \
+    [$die xMin] $by1 [$die xMax] [$die yMax]] {
+    if { $x1 > $x0 && $y1 > $y0 } {
+      lappend strips [list $x0 $y0 $x1 $y1]
+    }
+  }
+  set top_layer [[$db getTech] findLayer $::env(MAX_ROUTING_LAYER)]
+  foreach layer [[$db getTech] getLayers] {
+    if { [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > [$top_layer getRoutingLevel] } {
+      continue
+    }
+    foreach strip $strips {
+      lassign $strip x0 y0 x1 y1
+      lappend keep_out [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+    }
+  }
+  utl::report "Keep-out outside the frozen abstract's box $keep_out_box um:\
+    [llength $strips] strips, [llength $keep_out] blockages"
+}
+
+set_thread_count $::env(NUM_CORES)
+# Lane ECO 5's whole route held one marker (M3 spacing between a rewired
+# net and a supply via's pad) from its 21st iteration to its 46th, about
+# 40 minutes, when it was stopped. With ECO_DRT_END_ITER the whole route
+# ends at that iteration and the markers left are routed again below.
+set end_iteration {}
+if { [info exists ::env(ECO_DRT_END_ITER)] && $::env(ECO_DRT_END_ITER) ne "" } {
+  set end_iteration [list -droute_end_iter $::env(ECO_DRT_END_ITER)]
+}
 # The router can stop on a pin without an access point (DRT-1231) on a
 # net that the change did not touch. That net's wires are removed as well,
 # its guides are given back, and the router runs again.
-set_thread_count $::env(NUM_CORES)
 for { set attempt 1 } { 1 } { incr attempt } {
   set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/eco_maze.log -drc_report_iter_step 5 -verbose 1 } message]
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log -drc_report_iter_step 5 -verbose 1 \
+    {*}$end_iteration } message]
   if { !$failed } {
     break
   }
@@ -550,9 +654,6 @@ for { set attempt 1 } { 1 } { incr attempt } {
 if { ![design_is_routed] } {
   error "Nets left unrouted after the change"
 }
-
-filler_placement $::env(FILL_CELLS)
-global_connect
 
 # ============================================================================
 # Cell list
@@ -591,6 +692,109 @@ foreach {name master} $removed_ties {
 }
 close $channel
 utl::report "Change: [llength $reused] spares used, [llength $added] cells added, [expr { [llength $removed] / 2 }] removed"
+
+# The whole route is kept before the marker rounds
+orfs_write_db $::env(RESULTS_DIR)/6_eco_route.odb
+
+# ============================================================================
+# Markers left by the whole route
+# ============================================================================
+
+# Markers in a router report, and the signal nets that they name
+proc eco_route_markers { report } {
+  set channel [open $report r]
+  set text [read $channel]
+  close $channel
+  set count [llength [regexp -all -inline -line {^violation type:} $text]]
+  set nets [dict create]
+  foreach {_ name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [[ord::get_db_block] findNet $name]
+    if { $net eq "NULL" } {
+      set name [string map {\\ {}} $name]
+      set net [[ord::get_db_block] findNet $name]
+    }
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set nets $name 1
+    }
+  }
+  return [list $count [dict keys $nets]]
+}
+
+# Each net named in a marker loses its wires and is routed again alone on
+# its own guides, every other net's wires kept: the router then looks for
+# a new path only where the marker is. A marker that names no signal net,
+# or that is still there after the last round, is left for the DRC check.
+set marker_rounds [expr { [info exists ::env(ECO_MARKER_ROUNDS)] ? $::env(ECO_MARKER_ROUNDS) : 3 }]
+# Nets with wires outside the keep-out box, from the routed DEF
+proc eco_edge_nets { box } {
+  if { ![llength $box] } {
+    return {}
+  }
+  set def_file $::env(RESULTS_DIR)/6_eco_edge.def
+  write_def $def_file
+  set names [exec python3 [file join $::lane_eco_dir edge_nets.py] $def_file {*}$box 2>@ stderr]
+  file delete $def_file
+  return $names
+}
+set ::lane_eco_dir [file dirname [info script]]
+
+set marker_iterations [expr { [info exists ::env(ECO_MARKER_END_ITER)] ? $::env(ECO_MARKER_END_ITER) : 10 }]
+lassign [eco_route_markers $::env(REPORTS_DIR)/6_eco_drc.rpt] markers marker_nets
+set edge_nets [eco_edge_nets $keep_out_box]
+utl::report "Markers after the whole route: $markers, on signal nets [join $marker_nets {, }];\
+  nets outside the keep-out box: [join $edge_nets {, }]"
+for { set round 1 } { ($markers > 0 || [llength $edge_nets]) && $round <= $marker_rounds } { incr round } {
+  if { $markers > 0 && ![llength $marker_nets] && ![llength $edge_nets] } {
+    utl::warn FLW 512 "$markers markers name no signal net; none is routed again."
+    break
+  }
+  set marker_nets [lsort -unique [concat $marker_nets $edge_nets]]
+  set others [dict create]
+  foreach net [$block getNets] {
+    if { [lsearch -exact $marker_nets [$net getName]] >= 0 } {
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    if { [llength $guides] } {
+      dict set others [$net getName] $guides
+      $net clearGuides
+    }
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc_markers_$round.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze_markers.log -verbose 1 -droute_end_iter $marker_iterations
+  dict for {name guides} $others {
+    set net [$block findNet $name]
+    foreach saved $guides {
+      lassign $saved layer via_layer box congested term jumper
+      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $guide setIsConnectedToTerm $term
+      $guide setIsJumper $jumper
+    }
+  }
+  if { ![design_is_routed] } {
+    error "Nets left unrouted after marker round $round"
+  }
+  lassign [eco_route_markers $::env(REPORTS_DIR)/6_eco_drc_markers_$round.rpt] markers marker_nets
+  set edge_nets [eco_edge_nets $keep_out_box]
+  utl::report "Markers after marker round $round: $markers, on signal nets [join $marker_nets {, }];\
+    nets outside the keep-out box: [join $edge_nets {, }]"
+}
+if { [llength $edge_nets] } {
+  utl::error FLW 514 "Nets left outside the frozen abstract's box: [join $edge_nets {, }]"
+}
+foreach obstruction $keep_out {
+  odb::dbObstruction_destroy $obstruction
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
