@@ -661,3 +661,21 @@ own sign-off configuration with the same limits and a frozen table for outline
 and pins. The ECO netlist must be equivalent to the patched RTL, and the
 testbench must show that pilots are excluded. The top is then timed flat again
 with the changed lane.
+
+The top stays as it was closed, so the changed lane must look the same to it
+from outside, not only in outline and pins:
+
+* Port timing. The change's timing repair may touch only the change's cone
+  (the combinational cells back from the patched registers to the registers
+  and ports that start it, and the accumulators' own launch registers);
+  every other cell and net is held. Free to touch the whole lane, the repair
+  swapped the symbol inputs' hold buffers for fast buffers, and the changed
+  lane's view then asked 30 ps more hold at ``in_sym`` than the top was
+  closed on (record Lane ECO 5).
+* The abstract's box. The lane's LEF obstructs, on each layer, the box of
+  every shape in the lane, and the top's wires use the strips between that
+  box and the outline. The changed lane is routed with those strips blocked.
+* Wires. Every net is routed again (the change's incremental routes did not
+  converge or stopped, records Lane ECO 1 and 3); nets that the change left, away from
+  the fences, keep the frozen lane's global-route guides, so that they keep
+  their lengths and the frozen lane's slew repair.

@@ -59,7 +59,7 @@ so_build_top:
 	$(MAKE) --no-print-directory top_final top_handoff NUM_CORES=$(SIGNOFF_CORES)
 
 so_build_top_eco:
-	$(MAKE) --no-print-directory top_eco NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory top_eco top_eco_handoff NUM_CORES=$(SIGNOFF_CORES)
 
 # ---------------------------------------------------------------------------
 # Sign-off command

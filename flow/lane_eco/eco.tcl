@@ -348,8 +348,9 @@ check_placement -verbose
 # The patch's cones come from synthesis unsized, and its registers' new
 # fan-out is unbuffered: on lane build 6 the unrepaired change read -142 ps
 # of setup at SS from written_hit through the new adder and saturation
-# (runs/lane_eco_4.rst). Clock nets are held; any other net may be
-# buffered and any cell resized, and the cell list names each. A resized
+# (runs/lane_eco_4.rst). Clock nets are held, and so is everything outside
+# the change's cone (below); the cell list names each cell that repair adds
+# or resizes. A resized
 # register's clock net is routed again with the changed nets. (Held
 # registers stop the rebuffering of their drivers, RSZ-3006.) Repair runs on the placement estimate of
 # the new nets and the frozen lane's wires elsewhere.
@@ -361,6 +362,86 @@ foreach net [$block getNets] {
   }
 }
 utl::report "Clock nets held: $held"
+
+# Only the change's cone may be repaired: the combinational cells back
+# from the patched registers' D pins to the registers and ports that start
+# it, the accumulators' own launch registers, and the nets among them.
+# Everything else is held. Lane ECO 4's repair, free to touch the whole
+# lane, swapped 30 hold buffers on the symbol inputs (HB4xp67_ASAP7_75t_R)
+# for BUFx4_ASAP7_75t_SL to meet its 50 ps setup margin, and the changed
+# lane's FF view then asked 68.6 ps of hold at in_sym[17] against lane
+# build 6's 37.9 ps: the frozen top read -18.3 ps of hold at FF on 22 lane
+# inputs (runs/lane_eco_5.rst). The lane's port timing must stay that of
+# the views the top was closed on.
+proc eco_repair_cone { sink_iterms } {
+  set found [dict create]
+  set queue $sink_iterms
+  while { [llength $queue] } {
+    set iterm [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if { [dict exists $found $name] || [$master isBlock] } {
+      continue
+    }
+    if { [$master isSequential] } {
+      if { [string match *u_accumulator.* $name] } {
+        dict set found $name 1
+      }
+      continue
+    }
+    dict set found $name 1
+    foreach input [$inst getITerms] {
+      if { [$input isInputSignal] } {
+        lappend queue $input
+      }
+    }
+  }
+  return $found
+}
+set sink_iterms {}
+foreach entry $eco_sinks {
+  lassign $entry register pin
+  lappend sink_iterms [[$block findInst $register] findITerm $pin]
+}
+set repair_cone [eco_repair_cone $sink_iterms]
+set held_insts {}
+set held_names [dict create]
+foreach inst [$block getInsts] {
+  if { ![dict exists $repair_cone [$inst getName]] && ![$inst isDoNotTouch] } {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+    dict set held_names [$inst getName] 1
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if { [$net isDoNotTouch] || [$net isSpecial] } {
+    continue
+  }
+  set in_cone 0
+  foreach iterm [$net getITerms] {
+    if { [dict exists $repair_cone [[$iterm getInst] getName]] } {
+      set in_cone 1
+      break
+    }
+  }
+  if { !$in_cone || [llength [$net getBTerms]] } {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+utl::report "Repair cone: [dict size $repair_cone] cells from [llength $sink_iterms] patched pins;\
+  held [llength $held_insts] other cells and [llength $held_nets] other nets"
 # New nets, and frozen nets that the change gave or took pins, are timed
 # on their placement; every other net on the frozen lane's extracted wires
 # (written by the loop timing of eco_start, in a session that writes no
@@ -388,6 +469,26 @@ set change_margin [expr { [info exists ::env(ECO_CHANGE_SETUP_MARGIN)]
   ? $::env(ECO_CHANGE_SETUP_MARGIN) : $::env(ECO_SETUP_MARGIN) }]
 repair_timing -setup -setup_margin $change_margin \
   -skip_gate_cloning -skip_buffer_removal -verbose
+# Hold repair buffers ahead of the loads on an endpoint's net, and stops
+# (RSZ-3009) where that net is free but its load register is held: lane
+# ECO 8 stopped so at g_slice[2]...loop_address[5]/SI, on the scan link from
+# the cone's written_hit. Registers that load the cone's nets are released
+# for hold repair alone.
+set released 0
+foreach net [$block getNets] {
+  if { [$net isDoNotTouch] || [$net isSpecial] } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [$inst isDoNotTouch] && [[$inst getMaster] isSequential]
+         && [dict exists $held_names [$inst getName]] } {
+      $inst setDoNotTouch 0
+      incr released
+    }
+  }
+}
+utl::report "Registers released for hold repair: $released"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
   -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal -verbose
 eco_legalise $placed_patch
@@ -395,6 +496,12 @@ foreach net [$block getNets] {
   if { [$net getSigType] eq "CLOCK" } {
     $net setDoNotTouch 0
   }
+}
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 foreach net [eco_changed_nets $placed_patch] {
   dict set changed_nets $net 1

@@ -1,0 +1,106 @@
+=====================================================
+Lane ECO 6 and 7: frozen guides, keep-out at the edges
+=====================================================
+
+Lane ECO 4 (``runs/lane_eco_4.rst``) routed the change to 0 markers but
+lost lane build 6's slew repair, and lane ECO 5 held one marker for 25
+iterations. This record gives what the top on lane ECO 4 read, the two
+stages that followed and their runs (``make lane_eco lane_eco_views``,
+12 threads, on lane build 6's final database, in build folders of their
+own).
+
+1. The top on lane ECO 4
+========================
+
+The top's final database put on lane ECO 4's LEF (the recipes of ``make
+top_eco``: ``flow/top/relink.py`` and the flow's GDS step) and given
+``signoff run -j 3 signoff/sdm_top_eco.toml`` (a trial; its own output
+folder; 87 minutes at three threads, DRC 5,215 s of it) ended ``SIGNOFF
+FAIL sdm_top_eco``: 27 passed, among them ``frozen`` (25 items: the top's
+netlist, placement, clock tree, pins and every layer kept), ``lvs``,
+``drc``, ``equiv``, ``clocks``, ``ir``, ``power`` and ``mutants``; failed
+``routing``, ``slack``, ``levels`` (the changed lane's own run fails) and
+``record``. The routing check:
+
+.. code-block:: text
+
+   FAIL  routing      4 of 13 items passed
+         fail rules/Metal_Spacing/M3: 1 ...: inst:u_lane0 and net5378 at 13.486 121.605 um
+         fail rules/Short/M2: 1 ...: inst:u_lane0 and u_sym_stage0/_125_ at 13.542 122.805 um
+         fail rules/Short/M5: 4 ...: inst:u_lane0 and u_ring_node/_0518_ at 13.548 121.603 um,
+              inst:u_lane3 and net15522 at 476.365 121.636 um, inst:u_lane7 and net14074 at 476.365 96.119 um and 1 more
+         (23 markers in all, on M2 to M5, all at the west edges of u_lane0, u_lane3 and u_lane7)
+
+The lane's abstract (``flow/lane/abstract.tcl``, ``write_abstract_lef
+-bloat_occupied_layers``) has one obstruction per layer, the box of every
+shape in the lane. Lane build 6's box starts at x = 0.535 um, and the top
+was routed with wires in the strip between it and the outline. Lane ECO 4's
+box starts at x = 0.385 um: its DEF has four frozen hold nets with wires
+inside the strip (``net7960``: M3 at x = 0.477 um from y = 29.3 to
+55.3 um), which the fresh global route laid there.
+``flow/lane_eco/edge_nets.py`` lists them from the routed DEF:
+
+.. code-block:: text
+
+   lane build 6:  edge_nets: 0 of 39074 nets have wires outside 0.535 0 143.663 94.595
+   lane ECO 4:    edge_nets: 4 of 39180 nets have wires outside 0.535 0 143.663 94.595
+                  net7954 net7956 net7960 net7968
+
+The slack check:
+
+.. code-block:: text
+
+   FAIL  slack        28 of 30 items passed
+         fail hold/func/FF: -0.01832 ns (at least 0), u_sym_stage2/out_symbols[17]$_DFF_P_/QN to u_lane2/in_sym[17];
+              22 of 11375 endpoints miss, by 0.2073 ns in all
+
+Lane ECO 4's FF view asks 68.6 ps of hold at ``in_sym[17]`` (rise), where
+lane build 6's asked 37.9 ps. The change's timing repair had been free to
+touch the whole lane, and to meet its setup margin it swapped 30 hold
+buffers on the symbol inputs (``hold11099`` to ``hold11144``,
+``HB4xp67_ASAP7_75t_R``) for ``BUFx4_ASAP7_75t_SL`` (its cell list,
+``6_eco_cells.txt``); the input ``in_sym[17]`` now drives ``hold11089`` as
+a ``BUFx4_ASAP7_75t_SL``. It also resized registers outside the change
+(``sample_rank3[2]``, ``largest[0]``, ``largest[2]``), whose clock nets
+were then routed from fresh guides: ``symbol_valid``'s leaf
+(``clknet_split1_19``) came to 73.2 ps of slew at TT.
+
+2. Lane ECO 6: every unchanged net on its frozen guides
+=======================================================
+
+Lane ECO 4's slew misses lay on frozen nets that the fresh global route
+laid longer than lane build 6 did (``runs/lane_eco_4.rst``, section 6), so
+lane ECO 6 gave every net whose pins the change left (37,167 signal nets
+and 784 clock nets) its frozen guides, and only the change's nets the
+fresh global route's. Its repair was that of lane ECO 5 (setup +61.3 ps,
+hold +11.6 ps on the estimate). Its route converged far more slowly:
+
+.. code-block:: text
+
+   iteration      0      1      2      3      4      5      6      7      8      9
+   lane ECO 5  12285   3615   3314    869    505    349    205    136    134    132
+   lane ECO 6  13379   4791   4297   1954   1567   1269   1150   1061    971    902 (iteration 10)
+
+Its report after five iterations put 1,044 of 1,277 markers within
+(50, 65) to (60, 90) um and (15, 70) to (20, 80) um, in and beside
+accumulator 1's fence, naming the change's nets (``accumulator1_eco_net_*``)
+and frozen nets whose guides crossed the fence. The run was stopped at
+its tenth iteration (18:37).
+
+3. Lane ECO 7
+=============
+
+The stage as of commit ``4737144``:
+
+- A frozen net (pins unchanged) whose frozen guides reach into an
+  accumulator fence or within 2 um of it takes the fresh global route's
+  guides; every other frozen net, and every clock net, keeps its own.
+- Keep-out: every routing layer up to M5 is blocked outside the frozen
+  abstract's box while the change is routed (15 blockages, removed
+  before the database is written). Seen on lane ECO 4's database: the
+  blockages were made at the box of lane build 6's LEF and removed again.
+- The whole route ends at its 25th iteration (``-droute_end_iter``).
+  Then each net named in a router marker, and each net with wires outside
+  the box, loses its wires and is routed again alone on its guides with
+  every other wire kept, up to three rounds of at most ten iterations. A
+  net left outside the box stops the stage (FLW-514).
