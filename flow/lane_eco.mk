@@ -44,7 +44,8 @@ LANE_ECO_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*
 lane_eco:       $(LANE_ECO_RESULTS)/6_final.gds lane_eco_loops
 lane_eco_synth: $(LANE_ECO_SYNTH)/1_2_yosys.v
 lane_eco_views: $(LANE_ECO_VIEWS)/READY
-lane_eco_loops: $(LANE_ECO_REPORTS)/eco_start_loops.txt $(LANE_ECO_REPORTS)/6_final_loops.txt
+lane_eco_loops: $(LANE_ECO_REPORTS)/eco_start_loops.txt $(LANE_ECO_REPORTS)/6_1_eco_loops.txt \
+  $(LANE_ECO_REPORTS)/6_final_loops.txt
 
 # ============================================================================
 # Patched netlist
@@ -79,13 +80,34 @@ $(LANE_ECO_RESULTS)/eco_patch.tcl: $(LANE_ECO_FROM)/1_2_yosys.v $(LANE_ECO_SYNTH
 	  --patched $(LANE_ECO_SYNTH)/1_2_yosys.v --liberty $(LANE_ECO_LIBERTY) \
 	  --output $@ | tee $(LANE_ECO_REPORTS)/eco_patch.txt
 
-$(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_ECO_RESULTS)/eco_start.odb $(LANE_ECO_RESULTS)/eco_patch.tcl \
+$(LANE_ECO_RESULTS)/6_1_eco.odb: $(LANE_ECO_RESULTS)/eco_start.odb $(LANE_ECO_RESULTS)/eco_patch.tcl \
   $(LANE_ECO_REPORTS)/eco_start_loops.txt $(LANE_VIEWS)/READY_ROUTED flow/lane_eco/eco.tcl \
   flow/lane_eco/edge_nets.py flow/lib/eco.tcl flow/lane/eco.tcl
 	$(call LANE_ECO_RUN,$(CURDIR)/flow/lane_eco/eco.tcl,6_eco) \
 	  ECO_PATCH=$(LANE_ECO_RESULTS)/eco_patch.tcl ECO_FULL_ROUTE=$(LANE_ECO_FULL_ROUTE) \
 	  ECO_CHANGE_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_KEEP_GUIDES=$(LANE_ECO_KEEP_GUIDES) \
 	  ECO_DRT_END_ITER=$(LANE_ECO_DRT_END_ITER) ECO_KEEP_OUT_LEF=$(LANE_VIEWS)/sdm_lane.lef
+
+# A repair of slew, capacitance and setup on the routed change's own
+# extraction, with the clock tree and the lane's port cones held, and an
+# incremental route of the nets it changed (flow/lane_eco/fix_repair.tcl
+# gives the reason)
+LANE_ECO_FIX_SETUP_MARGIN ?= 15
+LANE_ECO_FIX_FREE_PORTS   ?= scan_en test_mode
+
+$(LANE_ECO_RESULTS)/6_fix_prep.odb: $(LANE_ECO_RESULTS)/6_1_eco.odb $(LANE_ECO_REPORTS)/6_1_eco_loops.txt \
+  flow/lane_eco/fix_repair.tcl flow/lib/eco.tcl flow/lane/eco.tcl
+	$(call LANE_ECO_RUN,$(CURDIR)/flow/lane_eco/fix_repair.tcl,6_fix_repair) \
+	  ECO_INPUT=6_1_eco.odb ECO_INPUT_SDC=6_1_eco.sdc ECO_SPEF=$(LANE_ECO_RESULTS)/6_1_eco_slow.spef \
+	  ECO_FIX_FREE_PORTS='$(LANE_ECO_FIX_FREE_PORTS)' ECO_FIX_SETUP_MARGIN=$(LANE_ECO_FIX_SETUP_MARGIN) \
+	  ECO_NETS=$(LANE_ECO_RESULTS)/6_fix.nets ECO_OUTPUT=6_fix_prep.odb
+
+$(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_ECO_RESULTS)/6_fix_prep.odb $(LANE_VIEWS)/READY_ROUTED \
+  flow/lane_eco/fix_route.tcl flow/lane_eco/keepout.tcl flow/lane_eco/edge_nets.py
+	$(call LANE_ECO_RUN,$(CURDIR)/flow/lane_eco/fix_route.tcl,6_fix_route) \
+	  ECO_INPUT=6_fix_prep.odb ECO_INPUT_SDC=6_1_eco.sdc ECO_NETS=$(LANE_ECO_RESULTS)/6_fix.nets \
+	  ECO_OUTPUT=6_1_fill.odb ECO_KEEP_OUT_LEF=$(LANE_VIEWS)/sdm_lane.lef \
+	  ECO_DRT_END_ITER=20 ECO_SCRIPTS=$(CURDIR)/flow/lane_eco
 
 # The stock final step writes the database, DEF, netlist and SPEF
 $(LANE_ECO_RESULTS)/6_final.odb: $(LANE_ECO_RESULTS)/6_1_fill.odb

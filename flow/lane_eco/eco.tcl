@@ -903,5 +903,5 @@ foreach obstruction $keep_out {
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_1_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_eco.sdc

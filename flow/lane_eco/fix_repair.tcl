@@ -1,0 +1,130 @@
+# ============================================================================
+# fix_repair.tcl : repair on the routed change's extracted wires
+# ============================================================================
+
+# The stage routes every net again, and lane ECO 9's route, though clean,
+# read 51 slew pins over 320 ps at SS (461.4 ps worst) and -39.8 ps of
+# setup on frozen nets that its fresh guides laid longer
+# (runs/lane_eco_5.rst). This session repairs slew, capacitance and setup
+# on the routed change's own extraction, every net but the clock nets and
+# the lane's port cones free, and gives the changed nets guides by an
+# incremental global route. fix_route.tcl then routes them.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. lib eco.tcl]
+load_design $::env(ECO_INPUT) $::env(ECO_INPUT_SDC)
+set block [ord::get_db_block]
+remove_fillers
+
+# New nets are estimated from their placement, every other net takes the
+# extraction (written by the loop timing of the routed change, in a
+# session that wrote no database)
+estimate_parasitics -placement
+eco_read_spef $::env(ECO_SPEF)
+source [file join [file dirname [info script]] .. lane eco.tcl]
+
+# ============================================================================
+# Held: clock nets and the port cones
+# ============================================================================
+
+# The top was closed on the frozen lane's views, so the cells and nets
+# from each input port forward to its registers, and back from each output
+# port to its registers, registers included, keep their masters and wires.
+# The scan enable and test mode trees are left free: their ports are timed
+# in shift mode only, and lane ECO 9's slew misses at TT and FF are on the
+# scan enable pins of pilot_running and pilot_count.
+proc fix_cone { seeds direction } {
+  set found [dict create]
+  set queue $seeds
+  while { [llength $queue] } {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    dict set found net:[$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inward [expr { $direction eq "forward" ? [$iterm isInputSignal] : [$iterm isOutputSignal] }]
+      if { !$inward || [dict exists $found inst:[$inst getName]] } {
+        continue
+      }
+      dict set found inst:[$inst getName] $inst
+      set master [$inst getMaster]
+      if { [$master isSequential] || [$master isBlock] } {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set outward [expr { $direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal] }]
+        if { $outward && [$other getNet] ne "NULL" } {
+          lappend queue [$other getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set free_ports [split $::env(ECO_FIX_FREE_PORTS)]
+set inputs {}
+set outputs {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [lsearch -exact $free_ports [$bterm getName]] >= 0 } {
+    continue
+  }
+  if { [$bterm getIoType] eq "INPUT" } {
+    lappend inputs $net
+  } elseif { [$bterm getIoType] eq "OUTPUT" } {
+    lappend outputs $net
+  }
+}
+set held [dict merge [fix_cone $inputs forward] [fix_cone $outputs backward]]
+set held_objects {}
+dict for {key object} $held {
+  if { ![$object isDoNotTouch] } {
+    $object setDoNotTouch 1
+    lappend held_objects $object
+  }
+}
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" && ![$net isDoNotTouch] } {
+    $net setDoNotTouch 1
+    lappend held_objects $net
+  }
+}
+utl::report "Held for the port views and the clock tree: [llength $held_objects] cells and nets\
+  ([llength $inputs] input and [llength $outputs] output ports; free: $free_ports)"
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+set before [eco_figures]
+eco_report_round 1 before $before
+set placed [eco_snapshot]
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_FIX_SETUP_MARGIN) \
+  -skip_gate_cloning -skip_buffer_removal -verbose
+eco_legalise $placed
+set changed [eco_changed_nets $placed]
+
+# As in the repair rounds: the incremental global route stops on a tree
+# net that keeps the tree's non-default rule (GRT-0183)
+foreach name $changed {
+  set net [$block findNet $name]
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    utl::report "ECO: default rule for $name"
+  }
+}
+global_route -end_incremental
+eco_report_round 1 after [eco_figures]
+
+foreach object $held_objects {
+  $object setDoNotTouch 0
+}
+eco_write_lines $::env(ECO_NETS) $changed
+eco_write_lines $::env(ECO_NETS).cells $::eco_changed_cells
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
