@@ -11,14 +11,64 @@ set block [ord::get_db_block]
 # The changed nets, and those of cells abutting a changed cell (the
 # repair rounds' rule, flow/lib/eco_route.tcl), lose their wires; every
 # other net keeps its wires and loses its guides
+proc fix_guides { net } {
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  return $guides
+}
+set saved_guides [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set saved_guides [$net getName] [fix_guides $net]
+  }
+}
 eco_prepare_route [eco_neighbour_nets [eco_read_lines $::env(ECO_NETS)] \
   [eco_read_lines $::env(ECO_NETS).cells] 0.3 64]
 
 set box [eco_abstract_box $::env(ECO_KEEP_OUT_LEF)]
 set blockages [eco_keepout_add $box]
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/6_fix_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(ECO_DRT_END_ITER)
+# A pin without an access point (DRT-1231) on a net that keeps its wires
+# stops the router, as in the stage: that net loses its wires too, takes
+# its guides back, and the router runs again (lane ECO 10 stopped so on
+# write_data[1]'s scan enable pin)
+for { set attempt 1 } { 1 } { incr attempt } {
+  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_fix_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(ECO_DRT_END_ITER) } message]
+  if { !$failed } {
+    break
+  }
+  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $message]
+  if { $attempt >= 4 || ![llength $pins] } {
+    error $message
+  }
+  foreach {_ pin_name} $pins {
+    set split [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr { $split - 1 }]]
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if { $inst eq "NULL" } {
+      error "No instance for $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr { $split + 1 }] end]] getNet]
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+    foreach saved [dict get $saved_guides [$net getName]] {
+      lassign $saved layer via_layer box congested term jumper
+      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $guide setIsConnectedToTerm $term
+      $guide setIsJumper $jumper
+    }
+    utl::report "Net [$net getName] routed again for $pin_name"
+  }
+}
 if { ![design_is_routed] } {
   error "Nets left unrouted after the repair"
 }
