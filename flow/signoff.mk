@@ -67,7 +67,7 @@ so_build_top_eco:
 
 # The verdict line decides, so an open run with every miss listed fails here
 # as well.
-SIGNOFF_VERDICT = tail -n 1 $(1) | grep -x 'SIGNOFF PASS'
+SIGNOFF_VERDICT = tail -n 1 $(1) | grep '^SIGNOFF PASS '
 
 .PHONY: so_signoff_lane so_signoff_lane_eco so_signoff_top so_signoff_top_eco
 so_signoff_lane:

@@ -25,48 +25,80 @@ foreach net [$block getNets] {
     dict set saved_guides [$net getName] [fix_guides $net]
   }
 }
-eco_prepare_route [eco_neighbour_nets [eco_read_lines $::env(ECO_NETS)] \
-  [eco_read_lines $::env(ECO_NETS).cells] 0.3 64]
+# With ECO_FIX_FULL_ROUTE=1 every net is routed again on its guides (the
+# stage's own, and the incremental global route's for the changed nets)
+if { [info exists ::env(ECO_FIX_FULL_ROUTE)] && $::env(ECO_FIX_FULL_ROUTE) } {
+  set unguided 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+      continue
+    }
+    if { ![llength [$net getGuides]] } {
+      incr unguided
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::report "Every net with guides is routed again; $unguided nets without guides keep their wires"
+} else {
+  eco_prepare_route [eco_neighbour_nets [eco_read_lines $::env(ECO_NETS)] \
+    [eco_read_lines $::env(ECO_NETS).cells] 0.3 64]
+}
 
 set box [eco_abstract_box $::env(ECO_KEEP_OUT_LEF)]
 set blockages [eco_keepout_add $box]
 set_thread_count $::env(NUM_CORES)
-# A pin without an access point (DRT-1231) on a net that keeps its wires
-# stops the router, as in the stage: that net loses its wires too, takes
-# its guides back, and the router runs again (lane ECO 10 stopped so on
-# write_data[1]'s scan enable pin)
+# A pin without an access point (DRT-1231) stops the router (lane ECO 10
+# stopped so on write_data[1]'s scan enable pin, whose net was being
+# routed again), and the router runs again with more nets free
 for { set attempt 1 } { 1 } { incr attempt } {
+  # The error that catch returns is the code alone, so the router's output
+  # goes to a file of its own, and is copied into the log
+  set router_log $::env(RESULTS_DIR)/6_fix_route_$attempt.log
+  utl::redirectFileBegin $router_log
   set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_fix_drc.rpt -verbose 1 \
     -droute_end_iter $::env(ECO_DRT_END_ITER) } message]
+  utl::redirectFileEnd
+  set channel [open $router_log r]
+  set output [read $channel]
+  close $channel
+  puts $output
   if { !$failed } {
     break
   }
-  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $message]
+  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $output]
   if { $attempt >= 4 || ![llength $pins] } {
     error $message
   }
+  # The pin's own net is routed already, so the wires that take its access
+  # are those of the nets on its cell and the cells that abut it: they
+  # lose their wires as well and take their guides back
   foreach {_ pin_name} $pins {
     set split [string last / $pin_name]
     set inst_name [string range $pin_name 0 [expr { $split - 1 }]]
-    set inst [$block findInst $inst_name]
-    if { $inst eq "NULL" } {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    if { [$block findInst $inst_name] eq "NULL" } {
+      set inst_name [string map {\\ {}} $inst_name]
     }
-    if { $inst eq "NULL" } {
+    if { [$block findInst $inst_name] eq "NULL" } {
       error "No instance for $pin_name"
     }
-    set net [[$inst findITerm [string range $pin_name [expr { $split + 1 }] end]] getNet]
-    if { [$net getWire] ne "NULL" } {
+    set freed 0
+    foreach name [eco_neighbour_nets {} [list $inst_name] 0.6 100000] {
+      set net [$block findNet $name]
+      if { [$net getWire] eq "NULL" || ![llength [dict get $saved_guides $name]] } {
+        continue
+      }
       odb::dbWire_destroy [$net getWire]
+      $net clearGuides
+      foreach saved [dict get $saved_guides $name] {
+        lassign $saved layer via_layer box congested term jumper
+        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $guide setIsConnectedToTerm $term
+        $guide setIsJumper $jumper
+      }
+      incr freed
     }
-    $net clearGuides
-    foreach saved [dict get $saved_guides [$net getName]] {
-      lassign $saved layer via_layer box congested term jumper
-      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-      $guide setIsConnectedToTerm $term
-      $guide setIsJumper $jumper
-    }
-    utl::report "Net [$net getName] routed again for $pin_name"
+    utl::report "$freed nets on and beside $inst_name routed again for $pin_name"
   }
 }
 if { ![design_is_routed] } {
