@@ -180,3 +180,45 @@ The failing run's rows were taken out of ``runs/signoff.csv`` again. The
 setup miss starts at ``sample_rank3[6]/QN`` (382.7 ps of slew): both
 misses lie on frozen nets that the route laid longer than lane build 6
 did, the scan enable of ``pilot_running`` and ``pilot_count`` among them.
+
+5. Lane ECO 10 and 11: repair on the routed change
+==================================================
+
+From commit ``cb100de`` the stage repairs the routed change on its own
+extraction (``flow/lane_eco/fix_repair.tcl``): clock nets and the lane's
+port cones held (3,256 cells and nets, from 98 input and 113 output
+ports, ``scan_en`` and ``test_mode`` left free), then ``repair_design``
+(15% slew and capacitance margin) and ``repair_timing -setup`` (15 ps
+margin), the changed nets given guides by an incremental global route.
+On lane ECO 9's database, by the recipes of ``make lane_eco`` run by hand
+in a copy of its build folder (the SPEF of its loop timing, which is the
+extraction of the same database):
+
+.. code-block:: text
+
+   ECO round 1 before setup   -39.8 ps  hold    12.9 ps  slew pins 51  cap pins 0
+   [INFO RSZ-0034] Found 26 slew violations.
+   [INFO RSZ-0039] Resized 10 instances.
+   [INFO RSZ-0038] Inserted 5 buffers in 24 nets.
+   [INFO RSZ-0051] Resized 3 instances: 1 up, 0 up match, 0 down, 2 VT
+   ECO cells new, moved or with a new master: 18; nets touched: 54
+   ECO round 1 after  setup    15.4 ps  hold    12.9 ps  slew pins 0  cap pins 0   (estimate on the changed nets)
+
+The flow's figure before the repair equals the sign-off's (-39.8 ps).
+
+Lane ECO 10 routed the changed nets and those of the cells beside them
+(334 nets) with every other wire kept (``flow/lane_eco/fix_route.tcl``).
+The router stopped with DRT-1231 three times: twice in pin access on
+``write_data[1]/SE`` (a scan enable net it was routing; the first time
+the retry could not read the pin, since ``catch`` returns the code alone,
+so the router's output now goes to a file that the script reads and copies
+into the log), then during its third iteration on
+``pair_maximum[91]/SI``. The retries free the nets on and beside the
+pin's cell (53 nets the first time). The second attempt read 2,893 and
+811 markers after iterations 0 and 1, and 779 during iteration 2; the
+run was stopped there (21:00), since the repair rounds' incremental routes
+had stood near 350 markers before (``runs/lane_route_5.rst``).
+
+Lane ECO 11 routes every net again on the guides of the database
+(``ECO_FIX_FULL_ROUTE=1``: the stage's own, the incremental global
+route's for the changed nets), with the keep-out, at six threads.
