@@ -744,6 +744,60 @@ each run that decided something.
      - .
      - .
      - flat_timing_1, section 13; report inputs against the flat mean
+   * - lane
+     - ECO 6 (every unchanged net on frozen guides), route stopped
+     - .
+     - .
+     - .
+     - 0
+     - 902 markers (iteration 10)
+     - .
+     - lane_eco_5, section 2; markers in and beside accumulator 1's fence; stopped
+   * - lane
+     - ECO 8 (repair held to the change's cone)
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - lane_eco_5, section 4; stopped in hold repair (RSZ-3009)
+   * - lane
+     - ECO 9 (cone repair, guides kept clear of the fences, keep-out), routed
+     - -1.9 ps (cone, flow)
+     - .
+     - .
+     - 0
+     - 0
+     - .
+     - lane_eco_5, section 4; loops 163.9 ps worst; 0 nets in the top's strips
+   * - lane
+     - ECO 9 sign-off
+     - -39.8 ps
+     - -206.6 ps
+     - +12.9 ps
+     - .
+     - pass
+     - 13,713 um2
+     - lane_eco_5, section 4; 27 passed incl. clocks, frozen, LVS, equiv, DRC; 51 slew pins at SS (461.4 ps); rows not kept
+   * - lane
+     - ECO 10 (repair on the routed extraction, incremental route), stopped
+     - +15.4 ps (estimate)
+     - .
+     - +12.9 ps
+     - .
+     - 779 markers (iteration 2)
+     - .
+     - lane_eco_5, section 5; DRT-1231 retries; stopped
+   * - lane
+     - release run of lane build 6 (signoff run --release)
+     - +24.3 ps
+     - .
+     - +13.1 ps
+     - .
+     - pass
+     - 13,713 um2
+     - SIGNOFF PASS sdm_lane, 29 passed (own output folder)
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the

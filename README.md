@@ -121,8 +121,8 @@ Icarus Verilog and KLayout.
 | `make flat_timing` | Both levels' final netlists and SPEF timed flat, setup and hold at SS and hold at FF in both modes |
 | `make ir_split` | The two levels' worst static drops against the 3% total |
 | `make eco_src`, `make eco_frozen_tests` | The patched copy of RTL, model and bench in `build/eco/src`, and the late change's new runs on the frozen RTL, which must fail |
-| `make lane_eco lane_eco_views` | The late change on the lane's final database (spares in the fences, new cells, routing), its GDS, netlist, SPEF and views |
-| `make top_eco`, `make flat_timing_eco` | The top's own layout put on the changed lane's LEF with its GDS merged, and flat timing with the changed lane in all eight places |
+| `make lane_eco lane_eco_views` | The late change on the lane's final database (spares in the fences, new cells, the change's timing repair held to its cone, every net routed again with the edge strips kept clear), a repair on the routed change's own extraction with the port cones held, its GDS, netlist, SPEF, loop report and views |
+| `make top_eco`, `make top_eco_handoff`, `make flat_timing_eco` | The top's own layout put on the changed lane's LEF with its GDS merged, the hand-off views of that top (copied into `handoff/sdm_top_eco`), and flat timing with the changed lane in all eight places |
 | `make top_handoff top_handoff_copy` | The top's hand-off views (LEF, Liberty at SS, TT and FF, stand-alone SDC per mode, netlists, SPEF, GDS) and the copy of the small ones into `handoff/sdm_top` |
 | `make cell_breakdown` | Cell counts and area of a final database by class |
 
