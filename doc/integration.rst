@@ -273,6 +273,17 @@ same values, and the corners differ only in their cells. The SPEF covers the
 top's own nets. The lanes are timed by their Liberty views in the top's
 models.
 
+The views of the top on the changed lane (``make top_eco_handoff``, the
+top's own layout on lane ECO 11's views and GDS) are kept in
+``handoff/sdm_top_eco/`` in the same way, and the top's ECO sign-off
+compares them with the ones just built. The LEF, the pin, clock and scan
+tables and the SDC files are the same for both, since the top's own layout,
+pins and constraints do not change (compared line by line, the header
+line apart). The Liberty views differ: the slow view in 54 lines, the
+block's area (61,439.7 against 61,367.6 um2) and arc values that
+``write_timing_model`` takes from paths whose timing the changed lane's
+views move.
+
 The LEF, the Liberty and SDC files and the tables in these notes are kept in
 ``handoff/sdm_top/``, each with a first line that names its make target. The
 sign-off run of the top compares them with the ones just built, so a rebuilt
@@ -315,10 +326,13 @@ Report inputs, flat timing at SS   -32.4 ps, 34 endpoints  flat timing counts
 Report inputs, sign-off margins    +9.9 ps setup (SS),     little room for the
                                    +6.6 ps hold (FF)       decoder's timing
                                                            beyond the budget
-Late change                        not signed off          the views are of the
-                                                           frozen lane; the
-                                                           changed lane's views
-                                                           follow its sign-off
+Late change                        lane ECO 11: setup      the views in
+                                   -17.5 ps at SS inside   handoff/sdm_top/ are
+                                   the lane; not signed    of the frozen lane;
+                                   off                     those in
+                                                           handoff/sdm_top_eco/
+                                                           are of lane ECO 11,
+                                                           not signed off
 =================================  ======================  =====================
 
 12. Integrator's tasks

@@ -222,3 +222,83 @@ had stood near 350 markers before (``runs/lane_route_5.rst``).
 Lane ECO 11 routes every net again on the guides of the database
 (``ECO_FIX_FULL_ROUTE=1``: the stage's own, the incremental global
 route's for the changed nets), with the keep-out, at six threads.
+
+Its route (``make`` recipes by hand, six threads, 20:48 to 22:04) came
+down to 0 markers by its sixteenth iteration:
+
+.. code-block:: text
+
+   Every net with guides is routed again; 0 nets without guides keep their wires
+   router markers by iteration: 12731 4040 3345 876 690 447 272 235 142 73 34 28 27 27 1 ... 0
+   edge_nets: 0 of 39167 nets have wires outside 0.535 0 143.663 94.595
+   Markers after the route: 0, on nets ; nets outside the keep-out box:
+
+Loop report on its final database (SS, extracted):
+
+.. code-block:: text
+
+   g_slice[0].u_slice.u_accumulator  loop  212.2 ps   cone  25.7 ps  sum_hit -> sum_entry[22]
+   g_slice[1].u_slice.u_accumulator  loop  173.6 ps   cone  22.9 ps  written_hit -> sum_entry[27]
+   g_slice[2].u_slice.u_accumulator  loop  200.5 ps   cone  40.0 ps  u_ram.u_macro/rdata_out[16] -> sum_entry[23]
+   g_slice[3].u_slice.u_accumulator  loop  222.9 ps   cone  52.7 ps  sum_hit -> sum_entry[34]
+   Loops under the 80 ps reserve: 0 of 4
+
+So every accumulator loop keeps the 80 ps reserve after the change
+(173.6 ps worst; 322.0 ps before it), and the whole cone into the sum
+registers, forward selects included, has 22.9 ps at SS (55.6 ps before the
+change).
+
+``signoff run -j 8 signoff/sdm_lane_eco.toml --record`` on lane ECO 11
+(22:07 to 22:19, commit ``15c8931``) ended:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.017526 ns (at least 0), g_slice[1].u_slice.table_word[3]$_DFF_P_/QN to
+              g_slice[1].u_slice.u_metric.weight_multiple[75]$_DFF_P_/D; 6 of 10642 endpoints miss, by 0.0569 ns in all
+   PASS  frozen, lvs, equiv, clocks, routing, drc, ir, power, bench, coverage, gatesim, mutants, ...
+   SIGNOFF FAIL sdm_lane_eco (not signed off): 28 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+Hold +13.1 ps (FF), 70.35 mW. The slew misses of lane ECO 9 are gone
+and the setup miss moved to other frozen paths, which the second whole
+route laid longer; the failing run's rows were taken out of
+``runs/signoff.csv`` again.
+
+6. The top on lane ECO 11
+=========================
+
+The top's final database on lane ECO 11's LEF (the recipes of ``make
+top_eco``), its hand-off views (``make top_handoff top_handoff_copy`` with
+the ECO top's build folder, copied into ``handoff/sdm_top_eco``) and
+``signoff run -j 8 signoff/sdm_top_eco.toml --record``, started while the
+lane's run above was still going (22:10):
+
+.. code-block:: text
+
+   PASS  rebuilt      9 of 9 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  frozen       25 of 25 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  electrical, clocks, equiv, lvs, crossings, sdc, bench, coverage, gatesim, ...
+   ERROR power        0 of 1 items passed
+         error run: macro.report: there is no file build/signoff/sdm_lane_eco/report.json
+   ERROR ir           0 of 1 items passed
+         error run: macro.report: there is no file build/signoff/sdm_lane_eco/report.json
+
+So the top's own layout, kept on every layer, times and routes clean on
+the changed lane's views: the routing markers of section 1 (keep-out) and
+the hold miss at the lane inputs (cone-held repair) are gone. ``power``
+and ``ir`` could not run, because the lane's run empties its folder first
+and had not written its report yet; ``levels`` cannot pass while the lane
+does not. The top on the changed lane must be judged after a lane run that
+passes.
+
+7. Lane ECO 12
+==============
+
+A threshold-voltage swap round on lane ECO 11 (``ECO_FIX_SWAP_ONLY=1``,
+10 ps margin, the same held set): three cells swapped, setup -17.5 to
++10.1 ps on the estimate; its route of the 9 changed and 58 neighbouring
+nets was killed by the kernel for memory at 22:17 (the top's sign-off
+and two flat timing sessions ran beside it) and started again.

@@ -104,9 +104,16 @@ set before [eco_figures]
 eco_report_round 1 before $before
 set placed [eco_snapshot]
 global_route -start_incremental
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_FIX_SETUP_MARGIN) \
-  -skip_gate_cloning -skip_buffer_removal -verbose
+# ECO_FIX_SWAP_ONLY=1 swaps threshold voltages alone, for a second round
+# whose misses are few: no cell is added or moved
+if { [info exists ::env(ECO_FIX_SWAP_ONLY)] && $::env(ECO_FIX_SWAP_ONLY) } {
+  repair_timing -setup -setup_margin $::env(ECO_FIX_SETUP_MARGIN) -sequence vt_swap -skip_pin_swap \
+    -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
+} else {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_FIX_SETUP_MARGIN) \
+    -skip_gate_cloning -skip_buffer_removal -verbose
+}
 eco_legalise $placed
 set changed [eco_changed_nets $placed]
 

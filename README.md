@@ -18,22 +18,31 @@ the east column, and the top's M7 wires in orange. The routed lane is shown
 in `doc/images/sdm_lane_routed.png`.
 
 **Status: both levels are signed off before the late change; the late
-change is not.** `signoff run signoff/sdm_lane.toml --record` ends in
-`SIGNOFF PASS` on lane build 6 (lane sign-off 5, commit `62400e7`, record
-`runs/lane_route_6.rst`). `signoff run signoff/sdm_top.toml --record` ends in `SIGNOFF PASS` on top
-build 11 with that lane's views (top sign-off 8, commit `27a592c`, record
+change is not signed off, and release 1.0 is not declared.**
+`signoff run signoff/sdm_lane.toml --record` ends in `SIGNOFF PASS` on
+lane build 6 (lane sign-off 5, commit `62400e7`, record
+`runs/lane_route_6.rst`), and so does its `--release` run (29 passed, run
+at commit `c47071f` in an output folder of its own). `signoff run
+signoff/sdm_top.toml --record` ends in `SIGNOFF PASS` on top build 11 with
+that lane's views (top sign-off 8, commit `27a592c`, record
 `runs/top_route_10.rst`), and both levels' figures stand in
-`runs/signoff.csv`. The report inputs now pass with their capture
-registers on a leaf of their own (setup +9.9 ps at SS, hold +6.6 ps at FF). Flat timing on both final netlists
-closes hold in both modes and every path through a lane pin, and misses
-setup on the report inputs by 32.4 ps, because its reference is the mean
-clock arrival of every register in the block, lanes included, 46.6 ps
-after the top's own. The late change's lane (lane ECO 4) passes 26 of the
-ECO sign-off's checks, among them the frozen outline, pins and clock tree,
-LVS and equivalence with the patched netlist, and misses setup, signal
-slew and one clock pin (`runs/lane_eco_4.rst`); the top on the changed lane
-and release 1.0 wait for it. Every miss stands under open items with its
-figure.
+`runs/signoff.csv`. The report inputs pass with their capture registers on
+a leaf of their own (setup +9.9 ps at SS, hold +6.6 ps at FF). Flat timing
+on both final netlists closes hold in both modes and every path through a
+lane pin, and misses setup on the report inputs by 32.4 ps, because its
+reference is the mean clock arrival of every register in the block, lanes
+included, 46.6 ps after the top's own.
+
+The late change's lane of record is lane ECO 11 (`runs/lane_eco_5.rst`):
+its sign-off passes 28 of 29 judged checks, among them the frozen outline,
+pins and clock tree, LVS and equivalence with the patched netlist, DRC,
+routing, signal slew, clock-pin slew, IR, power, coverage and mutants, and
+misses setup by 17.5 ps at SS on six frozen metric paths
+(`table_word[3]` to `weight_multiple[75]`) that its route laid longer.
+Every accumulator loop keeps the 80 ps reserve (173.6 ps worst after the
+change, 322.0 ps before). The top on the changed lane, its sign-off and
+release 1.0 wait for a lane ECO that signs off. Every miss stands under
+open items with its figure.
 
 **RTL freeze.** The RTL is frozen at commit `270711f` (the files under
 `rtl/` as they stand there). Any later change to them needs a reason from a
@@ -59,7 +68,8 @@ typical-only views are estimates.
 | Core clock, top | 1.0 GHz | setup +9.9 ps (SS), +72.9 ps (TT), +104.1 ps (FF); hold +12.5 ps (SS), +10.9 ps (TT), +6.6 ps (FF), all on the report inputs; signed off | top sign-off 8 |
 | Flat timing, both levels | closes | func: setup -32.4 ps (SS) on the report inputs (34 endpoints), hold +22.3 ps (SS), +1.9 ps (FF); shift: setup +231.6 ps, hold +1.9 ps (FF); every path through a lane pin passes (+60.4 ps setup, +1.9 ps hold at FF); east outputs +147.6 ps setup, +40.2 ps hold (FF); open | `make flat_timing` on top build 11 and lane build 6 (runs/flat_timing_1.rst, section 13) |
 | Scan | full scan, chains within one clock domain | five top chains (four with two lanes each, 11,409 to 11,417 flops; 165 flops on `ring_clk`) and the lane's two chains (2,532 and 2,533 flops), every chain flushed with 0 wrong bits | `make scan_flush_top` on the final netlists of top build 11 and lane build 6, `scripts/scan_flush.sh` on lane build 6 |
-| Accumulator loop reserve | 80 ps at SS | loops +322.0 ps worst on lane build 6, +138.9 ps after the change (lane ECO 4); the whole cone into the sum registers, forward selects included, +55.6 ps before the change | `make lane_eco_loops` (runs/lane_eco_4.rst) |
+| Accumulator loop reserve | 80 ps at SS | loops +322.0 ps worst on lane build 6, +173.6 ps after the change (lane ECO 11); the whole cone into the sum registers, forward selects included, +55.6 ps before the change and +22.9 ps after it | `make lane_eco_loops` (runs/lane_eco_4.rst, runs/lane_eco_5.rst) |
+| Late change, lane | ECO sign-off | lane ECO 11: 28 of 29 judged checks pass (frozen outline, pins and clock tree; LVS; equivalence with the patched netlist; DRC; routing; slew; clock-pin slew; IR; power; coverage; mutants); setup -17.5 ps at SS on 6 endpoints (frozen metric paths), hold +13.1 ps; not signed off | `signoff run signoff/sdm_lane_eco.toml` (runs/lane_eco_5.rst) |
 | Throughput | 96 LLRs per cycle | 96 | bench `workload` |
 | Symbol-to-LLR latency | at most 18 cycles, equal in every lane | 18 in each of the eight lanes | bench `workload` |
 | Lane size | about 22,000 cells | 34,214 synthesised (32,407 logic, 5,065 flip-flops) at `METRIC_WIDTH` 12; 39,054 placed after routing | `make lane_synth`, lane sign-off 5 |
@@ -164,23 +174,27 @@ misses are given below and in `runs/lane_eco_4.rst`.
 - The late change (ECO). Revision B of the interface specification, the
   model and bench patch and the `pilots` and `saturate` runs are in place
   and run in CI on both ECO levels (runs/eco_function_1.rst). The ECO stage
-  maps the changed cones onto the fences' spares and new cells, repairs the
-  change's timing on the frozen lane's extracted wires (frozen nets that the
-  change gave new pins estimated from their placement), and routes every
-  net again, clock nets on the frozen lane's own guides
-  (runs/lane_eco_4.rst). Lane ECO 3's route ended clean but read -142.0 ps
-  of setup and -29.5 ps of hold (runs/lane_eco_3.rst). Lane ECO 4's
-  sign-off passes 26 checks, among them `frozen` (outline, pins, clock
-  tree), LVS, equivalence with the patched netlist, DRC, routing, IR,
-  gate runs and mutants, and fails setup (-33.6 ps at SS, in the cone from
-  the forward selects, where a frozen buffer given new loads slewed 68 ps),
-  signal slew (123 pins at SS, worst 371.7 ps) and one clock pin (73.2 ps
-  at TT). The fresh route of every net does not keep lane build 6's slew
-  repair, so the stage needs a repair round on the routed change. Each
-  accumulator's loop keeps the 80 ps reserve before and after the change
-  (138.9 ps worst after it); the cone through the forward selects had 55.6
-  ps before it. Lane ECO 5, the same stage with the changed frozen nets
-  estimated and a 60 ps margin (its repair reached +61.3 ps from -111.4
-  ps), was stopped at the landing in its detailed route, on one marker
-  past its 46th iteration (71 minutes in); it has no timing or sign-off. The top on the changed lane, its sign-off, flat timing with
-  the changed lane and release 1.0 wait for a lane ECO that signs off.
+  (`make lane_eco`) maps the changed cones onto the fences' spares and new
+  cells (59 spares used, 550 cells added, 466 removed: not metal-only),
+  repairs the change's timing with every cell and net outside its cone
+  held, so that the lane's port timing stays that of the views the top was
+  closed on, and routes every net again: clock nets and nets clear of the
+  fences on the frozen lane's own guides, with the strips between the
+  frozen abstract's box and the outline blocked. It then repairs slew,
+  capacitance and setup on the routed change's own extraction (clock tree
+  and port cones held) and routes every net again on its guides
+  (runs/lane_eco_5.rst, sections 3 to 5). Lane ECO 11 is its run on lane
+  build 6: 0 router markers, no wire in the top's strips, and a sign-off
+  that passes 28 of 29 judged checks and misses setup by 17.5 ps at SS on
+  six frozen metric paths (`table_word[3]` to `weight_multiple[75]`,
+  -56.9 ps in all) that the second route laid longer. Earlier runs and
+  what each taught are in runs/lane_eco_3.rst to runs/lane_eco_5.rst: the
+  fresh global route of lane ECO 4 lost lane build 6's slew repair and put
+  wires in the top's strips (the top on it read 23 markers against the
+  lanes), and its repair, free to touch the whole lane, swapped the symbol
+  inputs' hold buffers, so that the top on it read -18.3 ps of hold at FF
+  on 22 lane inputs. Lane ECO 12, a threshold-voltage swap round on lane
+  ECO 11 (three cells, +10.1 ps on the estimate), was routing at the
+  landing and has no sign-off. The top on the changed lane, its sign-off,
+  flat timing with the changed lane and release 1.0 wait for a lane ECO
+  that signs off.
