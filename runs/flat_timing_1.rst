@@ -457,3 +457,30 @@ paths by 9.9 ps: its input delay counts from the mean of the top's own
 The capture registers would have to clock about 45 ps later at SS to meet
 the flat reference, which sign-off's hold at FF (+6.6 ps) and the
 port-register bound (50 ps about the mean) do not leave room for.
+
+14. Lane ECO 11 and the top on it
+=================================
+
+``make flat_timing`` with the inputs of ``make flat_timing_eco`` (the
+recipe run by hand, one thread a mode): the top's own final netlist and
+SPEF, and lane ECO 11's netlist and SPEF in all eight places
+(``runs/lane_eco_5.rst``, sections 5 and 6):
+
+.. code-block:: text
+
+   # clk mean arrival at SS: 721.6 ps over 45712 registers, 674.7 ps over the top's 5128
+   mode   corner check      worst  failing         tns   no_scan  boundary      east
+   func   SS     setup      -32.1       81     -1048.6     -32.1      61.0     147.3
+   func   SS     hold        22.3        0         0.0      27.6      90.0      62.3
+   func   FF     hold         0.9        0         0.0       0.9       0.9      40.2
+   shift  SS     setup      233.0        0         0.0     233.0    9061.0    5786.7
+   shift  SS     hold        22.3        0         0.0      27.6      90.0      71.2
+   shift  FF     hold         0.9        0         0.0       0.9       0.9      48.3
+
+Hold closes at SS and FF in both modes, and every path through a lane pin
+passes (setup +61.0 ps, hold at FF +0.9 ps). The ten worst setup paths
+listed are the report inputs again (``rpt_valid``, -32.1 to -30.2 ps).
+The failing endpoints were not listed one by one. Lane ECO 11's sign-off
+reads six of its own endpoints at -17.5 ps, which would make 48 in eight
+copies, and the report inputs were 34 in section 13; that split of the 81
+is inferred from those two runs, not read from this one.

@@ -67,6 +67,7 @@ typical-only views are estimates.
 | Core clock, lane | 1.0 GHz | setup +24.3 ps (SS), +102.0 ps (TT), +129.5 ps (FF), outputs included; hold +35.4 ps (SS), +21.9 ps (TT), +13.1 ps (FF); signed off | lane sign-off 5 |
 | Core clock, top | 1.0 GHz | setup +9.9 ps (SS), +72.9 ps (TT), +104.1 ps (FF); hold +12.5 ps (SS), +10.9 ps (TT), +6.6 ps (FF), all on the report inputs; signed off | top sign-off 8 |
 | Flat timing, both levels | closes | func: setup -32.4 ps (SS) on the report inputs (34 endpoints), hold +22.3 ps (SS), +1.9 ps (FF); shift: setup +231.6 ps, hold +1.9 ps (FF); every path through a lane pin passes (+60.4 ps setup, +1.9 ps hold at FF); east outputs +147.6 ps setup, +40.2 ps hold (FF); open | `make flat_timing` on top build 11 and lane build 6 (runs/flat_timing_1.rst, section 13) |
+| Flat timing, changed lane | closes | func: setup -32.1 ps (SS, 81 endpoints: the report inputs and lane ECO 11's own misses), hold +22.3 ps (SS), +0.9 ps (FF); shift: setup +233.0 ps, hold +0.9 ps (FF); every path through a lane pin passes (+61.0 ps setup, +0.9 ps hold at FF); open | `make flat_timing` with `flat_timing_eco`'s inputs on top build 11 and lane ECO 11 (runs/flat_timing_1.rst, section 14) |
 | Scan | full scan, chains within one clock domain | five top chains (four with two lanes each, 11,409 to 11,417 flops; 165 flops on `ring_clk`) and the lane's two chains (2,532 and 2,533 flops), every chain flushed with 0 wrong bits | `make scan_flush_top` on the final netlists of top build 11 and lane build 6, `scripts/scan_flush.sh` on lane build 6 |
 | Accumulator loop reserve | 80 ps at SS | loops +322.0 ps worst on lane build 6, +173.6 ps after the change (lane ECO 11); the whole cone into the sum registers, forward selects included, +55.6 ps before the change and +22.9 ps after it | `make lane_eco_loops` (runs/lane_eco_4.rst, runs/lane_eco_5.rst) |
 | Late change, lane | ECO sign-off | lane ECO 11: 28 of 29 judged checks pass (frozen outline, pins and clock tree; LVS; equivalence with the patched netlist; DRC; routing; slew; clock-pin slew; IR; power; coverage; mutants); setup -17.5 ps at SS on 6 endpoints (frozen metric paths), hold +13.1 ps; not signed off | `signoff run signoff/sdm_lane_eco.toml` (runs/lane_eco_5.rst) |
