@@ -798,6 +798,42 @@ each run that decided something.
      - pass
      - 13,713 um2
      - SIGNOFF PASS sdm_lane, 29 passed (own output folder)
+   * - lane
+     - ECO 11 (ECO 9 + repair on its extraction, every net routed again on its guides), routed
+     - +22.9 ps (cone, flow)
+     - .
+     - .
+     - 0
+     - 0
+     - .
+     - lane_eco_5, section 5; loops 173.6 ps worst; 0 nets in the top's strips
+   * - lane
+     - ECO 11 sign-off
+     - -17.5 ps
+     - -56.9 ps
+     - +13.1 ps
+     - .
+     - pass
+     - 13,713 um2
+     - lane_eco_5, section 5; 28 passed (electrical, clocks, frozen, LVS, equiv, DRC, routing, IR pass); 6 frozen metric endpoints; rows not kept
+   * - top
+     - top on lane ECO 11 (sdm_top_eco)
+     - pass
+     - .
+     - pass
+     - .
+     - pass (routing)
+     - .
+     - lane_eco_5, section 6; slack, frozen, routing, rebuilt pass; power and ir not run (lane run in progress); levels open
+   * - flat
+     - top build 11 + lane ECO 11
+     - -32.1 ps
+     - -1048.6 ps
+     - +0.9 ps (FF)
+     - .
+     - .
+     - .
+     - flat_timing_1, section 14; lane-pin paths +61.0 ps setup
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the
