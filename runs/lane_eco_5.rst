@@ -301,4 +301,14 @@ A threshold-voltage swap round on lane ECO 11 (``ECO_FIX_SWAP_ONLY=1``,
 10 ps margin, the same held set): three cells swapped, setup -17.5 to
 +10.1 ps on the estimate; its route of the 9 changed and 58 neighbouring
 nets was killed by the kernel for memory at 22:17 (the top's sign-off
-and two flat timing sessions ran beside it) and started again.
+and two flat timing sessions ran beside it) and started again at 22:21.
+That route of the kept database stopped with DRT-1231 on
+``write_data[1]/SE`` (as lane ECO 10), then, with the 53 nets on and
+beside that cell free, on ``g_slice[1]...read_sqerr[16]/SE`` during its
+first iteration (296 markers at half way), and with 82 more nets free its
+third attempt stood at 1,610 markers at 60% of its first iteration. It was
+stopped at 22:49, so that the landing's CI run had the cores; it has no
+database. The incremental routes on the routed change stop on scan enable
+pins without access points and grow their markers as more nets are freed;
+the route of every net on its guides (lane ECO 11) is the one that has
+converged, in 16 iterations.

@@ -834,6 +834,15 @@ each run that decided something.
      - .
      - .
      - flat_timing_1, section 14; lane-pin paths +61.0 ps setup
+   * - lane
+     - ECO 12 (swap round on ECO 11, incremental route), stopped
+     - +10.1 ps (estimate)
+     - .
+     - +13.1 ps
+     - .
+     - 1,610 markers (attempt 3)
+     - .
+     - lane_eco_5, section 7; DRT-1231 on scan enable pins; stopped for CI
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the

@@ -195,7 +195,12 @@ misses are given below and in `runs/lane_eco_4.rst`.
   lanes), and its repair, free to touch the whole lane, swapped the symbol
   inputs' hold buffers, so that the top on it read -18.3 ps of hold at FF
   on 22 lane inputs. Lane ECO 12, a threshold-voltage swap round on lane
-  ECO 11 (three cells, +10.1 ps on the estimate), was routing at the
-  landing and has no sign-off. The top on the changed lane, its sign-off,
+  ECO 11 (three cells, +10.1 ps on the estimate), routed only the changed
+  nets and their neighbours; the router stopped on scan enable pins
+  without access points (DRT-1231) and its markers grew as more nets were
+  freed (1,610 in its third attempt), so it was stopped and has no
+  database. The route of every net on its guides is the one that has
+  converged (16 iterations on lane ECO 11), and is the next step for that
+  swap round. The top on the changed lane, its sign-off,
   flat timing with the changed lane and release 1.0 wait for a lane ECO
   that signs off.
