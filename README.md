@@ -15,7 +15,11 @@ The picture shows the routed top level without its fill: four lanes north of
 the spine (R0) and their mirror images south (MX) as frames under the M9
 straps, the spine registers between them, the estimator and report buffer in
 the east column, and the top's M7 wires in orange. The routed lane is shown
-in `doc/images/sdm_lane_routed.png`.
+in `doc/images/sdm_lane_routed.png`, and the changed lane (lane ECO 11,
+written by the lane's picture target, `flow/lane/picture.tcl`, with
+`LANE_BUILD=build/sdm_lane_eco`) in `doc/images/sdm_lane_eco_routed.png`:
+the register files in orange, the accumulator fences in yellow, where the
+change's cells lie, and the pins along the south edge.
 
 **Status: both levels are signed off before the late change; the late
 change is not signed off, and release 1.0 is not declared.**
