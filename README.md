@@ -147,7 +147,9 @@ The test command is `make test`. CI calls it through `.ci/run`.
 
 Flat timing and the netlist four-state run stand in `signoff/pending` with
 their figures. The late change's levels have no rows there yet; their
-misses are given below and in `runs/lane_eco_4.rst`.
+misses are given below and in `runs/lane_eco_5.rst`. The top's
+`--release` run before the change was started and stopped to give the
+lane ECO route the cores, so it has no verdict; the lane's passes.
 
 - Flat timing on the report inputs. Top build 11 hangs the 37 report
   capture registers on a leaf of their own, fed from the column's tree net
