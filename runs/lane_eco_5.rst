@@ -286,13 +286,27 @@ lane's run above was still going (22:10):
    ERROR ir           0 of 1 items passed
          error run: macro.report: there is no file build/signoff/sdm_lane_eco/report.json
 
+It ended (22:58, 48 minutes at eight threads beside other runs):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   ERROR levels       0 of 1 items passed
+         error run: macro.report: there is no file build/signoff/sdm_lane_eco/report.json
+   SIGNOFF FAIL sdm_top_eco (not signed off): 28 passed; failed: power, ir, levels; not applicable: antenna, faults, record
+
+Setup +9.9 ps and hold +6.6 ps, the top's own figures of top sign-off 8.
 So the top's own layout, kept on every layer, times and routes clean on
 the changed lane's views: the routing markers of section 1 (keep-out) and
-the hold miss at the lane inputs (cone-held repair) are gone. ``power``
-and ``ir`` could not run, because the lane's run empties its folder first
-and had not written its report yet; ``levels`` cannot pass while the lane
-does not. The top on the changed lane must be judged after a lane run that
-passes.
+the hold miss at the lane inputs (cone-held repair) are gone. ``power``,
+``ir`` and ``levels`` could not read the lane's report, although the
+lane's run had written it at 22:19, before the top's run ended. The
+tool's help says that a build folder that is a link is copied for a run,
+which fits a copy taken at 22:10 without the report; either way, the top
+on a changed lane must be started after the lane's run has ended. ``levels``
+would fail in any case while the lane does not pass. The failing run's
+rows were taken out of ``runs/signoff.csv`` again.
 
 7. Lane ECO 12
 ==============

@@ -207,6 +207,11 @@ lane ECO route the cores, so it has no verdict; the lane's passes.
   freed (1,610 in its third attempt), so it was stopped and has no
   database. The route of every net on its guides is the one that has
   converged (16 iterations on lane ECO 11), and is the next step for that
-  swap round. The top on the changed lane, its sign-off,
-  flat timing with the changed lane and release 1.0 wait for a lane ECO
-  that signs off.
+  swap round. The top on lane ECO 11 (`signoff/sdm_top_eco.toml`) passes
+  28 checks, among them slack (+9.9 ps setup, +6.6 ps hold), `frozen` on
+  its netlist, placement, clock tree and every layer, routing, DRC, LVS and
+  `rebuilt` on the views in `handoff/sdm_top_eco`; `power`, `ir` and
+  `levels` could not read the lane's report, since that run began while
+  the lane's was going (runs/lane_eco_5.rst, section 6). The top's ECO
+  sign-off, flat timing closure with the changed lane and release 1.0
+  wait for a lane ECO that signs off.
