@@ -94,6 +94,10 @@ $(LANE_ECO_RESULTS)/6_1_eco.odb: $(LANE_ECO_RESULTS)/eco_start.odb $(LANE_ECO_RE
 # gives the reason)
 LANE_ECO_FIX_SETUP_MARGIN ?= 15
 LANE_ECO_FIX_FREE_PORTS   ?= scan_en test_mode
+# Every net is routed again on its guides: the route of the changed nets
+# alone stopped on scan enable pins without access points and grew its
+# markers (lane ECO 10 and 12, runs/lane_eco_5.rst)
+LANE_ECO_FIX_FULL_ROUTE   ?= 1
 
 $(LANE_ECO_RESULTS)/6_fix_prep.odb: $(LANE_ECO_RESULTS)/6_1_eco.odb $(LANE_ECO_REPORTS)/6_1_eco_loops.txt \
   flow/lane_eco/fix_repair.tcl flow/lib/eco.tcl flow/lane/eco.tcl
@@ -107,7 +111,7 @@ $(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_ECO_RESULTS)/6_fix_prep.odb $(LANE_VIEW
 	$(call LANE_ECO_RUN,$(CURDIR)/flow/lane_eco/fix_route.tcl,6_fix_route) \
 	  ECO_INPUT=6_fix_prep.odb ECO_INPUT_SDC=6_1_eco.sdc ECO_NETS=$(LANE_ECO_RESULTS)/6_fix.nets \
 	  ECO_OUTPUT=6_1_fill.odb ECO_KEEP_OUT_LEF=$(LANE_VIEWS)/sdm_lane.lef \
-	  ECO_DRT_END_ITER=20 ECO_SCRIPTS=$(CURDIR)/flow/lane_eco
+	  ECO_DRT_END_ITER=25 ECO_FIX_FULL_ROUTE=$(LANE_ECO_FIX_FULL_ROUTE) ECO_SCRIPTS=$(CURDIR)/flow/lane_eco
 
 # The stock final step writes the database, DEF, netlist and SPEF
 $(LANE_ECO_RESULTS)/6_final.odb: $(LANE_ECO_RESULTS)/6_1_fill.odb

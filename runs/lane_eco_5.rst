@@ -326,3 +326,16 @@ database. The incremental routes on the routed change stop on scan enable
 pins without access points and grow their markers as more nets are freed;
 the route of every net on its guides (lane ECO 11) is the one that has
 converged, in 16 iterations.
+
+8. Scripts as they stand
+========================
+
+``flow/lane_eco/eco.tcl`` keeps its own copies of the keep-out, marker and
+edge procedures that ``flow/lane_eco/keepout.tcl`` holds for the later
+steps (``duplicates`` lists the pair); lane ECO 9 and 11 ran the stage
+with them as they are, and folding them into ``keepout.tcl`` is left for
+the stage's next run. ``make lane_eco`` chains the stage, the loop report
+of its output, the repair on its extraction and the route of every net
+(``LANE_ECO_FIX_FULL_ROUTE``); lane ECO 11 ran those recipes by hand, with
+other file names for the intermediate databases, and not from one make
+call. The make chain as committed has not been run end to end.
