@@ -89,9 +89,8 @@ $(LANE_ECO_RESULTS)/6_1_eco.odb: $(LANE_ECO_RESULTS)/eco_start.odb $(LANE_ECO_RE
 	  ECO_DRT_END_ITER=$(LANE_ECO_DRT_END_ITER) ECO_KEEP_OUT_LEF=$(LANE_VIEWS)/sdm_lane.lef
 
 # A repair of slew, capacitance and setup on the routed change's own
-# extraction, with the clock tree and the lane's port cones held, and an
-# incremental route of the nets it changed (flow/lane_eco/fix_repair.tcl
-# gives the reason)
+# extraction, with the clock tree and the lane's port cones held, then a
+# route (flow/lane_eco/fix_repair.tcl gives the reason)
 LANE_ECO_FIX_SETUP_MARGIN ?= 15
 LANE_ECO_FIX_FREE_PORTS   ?= scan_en test_mode
 # Every net is routed again on its guides: the route of the changed nets
