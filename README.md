@@ -44,9 +44,11 @@ routing, signal slew, clock-pin slew, IR, power, coverage and mutants, and
 misses setup by 17.5 ps at SS on six frozen metric paths
 (`table_word[3]` to `weight_multiple[75]`) that its route laid longer.
 Every accumulator loop keeps the 80 ps reserve (173.6 ps worst after the
-change, 322.0 ps before). The top on the changed lane, its sign-off and
-release 1.0 wait for a lane ECO that signs off. Every miss stands under
-open items with its figure.
+change, 322.0 ps before). The top on lane ECO 11, its own layout kept on
+every layer, passes 28 checks of its ECO sign-off (slack, frozen, routing,
+DRC, LVS and the hand-off views in `handoff/sdm_top_eco` among them);
+its power, IR and levels checks, and release 1.0, wait for a lane ECO run
+that passes. Every miss stands under open items with its figure.
 
 **RTL freeze.** The RTL is frozen at commit `270711f` (the files under
 `rtl/` as they stand there). Any later change to them needs a reason from a
