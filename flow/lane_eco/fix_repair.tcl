@@ -14,7 +14,15 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. lib eco.tcl]
 load_design $::env(ECO_INPUT) $::env(ECO_INPUT_SDC)
 set block [ord::get_db_block]
-remove_fillers
+# ECO_FIX_SWAP_ONLY=1 is a round of threshold-voltage swaps alone on the
+# routed database: the kit's threshold-voltage variants of a cell differ
+# only in their implant layers, so every wire is kept, and nothing is
+# routed again (lane ECO 12's route of the swapped cells' nets stopped on
+# DRT-1231 and grew its markers, runs/lane_eco_5.rst)
+set swap_only [expr { [info exists ::env(ECO_FIX_SWAP_ONLY)] && $::env(ECO_FIX_SWAP_ONLY) }]
+if { !$swap_only } {
+  remove_fillers
+}
 
 # New nets are estimated from their placement, every other net takes the
 # extraction (written by the loop timing of the routed change, in a
@@ -103,30 +111,41 @@ utl::report "Held for the port views and the clock tree: [llength $held_objects]
 set before [eco_figures]
 eco_report_round 1 before $before
 set placed [eco_snapshot]
-global_route -start_incremental
-# ECO_FIX_SWAP_ONLY=1 swaps threshold voltages alone, for a second round
-# whose misses are few: no cell is added or moved
-if { [info exists ::env(ECO_FIX_SWAP_ONLY)] && $::env(ECO_FIX_SWAP_ONLY) } {
+
+if { $swap_only } {
+  # The global router's database callback must have its data (a swap with
+  # none stopped with signal 11 in GlobalRouter::addDirtyNet), and with it
+  # the swaps destroy their nets' wires (12 nets in lane ECO 13's first
+  # run): this session only finds the swaps, and flow/lane_eco/fix_swap.tcl
+  # makes them on the routed database in a session of its own
+  global_route -start_incremental
   repair_timing -setup -setup_margin $::env(ECO_FIX_SETUP_MARGIN) -sequence vt_swap -skip_pin_swap \
     -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
+  set changed [eco_changed_nets $placed]
+  set swaps {}
+  foreach name $::eco_changed_cells {
+    lassign [dict get $placed $name] old_master
+    lappend swaps "$name $old_master [[[$block findInst $name] getMaster] getName]"
+  }
 } else {
+  global_route -start_incremental
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
   repair_timing -setup -setup_margin $::env(ECO_FIX_SETUP_MARGIN) \
     -skip_gate_cloning -skip_buffer_removal -verbose
-}
-eco_legalise $placed
-set changed [eco_changed_nets $placed]
+  eco_legalise $placed
+  set changed [eco_changed_nets $placed]
 
-# As in the repair rounds: the incremental global route stops on a tree
-# net that keeps the tree's non-default rule (GRT-0183)
-foreach name $changed {
-  set net [$block findNet $name]
-  if { [$net getNonDefaultRule] ne "NULL" } {
-    $net setNonDefaultRule NULL
-    utl::report "ECO: default rule for $name"
+  # As in the repair rounds: the incremental global route stops on a tree
+  # net that keeps the tree's non-default rule (GRT-0183)
+  foreach name $changed {
+    set net [$block findNet $name]
+    if { [$net getNonDefaultRule] ne "NULL" } {
+      $net setNonDefaultRule NULL
+      utl::report "ECO: default rule for $name"
+    }
   }
+  global_route -end_incremental
 }
-global_route -end_incremental
 eco_report_round 1 after [eco_figures]
 
 foreach object $held_objects {
@@ -134,4 +153,8 @@ foreach object $held_objects {
 }
 eco_write_lines $::env(ECO_NETS) $changed
 eco_write_lines $::env(ECO_NETS).cells $::eco_changed_cells
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+if { $swap_only } {
+  eco_write_lines $::env(ECO_NETS).swaps $swaps
+} else {
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+}
