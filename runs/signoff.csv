@@ -13,6 +13,20 @@ sdm_lane,setup_slack_ns,0.024281
 sdm_lane,synth_cells,34214
 sdm_lane,timed_endpoints,21510
 sdm_lane,wire_length_um,206947
+sdm_lane_eco,bench_latency_cycles,18
+sdm_lane_eco,bench_llr_per_cycle,96
+sdm_lane_eco,cell_area_um2,5589.43
+sdm_lane_eco,core_area_um2,12893.9
+sdm_lane_eco,die_area_um2,13713.1
+sdm_lane_eco,excepted_endpoints,0
+sdm_lane_eco,exceptions,4
+sdm_lane_eco,hold_slack_ns,0.013087
+sdm_lane_eco,period_ns,1
+sdm_lane_eco,power_mw,70.3467
+sdm_lane_eco,setup_slack_ns,0.022905
+sdm_lane_eco,synth_cells,33807
+sdm_lane_eco,timed_endpoints,21510
+sdm_lane_eco,wire_length_um,212704
 sdm_top,bench_latency_cycles,18
 sdm_top,bench_llr_per_cycle,96
 sdm_top,cell_area_um2,5299.58
