@@ -484,3 +484,31 @@ The failing endpoints were not listed one by one. Lane ECO 11's sign-off
 reads six of its own endpoints at -17.5 ps, which would make 48 in eight
 copies, and the report inputs were 34 in section 13; that split of the 81
 is inferred from those two runs, not read from this one.
+
+15. Lane ECO 13 and the top on it
+=================================
+
+The same recipe with lane ECO 13's netlist and SPEF in all eight places
+(``runs/lane_eco_6.rst``) and the top's own final netlist and SPEF (00:23 to 00:45, one thread a mode,
+beside the top's ECO sign-off):
+
+.. code-block:: text
+
+   # clk mean arrival at SS: 721.6 ps over 45712 registers, 674.7 ps over the top's 5128
+   mode   corner check      worst  failing         tns   no_scan  boundary      east
+   func   SS     setup      -32.1       33      -593.3     -32.1      61.0     147.3
+   func   SS     hold        22.3        0         0.0      27.6      90.0      62.3
+   func   FF     hold         0.9        0         0.0       0.9       0.9      40.2
+   shift  SS     setup      233.0        0         0.0     233.0    9061.0    5786.7
+   shift  SS     hold        22.3        0         0.0      27.6      90.0      71.2
+   shift  FF     hold         0.9        0         0.0       0.9       0.9      48.3
+
+Hold closes at SS and FF in both modes, and every path through a lane pin
+passes (setup +61.0 ps, hold at FF +0.9 ps). The failing setup endpoints
+fell from 81 (section 14) to 33, against 34 report-input endpoints in
+section 13; the ten worst paths listed are ``rpt_valid`` to
+``u_report_buffer/input_report[*]`` (-32.1 to -27.7 ps). The 33 were not
+listed one by one, so that all of them are report inputs is inferred from
+those counts and the listed ten, not read. The report inputs' miss is the
+one of section 13: their input delay counts from the flat mean of all
+registers, 46.9 ps after the top's own.

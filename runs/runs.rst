@@ -843,6 +843,33 @@ each run that decided something.
      - 1,610 markers (attempt 3)
      - .
      - lane_eco_5, section 7; DRT-1231 on scan enable pins; stopped for CI
+   * - lane
+     - ECO 13 (swap round on ECO 11's routed extraction, wires kept)
+     - +22.9 ps (flow)
+     - .
+     - +13.1 ps
+     - 0
+     - 0
+     - .
+     - lane_eco_6, section 3; 5 VT swaps, 39,055 wired nets before and after; loops 173.6 ps worst
+   * - lane
+     - ECO 13 sign-off
+     - +22.9 ps
+     - .
+     - +13.1 ps
+     - .
+     - pass
+     - 13,713 um2
+     - lane_eco_6, section 4; SIGNOFF PASS sdm_lane_eco, 29 passed; recorded
+   * - flat
+     - top build 11 + lane ECO 13
+     - -32.1 ps
+     - -593.3 ps
+     - +0.9 ps (FF)
+     - .
+     - .
+     - .
+     - flat_timing_1, section 15; 33 failing, the ten listed all report inputs; lane-pin paths +61.0 ps setup
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the

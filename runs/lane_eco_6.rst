@@ -1,0 +1,148 @@
+=====================================================
+Lane ECO 13: threshold-voltage swaps, every wire kept
+=====================================================
+
+Lane ECO 11 (``runs/lane_eco_5.rst``, section 5) passed every check of
+its sign-off but setup: -17.5 ps at SS on six frozen metric paths
+(``table_word[3]`` to ``u_metric.weight_multiple[75]``, -56.9 ps in all),
+which its second whole route laid longer (its repair had predicted
++15.4 ps on the first route's wires). A route of the swapped cells' nets
+alone (lane ECO 12, same section 7) stopped on scan enable pins without
+access points and did not converge. This record covers the round that
+closed it, made with no route at all, in the build folder
+``build/sdm_lane_eco`` (lane ECO 11 kept as ``build/sdm_lane_eco11``).
+
+1. Why a swap can keep the wires
+================================
+
+The kit's threshold-voltage variants of a cell have the same size, pins
+and obstructions; they differ in the implant layer of one obstruction.
+Read from the kit's LEF, ``NOR2x1_ASAP7_75t_R`` against
+``NOR2x1_ASAP7_75t_SL`` (``diff`` of the two macros):
+
+.. code-block:: text
+
+   1c1   < MACRO NOR2x1_ASAP7_75t_R          > MACRO NOR2x1_ASAP7_75t_SL
+   4c4   <   FOREIGN NOR2x1_ASAP7_75t_R 0 0  >   FOREIGN NOR2x1_ASAP7_75t_SL 0 0
+   61c61 <     LAYER RVTN ;                  >     LAYER SLVTN ;
+   63c63 <     LAYER RVTP ;                  >     LAYER SLVTP ;
+
+``SDFHx2`` and ``INVx2`` read the same. So the routed wires stay legal
+across a swap, and the extraction of every net is that of the route
+(only the pin capacitances change).
+
+2. Two tries in one session, then two sessions
+==============================================
+
+``flow/lane_eco/fix_repair.tcl`` with ``ECO_FIX_SWAP_ONLY=1`` on lane ECO
+11's routed database (its own extraction, the port cones and clock nets
+held as in section 5 of the lane ECO 5 record, 20 ps margin):
+
+- without an incremental global route, OpenROAD stopped with signal 11 in
+  ``grt::GlobalRouter::addDirtyNet`` under ``odb::dbInst::swapMaster``
+  (the router's database callback has no data);
+- with ``global_route -start_incremental`` and no end, the round found
+  five swaps, but the session's own wire count fell from 39,055 to 39,043
+  nets with wires, and the new check stopped it (``FLW-0518``).
+
+The round is now split (commit ``a424ac0``): ``fix_repair.tcl`` only finds
+the swaps and lists them (``6_swap.nets.swaps``: instance, old master, new
+master), and ``flow/lane_eco/fix_swap.tcl`` makes them in a session of
+its own with no router loaded (``odb::dbInst::swapMaster``). It refuses a
+line it cannot parse, an instance that is missing or not of the listed
+master, a pair of masters whose size, pin shapes or routing and cut
+obstructions differ, and a cell that moves; and it fails if any net
+loses its wires. On lane ECO 11's database with bad lists it failed as
+it should:
+
+.. code-block:: text
+
+   _35135_ INVx2_ASAP7_75t_R INVx3_ASAP7_75t_R
+   [ERROR FLW-0524] _35135_: INVx2_ASAP7_75t_R and INVx3_ASAP7_75t_R differ in footprint
+   _35135_ NOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_SL
+   [ERROR FLW-0522] _35135_ is INVx2_ASAP7_75t_R, the list says NOR2x1_ASAP7_75t_R
+
+3. Lane ECO 13
+==============
+
+Recipes of ``make lane_eco``'s last steps by hand, eight threads
+(00:08 to 00:16). The search for swaps (``6_swap_repair.log``):
+
+.. code-block:: text
+
+   ECO round 1 before setup   -17.5 ps  hold    13.1 ps  slew pins 0  cap pins 0
+   [INFO RSZ-0051] Resized 5 instances: 0 up, 0 up match, 0 down, 5 VT
+   ECO round 1 after  setup    22.9 ps  hold    13.1 ps  slew pins 0  cap pins 0
+
+The swaps made (``6_swap.log``):
+
+.. code-block:: text
+
+   Swapped _35135_: INVx2_ASAP7_75t_R -> INVx2_ASAP7_75t_SL at 46170 80730 MX
+   Swapped _38345_: NOR2x1_ASAP7_75t_R -> NOR2x1_ASAP7_75t_SL at 49464 92070 MX
+   Swapped _38351_: NOR2x1_ASAP7_75t_R -> NOR2x1_ASAP7_75t_SL at 49518 90450 MX
+   Swapped g_slice\[1\].u_slice.sample_rank3\[6\]$_DFF_P_: SDFHx2_ASAP7_75t_R -> SDFHx2_ASAP7_75t_SL at 25596 88830 MX
+   Swapped wire10540: BUFx16f_ASAP7_75t_R -> BUFx16f_ASAP7_75t_SL at 58806 69120 R0
+   Swaps made: 5; nets with wires: 39055 before and after
+
+The round's worst endpoints were slice 1's metric registers
+(``weight_multiple[75]``, then ``high_product[14]`` and ``low_product``)
+and last the accumulator cone, whose +22.9 ps it could not raise; the
+cells of the port cones and the clock nets were held, and ``wire10540`` is
+a repeater of the stock slew repair, not a clock tree cell (the frozen
+clock tree check below finds no change).
+Then the stock final step (database, netlist, SPEF), the GDS, the loop
+report and the three views, each corner in a session of its own. The
+abstract LEF is byte-identical to lane ECO 11's, as it should be with the
+same wires. The picture of the lane (``doc/images/sdm_lane_eco_routed.png``,
+drawn again from lane ECO 13) is byte-identical to lane ECO 11's as
+well: the picture draws no implant layer.
+
+Loop report (SS, extracted), the same as lane ECO 11's:
+
+.. code-block:: text
+
+   g_slice[0].u_slice.u_accumulator  loop  212.2 ps   cone  25.7 ps
+   g_slice[1].u_slice.u_accumulator  loop  173.6 ps   cone  22.9 ps
+   g_slice[2].u_slice.u_accumulator  loop  200.5 ps   cone  40.0 ps
+   g_slice[3].u_slice.u_accumulator  loop  222.9 ps   cone  52.7 ps
+   Loops under the 80 ps reserve: 0 of 4
+
+SLVT share of the final database: 5,334 of 39,088 standard cells, 13.6%
+(taps and fill apart; lane build 6: 5,243 of 39,054, 13.4%).
+
+4. Sign-off
+===========
+
+``signoff run -j 8 signoff/sdm_lane_eco.toml --record`` at commit
+``a424ac0`` (00:17 to 00:28):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  frozen       5 of 5 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  electrical, clocks, ir, power, bench, coverage, gatesim, mutants, ...
+   SIGNOFF PASS sdm_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Figures from its report:
+
+.. code-block:: text
+
+   setup/func/SS   +22.9 ps  written_hit -> sum_entry[27] (slice 1's accumulator cone)
+   setup/func/TT  +161.1 ps   setup/func/FF  +233.4 ps
+   hold/func/SS    +34.6 ps   hold/func/TT    +22.4 ps   hold/func/FF  +13.1 ps
+   output_setup/func/SS +54.7 ps   output_hold/func/FF +28.3 ps
+   clocks  slew/func/TT 46.5 ps (at most 60), 0 of 5065 pins over
+           port_skew/func/SS 27.5 ps (at most 50), 0 of 208 port registers over
+   electrical  slew/func/SS worst 296.8 ps (at most 320), 0 pins over
+   ir  0.407% VDD, 0.414% VSS (at most 0.5%)
+   frozen  ports, pins, pin order, outline, clock tree: 0 changes
+   equiv  111 of 111 outputs, 5065 of 5065 registers proved equal to the patched netlist
+   power  70.35 mW (TT, workload seed 1)
+
+The figures went into ``runs/signoff.csv`` (commit ``10e50a8``). Lane ECO
+13 is the changed lane of record.
