@@ -146,3 +146,16 @@ Figures from its report:
 
 The figures went into ``runs/signoff.csv`` (commit ``10e50a8``). Lane ECO
 13 is the changed lane of record.
+
+5. The make chain
+=================
+
+``make lane_eco`` now runs, after the route of every net
+(``6_fix.odb``), the loop report of the routed change (which writes its
+extraction, ``6_fix_slow.spef``), the search for swaps on it
+(``LANE_ECO_SWAP_SETUP_MARGIN``, 20 ps, the margin used here) and
+``fix_swap.tcl``, whose output is ``6_1_fill.odb`` for the stock final
+step. Lane ECO 13 ran those recipes by hand on lane ECO 11's database, with
+lane ECO 11's final extraction (the same wires as its ``6_1_fill.odb``) in
+place of ``6_fix_slow.spef``; the chain as committed has not been run end
+to end from the frozen lane.
