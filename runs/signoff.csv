@@ -43,3 +43,19 @@ sdm_top,setup_slack_ns,0.009885
 sdm_top,synth_cells,24458
 sdm_top,timed_endpoints,23956
 sdm_top,wire_length_um,513545
+sdm_top_eco,bench_latency_cycles,18
+sdm_top_eco,bench_llr_per_cycle,96
+sdm_top_eco,cell_area_um2,5299.58
+sdm_top_eco,core_area_um2,138792
+sdm_top_eco,die_area_um2,140653
+sdm_top_eco,die_aspect_ratio,2.96998
+sdm_top_eco,excepted_endpoints,496
+sdm_top_eco,exceptions,20
+sdm_top_eco,hold_slack_ns,0.006638
+sdm_top_eco,max_delays_ns,6
+sdm_top_eco,period_ns,1
+sdm_top_eco,power_mw,580.635
+sdm_top_eco,setup_slack_ns,0.009885
+sdm_top_eco,synth_cells,24458
+sdm_top_eco,timed_endpoints,23956
+sdm_top_eco,wire_length_um,513545
