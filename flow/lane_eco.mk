@@ -157,3 +157,10 @@ $(LANE_ECO_VIEWS)/READY: $(LANE_ECO_RESULTS)/6_final.odb flow/lane/abstract.tcl 
 lane_eco_clean:
 	rm -rf $(LANE_ECO_BUILD)/results $(LANE_ECO_BUILD)/logs $(LANE_ECO_BUILD)/reports \
 	  $(LANE_ECO_BUILD)/objects $(LANE_ECO_VIEWS)
+
+# Every cell that the change adds, removes, moves or resizes, with its
+# reason, in one committed list (flow/lane_eco/cell_list.py)
+.PHONY: lane_eco_cells
+lane_eco_cells: $(LANE_ECO_RESULTS)/6_final.odb
+	python3 flow/lane_eco/cell_list.py $(LANE_ECO_REPORTS)/6_eco_cells.txt $(LANE_ECO_RESULTS)/6_fix.nets.cells \
+	  $(LANE_ECO_RESULTS)/6_swap.nets.swaps $(LANE_ECO_RESULTS)/6_final.v runs/lane_eco_cells.txt
