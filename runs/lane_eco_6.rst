@@ -166,7 +166,7 @@ to end from the frozen lane.
 ``make lane_eco_cells`` (``flow/lane_eco/cell_list.py``) writes
 ``runs/lane_eco_cells.txt``: the stage's own list (59 spares used and their
 59 ties removed, 550 cells added and 466 removed for the change, 4 added
-and 33 resized by the change's timing repair), the 18 cells of the repair
+and 44 resized by the change's timing repair), the 18 cells of the repair
 on the routed extraction (masters read from the final netlist) and the 5
 swaps, 1,205 lines in all. It stops on a swap whose master in the netlist
 is not the listed one (tried with ``_35135_`` listed as ``INVx3``).

@@ -15,40 +15,44 @@ The picture shows the routed top level without its fill: four lanes north of
 the spine (R0) and their mirror images south (MX) as frames under the M9
 straps, the spine registers between them, the estimator and report buffer in
 the east column, and the top's M7 wires in orange. The routed lane is shown
-in `doc/images/sdm_lane_routed.png`, and the changed lane (lane ECO 11,
+in `doc/images/sdm_lane_routed.png`, and the changed lane (lane ECO 13,
 written by the lane's picture target, `flow/lane/picture.tcl`, with
-`LANE_BUILD=build/sdm_lane_eco`) in `doc/images/sdm_lane_eco_routed.png`:
+`LANE_BUILD=build/sdm_lane_eco`; the picture draws no implant layer, so it
+is the same as lane ECO 11's) in `doc/images/sdm_lane_eco_routed.png`:
 the register files in orange, the accumulator fences in yellow, where the
 change's cells lie, and the pins along the south edge.
 
-**Status: both levels are signed off before the late change; the late
-change is not signed off, and release 1.0 is not declared.**
-`signoff run signoff/sdm_lane.toml --record` ends in `SIGNOFF PASS` on
-lane build 6 (lane sign-off 5, commit `62400e7`, record
+**Status: both levels are signed off before the late change, and both
+levels of the late change are signed off: `sdm_lane`, `sdm_top`,
+`sdm_lane_eco` and `sdm_top_eco` each end in `SIGNOFF PASS` with their
+figures recorded in `runs/signoff.csv`. Flat timing misses setup on the
+report inputs, and `make signoff` has not been run from a clean checkout
+(open items below).** RELEASE_LINE
+
+Before the change: `signoff run signoff/sdm_lane.toml --record` ends in
+`SIGNOFF PASS` on lane build 6 (lane sign-off 5, commit `62400e7`, record
 `runs/lane_route_6.rst`), and so does its `--release` run (29 passed, run
 at commit `c47071f` in an output folder of its own). `signoff run
 signoff/sdm_top.toml --record` ends in `SIGNOFF PASS` on top build 11 with
 that lane's views (top sign-off 8, commit `27a592c`, record
-`runs/top_route_10.rst`), and both levels' figures stand in
-`runs/signoff.csv`. The report inputs pass with their capture registers on
-a leaf of their own (setup +9.9 ps at SS, hold +6.6 ps at FF). Flat timing
-on both final netlists closes hold in both modes and every path through a
-lane pin, and misses setup on the report inputs by 32.4 ps, because its
-reference is the mean clock arrival of every register in the block, lanes
-included, 46.6 ps after the top's own.
+`runs/top_route_10.rst`). TOP_RELEASE_LINE The report inputs pass with
+their capture registers on a leaf of their own (setup +9.9 ps at SS, hold
++6.6 ps at FF).
 
-The late change's lane of record is lane ECO 11 (`runs/lane_eco_5.rst`):
-its sign-off passes 28 of 29 judged checks, among them the frozen outline,
-pins and clock tree, LVS and equivalence with the patched netlist, DRC,
-routing, signal slew, clock-pin slew, IR, power, coverage and mutants, and
-misses setup by 17.5 ps at SS on six frozen metric paths
-(`table_word[3]` to `weight_multiple[75]`) that its route laid longer.
+The late change: lane ECO 13 (`runs/lane_eco_6.rst`) is lane build 6 with
+the change mapped onto the fences' spares and new cells, every net routed
+again, a repair on its own extraction and last five threshold-voltage
+swaps made with every wire kept. `signoff run -j 8
+signoff/sdm_lane_eco.toml --record` (commit `a424ac0`) ends in `SIGNOFF
+PASS sdm_lane_eco`, 29 passed: setup +22.9 ps at SS, hold +13.1 ps at FF,
+the frozen outline, pins, pin order and clock tree unchanged, equivalence
+with the patched RTL's netlist, LVS, DRC and routing clean, 70.35 mW.
 Every accumulator loop keeps the 80 ps reserve (173.6 ps worst after the
-change, 322.0 ps before). The top on lane ECO 11, its own layout kept on
-every layer, passes 28 checks of its ECO sign-off (slack, frozen, routing,
-DRC, LVS and the hand-off views in `handoff/sdm_top_eco` among them);
-its power, IR and levels checks, and release 1.0, wait for a lane ECO run
-that passes. Every miss stands under open items with its figure.
+change, 322.0 ps before). The top on it, its own layout kept on every
+layer (`signoff run -j 8 signoff/sdm_top_eco.toml --record`, commit
+`10e50a8`), ends in `SIGNOFF PASS sdm_top_eco`, 31 passed, with `levels`,
+`frozen` (25 items) and `rebuilt` (the hand-off views in
+`handoff/sdm_top_eco`) among them. ECO_RELEASE_LINE
 
 **RTL freeze.** The RTL is frozen at commit `270711f` (the files under
 `rtl/` as they stand there). Any later change to them needs a reason from a
@@ -63,8 +67,11 @@ setup uncertainty. Lane figures come from the lane's fifth whole sign-off
 run, on lane build 6 (record `runs/lane_route_6.rst`), run with `--record`
 at commit `62400e7`. Top figures come from the top's eighth whole sign-off
 run, on top build 11 with that lane's views (record `runs/top_route_10.rst`),
-run with `--record` at commit `27a592c`. Flat timing is `make
-flat_timing` on both final netlists and SPEF. Bench figures come from the
+run with `--record` at commit `27a592c`. The late change's figures come
+from the ECO sign-offs of lane ECO 13 (commit `a424ac0`) and of the top
+on it (commit `10e50a8`), both run with `--record` (record
+`runs/lane_eco_6.rst`). Flat timing is `make flat_timing` on both final
+netlists and SPEF. Bench figures come from the
 runs at commit `270711f`. Figures that rest on the register files'
 typical-only views are estimates.
 
@@ -73,10 +80,11 @@ typical-only views are estimates.
 | Core clock, lane | 1.0 GHz | setup +24.3 ps (SS), +102.0 ps (TT), +129.5 ps (FF), outputs included; hold +35.4 ps (SS), +21.9 ps (TT), +13.1 ps (FF); signed off | lane sign-off 5 |
 | Core clock, top | 1.0 GHz | setup +9.9 ps (SS), +72.9 ps (TT), +104.1 ps (FF); hold +12.5 ps (SS), +10.9 ps (TT), +6.6 ps (FF), all on the report inputs; signed off | top sign-off 8 |
 | Flat timing, both levels | closes | func: setup -32.4 ps (SS) on the report inputs (34 endpoints), hold +22.3 ps (SS), +1.9 ps (FF); shift: setup +231.6 ps, hold +1.9 ps (FF); every path through a lane pin passes (+60.4 ps setup, +1.9 ps hold at FF); east outputs +147.6 ps setup, +40.2 ps hold (FF); open | `make flat_timing` on top build 11 and lane build 6 (runs/flat_timing_1.rst, section 13) |
-| Flat timing, changed lane | closes | func: setup -32.1 ps (SS, 81 endpoints: the report inputs and lane ECO 11's own misses), hold +22.3 ps (SS), +0.9 ps (FF); shift: setup +233.0 ps, hold +0.9 ps (FF); every path through a lane pin passes (+61.0 ps setup, +0.9 ps hold at FF); open | `make flat_timing` with `flat_timing_eco`'s inputs on top build 11 and lane ECO 11 (runs/flat_timing_1.rst, section 14) |
+| Flat timing, changed lane | closes | func: setup -32.1 ps (SS, 33 endpoints; the ten listed are all report inputs), hold +22.3 ps (SS), +0.9 ps (FF); shift: setup +233.0 ps, hold +0.9 ps (FF); every path through a lane pin passes (+61.0 ps setup, +0.9 ps hold at FF); open | `make flat_timing` with `flat_timing_eco`'s inputs on top build 11 and lane ECO 13 (runs/flat_timing_1.rst, section 15) |
 | Scan | full scan, chains within one clock domain | five top chains (four with two lanes each, 11,409 to 11,417 flops; 165 flops on `ring_clk`) and the lane's two chains (2,532 and 2,533 flops), every chain flushed with 0 wrong bits | `make scan_flush_top` on the final netlists of top build 11 and lane build 6, `scripts/scan_flush.sh` on lane build 6 |
-| Accumulator loop reserve | 80 ps at SS | loops +322.0 ps worst on lane build 6, +173.6 ps after the change (lane ECO 11); the whole cone into the sum registers, forward selects included, +55.6 ps before the change and +22.9 ps after it | `make lane_eco_loops` (runs/lane_eco_4.rst, runs/lane_eco_5.rst) |
-| Late change, lane | ECO sign-off | lane ECO 11: 28 of 29 judged checks pass (frozen outline, pins and clock tree; LVS; equivalence with the patched netlist; DRC; routing; slew; clock-pin slew; IR; power; coverage; mutants); setup -17.5 ps at SS on 6 endpoints (frozen metric paths), hold +13.1 ps; not signed off | `signoff run signoff/sdm_lane_eco.toml` (runs/lane_eco_5.rst) |
+| Accumulator loop reserve | 80 ps at SS | loops +322.0 ps worst on lane build 6, +173.6 ps after the change (lane ECO 13); the whole cone into the sum registers, forward selects included, +55.6 ps before the change and +22.9 ps after it | `make lane_eco_loops` (runs/lane_eco_4.rst, runs/lane_eco_6.rst) |
+| Late change, lane | ECO sign-off | lane ECO 13: setup +22.9 ps (SS), hold +13.1 ps (FF); frozen outline, pins, pin order and clock tree; equivalence with the patched netlist; LVS, DRC, routing clean; clock-pin slew 46.5 ps (TT); port skew 27.5 ps; IR 0.414%; 70.35 mW; signed off | `signoff run -j 8 signoff/sdm_lane_eco.toml --record` at `a424ac0` (runs/lane_eco_6.rst) |
+| Late change, top | ECO sign-off | top build 11's layout on lane ECO 13: setup +9.9 ps (SS), hold +6.6 ps (FF); frozen netlist, placement, clock tree, pins, outline and every layer (25 items); levels; hand-off views rebuilt and equal; IR 1.786%; 580.6 mW; signed off | `signoff run -j 8 signoff/sdm_top_eco.toml --record` at `10e50a8` (runs/lane_eco_6.rst) |
 | Throughput | 96 LLRs per cycle | 96 | bench `workload` |
 | Symbol-to-LLR latency | at most 18 cycles, equal in every lane | 18 in each of the eight lanes | bench `workload` |
 | Lane size | about 22,000 cells | 34,214 synthesised (32,407 logic, 5,065 flip-flops) at `METRIC_WIDTH` 12; 39,054 placed after routing | `make lane_synth`, lane sign-off 5 |
@@ -85,8 +93,8 @@ typical-only views are estimates.
 | Channels between lanes | at most 12 um | 9.98 to 10.03 um | `make top_floorplan` |
 | Die aspect ratio | about 3:1 | 646 x 218 um, 2.97:1 | `scripts/check_floorplan.tcl` on the top floorplan of commit `72e086f` |
 | Mirrored pin alignment | within the channel limit | 0.000 um offset | `make top_floorplan` |
-| SLVT share | at most 35% | lane 13.4% of 39,054, top 16.2% of 37,769 standard cells in the final databases (taps and fill apart) | count on the final databases of lane build 6 and top build 11 |
-| Static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.414%; top 1.784% with each lane counted at its own run's 70.27 mW (580.0 mW in all); 2.198% together | lane sign-off 5, top sign-off 8, `make ir_split` |
+| SLVT share | at most 35% | lane 13.4% of 39,054, lane ECO 13 13.6% of 39,088, top 16.2% of 37,769 standard cells in the final databases (taps and fill apart) | count on the final databases of lane build 6, lane ECO 13 and top build 11 |
+| Static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.414%; top 1.784% with each lane counted at its own run's 70.27 mW (580.0 mW in all); 2.198% together; after the change 0.414%, 1.786% (580.6 mW) and 2.200% | lane sign-off 5, top sign-off 8, `make ir_split`; the ECO sign-offs and `make ir_split` on their reports |
 | Clock-pin slew at TT | 60 ps (sign-off, ASAP7) | lane 35.0 ps at most over 5,065 pins; top 44.0 ps | lane sign-off 5, top sign-off 8 |
 | Port-register skew | 50 ps about the mean | lane 29.2 ps; top 43.9 ps | lane sign-off 5, top sign-off 8 |
 | DRC, LVS, routing | clean | both levels: 0 router markers, DRC and LVS pass | lane sign-off 5, top sign-off 8 |
@@ -148,10 +156,7 @@ The test command is `make test`. CI calls it through `.ci/run`.
 ## Open items
 
 Flat timing and the netlist four-state run stand in `signoff/pending` with
-their figures. The late change's levels have no rows there yet; their
-misses are given below and in `runs/lane_eco_5.rst`. The top's
-`--release` run before the change was started and stopped to give the
-lane ECO route the cores, so it has no verdict; the lane's passes.
+their figures. OPEN_RELEASE_LINE
 
 - Flat timing on the report inputs. Top build 11 hangs the 37 report
   capture registers on a leaf of their own, fed from the column's tree net
@@ -180,40 +185,19 @@ lane ECO route the cores, so it has no verdict; the lane's passes.
   and, in the plain pass, the LLRs after the table switch
   (runs/four_state_netlist_3.rst; the same on top build 11's netlist,
   runs/top_route_10.rst, section 7).
-- The late change (ECO). Revision B of the interface specification, the
-  model and bench patch and the `pilots` and `saturate` runs are in place
-  and run in CI on both ECO levels (runs/eco_function_1.rst). The ECO stage
-  (`make lane_eco`) maps the changed cones onto the fences' spares and new
-  cells (59 spares used, 550 cells added, 466 removed: not metal-only),
-  repairs the change's timing with every cell and net outside its cone
-  held, so that the lane's port timing stays that of the views the top was
-  closed on, and routes every net again: clock nets and nets clear of the
-  fences on the frozen lane's own guides, with the strips between the
-  frozen abstract's box and the outline blocked. It then repairs slew,
-  capacitance and setup on the routed change's own extraction (clock tree
-  and port cones held) and routes every net again on its guides
-  (runs/lane_eco_5.rst, sections 3 to 5). Lane ECO 11 is its run on lane
-  build 6: 0 router markers, no wire in the top's strips, and a sign-off
-  that passes 28 of 29 judged checks and misses setup by 17.5 ps at SS on
-  six frozen metric paths (`table_word[3]` to `weight_multiple[75]`,
-  -56.9 ps in all) that the second route laid longer. Earlier runs and
-  what each taught are in runs/lane_eco_3.rst to runs/lane_eco_5.rst: the
-  fresh global route of lane ECO 4 lost lane build 6's slew repair and put
-  wires in the top's strips (the top on it read 23 markers against the
-  lanes), and its repair, free to touch the whole lane, swapped the symbol
-  inputs' hold buffers, so that the top on it read -18.3 ps of hold at FF
-  on 22 lane inputs. Lane ECO 12, a threshold-voltage swap round on lane
-  ECO 11 (three cells, +10.1 ps on the estimate), routed only the changed
-  nets and their neighbours; the router stopped on scan enable pins
-  without access points (DRT-1231) and its markers grew as more nets were
-  freed (1,610 in its third attempt), so it was stopped and has no
-  database. The route of every net on its guides is the one that has
-  converged (16 iterations on lane ECO 11), and is the next step for that
-  swap round. The top on lane ECO 11 (`signoff/sdm_top_eco.toml`) passes
-  28 checks, among them slack (+9.9 ps setup, +6.6 ps hold), `frozen` on
-  its netlist, placement, clock tree and every layer, routing, DRC, LVS and
-  `rebuilt` on the views in `handoff/sdm_top_eco`; `power`, `ir` and
-  `levels` could not read the lane's report, since that run began while
-  the lane's was going (runs/lane_eco_5.rst, section 6). The top's ECO
-  sign-off, flat timing closure with the changed lane and release 1.0
-  wait for a lane ECO that signs off.
+- The late change (ECO) is signed off at both levels; what stays open
+  around it: the change is not metal-only (59 spares used, 550 cells
+  added, 466 removed, then the repairs' cells and five threshold-voltage
+  swaps; every cell is listed with its reason in `runs/lane_eco_cells.txt`,
+  written by `make lane_eco_cells`), and the lane's
+  layout below the pins and outline is routed again, so only outline,
+  pins, pin order and clock tree are frozen at the lane (the top keeps every
+  layer). The ECO lane of record was made by the recipes of `make lane_eco`
+  run by hand, step by step (lane ECO 9's stage, lane ECO 11's repair and
+  route, lane ECO 13's swaps; runs/lane_eco_5.rst and runs/lane_eco_6.rst);
+  the make chain as committed, which runs the same scripts in that order,
+  has not been run end to end. The whole cone into slice 1's sum registers,
+  forward selects included, has 22.9 ps at SS after the change (55.6 ps
+  before), though each accumulator loop keeps its 80 ps reserve. The
+  earlier tries and what each taught are in runs/lane_eco_3.rst to
+  runs/lane_eco_6.rst.
