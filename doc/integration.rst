@@ -274,13 +274,15 @@ top's own nets. The lanes are timed by their Liberty views in the top's
 models.
 
 The views of the top on the changed lane (``make top_eco_handoff``, the
-top's own layout on lane ECO 11's views and GDS) are kept in
+top's own layout on lane ECO 13's views and GDS) are kept in
 ``handoff/sdm_top_eco/`` in the same way, and the top's ECO sign-off
 compares them with the ones just built. The LEF, the pin, clock and scan
 tables and the SDC files are the same for both, since the top's own layout,
 pins and constraints do not change (compared line by line, the header
-line apart). The Liberty views differ: the slow view in 54 lines, the
-block's area (61,439.7 against 61,367.6 um2) and arc values that
+line apart). The Liberty views differ (compared with ``diff``, header
+apart: 11 lines of the slow view, 26 of the typical and 9 of the fast, on
+lane ECO 13): the block's area (61,439.7 against 61,367.6 um2) and arc
+values that
 ``write_timing_model`` takes from paths whose timing the changed lane's
 views move.
 
@@ -309,30 +311,26 @@ leaves the following as estimates:
 11. Open items at hand-off
 ==========================
 
-The hand-off views come from top build 11, which top sign-off 8 signs off
-on lane build 6's views (``SIGNOFF PASS``). What remains open for the chip
-is listed in the table below.
+The hand-off views in ``handoff/sdm_top/`` come from top build 11, which
+top sign-off 8 signs off on lane build 6's views; those in
+``handoff/sdm_top_eco/`` (what ships with the late change) come from the
+same top layout on lane ECO 13's views and GDS, which the top's ECO
+sign-off signs off (``SIGNOFF PASS sdm_top_eco``, runs/lane_eco_6.rst).
+What remains open for the chip is listed in the table below.
 
 =================================  ======================  =====================
 Item                               Value                   Effect on the chip
 =================================  ======================  =====================
-Report inputs, flat timing at SS   -32.4 ps, 34 endpoints  flat timing counts
-                                                           the 650 ps budget
-                                                           from the mean of
+Report inputs, flat timing at SS   -32.1 ps, 33 endpoints  flat timing counts
+                                   (lane ECO 13; -32.4 ps  the 650 ps budget
+                                   on lane build 6)        from the mean of
                                                            every register,
                                                            lanes included,
-                                                           46.6 ps after the
+                                                           46.9 ps after the
                                                            top's own mean
 Report inputs, sign-off margins    +9.9 ps setup (SS),     little room for the
                                    +6.6 ps hold (FF)       decoder's timing
                                                            beyond the budget
-Late change                        lane ECO 11: setup      the views in
-                                   -17.5 ps at SS inside   handoff/sdm_top/ are
-                                   the lane; not signed    of the frozen lane;
-                                   off                     those in
-                                                           handoff/sdm_top_eco/
-                                                           are of lane ECO 11,
-                                                           not signed off
 =================================  ======================  =====================
 
 12. Integrator's tasks
