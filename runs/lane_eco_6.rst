@@ -170,3 +170,56 @@ and 44 resized by the change's timing repair), the 18 cells of the repair
 on the routed extraction (masters read from the final netlist) and the 5
 swaps, 1,205 lines in all. It stops on a swap whose master in the netlist
 is not the listed one (tried with ``_35135_`` listed as ``INVx3``).
+
+7. The top on lane ECO 13
+=========================
+
+The top's final database put on lane ECO 13's LEF with its GDS merged (the
+recipes of ``make top_eco`` by hand), and its hand-off views (``make
+top_handoff top_handoff_copy`` with the ECO top's build folder, copied
+into ``handoff/sdm_top_eco``: the slow and typical Liberty views changed
+against those of lane ECO 11, the rest not). ``signoff run -j 8
+signoff/sdm_top_eco.toml --record`` at commit ``10e50a8``, started after
+the lane's run had ended (00:29 to 01:06):
+
+.. code-block:: text
+
+   PASS  rebuilt      9 of 9 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  frozen       25 of 25 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        5 of 5 items passed
+   SIGNOFF PASS sdm_top_eco: 31 passed; not applicable: antenna, faults, record
+
+Figures from its report:
+
+.. code-block:: text
+
+   setup/func/SS   +9.9 ps  rpt_valid -> u_report_buffer/input_report[13]
+   hold/func/FF    +6.6 ps  rpt_corrected[9] -> u_report_buffer/input_report[25]
+   clocks  slew/func/TT 44.0 ps, port_skew/func/FF/clk 43.9 ps (at most 50)
+   electrical  slew/func/SS worst 309.9 ps (at most 320), 0 pins over
+   ir  1.786% VDD, 1.563% VSS (at most 2.5%)
+   power  580.6 mW (TT, workload seed 1)
+   frozen  netlist, ports, placement, clock tree, base layers, pins, pin order,
+           outline, M1-M9 and V1-V8: 0 changes
+   levels  build/signoff/sdm_lane_eco/report.json says PASS
+   goals  die area 140,650 um2 (at most 142,100), aspect ratio 2.97
+
+The figures went into ``runs/signoff.csv`` (commit ``5e5b234``).
+
+Own checks on the final databases of both ECO levels:
+
+- ``make ir_split`` on the two ECO reports: lane 0.414%, top 1.786%,
+  together 2.200% (at most 3%): ``IR_SPLIT PASS``.
+- ``make scan_flush_top`` with the ECO top's netlist and chain list and
+  lane ECO 13's netlist (with lane build 6's chain list: the changed lane
+  has the same 5,065 registers, which the equivalence check matched one
+  to one): five chains, 0 wrong bits
+  (11,417, 11,411, 11,411, 11,409 and 165 flops).
+- SLVT share: top 6,126 of 37,769 standard cells (16.2%), lane ECO 13
+  13.6% (section 3).
+- Flat timing: ``runs/flat_timing_1.rst``, section 15.

@@ -870,6 +870,24 @@ each run that decided something.
      - .
      - .
      - flat_timing_1, section 15; 33 failing, the ten listed all report inputs; lane-pin paths +61.0 ps setup
+   * - top
+     - top on lane ECO 13 (sdm_top_eco) sign-off
+     - +9.9 ps
+     - .
+     - +6.6 ps
+     - .
+     - pass
+     - 140,650 um2
+     - lane_eco_6, section 7; SIGNOFF PASS sdm_top_eco, 31 passed; recorded
+   * - lane
+     - release run of lane ECO 13 (signoff run --release)
+     - +22.9 ps
+     - .
+     - +13.1 ps
+     - .
+     - pass
+     - 13,713 um2
+     - SIGNOFF PASS sdm_lane_eco, 30 passed (own output folder, commit 10e50a8)
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the
