@@ -223,3 +223,22 @@ Own checks on the final databases of both ECO levels:
 - SLVT share: top 6,126 of 37,769 standard cells (16.2%), lane ECO 13
   13.6% (section 3).
 - Flat timing: ``runs/flat_timing_1.rst``, section 15.
+
+8. Release runs
+===============
+
+Each in an output folder of its own (``--out``), so that the recorded
+runs' reports stay in ``build/signoff``:
+
+.. code-block:: text
+
+   signoff run -j 4 --release --out ... signoff/sdm_lane_eco.toml   commit 10e50a8, 00:29 to 00:51
+   SIGNOFF PASS sdm_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff run -j 6 --release --out ... signoff/sdm_top.toml        commit 45a34e6, 00:53 to 01:42
+   SIGNOFF PASS sdm_top: 31 passed; not applicable: frozen, antenna, faults
+   signoff run -j 8 --release --out ... signoff/sdm_top_eco.toml    commit 5e5b234, 01:12 to 01:50
+   SIGNOFF PASS sdm_top_eco: 32 passed; not applicable: antenna, faults
+
+The lane's own ``--release`` run before the change passed at commit
+``c47071f`` (29 passed). The record check passes in each: the figures lie
+within 2% of ``runs/signoff.csv``.

@@ -888,6 +888,24 @@ each run that decided something.
      - pass
      - 13,713 um2
      - SIGNOFF PASS sdm_lane_eco, 30 passed (own output folder, commit 10e50a8)
+   * - top
+     - release run of top build 11 (sdm_top, signoff run --release)
+     - +9.9 ps
+     - .
+     - +6.6 ps
+     - .
+     - pass
+     - 140,650 um2
+     - SIGNOFF PASS sdm_top, 31 passed (own output folder, commit 45a34e6)
+   * - top
+     - release run of the top on lane ECO 13 (sdm_top_eco, signoff run --release)
+     - +9.9 ps
+     - .
+     - +6.6 ps
+     - .
+     - pass
+     - 140,650 um2
+     - SIGNOFF PASS sdm_top_eco, 32 passed (own output folder, commit 5e5b234)
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the

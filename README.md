@@ -27,7 +27,19 @@ levels of the late change are signed off: `sdm_lane`, `sdm_top`,
 `sdm_lane_eco` and `sdm_top_eco` each end in `SIGNOFF PASS` with their
 figures recorded in `runs/signoff.csv`. Flat timing misses setup on the
 report inputs, and `make signoff` has not been run from a clean checkout
-(open items below).** RELEASE_LINE
+(open items below).**
+
+**Release 1.0** is the commit tagged `release-1.0`; what ships is
+`sdm_top_eco` (top build 11's layout with lane ECO 13 in its eight
+places) with the views in `handoff/sdm_top_eco`, and its RTL is the
+frozen RTL with `eco/late_change.patch` applied (revision B of the
+interface specification). `signoff run --release` ends in `SIGNOFF PASS`
+on `sdm_lane_eco` (30 passed, commit `10e50a8`) and on `sdm_top_eco`
+(32 passed, commit `5e5b234`), and on `sdm_lane` and `sdm_top` before
+the change (29 passed at `c47071f`, 31 passed at `45a34e6`), each in an
+output folder of its own (runs/lane_eco_6.rst, section 8). The commits between those runs and the release change records,
+the README and the notes, no design input. `doc/release_notes.rst` gives
+the release on one page.
 
 Before the change: `signoff run signoff/sdm_lane.toml --record` ends in
 `SIGNOFF PASS` on lane build 6 (lane sign-off 5, commit `62400e7`, record
@@ -35,8 +47,8 @@ Before the change: `signoff run signoff/sdm_lane.toml --record` ends in
 at commit `c47071f` in an output folder of its own). `signoff run
 signoff/sdm_top.toml --record` ends in `SIGNOFF PASS` on top build 11 with
 that lane's views (top sign-off 8, commit `27a592c`, record
-`runs/top_route_10.rst`). TOP_RELEASE_LINE The report inputs pass with
-their capture registers on a leaf of their own (setup +9.9 ps at SS, hold
+`runs/top_route_10.rst`); its `--release` run passes too (31 passed,
+commit `45a34e6`). The report inputs pass with their capture registers on a leaf of their own (setup +9.9 ps at SS, hold
 +6.6 ps at FF).
 
 The late change: lane ECO 13 (`runs/lane_eco_6.rst`) is lane build 6 with
@@ -52,7 +64,8 @@ change, 322.0 ps before). The top on it, its own layout kept on every
 layer (`signoff run -j 8 signoff/sdm_top_eco.toml --record`, commit
 `10e50a8`), ends in `SIGNOFF PASS sdm_top_eco`, 31 passed, with `levels`,
 `frozen` (25 items) and `rebuilt` (the hand-off views in
-`handoff/sdm_top_eco`) among them. ECO_RELEASE_LINE
+`handoff/sdm_top_eco`) among them. Both ECO levels pass their `--release` runs
+(release 1.0 above).
 
 **RTL freeze.** The RTL is frozen at commit `270711f` (the files under
 `rtl/` as they stand there). Any later change to them needs a reason from a
@@ -119,7 +132,7 @@ setting, and the die grows with the lane from the plan's 525 x 175 um.
 | `flow/` | Tcl flow library (`lib/`) and each level's setup, floorplan, pins, power grid, clock, repair and ECO scripts, driven by make |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `scripts/` | The project's own checks (floorplan targets, four-state runs, scan flush, flat timing, IR split) |
-| `doc/` | Plan, interface specification, design review, integration notes |
+| `doc/` | Plan, interface specification, design review, integration notes, release notes |
 | `runs/` | Run table and run records |
 
 ## Tools
@@ -146,7 +159,8 @@ Icarus Verilog and KLayout.
 | `make flat_timing` | Both levels' final netlists and SPEF timed flat, setup and hold at SS and hold at FF in both modes |
 | `make ir_split` | The two levels' worst static drops against the 3% total |
 | `make eco_src`, `make eco_frozen_tests` | The patched copy of RTL, model and bench in `build/eco/src`, and the late change's new runs on the frozen RTL, which must fail |
-| `make lane_eco lane_eco_views` | The late change on the lane's final database (spares in the fences, new cells, the change's timing repair held to its cone, every net routed again with the edge strips kept clear), a repair on the routed change's own extraction with the port cones held, its GDS, netlist, SPEF, loop report and views |
+| `make lane_eco lane_eco_views` | The late change on the lane's final database (spares in the fences, new cells, the change's timing repair held to its cone, every net routed again with the edge strips kept clear), a repair on the routed change's own extraction with the port cones held and every net routed again, threshold-voltage swaps on the routed change with every wire kept, its GDS, netlist, SPEF, loop report and views |
+| `make lane_eco_cells` | Every cell that the change adds, removes, moves or resizes, with its reason, in `runs/lane_eco_cells.txt` |
 | `make top_eco`, `make top_eco_handoff`, `make flat_timing_eco` | The top's own layout put on the changed lane's LEF with its GDS merged, the hand-off views of that top (copied into `handoff/sdm_top_eco`), and flat timing with the changed lane in all eight places |
 | `make top_handoff top_handoff_copy` | The top's hand-off views (LEF, Liberty at SS, TT and FF, stand-alone SDC per mode, netlists, SPEF, GDS) and the copy of the small ones into `handoff/sdm_top` |
 | `make cell_breakdown` | Cell counts and area of a final database by class |
@@ -156,7 +170,7 @@ The test command is `make test`. CI calls it through `.ci/run`.
 ## Open items
 
 Flat timing and the netlist four-state run stand in `signoff/pending` with
-their figures. OPEN_RELEASE_LINE
+their figures.
 
 - Flat timing on the report inputs. Top build 11 hangs the 37 report
   capture registers on a leaf of their own, fed from the column's tree net
@@ -165,7 +179,8 @@ their figures. OPEN_RELEASE_LINE
   pins (`make top_report_round`, runs/top_route_10.rst); top sign-off 8
   passes them by 9.9 ps of setup and 6.6 ps of hold. Flat timing counts
   their input delay from the mean clock arrival of all 45,712 registers,
-  46.6 ps later at SS than the top's own, and misses setup by 32.4 ps. The
+  46.6 ps later at SS than the top's own, and misses setup by 32.4 ps
+  (32.1 ps with lane ECO 13 in the eight places). The
   capture clock cannot move that much later at SS without losing the hold
   at FF and the 50 ps port-register bound (43.9 ps now).
 - `make signoff` from a clean checkout has not been run on this flow. The
