@@ -679,3 +679,10 @@ from outside, not only in outline and pins:
   converge or stopped, records Lane ECO 1 and 3); nets that the change left, away from
   the fences, keep the frozen lane's global-route guides, so that they keep
   their lengths and the frozen lane's slew repair.
+* Last fixes without a route. The second whole route moved frozen nets'
+  wires again (setup -17.5 ps at SS on slice 1's metric paths after a
+  repair that predicted +15.4 ps), and a route of the repaired nets alone
+  stopped on scan enable pins without access points. The last round is
+  therefore threshold-voltage swaps alone, made on the routed database
+  with every wire kept: the kit's variants of a cell differ only in their
+  implant layers (record Lane ECO 6).
