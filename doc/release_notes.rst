@@ -2,7 +2,7 @@
 Okanagan-SDM release 1.0
 =========================
 
-Release 1.0 is the commit of this repository tagged ``release-1.0``. What ships is
+Release 1.0 is commit ``2558286`` of this repository, tagged ``release-1.0``. What ships is
 ``sdm_top_eco``: top build 11's layout, unchanged on every layer, with lane
 ECO 13 (lane build 6 with the late change) in its eight places.
 
@@ -22,7 +22,10 @@ Level              Run                               Commit      Verdict
 ``sdm_top``        ``signoff run --record``          ``27a592c`` ``SIGNOFF PASS`` (top sign-off 8)
 =================  ================================  ==========  =======================================
 
-Each ``--release`` run wrote to an output folder of its own; the
+At the release commit itself both ECO levels passed their ``--release``
+runs again (``sdm_lane_eco`` 30 passed, ``sdm_top_eco`` 32 passed), and CI
+on a clean clone of it passed (11 of 11). Each ``--release`` run wrote to
+an output folder of its own; the
 ``--record`` runs' figures stand in ``runs/signoff.csv``. The commits
 between ``10e50a8`` and the release commit change records, the run table,
 the README, these notes, the integration notes, the ECO cell list and its

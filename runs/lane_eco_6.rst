@@ -242,3 +242,16 @@ runs' reports stay in ``build/signoff``:
 The lane's own ``--release`` run before the change passed at commit
 ``c47071f`` (29 passed). The record check passes in each: the figures lie
 within 2% of ``runs/signoff.csv``.
+
+At the release commit ``2558286`` (tagged ``release-1.0``), again each in
+an output folder of its own, beside CI on a clean clone of that commit:
+
+.. code-block:: text
+
+   signoff run -j 4 --release --out ... signoff/sdm_lane_eco.toml   01:54 to 02:15
+   SIGNOFF PASS sdm_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff run -j 6 --release --out ... signoff/sdm_top_eco.toml    01:55 to 02:42
+   SIGNOFF PASS sdm_top_eco: 32 passed; not applicable: antenna, faults
+
+CI (``.ci/run`` on a clean clone of ``2558286`` with an empty HOME): 11
+passed, 0 failed, 46 minutes.

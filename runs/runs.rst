@@ -906,6 +906,24 @@ each run that decided something.
      - pass
      - 140,650 um2
      - SIGNOFF PASS sdm_top_eco, 32 passed (own output folder, commit 5e5b234)
+   * - lane
+     - release run of lane ECO 13 at the release commit
+     - +22.9 ps
+     - .
+     - +13.1 ps
+     - .
+     - pass
+     - 13,713 um2
+     - SIGNOFF PASS sdm_lane_eco, 30 passed (commit 2558286)
+   * - top
+     - release run of the top on lane ECO 13 at the release commit
+     - +9.9 ps
+     - .
+     - +6.6 ps
+     - .
+     - pass
+     - 140,650 um2
+     - SIGNOFF PASS sdm_top_eco, 32 passed (commit 2558286)
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the

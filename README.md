@@ -29,7 +29,7 @@ figures recorded in `runs/signoff.csv`. Flat timing misses setup on the
 report inputs, and `make signoff` has not been run from a clean checkout
 (open items below).**
 
-**Release 1.0** is the commit tagged `release-1.0`; what ships is
+**Release 1.0** is commit `2558286`, tagged `release-1.0`; what ships is
 `sdm_top_eco` (top build 11's layout with lane ECO 13 in its eight
 places) with the views in `handoff/sdm_top_eco`, and its RTL is the
 frozen RTL with `eco/late_change.patch` applied (revision B of the
@@ -37,8 +37,11 @@ interface specification). `signoff run --release` ends in `SIGNOFF PASS`
 on `sdm_lane_eco` (30 passed, commit `10e50a8`) and on `sdm_top_eco`
 (32 passed, commit `5e5b234`), and on `sdm_lane` and `sdm_top` before
 the change (29 passed at `c47071f`, 31 passed at `45a34e6`), each in an
-output folder of its own (runs/lane_eco_6.rst, section 8). The commits between those runs and the release change records,
-the README and the notes, no design input. `doc/release_notes.rst` gives
+output folder of its own (runs/lane_eco_6.rst, section 8). The commits
+between those runs and the release change only records, the README and
+the notes. At the release commit itself both ECO levels pass their
+`--release` runs again (30 and 32 passed), and CI on a clean clone of it
+passes (11 of 11, 46 min). `doc/release_notes.rst` gives
 the release on one page.
 
 Before the change: `signoff run signoff/sdm_lane.toml --record` ends in
