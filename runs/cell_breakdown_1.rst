@@ -163,3 +163,30 @@ The lane's clock tree holds 25 split leaf buffers and the two delay buffers
 of slice 1's rank 8 gate. Its hold buffers are 3,177 ``hold*`` and
 ``hold_mend*`` buffers and 340 HB4 delay cells. The top keeps the shape of
 section 3: hold buffers and repeaters make up 36% of its cells.
+
+7. The late change's levels
+===========================
+
+``make cell_breakdown`` with ``LANE_RESULTS`` and ``TOP_RESULTS`` set to
+the final databases of lane ECO 13 and of the top on it
+(``runs/lane_eco_6.rst``):
+
+======================================  ============  ============
+Class                                   Lane ECO 13   Top on ECO 13
+======================================  ============  ============
+Logic                                   27,364        18,272
+Flip-flops, scan                        5,065         5,293
+Clock gates                             72            18
+Clock tree buffers and inverters        1,105         967
+Hold buffers and delay cells            3,519         7,593
+Repeaters and resizer buffers           1,198         5,566
+Spare gates and their ties              213           0
+Tie cells                               552           60
+Standard cells                          39,088        37,769
+======================================  ============  ============
+
+Against lane build 6, logic grows by 93 cells (27,271 to 27,364) and the
+spare class falls by 59 (272 to 213): the 59 spares that the change uses
+keep their names and so stay in that class, and their 59 tie cells are
+removed (``runs/lane_eco_cells.txt`` gives each cell). The top's own cells are those of top build 11, whose layout
+the ECO top keeps.
