@@ -924,6 +924,15 @@ each run that decided something.
      - pass
      - 140,650 um2
      - SIGNOFF PASS sdm_top_eco, 32 passed (commit 2558286)
+   * - lane
+     - clean make signoff probe (build_lane from synthesis), stopped
+     - +6.2 ps (first route, flow)
+     - .
+     - -2.3 ps (flow)
+     - .
+     - 0 after first route; 77 in round 1 when stopped
+     - .
+     - clean_signoff_1; stopped at 05:00 for the landing
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the

@@ -195,7 +195,11 @@ their figures.
   LEF, then a fourth round and two report-input rounds (runs/top_route_9.rst,
   runs/top_route_10.rst).
   A clean rebuild runs the current scripts from synthesis and will not
-  repeat their figures exactly.
+  repeat their figures exactly. A probe of `make signoff` from an empty
+  build folder (runs/clean_signoff_1.rst) ran the lane from synthesis
+  through its first route (0 markers after 18 iterations) into its first
+  repair round's route, and was stopped there after 2 h 14 min; no level
+  was built to the end and nothing was signed off by it.
 - Design review R2: the netlist four-state run catches the lanes' pilot
   count gates and the estimator's gate, and the report buffer's gate only
   in a second pass that holds one estimator flip-flop without reset at 0
