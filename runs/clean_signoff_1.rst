@@ -16,7 +16,7 @@ How far it got (times from the stage logs):
    synthesis, floorplan, placement   02:46 to 02:53
    clock tree                        02:55
    global route                      03:01
-   detailed route                    03:01 to 04:12 (1 h 9 min, 6 threads):
+   detailed route                    03:01 to 04:12 (1 h 9 min, NUM_CORES 8):
                                      2,995 / 485 / 171 / 76 / 34 ... 29 markers after
                                      iterations 2 to 11, 1 after 17, 0 after 18
    routed extraction                 worst setup +6.2 ps, hold -2.3 ps (flow's own report)
