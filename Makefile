@@ -24,6 +24,14 @@ ECO_SCRIPTS  = flow/lib/eco.tcl flow/lib/eco_extract.tcl flow/lib/eco_repair.tcl
 
 .DEFAULT_GOAL := lane_place
 
+# make compares dates, and a checkout laid anew dates every file afresh.
+# scripts/restamp.py gives each tracked file back the date it had when its
+# present content was first seen in this build folder, so a kept build
+# folder reruns only the stages whose inputs' content changed.
+ifeq ($(MAKELEVEL),0)
+$(info $(shell python3 scripts/restamp.py build/restamp.tsv .))
+endif
+
 # A stage whose checks fail must not leave its database looking finished.
 .DELETE_ON_ERROR:
 

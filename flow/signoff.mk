@@ -3,14 +3,20 @@
 # ---------------------------------------------------------------------------
 
 SIGNOFF_DIR   ?= build/signoff
-SIGNOFF_CORES ?= 8
+# Threads for the whole target: 14 of this machine's 15 cores. Steps joined
+# by '+' run side by side and share them equally, so every step's thread
+# count is fixed and its run repeats.
+SIGNOFF_CORES ?= 14
 SIGNOFF       ?= signoff
 OPENROAD      ?= openroad
 
 # Builds first, then the sign-off command on each level, then the project's
-# own scripts. Each step runs even after one has failed.
-SIGNOFF_STEPS ?= build_lane build_lane_eco build_top build_top_eco signoff_lane signoff_lane_eco \
-                 signoff_top signoff_top_eco four_state four_state_fault \
+# own scripts. Each step runs even after one has failed. Steps joined by '+'
+# run side by side: the changed lane and the top both start from the lane,
+# and the top's late change needs both. The top's ECO run reads the changed
+# lane's run, so the lane's ECO run ends before it starts.
+SIGNOFF_STEPS ?= build_lane build_lane_eco+build_top build_top_eco+signoff_lane \
+                 signoff_lane_eco+signoff_top signoff_top_eco four_state four_state_fault \
                  four_state_netlist four_state_netlist_fault \
                  scan_flush_lane scan_flush_lane_broken scan_flush_top scan_flush_top_broken \
                  flat_timing flat_timing_eco floorplan ir_split ir_split_fault
@@ -27,20 +33,29 @@ signoff:
 	@mkdir -p $(SIGNOFF_DIR)/logs
 	@rm -f $(SIGNOFF_DIR)/summary.txt
 	@start=$$(date +%s); \
-	for step in $(SIGNOFF_STEPS); do \
-	  begin=$$(date +%s); \
-	  printf '%-24s ...\n' "$$step"; \
-	  if $(MAKE) --no-print-directory so_$$step >$(SIGNOFF_DIR)/logs/$$step.log 2>&1; then \
-	    verdict=PASS; \
-	  else \
-	    verdict=FAIL; \
-	    tail -n 25 $(SIGNOFF_DIR)/logs/$$step.log | sed 's/^/    /'; \
-	  fi; \
-	  seconds=$$(( $$(date +%s) - begin )); \
-	  printf '%-5s %-24s %6d s  %s\n' $$verdict $$step $$seconds $(SIGNOFF_DIR)/logs/$$step.log \
-	    | tee -a $(SIGNOFF_DIR)/summary.txt; \
+	for group in $(SIGNOFF_STEPS); do \
+	  steps=$$(echo $$group | tr '+' ' '); \
+	  cores=$$(( $(SIGNOFF_CORES) / $$(echo $$steps | wc -w) )); \
+	  for step in $$steps; do \
+	    printf '%-24s ... %d threads\n' "$$step" $$cores; \
+	    rm -f $(SIGNOFF_DIR)/logs/$$step.verdict; \
+	    ( begin=$$(date +%s); \
+	      if $(MAKE) --no-print-directory so_$$step SIGNOFF_CORES=$$cores \
+	           >$(SIGNOFF_DIR)/logs/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	      printf '%-5s %-24s %6d s  %s\n' $$verdict $$step $$(( $$(date +%s) - begin )) \
+	        $(SIGNOFF_DIR)/logs/$$step.log >$(SIGNOFF_DIR)/logs/$$step.verdict ) & \
+	  done; \
+	  wait; \
+	  for step in $$steps; do \
+	    test -s $(SIGNOFF_DIR)/logs/$$step.verdict || \
+	      printf 'FAIL  %-24s no verdict written\n' $$step >$(SIGNOFF_DIR)/logs/$$step.verdict; \
+	    if ! grep -q '^PASS' $(SIGNOFF_DIR)/logs/$$step.verdict; then \
+	      tail -n 25 $(SIGNOFF_DIR)/logs/$$step.log | sed 's/^/    /'; \
+	    fi; \
+	    tee -a $(SIGNOFF_DIR)/summary.txt <$(SIGNOFF_DIR)/logs/$$step.verdict; \
+	  done; \
 	done; \
-	failed=$$(grep -c '^FAIL' $(SIGNOFF_DIR)/summary.txt || true); \
+	failed=$$(grep -vc '^PASS' $(SIGNOFF_DIR)/summary.txt || true); \
 	echo "make signoff took $$(( $$(date +%s) - start )) s, $$failed steps failed"; \
 	test $$failed -eq 0
 
