@@ -4,19 +4,22 @@
 
 SIGNOFF_DIR   ?= build/signoff
 # Threads for the whole target: 14 of this machine's 15 cores. Steps joined
-# by '+' run side by side and share them equally, so every step's thread
-# count is fixed and its run repeats.
+# by '+' run side by side and share them equally, unless a step names its
+# own count (STEP:THREADS), so every step's thread count is fixed and its
+# run repeats.
 SIGNOFF_CORES ?= 14
 SIGNOFF       ?= signoff
 OPENROAD      ?= openroad
 
 # Builds first, then the sign-off command on each level, then the project's
 # own scripts. Each step runs even after one has failed. Steps joined by '+'
-# run side by side: the changed lane and the top both start from the lane,
-# and the top's late change needs both. The top's ECO run reads the changed
-# lane's run, so the lane's ECO run ends before it starts.
-SIGNOFF_STEPS ?= build_lane build_lane_eco+build_top build_top_eco+signoff_lane \
-                 signoff_lane_eco+signoff_top signoff_top_eco four_state four_state_fault \
+# run side by side: the lane's sign-off, the changed lane and the top all
+# start from the lane (the top's rounds route longest, so it gets most
+# threads), and the top's late change needs both builds, beside the
+# changed lane's and the top's sign-off. The top's ECO run
+# reads the changed lane's run, so the lane's ECO run ends before it starts.
+SIGNOFF_STEPS ?= build_lane signoff_lane:3+build_lane_eco:4+build_top:7 \
+                 build_top_eco:4+signoff_lane_eco:4+signoff_top:6 signoff_top_eco four_state four_state_fault \
                  four_state_netlist four_state_netlist_fault \
                  scan_flush_lane scan_flush_lane_broken scan_flush_top scan_flush_top_broken \
                  flat_timing flat_timing_eco floorplan ir_split ir_split_fault
@@ -34,9 +37,12 @@ signoff:
 	@rm -f $(SIGNOFF_DIR)/summary.txt
 	@start=$$(date +%s); \
 	for group in $(SIGNOFF_STEPS); do \
-	  steps=$$(echo $$group | tr '+' ' '); \
-	  cores=$$(( $(SIGNOFF_CORES) / $$(echo $$steps | wc -w) )); \
-	  for step in $$steps; do \
+	  parts=$$(echo $$group | tr '+' ' '); \
+	  steps=$$(for part in $$parts; do echo $${part%%:*}; done); \
+	  share=$$(( $(SIGNOFF_CORES) / $$(echo $$parts | wc -w) )); \
+	  for part in $$parts; do \
+	    step=$${part%%:*}; cores=$$share; \
+	    case $$part in *:*) cores=$${part##*:};; esac; \
 	    printf '%-24s ... %d threads\n' "$$step" $$cores; \
 	    rm -f $(SIGNOFF_DIR)/logs/$$step.verdict; \
 	    ( begin=$$(date +%s); \

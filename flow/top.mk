@@ -87,10 +87,29 @@ $(TOP_RESULTS)/5_2_route_unrepaired.odb: $(TOP_RESULTS)/4_cts.odb flow/top/route
 	$(TOP_ORFS) do-5_1_grt do-5_2_route
 	mv $(TOP_RESULTS)/5_2_route.odb $@
 
+# After the rounds, the report inputs' two rounds (flow/top/report_inputs.tcl,
+# runs/top_route_10.rst): the first gives the 37 capture registers their
+# own leaf behind three delay cells and mends the legs on the placement
+# estimate; the second, on the first's routed wires, mends the legs again
+# (REPORT_ADJUST=1, nothing bypassed). Each round is skipped where its
+# extraction reads clean.
+TOP_REPORT_ROUNDS_FIRST = $(shell echo $$(( $(ECO_ROUNDS) + 1 )))
+TOP_REPORT_VARS = ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/top/report_inputs.tcl \
+  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5
+TOP_ADJUST_VARS = $(TOP_REPORT_VARS) REPORT_ADJUST=1 REPORT_HOLD_TARGET=10
+
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route_unrepaired.odb flow/top/eco.tcl $(ECO_SCRIPTS) \
-  flow/top/fill.tcl flow/top/check.tcl
+  flow/top/report_inputs.tcl flow/top/fill.tcl flow/top/check.tcl
 	flow/lib/eco_rounds.sh "$(TOP_ORFS) run" $(CURDIR)/flow/top/eco.tcl $(TOP_RESULTS) \
 	  $(TOP_BUILD)/logs/asap7/sdm_top/base $(TOP_BUILD)/reports/asap7/sdm_top/base $(ECO_ROUNDS)
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_rounds.odb
+	flow/lib/eco_rounds.sh "$(TOP_ORFS) $(TOP_REPORT_VARS) run" $(CURDIR)/flow/top/eco.tcl $(TOP_RESULTS) \
+	  $(TOP_BUILD)/logs/asap7/sdm_top/base $(TOP_BUILD)/reports/asap7/sdm_top/base 1 \
+	  5_2_route_rounds.odb $(TOP_REPORT_ROUNDS_FIRST)
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_report.odb
+	flow/lib/eco_rounds.sh "$(TOP_ORFS) $(TOP_ADJUST_VARS) run" $(CURDIR)/flow/top/eco.tcl $(TOP_RESULTS) \
+	  $(TOP_BUILD)/logs/asap7/sdm_top/base $(TOP_BUILD)/reports/asap7/sdm_top/base 1 \
+	  5_2_route_report.odb $(shell echo $$(( $(ECO_ROUNDS) + 2 )))
 	$(TOP_ORFS) do-5_3_fillcell
 	$(call TOP_RUN,fill,5_3_fillcell_connect)
 	$(TOP_ORFS) do-5_route do-5_route.sdc
@@ -109,7 +128,8 @@ $(TOP_BUILD)/sdm_top_routed.png: $(TOP_RESULTS)/6_final.gds flow/top/picture.tcl
 	$(call TOP_RUN,picture,6_picture) PICTURE_STAGE=6_final
 
 # A round on the report inputs alone (flow/top/report_inputs.tcl), from the
-# top of record's last routed round, then fill, final database, GDS and
+# top of record's last routed round, as top builds 10 and 11 were made
+# (four delay cells at the tap, then one bypassed), then fill, final database, GDS and
 # picture (runs/top_route_10.rst). The round's own repair keeps margins
 # under the report inputs' targets, so that it leaves their legs alone.
 # The stage checks (TOP_CHECK) are left out: they read the global route's
@@ -120,7 +140,8 @@ $(TOP_BUILD)/sdm_top_routed.png: $(TOP_RESULTS)/6_final.gds flow/top/picture.tcl
 TOP_REPORT_ROUND_FROM ?= 5_2_eco_round4.odb
 TOP_REPORT_ROUND      ?= 5
 TOP_REPORT_ROUND_VARS  = ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/top/report_inputs.tcl \
-  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 $(TOP_REPORT_EXTRA)
+  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 REPORT_CAPTURE_DELAY=BUFx2_ASAP7_75t_R:4 \
+  REPORT_CAPTURE_DELAY_AT=tap $(TOP_REPORT_EXTRA)
 
 .PHONY: top_report_round
 top_report_round:

@@ -120,7 +120,7 @@ export ECO_LEAF_REACH       = 8
 
 # The report inputs' round (flow/top/report_inputs.tcl, make
 # top_report_round). The capture leaf hangs from the column's tree net
-# ahead of the report branch's own delay cells, through four RVT BUFx2: a
+# ahead of the report branch's own delay cells, through RVT BUFx2 delay cells: a
 # path whose slow-to-fast ratio (about 2.3 a cell) is above that of the
 # input delay's reference, so that the capture clock moves 28 to 33 ps
 # earlier at FF but only 27 to 33 ps at SS (derated), which keeps the
@@ -131,8 +131,17 @@ export ECO_LEAF_REACH       = 8
 # Targets are the flow's reading; sign-off read the report inputs 8.5 ps
 # worse in setup and 5.5 ps worse in hold on top build 9, because each
 # corner's run picks its own reference register.
-export REPORT_CAPTURE_PARENT = clkbuf_1_1_0_clock_column_3
-export REPORT_CAPTURE_DELAY  = BUFx2_ASAP7_75t_R:4
+# Top build 10 placed four delay cells and top build 11 bypassed the first
+# of them, so the top of record's leaf hangs behind three; make top_final
+# places three at once. The tap is found on the registers' clock path (on
+# top builds 9 and 11 that reads clkbuf_1_1_0_clock_column_3).
+export REPORT_CAPTURE_PARENT = auto
+export REPORT_CAPTURE_DELAY  = BUFx2_ASAP7_75t_R:3
+# Top build 10 placed them at the tap, where the last one drove the long
+# wire to the leaf and the routed capture clock came about 84 ps (SS)
+# later than the estimate the legs were mended on; make top_final puts
+# them at the leaf, so that the tap's BUFx12f drives that wire.
+export REPORT_CAPTURE_DELAY_AT = leaf
 export REPORT_CAPTURE_CELL   = BUFx12f_ASAP7_75t_L
 export REPORT_HOLD_TARGET    = 14
 export REPORT_SETUP_TARGET   = 14

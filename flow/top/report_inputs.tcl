@@ -158,14 +158,88 @@ utl::report "Report inputs: [llength $report_hold_buffers] hold buffers removed 
 # 2. Capture leaf
 # ============================================================================
 
-set parent_inst [$block findInst $::env(REPORT_CAPTURE_PARENT)]
+# REPORT_CAPTURE_PARENT names the tap, or is "auto": then it is the lowest
+# buffer of a column's tree (clkbuf_*_clock_column_*, made by the clock
+# tree step under flow/top/clock.tcl's column net) on the clock path of the
+# first capture register, that is the tree buffer ahead of the report
+# branch's own delay cells. Every capture register must share it.
+proc report_column_buffer { register } {
+  set net [[[sta::sta_to_db_inst $register] findITerm CLK] getNet]
+  for { set level 0 } { $level < 40 } { incr level } {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "NULL" } {
+      return NULL
+    }
+    if { [string match clkbuf_*_clock_column_* [$driver getName]] } {
+      return $driver
+    }
+    set input NULL
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" \
+             && [[$iterm getNet] getSigType] eq "CLOCK" } {
+        set input [$iterm getNet]
+      }
+    }
+    if { $input eq "NULL" } {
+      return NULL
+    }
+    set net $input
+  }
+  return NULL
+}
+set report_parent $::env(REPORT_CAPTURE_PARENT)
+if { $report_parent eq "auto" } {
+  set parents {}
+  foreach cell $report_capture {
+    set found [report_column_buffer $cell]
+    if { $found eq "NULL" } {
+      utl::error FLW 605 "No column tree buffer on the clock path of [get_full_name $cell]."
+    }
+    lappend parents [$found getName]
+  }
+  set parents [lsort -unique $parents]
+  if { [llength $parents] != 1 } {
+    utl::error FLW 606 "The capture registers hang from [llength $parents] column tree buffers: $parents."
+  }
+  set report_parent [lindex $parents 0]
+  utl::report "Report inputs: capture leaf's tap found on the clock path: $report_parent"
+}
+set parent_inst [$block findInst $report_parent]
 if { $parent_inst eq "NULL" } {
-  utl::error FLW 602 "No clock buffer $::env(REPORT_CAPTURE_PARENT)."
+  utl::error FLW 602 "No clock buffer $report_parent."
 }
 set parent_net [[$parent_inst findITerm Y] getNet]
 lassign [$parent_inst getLocation] parent_x parent_y
+# The capture registers' median, where the leaf goes
+set xs {}
+set ys {}
+foreach cell $report_capture {
+  set box [[sta::sta_to_db_inst $cell] getBBox]
+  lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+}
+set xs [lsort -integer $xs]
+set ys [lsort -integer $ys]
+set median_x [lindex $xs [expr { [llength $xs] / 2 }]]
+set median_y [lindex $ys [expr { [llength $ys] / 2 }]]
 # Optional delay cells between the tap and the leaf (REPORT_CAPTURE_DELAY,
-# CELL:COUNT), placed at the tap
+# CELL:COUNT), placed at the tap or, with REPORT_CAPTURE_DELAY_AT=leaf, at
+# the leaf. At the tap (top build 10) the last cell drove the 86 um wire to
+# the leaf, and the routed capture clock came about 84 ps later at SS than
+# the placement estimate that the legs had been mended on
+# (runs/top_route_10.rst, section 5); at the leaf the tap's own buffer
+# drives that wire.
+set delay_x $parent_x
+set delay_y $parent_y
+if { [info exists ::env(REPORT_CAPTURE_DELAY_AT)] && $::env(REPORT_CAPTURE_DELAY_AT) eq "leaf" } {
+  set delay_x $median_x
+  set delay_y $median_y
+}
 set chain_net $parent_net
 if { [info exists ::env(REPORT_CAPTURE_DELAY)] && $::env(REPORT_CAPTURE_DELAY) ne "" } {
   lassign [split $::env(REPORT_CAPTURE_DELAY) :] delay_cell delay_count
@@ -178,7 +252,7 @@ if { [info exists ::env(REPORT_CAPTURE_DELAY)] && $::env(REPORT_CAPTURE_DELAY) n
     [$delay findITerm A] connect $chain_net
     $chain_net setDoNotTouch $held
     [$delay findITerm Y] connect $delay_net
-    $delay setLocation $parent_x $parent_y
+    $delay setLocation $delay_x $delay_y
     $delay setPlacementStatus PLACED
     set chain_net $delay_net
   }
@@ -224,7 +298,7 @@ dict for {name old_net} $old_leaves {
     incr emptied
   }
 }
-utl::report "Report inputs: capture leaf on $::env(REPORT_CAPTURE_PARENT) for [llength $report_capture] registers\
+utl::report "Report inputs: capture leaf on $report_parent for [llength $report_capture] registers\
   from [dict size $old_leaves] leaves, $emptied emptied leaf buffers removed"
 
 # ============================================================================
@@ -235,18 +309,19 @@ utl::report "Report inputs: capture leaf on $::env(REPORT_CAPTURE_PARENT) for [l
 # 51.6 ps of wire and a 161.8 ps slew at the far loads at SS, where each
 # ps of setup costs about 2 of hold. Each of REPORT_VALID_GROUPS groups of
 # loads, taken in order of height, gets a buffer at its median.
-set valid_driver [get_pins $::env(REPORT_VALID_DRIVER)]
-set valid_loads {}
-foreach pin [get_pins -of_objects [get_nets -of_objects $valid_driver] -filter "direction==input"] {
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set box [$inst getBBox]
-  lappend valid_loads [list [expr { ([$box yMin] + [$box yMax]) / 2 }] \
-    [expr { ([$box xMin] + [$box xMax]) / 2 }] [get_full_name $pin]]
-}
-set valid_loads [lsort -integer -index 0 $valid_loads]
+# The driver is read only for a split, since its name is the placement
+# repair's and differs from build to build.
 set groups $::env(REPORT_VALID_GROUPS)
-if { $groups < 1 } {
-  set valid_loads {}
+set valid_loads {}
+if { $groups >= 1 } {
+  set valid_driver [get_pins $::env(REPORT_VALID_DRIVER)]
+  foreach pin [get_pins -of_objects [get_nets -of_objects $valid_driver] -filter "direction==input"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box [$inst getBBox]
+    lappend valid_loads [list [expr { ([$box yMin] + [$box yMax]) / 2 }] \
+      [expr { ([$box xMin] + [$box xMax]) / 2 }] [get_full_name $pin]]
+  }
+  set valid_loads [lsort -integer -index 0 $valid_loads]
 }
 set per [expr { $groups < 1 ? 1 : ([llength $valid_loads] + $groups - 1) / $groups }]
 for { set group 0 } { $group < $groups } { incr group } {
@@ -275,15 +350,20 @@ report_legs "after the capture leaf and the rpt_valid split"
 report_capture_arrival "on its own leaf"
 
 } else {
-  # Adjusting round: the leaf stays, named delay cells of its feed go
-  foreach name $::env(REPORT_CAPTURE_BYPASS) {
+  # Adjusting round: the leaf stays, named delay cells of its feed go (none
+  # where REPORT_CAPTURE_BYPASS is unset or empty: the legs are mended only)
+  set bypass {}
+  if { [info exists ::env(REPORT_CAPTURE_BYPASS)] } {
+    set bypass $::env(REPORT_CAPTURE_BYPASS)
+  }
+  foreach name $bypass {
     set inst [$block findInst $name]
     if { $inst eq "NULL" } {
       utl::error FLW 604 "No delay cell $name on the capture leaf's feed."
     }
     report_bypass $inst
   }
-  utl::report "Report inputs: bypassed on the capture leaf's feed: $::env(REPORT_CAPTURE_BYPASS)"
+  utl::report "Report inputs: bypassed on the capture leaf's feed: [expr { [llength $bypass] ? $bypass : "none" }]"
   report_retime
   report_legs "after the bypass"
   report_capture_arrival "after the bypass"
