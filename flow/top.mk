@@ -8,7 +8,10 @@ TOP_RESULTS := $(TOP_BUILD)/results/asap7/sdm_top/base
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS='$(DONT_USE_CELLS)' LANE_VIEWS=$(LANE_VIEWS)
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' LANE_VIEWS=$(LANE_VIEWS) LANE_LATENCY_FILE=$(TOP_LANE_LATENCY)
+
+# The routed lane's mean register clock latency, which the top's tree aims at
+TOP_LANE_LATENCY = $(TOP_BUILD)/lane_latency.txt
 
 # An ORFS stage of our own: openroad with the flow's environment
 TOP_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/$(1).tcl RUN_LOG_NAME_STEM=$(2)
@@ -72,8 +75,15 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/top/edges.tcl fl
 # Clock tree
 # ============================================================================
 
+# Read off the lane's final database and extraction at SS
+$(TOP_LANE_LATENCY): $(LANE_RESULTS)/6_final.odb flow/top/lane_latency.tcl constraints/sdm_lane_func.sdc
+	mkdir -p $(TOP_BUILD)
+	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/lane_latency.tcl RUN_LOG_NAME_STEM=7_lane_latency \
+	  CORNERS=slow LANE_LATENCY_FILE=$@.tmp
+	mv $@.tmp $@
+
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/top/clock.tcl flow/top/domains.tcl \
-  flow/top/cts_repair.tcl flow/top/check.tcl
+  flow/top/cts_repair.tcl flow/top/check.tcl $(TOP_LANE_LATENCY)
 	$(TOP_ORFS) do-cts
 	$(call TOP_CHECK,4_cts)
 

@@ -99,7 +99,8 @@ proc gated_nets { net } {
 # The lane's timing view gives the latency from its clk pin to its
 # registers as min_clock_tree_path and max_clock_tree_path arcs. A view
 # written from a lane with a built tree has both, and its port arcs count
-# from the pin through that tree, so the top's registers aim at their mean.
+# from the pin through that tree, so the top's registers aim at the lane
+# registers' mean.
 # A view of the placed lane has a minimum of zero and ideal-clock arcs, and
 # the top's registers then aim at the lane pin itself.
 set channel [open $::env(LANE_VIEWS)/sdm_lane_slow.lib]
@@ -111,12 +112,29 @@ foreach kind {min max} {
     utl::error FLW 401 "No ${kind}_clock_tree_path arc on the lane's clk pin in sdm_lane_slow.lib."
   }
 }
+# The target is the mean clock latency of the routed lane's registers,
+# which flow/top/lane_latency.tcl reads off the lane's final database and
+# extraction (LANE_LATENCY_FILE). The middle of the two arcs served before:
+# on lane build 6 it read 215.1 ps against a register mean of 268.1 ps
+# (least 250.4, greatest 323.2), and the top, balanced to it, clocked its
+# own registers 52.5 ps before the lanes' at SS, so that flat timing's
+# reference, the mean of all registers, lay 46.6 ps after the top's
+# (runs/flat_timing_1.rst, section 16).
 if { $path(min) == 0.0 } {
   set ::top_lane_insertion 0.0
 } else {
-  set ::top_lane_insertion [expr { ($path(min) + $path(max)) / 2 }]
+  if { ![info exists ::env(LANE_LATENCY_FILE)] || ![file readable $::env(LANE_LATENCY_FILE)] } {
+    utl::error FLW 403 "No lane latency file (LANE_LATENCY_FILE, written by flow/top/lane_latency.tcl)."
+  }
+  set channel [open $::env(LANE_LATENCY_FILE)]
+  set fields [split [string trim [read $channel]]]
+  close $channel
+  if { [llength $fields] != 5 || [lindex $fields 0] ne "slow" || ![string is double -strict [lindex $fields 1]] } {
+    utl::error FLW 404 "Cannot read the lane latency file $::env(LANE_LATENCY_FILE): $fields"
+  }
+  set ::top_lane_insertion [lindex $fields 1]
 }
-utl::report [format "Lane clock tree paths at SS: %.1f to %.1f ps, target %.1f ps" \
+utl::report [format "Lane clock tree paths at SS: %.1f to %.1f ps, target (register mean) %.1f ps" \
   $path(min) $path(max) $::top_lane_insertion]
 
 # ============================================================================
