@@ -94,10 +94,16 @@ Mode       Clocks                   Case analysis
 ``clk`` enters at the west edge beside the spine. The top builds a trunk along
 the spine with one tap for each column of lanes, and each tap feeds the two
 lanes' ``clk`` pins and the spine registers of that column. Each lane builds
-its own tree from its pin. The top balances its registers against the lanes'
-insertion delay as the lane's Liberty view gives it. Latency taken from a lane
-abstract made before routing is an estimate, so the top is balanced again on
-the routed lane's views.
+its own tree from its pin. The top balances its registers against the mean
+clock latency of the routed lane's registers, read off the lane's final
+database and extraction at SS (``flow/top/lane_latency.tcl``), so that the
+top's registers and the lanes' share one mean arrival and a port budget
+counts from the same reference at the top and in flat timing. The lane's
+Liberty view gives only its least and greatest clock-tree path, whose
+middle lay 53 ps before that mean on lane build 6; the top, balanced to the
+middle, clocked its registers 52.5 ps before the lanes'
+(runs/flat_timing_1.rst, section 16). Before the lane is routed the top
+aims at the lane pin itself.
 
 ``ring_clk`` also enters at the west edge and drives a small tree in the west
 column, which holds the ring node and its synchronisers.

@@ -512,3 +512,45 @@ listed one by one, so that all of them are report inputs is inferred from
 those counts and the listed ten, not read. The report inputs' miss is the
 one of section 13: their input delay counts from the flat mean of all
 registers, 46.9 ps after the top's own.
+
+16. Why the flat reference lies after the top's
+===============================================
+
+Sections 13 to 15 found the flat mean clock arrival 46.6 to 46.9 ps after
+the top's own at SS. Over the eight lanes' 40,584 registers the mean is
+727.2 ps (from section 13's figures: 721.3 ps over 45,712 registers and
+674.7 ps over the top's 5,128), so the lanes' registers are clocked
+52.5 ps after the top's.
+
+The top's tree (``flow/top/clock.tcl``, ``flow/top/cts_repair.tcl``) aims
+its registers at the lane pin's arrival plus one lane insertion delay,
+and took that delay as the middle of the two clock-tree arcs of the lane's
+slow view. On lane build 6's ``sdm_lane_slow.lib`` those read 150.3 ps
+(``min_clock_tree_path``, rise) and 279.9 ps (``max_clock_tree_path``), a
+middle of 215.1 ps. The lane's registers themselves, read off its final
+database and extraction at SS with its functional constraints (derates
+included) by the new ``flow/top/lane_latency.tcl`` (one thread, about two
+minutes):
+
+.. code-block:: text
+
+   Lane clock latency (mean, least, greatest, registers): slow 268.08 250.40 323.17 5065
+
+So the registers' mean lies 53.0 ps after the middle the top aimed at,
+which is the 52.5 ps found between the two levels' registers. The least
+register arrival (250.4 ps) lies 100 ps after the view's least arc; that
+the view's least arc ends on a clock gate's pin rather than on a register
+is likely, not checked.
+
+The top's tree now aims at the register mean from that script
+(``LANE_LATENCY_FILE``, written by ``make`` before the top's clock tree;
+a missing or unreadable file stops the tree step, FLW-0403 and FLW-0404,
+seen on a missing file and on three bad contents in a scratch test). The
+top's registers then move about 53 ps later against the lane pins at SS,
+so that the flat mean and the top's coincide within a few ps and the report
+inputs' flat reference becomes the one the top's sign-off reads. The cost
+falls on paths from the top's registers into the lanes: section 13's worst,
+``scan_in``, had 60.4 ps of setup at SS. No top has been built with this
+change yet: it is first judged by the top of a clean ``make signoff``
+(``runs/clean_signoff_2.rst``), and the figures above are a cause, not a
+closure.
