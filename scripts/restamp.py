@@ -82,11 +82,14 @@ def main():
         entries[path] = (blob, stamp)
 
     os.makedirs(os.path.dirname(os.path.abspath(listing)), exist_ok=True)
-    with open(listing + ".new", "w") as handle:
+    # A file of this process's own, so that two makes started together
+    # cannot write into one list
+    scratch = f"{listing}.{os.getpid()}.new"
+    with open(scratch, "w") as handle:
         for path in sorted(entries):
             blob, stamp = entries[path]
             handle.write(f"{path}\t{blob}\t{stamp}\n")
-    os.replace(listing + ".new", listing)
+    os.replace(scratch, listing)
     print(f"restamp: {restored} dates put back, {changed} files new or changed")
 
 
