@@ -62,10 +62,15 @@ def main():
 
     known = {}
     if os.path.exists(listing):
-        with open(listing) as handle:
-            for line in handle:
-                path, blob, stamp = line.rstrip("\n").split("\t")
-                known[path] = (blob, int(stamp))
+        try:
+            with open(listing) as handle:
+                for line in handle:
+                    path, blob, stamp = line.rstrip("\n").split("\t")
+                    known[path] = (blob, int(stamp))
+        except ValueError:
+            # A damaged list dates nothing back: make then goes by plain dates
+            print(f"restamp: {listing} cannot be read, so no date is put back")
+            known = {}
 
     restored = changed = 0
     entries = {}
