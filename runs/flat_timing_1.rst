@@ -550,7 +550,42 @@ top's registers then move about 53 ps later against the lane pins at SS,
 so that the flat mean and the top's coincide within a few ps and the report
 inputs' flat reference becomes the one the top's sign-off reads. The cost
 falls on paths from the top's registers into the lanes: section 13's worst,
-``scan_in``, had 60.4 ps of setup at SS. No top has been built with this
-change yet: it is first judged by the top of a clean ``make signoff``
-(``runs/clean_signoff_2.rst``), and the figures above are a cause, not a
-closure.
+``scan_in``, had 60.4 ps of setup at SS.
+
+A trial at the clock tree judged it before any route: the clock tree step
+(``do-cts``, 3 threads each) ran twice from the top of record's placement
+(top build 7's ``3_place.odb``) on lane build 6's views, once with the
+register mean (268.1 ps) and once with the old middle (215.1 ps) in the
+latency file, in scratch build folders. The balance's last report
+(placement estimates, SS):
+
+.. code-block:: text
+
+   target 215.1 (as before)                       target 268.1 (register mean)
+   Column  Lane pins  Branches        Latest-lanes   Lane pins  Branches        Latest-lanes
+   0       469.4      675.0 to 684.7  215.3          469.4      730.6 to 740.3  270.8
+   1       459.1      652.1 to 665.9  206.8          457.8      713.7 to 727.5  269.7
+   2       516.4      728.7 to 739.5  223.1          472.5      730.2 to 741.0  268.5
+   3       467.1      658.6 to 671.3  204.1          465.9      719.8 to 732.5  266.6
+   delay buffers 102                                 109
+
+The top's registers move 55 ps later against the lane pins, as intended.
+With the old target the balance had put a delay line ahead of column 2's
+lanes (pins 516.4 ps against 459 to 469 in the other columns), which
+matches the later means of lanes 2 and 6 in section 13 (759.1 ps against
+701.9 to 727.4); with the register mean it adds none (457.8 to 472.5 ps).
+The step's own repair then read (flow, both corners):
+
+.. code-block:: text
+
+                          target 215.1               target 268.1
+   setup after repair     -3.3 ps (1 endpoint)       -6.3 ps (1 endpoint)   report buffer gate's ENA
+   hold after repair      -31.6 ps, TNS -336.6 ps    -48.0 ps, TNS -1548.0 ps   u_llr_stage2/out_llr[204]/SI
+   hold buffers           23                         120
+
+So the move costs hold on paths that the top's registers capture from the
+lanes (the worst is a scan input), which the repair rounds after routing
+must mend, and little setup at this stage. No top has been routed with this
+change yet: it is first judged whole by the top of a clean ``make signoff``
+(``runs/clean_signoff_2.rst``), and the figures above are a cause and a
+clock-tree trial, not a closure.
