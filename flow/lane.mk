@@ -68,6 +68,11 @@ $(LANE_RESULTS)/5_2_route_unrepaired.odb: $(LANE_RESULTS)/5_1_grt.odb | $(LANE_C
 	$(LANE_ORFS) do-5_2_route
 	mv $(LANE_RESULTS)/5_2_route.odb $@
 
+# What a repair round reads, so that a round routed by an earlier run is
+# taken again only while it is newer than all of it
+LANE_ROUND_DEPS = flow/lane.mk flow/lane/eco.tcl flow/lane/config.mk $(LANE_SDC) $(filter-out %.sh,$(ECO_SCRIPTS))
+
+$(LANE_RESULTS)/5_route.odb: export ECO_ROUND_DEPS = $(abspath $(LANE_ROUND_DEPS))
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_2_route_unrepaired.odb flow/lane/eco.tcl $(ECO_SCRIPTS)
 	flow/lib/eco_rounds.sh "$(LANE_ORFS) run" $(CURDIR)/flow/lane/eco.tcl $(LANE_RESULTS) \
 	  $(LANE_BUILD)/logs/asap7/sdm_lane/base $(LANE_BUILD)/reports/asap7/sdm_lane/base $(ECO_ROUNDS)

@@ -108,15 +108,21 @@ TOP_REPORT_VARS = ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/top/report_inputs.tcl \
   ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5
 TOP_ADJUST_VARS = $(TOP_REPORT_VARS) REPORT_ADJUST=1 REPORT_HOLD_TARGET=10
 
+# What a repair round reads, so that a round routed by an earlier run is
+# taken again only while it is newer than all of it
+TOP_ROUND_DEPS = flow/top.mk flow/top/eco.tcl flow/top/config.mk flow/top/report_inputs.tcl $(TOP_SDC) \
+  $(filter-out %.sh,$(ECO_SCRIPTS)) $(TOP_VIEWS)
+
+$(TOP_RESULTS)/5_route.odb: export ECO_ROUND_DEPS = $(abspath $(TOP_ROUND_DEPS))
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route_unrepaired.odb flow/top/eco.tcl $(ECO_SCRIPTS) \
   flow/top/report_inputs.tcl flow/top/fill.tcl flow/top/check.tcl
 	flow/lib/eco_rounds.sh "$(TOP_ORFS) run" $(CURDIR)/flow/top/eco.tcl $(TOP_RESULTS) \
 	  $(TOP_BUILD)/logs/asap7/sdm_top/base $(TOP_BUILD)/reports/asap7/sdm_top/base $(ECO_ROUNDS)
-	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_rounds.odb
+	cp -p $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_rounds.odb
 	flow/lib/eco_rounds.sh "$(TOP_ORFS) $(TOP_REPORT_VARS) run" $(CURDIR)/flow/top/eco.tcl $(TOP_RESULTS) \
 	  $(TOP_BUILD)/logs/asap7/sdm_top/base $(TOP_BUILD)/reports/asap7/sdm_top/base 1 \
 	  5_2_route_rounds.odb $(TOP_REPORT_ROUNDS_FIRST)
-	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_report.odb
+	cp -p $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_report.odb
 	flow/lib/eco_rounds.sh "$(TOP_ORFS) $(TOP_ADJUST_VARS) run" $(CURDIR)/flow/top/eco.tcl $(TOP_RESULTS) \
 	  $(TOP_BUILD)/logs/asap7/sdm_top/base $(TOP_BUILD)/reports/asap7/sdm_top/base 1 \
 	  5_2_route_report.odb $(shell echo $$(( $(ECO_ROUNDS) + 2 )))

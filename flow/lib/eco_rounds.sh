@@ -32,6 +32,29 @@ for round in $(seq "$first" $((first + rounds))); do
     break
   fi
 
+  # A round routed to the end by an earlier run is taken again, while its
+  # database is newer than its input and than every file the round reads
+  # (ECO_ROUND_DEPS, from make; dates follow content, scripts/restamp.py),
+  # so that a run stopped partway goes on at the round it was in
+  if [ -f "$results/$stem.done" ] && [ -f "$results/$stem.odb" ] \
+     && [ "$results/$stem.odb" -nt "$results/$input" ] && [ "$results/$stem.done" -nt "$results/$stem.odb" ]; then
+    fresh=1
+    for dep in ${ECO_ROUND_DEPS:-}; do
+      if [ ! "$results/$stem.odb" -nt "$dep" ]; then
+        fresh=0
+      fi
+    done
+    if [ "$fresh" -eq 1 ]; then
+      echo "ECO round $round: routed database of an earlier run taken again"
+      if [ -f "$reports/${stem}_drc.rpt" ]; then
+        cp "$reports/${stem}_drc.rpt" "$reports/5_2_eco_drc.rpt"
+      fi
+      input=$stem.odb
+      continue
+    fi
+  fi
+  rm -f "$results/$stem.done"
+
   rm -f "$results/${stem}_prep.odb"
   eval "$run RUN_SCRIPT=$lib/eco_repair.tcl RUN_LOG_NAME_STEM=${stem}_repair" \
     "ECO_INPUT=$input ECO_ROUND=$round ECO_CONSTRAINTS=$constraints ECO_SPEF=$results/$stem.spef" \
@@ -65,7 +88,10 @@ for round in $(seq "$first" $((first + rounds))); do
     echo "$pin" >> "$results/$stem.pins"
   done
   cp "$reports/${stem}_drc.rpt" "$reports/5_2_eco_drc.rpt"
+  touch "$results/$stem.done"
   input=$stem.odb
 done
 
-cp "$results/$input" "$results/5_2_route.odb"
+# The date goes with the copy, so that a later round of an earlier run can
+# still be seen to be newer than this one
+cp -p "$results/$input" "$results/5_2_route.odb"
