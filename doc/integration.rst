@@ -331,7 +331,20 @@ Report inputs, flat timing at SS   -32.1 ps, 33 endpoints  flat timing counts
 Report inputs, sign-off margins    +9.9 ps setup (SS),     little room for the
                                    +6.6 ps hold (FF)       decoder's timing
                                                            beyond the budget
+Lanes' registers against the       52.5 ps later at SS     a chip clock tree
+top's                              (lane build 6 in top    that balances to
+                                   build 11)               every register of
+                                                           the block sees the
+                                                           top's port
+                                                           registers 46.9 ps
+                                                           early (flat mean)
 =================================  ======================  =====================
+
+The first and the last row share one cause, found after the release
+(runs/flat_timing_1.rst, section 16): the top's tree aimed its registers at
+the middle of the lane view's clock-tree arcs, 53 ps before the lane
+registers' mean latency. The flow now aims at that mean; no top built so
+has been signed off, and the views shipped are those of top build 11.
 
 12. Integrator's tasks
 ======================

@@ -88,7 +88,11 @@ Open at release
   setup by 32.1 ps at SS on the report inputs (``runs/flat_timing_1.rst``,
   section 15): their input delay counts from the mean clock arrival of
   every register in the flat netlist, 46.9 ps after the top's own; the
-  top's sign-off passes them by 9.9 ps. Hold closes in both modes.
+  top's sign-off passes them by 9.9 ps. Hold closes in both modes. The
+  cause, found after the release (section 16 of that record): the top's
+  tree aimed its registers at the middle of the lane view's clock-tree
+  arcs, 53 ps before the lane registers' mean latency; the flow now aims at
+  the mean, and no top built so has been signed off.
 - ``make signoff`` has not been run from a clean checkout: the builds of
   record were made stage by stage, by the make recipes run by hand.
 - The change is not metal-only (``runs/lane_eco_cells.txt`` lists every

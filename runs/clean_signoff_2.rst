@@ -1,0 +1,165 @@
+=====================================================
+Clean make signoff 2: a run from an empty build folder
+=====================================================
+
+``make signoff`` on a clean clone of main with its own empty build folder
+(a link to a folder of the build cache), started with an empty home and
+only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` set, as CI
+is. It is the second such run (``runs/clean_signoff_1.rst`` was the
+first, a probe at 8 threads). It was not finished in the session that
+started it; this record says how far it got, which commits it ran, and
+what it changed in the flow on the way.
+
+1. What the target does now
+===========================
+
+Two changes to ``make signoff`` came first (commit ``d971eeb``):
+
+* Steps joined by ``+`` in ``SIGNOFF_STEPS`` run side by side, each with a
+  thread count of its own, out of ``SIGNOFF_CORES`` = 14. The lane builds
+  alone with 14 threads; then the lane's sign-off (3), the late change on
+  the lane (4) and the top (7) run together; then the top's late change
+  (4), the changed lane's sign-off (4) and the top's sign-off (6); then the
+  top's ECO sign-off, which reads the changed lane's run, and the
+  project's own scripts. Each step's verdict and time still go to
+  ``build/signoff/summary.txt``, and any failed step fails the target.
+  The grouping was seen to work with stand-in steps (one passing and one
+  failing side by side, then one alone).
+* ``scripts/restamp.py`` runs once at the start of each ``make`` (level 0):
+  it keeps, in the build folder, each tracked file's content hash and the
+  date it had when that content was first seen, and puts that date back
+  while the content is unchanged. A checkout laid anew then reruns only
+  the stages whose inputs' content changed, and a stopped ``make signoff``
+  goes on where it stopped. Seen in a scratch repository: an unchanged
+  file touched got its date back, a changed one kept its new date, and a
+  fresh clone with the list copied in got the dates back for unchanged
+  files only.
+
+The repair rounds (``flow/lib/eco_rounds.sh``) mark each round routed to
+the end (``5_2_eco_roundN.done``) and take it again in a later run while
+its database is newer than its input and than every file the round reads
+(``ECO_ROUND_DEPS``, given by make; commit ``fdad0cc``). With a stand-in
+for the flow's run command: a run whose second round's route failed
+resumed at that round, an unchanged rerun only extracted each round
+again, and a changed input redid every round.
+
+2. Commits the run ran
+======================
+
+The run started at 05:55 at ``d971eeb`` and was stopped at 05:58, during
+the checks of the lane's synthesis, to take the top's chain changes
+(``3ab2763``); ``make signoff`` was started again in the same build
+folder, and ``restamp.py`` kept the synthesis (``0 dates put back, 4
+files new or changed``, none of them a lane input): the second start went
+on at the synthesis checks. The clone was later brought forward twice
+while the lane's repair rounds ran, to ``97a4ed9`` (the top's tree target,
+``flow/top/clock.tcl``, ``flow/top/lane_latency.tcl``, ``flow/top.mk``) and
+to ``fdad0cc`` (resumable rounds: ``flow/lib/eco_rounds.sh``,
+``flow/lane.mk``, ``flow/top.mk``), and the list of dates was written
+again by hand after each (``python3 scripts/restamp.py build/restamp.tsv
+.``). None of those changes is read by the lane's build: the running
+lane ``make`` had read its makefiles at its start, and the round script
+it was running kept its old copy open (the checkout replaced the file
+rather than rewriting it). So the lane is the lane of ``d971eeb``, which
+has the same lane inputs as the later commits, and the top, the late
+change and every sign-off start from the later commit's files.
+
+3. Lane
+=======
+
+14 threads. Times from the stage logs:
+
+.. code-block:: text
+
+   synthesis                         05:55 to 05:58 (kept over the restart)
+   floorplan, placement              05:59 to 06:07
+   clock tree                        06:09
+   global route                      06:15
+   detailed route                    06:17 to 07:19 (62 min): 0 markers after iteration 18
+   round 1: extraction, repair       07:20 to 07:22
+     ECO round 1 before setup     6.2 ps  hold    -2.3 ps  slew pins 8  cap pins 0
+     41 slew pins (34 buffers), 11 setup and 197 hold endpoints (37 hold buffers)
+   round 1 route                     07:22 to 08:07 (45 min): 0 markers after iteration 13
+   round 2: extraction, repair       08:08 to 08:09
+     ECO round 2 before setup     2.2 ps  hold    -3.2 ps  slew pins 0  cap pins 0
+     11 slew pins, 18 setup endpoints (4 threshold swaps), 291 hold endpoints
+     (6 hold buffers, RSZ-0064: not every hold check repaired within margin)
+   round 2 route                     08:09 to 10:42 (2 h 33 min): 2 markers from about
+                                     iteration 14, 1 at iteration 44, 0 after iteration 46
+
+Round 1 read exactly as in the probe at 8 threads (``runs/clean_signoff_1.rst``:
+the same figures, endpoint counts and buffers), so the thread count did not
+change the lane up to there. 14 threads took the first detailed route from
+69 to 62 minutes.
+
+4. The top's chain, tried ahead of the run
+==========================================
+
+The committed top chain (``make top_final``) stopped at the repair rounds,
+while the top of record had two more rounds made by hand for the report
+inputs (``runs/top_route_10.rst``), and its settings named cells of one
+build (the capture leaf's tap ``clkbuf_1_1_0_clock_column_3`` and the
+``rpt_valid`` driver ``u_report_buffer/place14849``). Now (``3ab2763``):
+
+* ``5_route.odb`` runs the rounds, then the report inputs' round and an
+  adjusting round, each skipped where its extraction reads clean;
+* the tap is found on the capture registers' clock path (the lowest
+  ``clkbuf_*_clock_column_*`` buffer; all 37 registers must share it); read
+  with the database alone on top build 9's fourth round and on top build
+  11's final database, both gave ``clkbuf_1_1_0_clock_column_3`` for 37
+  registers;
+* the ``rpt_valid`` driver is read only when its loads are split, which
+  is off;
+* the three delay cells of the capture leaf's feed stand at the leaf, not
+  at the tap: at the tap the last cell drove the 86 um wire, and top build
+  10's routed capture clock came 84 ps later at SS than the estimate its
+  legs were mended on. By hand, ``make top_report_round`` keeps the record's
+  way (four cells at the tap).
+
+The first report round was run on top build 9's routed fourth round
+(``5_2_eco_round4.odb`` with its extraction), in a scratch session that
+wrote nothing, one thread, 4 minutes:
+
+.. code-block:: text
+
+   Report inputs: 297 hold buffers removed from their legs
+   Report inputs: capture leaf's tap found on the clock path: clkbuf_1_1_0_clock_column_3
+   Report inputs after the capture leaf and the rpt_valid split: rpt_valid legs setup 56.9 hold 1.4 ps, data legs setup 114.0 hold -19.3 ps
+   Report capture clock on its own leaf: 616.6 to 616.6 ps at SS, 351.7 to 351.7 ps at FF
+   Report inputs: 291 hold buffers on the legs' own pins
+   Report inputs after the leg buffers: rpt_valid legs setup 37.0 hold 14.8 ps, data legs setup 40.5 hold 18.6 ps
+
+The capture clock's estimate is the one top build 10's trials gave for
+three cells at the tap (616.6 / 351.7 ps), so the placement estimate does
+not see where the cells stand; whether the routed clock now stays near it
+is not known until a top with the cells at the leaf is routed.
+
+The top's tree target (``97a4ed9``, ``runs/flat_timing_1.rst``, section 16)
+was tried at the clock tree on the top of record's placement with lane
+build 6's views. Then the chain went on from that clock tree in a scratch
+build folder (6 threads, niced): global route with its repair, setup
++8.5 ps and hold -28.3 ps (the report inputs, before their rounds); the
+first detailed route; round 1's extraction
+
+.. code-block:: text
+
+   ECO round 1 before setup     0.5 ps  hold   -24.4 ps  slew pins 59  cap pins 0
+
+and its repair (91 slew pins, 42 setup endpoints, 1,439 hold endpoints,
+892 hold buffers). It was stopped at 09:37 in round 1's route: the round
+script it was running had been rewritten in place in the work tree
+(``fdad0cc``), and bash would have gone on reading the new file at the old
+offset. That trial proves nothing about the rounds; the clean run's top
+is the first to take the chain through.
+
+Round 2's route is the slow step: the stubborn-tile iterations after the
+14th took 2 to 8 minutes each (8 while CI and a scratch top ran beside it)
+for one or two markers. A route that ends at its 25th iteration and routes
+the nets of the markers left again alone, as the late change's stage does
+(``flow/lane_eco/eco.tcl``), was written for the rounds and not landed:
+any change to a file the rounds read would have made this run's rounds
+stale, and its one trial (an incremental route of round 3's 462 nets on
+lane build 6 at 2 threads, ended at iteration 1 to leave markers) stopped
+on a pin without an access point (DRT-1231) before the markers' rounds,
+which ``eco_rounds.sh`` handles by routing that pin's net again in a new
+attempt, so the trial did not reach the part that was new.

@@ -26,8 +26,8 @@ change's cells lie, and the pins along the south edge.
 levels of the late change are signed off: `sdm_lane`, `sdm_top`,
 `sdm_lane_eco` and `sdm_top_eco` each end in `SIGNOFF PASS` with their
 figures recorded in `runs/signoff.csv`. Flat timing misses setup on the
-report inputs, and `make signoff` has not been run from a clean checkout
-(open items below).**
+report inputs, and `make signoff` has not yet run to its end from a clean
+checkout (open items below).**
 
 **Release 1.0** is commit `2558286`, tagged `release-1.0`; what ships is
 `sdm_top_eco` (top build 11's layout with lane ECO 13 in its eight
@@ -150,10 +150,10 @@ Icarus Verilog and KLayout.
 | Command | Does |
 | --- | --- |
 | `make test` | What CI runs: lock, design, bench, mutants and coverage at both levels and both ECO levels, the late change's new runs on the frozen RTL, the four-state check and its planted fault, the lane flow through placement, the early sign-off runs, the top floorplan and the floorplan check with its planted fault |
-| `make signoff` | Rebuilds both levels to GDS, the late change on the lane and the top on it, runs `signoff run` on all four levels and the project's own scripts, and fails unless every level ends in `SIGNOFF PASS`; takes hours, outside CI |
+| `make signoff` | Rebuilds both levels to GDS, the late change on the lane and the top on it, runs `signoff run` on all four levels and the project's own scripts, and fails unless every level ends in `SIGNOFF PASS`; independent steps run side by side on 14 threads (`SIGNOFF_STEPS`, `SIGNOFF_CORES`); takes many hours, outside CI, and a stopped run goes on where it stopped when started again on the same build folder |
 | `make lane_place`, `make top_place` | Each level through global placement and repair |
 | `make lane_final lane_views` | The lane's clock tree, routing, repair on the routed wires, final database, GDS, picture and routed views (LEF and three Liberty corners) |
-| `make top_cts`, `make top_route`, `make top_final` | The same for the top, on the lane's views, with the lane's GDS merged |
+| `make top_cts`, `make top_route`, `make top_final` | The same for the top, on the lane's views, with the lane's GDS merged; its tree aims at the routed lane's mean register latency (`flow/top/lane_latency.tcl`), and after the repair rounds come the report inputs' round and an adjusting round |
 | `make top_report_round` | A repair round on the top's last routed round whose own edits come first (`flow/top/report_inputs.tcl`: the report inputs' capture leaf and hold legs), routed whole, then fill, final database, GDS and picture |
 | `make top_relink` | Puts a routed top on the current lane LEF, where the lane was finished again with the same outline and pins |
 | `make top_power_sources` | Writes the bump feed points of the top's floorplan into `signoff/sdm_top.toml` |
@@ -170,6 +170,13 @@ Icarus Verilog and KLayout.
 
 The test command is `make test`. CI calls it through `.ci/run`.
 
+Every `make` started from the shell first runs `scripts/restamp.py`, which
+gives each tracked file back the date it had when its present content was
+first seen in this build folder (the list is `build/restamp.tsv`). A build
+folder kept across checkouts then reruns only the stages whose inputs'
+content changed. The repair rounds likewise take again a round that an
+earlier run routed to the end, while nothing it reads has changed.
+
 ## Open items
 
 Flat timing and the netlist four-state run stand in `signoff/pending` with
@@ -185,7 +192,17 @@ their figures.
   46.6 ps later at SS than the top's own, and misses setup by 32.4 ps
   (32.1 ps with lane ECO 13 in the eight places). The
   capture clock cannot move that much later at SS without losing the hold
-  at FF and the 50 ps port-register bound (43.9 ps now).
+  at FF and the 50 ps port-register bound (43.9 ps now). The cause is now
+  known (runs/flat_timing_1.rst, section 16): the top's tree aimed its
+  registers at the middle of the lane view's two clock-tree arcs (215.1
+  ps), 53.0 ps before the mean latency of the lane's registers (268.1 ps),
+  so the top's registers run 52.5 ps ahead of the lanes'. The tree now
+  aims at the register mean, read off the routed lane; at the clock tree
+  on the top of record's placement the top's branches moved 55 ps later
+  against the lane pins, as intended, for more hold to mend (-48.0 ps
+  against -31.6 ps after the step's repair). No top has been routed and
+  signed off with it, so flat timing stays open and the top of record is
+  unchanged.
 - `make signoff` from a clean checkout has not been run on this flow. The
   builds of record were made stage by stage: lane build 6 from the fenced
   lane's router output through three repair rounds, the second and third
