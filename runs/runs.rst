@@ -933,6 +933,33 @@ each run that decided something.
      - 0 after first route; 77 in round 1 when stopped
      - .
      - clean_signoff_1; stopped at 05:00 for the landing
+   * - top
+     - clock tree trial of the new latency target (268.1 ps) on the top of record's placement, scratch
+     - -6.3 ps (flow, after the step's repair)
+     - .
+     - -48.0 ps (flow)
+     - .
+     - .
+     - .
+     - flat_timing_1 s.16; the old target (215.1 ps) read -3.3 / -31.6 ps
+   * - top
+     - the same, global route and first route, round 1 repair; stopped in round 1's route
+     - +0.5 ps (round 1 extraction)
+     - .
+     - -24.4 ps
+     - .
+     - .
+     - .
+     - clean_signoff_2 s.4; 892 hold buffers in round 1
+   * - lane
+     - clean make signoff 2 (build_lane from synthesis, 14 threads), first route and rounds 1 and 2
+     - +2.2 ps (round 2 extraction, flow)
+     - .
+     - -3.2 ps (flow)
+     - .
+     - 0 after each route
+     - .
+     - clean_signoff_2; round 3 running at landing
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the

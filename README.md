@@ -215,8 +215,15 @@ their figures.
   repeat their figures exactly. A probe of `make signoff` from an empty
   build folder (runs/clean_signoff_1.rst) ran the lane from synthesis
   through its first route (0 markers after 18 iterations) into its first
-  repair round's route, and was stopped there after 2 h 14 min; no level
-  was built to the end and nothing was signed off by it.
+  repair round's route, and was stopped there after 2 h 14 min. A second
+  run (runs/clean_signoff_2.rst, 14 threads, builds side by side, and
+  restartable: a restart in it kept the lane's synthesis) took the lane
+  through its first route and two repair rounds, each routed to 0 markers,
+  in 4 h 47 min (round 2's route alone 2 h 33 min for its last two
+  markers), and read +29.6 ps setup and +9.6 ps hold before its third
+  round. It was still running at this commit, in its own build folder, so
+  no level of it was finished or signed off here, and the top's chain as
+  now committed (report rounds, new tree target) has not run through.
 - Design review R2: the netlist four-state run catches the lanes' pilot
   count gates and the estimator's gate, and the report buffer's gate only
   in a second pass that holds one estimator flip-flop without reset at 0
