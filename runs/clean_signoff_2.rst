@@ -87,6 +87,15 @@ change and every sign-off start from the later commit's files.
    round 2 route                     08:09 to 10:42 (2 h 33 min): 2 markers from about
                                      iteration 14, 1 at iteration 44, 0 after iteration 46
 
+   round 3: extraction               10:44
+     ECO round 3 before setup    29.6 ps  hold     9.6 ps  slew pins 0  cap pins 0
+     clean by the rounds' test (setup and hold at least 0, no slew or
+     capacitance pin), so no third repair: round 2's database goes on
+   fill, final database, GDS,        10:46 to 10:58; every stage check passed
+   picture, three timing views       (route markers: 0 faults)
+
+   build_lane: PASS, 17,943 s (from the restart at 05:58)
+
 Round 1 read exactly as in the probe at 8 threads (``runs/clean_signoff_1.rst``:
 the same figures, endpoint counts and buffers), so the thread count did not
 change the lane up to there. 14 threads took the first detailed route from
@@ -163,3 +172,29 @@ lane build 6 at 2 threads, ended at iteration 1 to leave markers) stopped
 on a pin without an access point (DRT-1231) before the markers' rounds,
 which ``eco_rounds.sh`` handles by routing that pin's net again in a new
 attempt, so the trial did not reach the part that was new.
+
+5. After the lane
+=================
+
+At 10:58 the second group started: the lane's sign-off (3 threads), the
+late change on the lane (4) and the top (7).
+
+The late change's stage (``make lane_eco``) stopped after 292 s, in its
+hold repair, on this lane:
+
+.. code-block:: text
+
+   Repair cone: 1520 cells from 144 patched pins; held 39687 other cells and 36803 other nets
+   Registers released for hold repair: 465
+   0 | 0 | 0 | 0 | +0.0% | -3.172 | -3.172 | g_slice[2].u_slice.u_accumulator.loop_address[5]$_DFF_P_/SI
+   [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'g_slice\[1\].u_slice.u_accumulator.loop_sqerr\[4\]$_DFF_P_/QN'.
+
+That is the endpoint at which lane ECO 8 stopped (``runs/lane_eco_5.rst``),
+on the scan link from slice 1's accumulator into slice 2's. The stage
+releases for hold repair the held registers that load nets it leaves
+free, and on lane build 6 that release let it run through from lane ECO 9
+on. A likely cause here, not checked: the link's net is itself held, so
+its load register is not released and the repair finds no load to buffer.
+Not fixed in this session; a fix is judged only by running the stage again
+on this lane.

@@ -219,11 +219,15 @@ their figures.
   run (runs/clean_signoff_2.rst, 14 threads, builds side by side, and
   restartable: a restart in it kept the lane's synthesis) took the lane
   through its first route and two repair rounds, each routed to 0 markers,
-  in 4 h 47 min (round 2's route alone 2 h 33 min for its last two
-  markers), and read +29.6 ps setup and +9.6 ps hold before its third
-  round. It was still running at this commit, in its own build folder, so
-  no level of it was finished or signed off here, and the top's chain as
-  now committed (report rounds, new tree target) has not run through.
+  (round 2's route alone 2 h 33 min for its last two markers); its third
+  round's extraction read +29.6 ps setup and +9.6 ps hold, clean by the
+  rounds' test, and the lane's build step passed with its final database,
+  GDS and views in 4 h 59 min. The late change's stage then stopped on
+  that lane in its hold repair (RSZ-3009 at the scan link into slice 2's
+  `loop_address[5]`, where lane ECO 8 once stopped), which is not fixed.
+  The lane's sign-off and the top's chain as now committed (report rounds,
+  new tree target) were still running at this commit, so nothing of this
+  run is signed off here.
 - Design review R2: the netlist four-state run catches the lanes' pilot
   count gates and the estimator's gate, and the report buffer's gate only
   in a second pass that holds one estimator flip-flop without reset at 0
