@@ -952,14 +952,14 @@ each run that decided something.
      - .
      - clean_signoff_2 s.4; 892 hold buffers in round 1
    * - lane
-     - clean make signoff 2 (build_lane from synthesis, 14 threads), first route and rounds 1 and 2
-     - +2.2 ps (round 2 extraction, flow)
+     - clean make signoff 2 (build_lane from synthesis, 14 threads), first route, rounds 1 and 2, final
+     - +29.6 ps (round 3 extraction, flow)
      - .
-     - -3.2 ps (flow)
+     - +9.6 ps (flow)
      - .
      - 0 after each route
      - .
-     - clean_signoff_2; round 3 running at landing
+     - clean_signoff_2; build step passed in 4 h 59 min; the late change's stage stopped (RSZ-3009)
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the
