@@ -194,7 +194,14 @@ That is the endpoint at which lane ECO 8 stopped (``runs/lane_eco_5.rst``),
 on the scan link from slice 1's accumulator into slice 2's. The stage
 releases for hold repair the held registers that load nets it leaves
 free, and on lane build 6 that release let it run through from lane ECO 9
-on. A likely cause here, not checked: the link's net is itself held, so
-its load register is not released and the repair finds no load to buffer.
-Not fixed in this session; a fix is judged only by running the stage again
-on this lane.
+on. A scratch copy of the stage that stopped before its hold repair and
+printed the worst endpoint's net (2 threads, 7 minutes) read: the
+endpoint's register is released (not dont-touch), and its net ``_02710_``
+is free, driven by slice 2's ``written_hit`` (in the change's cone) and
+loading the scan input and 28 pins of cone cells. The repair stopped on
+another net, the one that ``loop_sqerr[4]`` of slice 1 drives, which the
+scratch copy did not print; why it found no load to buffer before there
+(RSZ-3015) is not known. Not fixed in this session: the stage might catch
+the stop and mend the endpoints left with a buffer on their own pin
+(``insert_buffer -load_pins``), which is judged only by running the stage
+again on this lane.
