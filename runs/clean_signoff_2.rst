@@ -179,6 +179,26 @@ attempt, so the trial did not reach the part that was new.
 At 10:58 the second group started: the lane's sign-off (3 threads), the
 late change on the lane (4) and the top (7).
 
+The lane's sign-off (``signoff run signoff/sdm_lane.toml -j 3``, from
+``make signoff``, 35 minutes) passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: ... power_mw=70.425 setup_slack_ns=0.029651 hold_slack_ns=0.009596 timed_endpoints=21510
+   SIGNOFF PASS sdm_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+So a lane built by ``make signoff`` from an empty build folder signs off:
+setup +29.7 ps, hold +9.6 ps, 70.43 mW, against +24.3 ps, +13.1 ps and
+70.27 mW for lane build 6, the lane of record. ``lock`` read not
+applicable because the clone stood outside the project's folder, where the
+locked limits are not found; a run that is to count must be made from a
+clone beside them. The run was not made with ``--record``.
+
 The late change's stage (``make lane_eco``) stopped after 292 s, in its
 hold repair, on this lane:
 

@@ -222,12 +222,15 @@ their figures.
   (round 2's route alone 2 h 33 min for its last two markers); its third
   round's extraction read +29.6 ps setup and +9.6 ps hold, clean by the
   rounds' test, and the lane's build step passed with its final database,
-  GDS and views in 4 h 59 min. The late change's stage then stopped on
-  that lane in its hold repair (RSZ-3009 at the scan link into slice 2's
-  `loop_address[5]`, where lane ECO 8 once stopped), which is not fixed.
-  The lane's sign-off and the top's chain as now committed (report rounds,
-  new tree target) were still running at this commit, so nothing of this
-  run is signed off here.
+  GDS and views in 4 h 59 min, and `signoff run signoff/sdm_lane.toml`
+  from the same `make signoff` ended in `SIGNOFF PASS sdm_lane` (28
+  passed; setup +29.7 ps, hold +9.6 ps, 70.43 mW; `lock` not applicable,
+  since the clone stood outside the project's folder; not recorded). The
+  late change's stage then stopped on that lane in its hold repair
+  (RSZ-3009, where lane ECO 8 once stopped), which is not fixed. The
+  top's chain as now committed (report rounds, new tree target) was still
+  running at this commit, so the top, both ECO levels and the whole
+  target are not yet judged.
 - Design review R2: the netlist four-state run catches the lanes' pilot
   count gates and the estimator's gate, and the report buffer's gate only
   in a second pass that holds one estimator flip-flop without reset at 0
