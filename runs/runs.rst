@@ -960,6 +960,15 @@ each run that decided something.
      - 0 after each route
      - .
      - clean_signoff_2; build step passed in 4 h 59 min; the late change's stage stopped (RSZ-3009)
+   * - lane
+     - sign-off of clean make signoff 2's lane (signoff run from make signoff, 3 threads)
+     - +29.7 ps
+     - .
+     - +9.6 ps (FF)
+     - .
+     - 0
+     - .
+     - clean_signoff_2 s.5; SIGNOFF PASS sdm_lane, 28 passed, not recorded
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the
