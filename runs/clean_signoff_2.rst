@@ -221,7 +221,17 @@ is free, driven by slice 2's ``written_hit`` (in the change's cone) and
 loading the scan input and 28 pins of cone cells. The repair stopped on
 another net, the one that ``loop_sqerr[4]`` of slice 1 drives, which the
 scratch copy did not print; why it found no load to buffer before there
-(RSZ-3015) is not known. Not fixed in this session: the stage might catch
-the stop and mend the endpoints left with a buffer on their own pin
-(``insert_buffer -load_pins``), which is judged only by running the stage
-again on this lane.
+(RSZ-3015) is not known. The stage now catches the stop (FLW-0516) and
+gives each endpoint left under the hold margin whose pin, cell and net are
+free, and whose setup slack keeps the margin and 25 ps more, a buffer on
+its own pin. Run again on this lane by hand (``make lane_eco
+lane_eco_views``, 4 threads, in the clean run's clone and build folder):
+
+.. code-block:: text
+
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'g_slice\[1\].u_slice.u_accumulator.loop_sqerr\[4\]$_DFF_P_/QN'.
+   [WARNING FLW-0516] Hold repair stopped (RSZ-3009); the endpoints left are mended on their own pins.
+   Hold mend after the stop: 5 endpoints given a buffer; left: ... (14 endpoints of held cells)
+
+and the stage went on to legalisation and routing; it had not ended at
+this commit, so the changed lane on this lane is not judged.

@@ -489,8 +489,39 @@ foreach net [$block getNets] {
   }
 }
 utl::report "Registers released for hold repair: $released"
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal -verbose
+# On a lane other than lane build 6 the repair stopped again (RSZ-3015,
+# then RSZ-3009 on the net of slice 1's loop_sqerr[4], with the scan link
+# into slice 2's loop_address[5] the worst endpoint; runs/clean_signoff_2.rst).
+# Where it stops, each endpoint left under the margin whose pin, cell and
+# net are free gets a buffer on its own pin, while its setup slack keeps
+# ECO_SETUP_MARGIN and 25 ps more; the others are listed.
+if { [catch { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+                -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal \
+                -verbose } message] } {
+  utl::warn FLW 516 "Hold repair stopped ($message); the endpoints left are mended on their own pins."
+  set names {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max [expr { $::env(ECO_HOLD_MARGIN) - 0.01 }]] {
+    # The path's pins run from its endpoint back (as in eco_mend_hold)
+    lappend names [get_full_name [lindex [[$path_end path] pins] 0]]
+  }
+  set mended 0
+  set left {}
+  foreach name $names {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" || [[$iterm getInst] isDoNotTouch] || [$iterm getNet] eq "NULL"
+         || [[$iterm getNet] isDoNotTouch]
+         || [get_property $pin slack_max] < $::env(ECO_SETUP_MARGIN) + 25.0 } {
+      lappend left $name
+      continue
+    }
+    insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin \
+      -buffer_name hold_mend -net_name hold_mend_net
+    incr mended
+  }
+  utl::report "Hold mend after the stop: $mended endpoints given a buffer; left: [join $left {, }]"
+}
 eco_legalise $placed_patch
 foreach net [$block getNets] {
   if { [$net getSigType] eq "CLOCK" } {
