@@ -227,7 +227,8 @@ their figures.
   passed; setup +29.7 ps, hold +9.6 ps, 70.43 mW; `lock` not applicable,
   since the clone stood outside the project's folder; not recorded). The
   late change's stage then stopped on that lane in its hold repair
-  (RSZ-3009, where lane ECO 8 once stopped), which is not fixed. The
+  (RSZ-3009, where lane ECO 8 once stopped); it now mends the endpoints
+  left on their own pins and went on, but had not ended at this commit. The
   top's chain as now committed (report rounds, new tree target) was still
   running at this commit, so the top, both ECO levels and the whole
   target are not yet judged.
