@@ -129,7 +129,53 @@ if { $swap_only } {
   }
 } else {
   global_route -start_incremental
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+
+  # repair_design stops (RSZ-3006) where it splits the loads of a free net
+  # and one of them is a held cell: on the clean run's changed lane, a scan
+  # enable net that loads a chain head (runs/clean_signoff_2.rst). The held
+  # loads of that net are released for this repair alone, kept on their
+  # masters, and the repair is run again.
+  set released {}
+  for { set attempt 1 } { 1 } { incr attempt } {
+    if { ![catch { tee -variable repair_log { repair_design -slew_margin $::env(ECO_SLEW_MARGIN) \
+                     -cap_margin $::env(ECO_SLEW_MARGIN) } } message] } {
+      break
+    }
+    if { $message ne "RSZ-3006" || $attempt > 20
+         || ![regexp {Failed to insert buffer before loads for net (\S+)} $repair_log -> net_name] } {
+      error $message
+    }
+    set net [$block findNet [string map {\\ {}} $net_name]]
+    if { $net eq "NULL" } {
+      error "ECO: no net $net_name after RSZ-3006"
+    }
+    set count 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [$inst isDoNotTouch] } {
+        $inst setDoNotTouch 0
+        lappend released [list $inst [$inst getMaster]]
+        incr count
+      }
+    }
+    if { $count == 0 } {
+      error "ECO: RSZ-3006 on $net_name, which has no held load"
+    }
+    utl::warn FLW 528 "Load splitting stopped on $net_name (RSZ-3006); its $count held loads are released for the slew repair."
+  }
+  set restored 0
+  foreach item $released {
+    lassign $item inst master
+    if { [$inst getMaster] ne $master } {
+      $inst swapMaster $master
+      incr restored
+    }
+    $inst setDoNotTouch 1
+  }
+  if { [llength $released] } {
+    utl::report "Held loads released for the slew repair: [llength $released], masters put back: $restored"
+  }
+
   repair_timing -setup -setup_margin $::env(ECO_FIX_SETUP_MARGIN) \
     -skip_gate_cloning -skip_buffer_removal -verbose
   eco_legalise $placed
