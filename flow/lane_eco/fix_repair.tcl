@@ -137,8 +137,8 @@ if { $swap_only } {
   # masters, and the repair is run again.
   set released {}
   for { set attempt 1 } { 1 } { incr attempt } {
-    if { ![catch { tee -variable repair_log { repair_design -slew_margin $::env(ECO_SLEW_MARGIN) \
-                     -cap_margin $::env(ECO_SLEW_MARGIN) } } message] } {
+    set command [list repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)]
+    if { ![catch { tee -variable repair_log $command } message] } {
       break
     }
     if { $message ne "RSZ-3006" || $attempt > 20
