@@ -7,8 +7,8 @@ Clean make signoff 2: a run from an empty build folder
 only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` set, as CI
 is. It is the second such run (``runs/clean_signoff_1.rst`` was the
 first, a probe at 8 threads). It was not finished in the session that
-started it; this record says how far it got, which commits it ran, and
-what it changed in the flow on the way.
+started it, nor in the next; this record says how far it got, which
+commits it ran, and what it changed in the flow on the way.
 
 1. What the target does now
 ===========================
@@ -235,3 +235,270 @@ lane_eco_views``, 4 threads, in the clean run's clone and build folder):
 
 and the stage went on to legalisation and routing; it had not ended at
 this commit, so the changed lane on this lane is not judged.
+
+6. Third start
+==============
+
+``make signoff`` was started again at 14:06 in the same clone and build
+folder, brought forward to ``3b1c02e``, with the clone now standing where
+the locked limits are found. ``restamp.py`` put 1 date back and found 5
+files new or changed (records and ``flow/lane_eco/eco.tcl``), so
+``build_lane`` passed in 1 s on the lane above, and the second group
+started at once.
+
+The lane's sign-off ran again (3 threads, 31 minutes) and passed, now with
+``lock`` judged:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 304 s
+   PASS  gatesim      24 of 24 items passed, 1692 s
+   PASS  drc          3 of 3 items passed, 1708 s
+   PASS  mutants      2 of 2 items passed, 1859 s
+   figures: ... power_mw=70.425 setup_slack_ns=0.029651 hold_slack_ns=0.009596
+   SIGNOFF PASS sdm_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It was not run with ``--record``.
+
+6.1 The late change
+-------------------
+
+The stage, with the mend after its hold repair's stop, routed every net
+again to 0 markers (4 threads, about 2 h 15 min). The repair on the routed
+change's own extraction (``flow/lane_eco/fix_repair.tcl``) then stopped in
+its slew repair:
+
+.. code-block:: text
+
+   ECO round 1 before setup    -8.3 ps  hold     9.9 ps  slew pins 22  cap pins 0
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'g_slice\[2\].u_slice.u_metric.g_level_sum\[0\].scaled_product\[13\]$_DFF_P_/SE' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net net7677
+
+``net7677`` is a scan enable net, free in that step, and one of its loads
+is a register held as part of a port cone. ``repair_design`` splits a
+net's loads and stops where one of them cannot take a buffer, rather than
+leaving that load out. The step now catches that stop, reads the net's
+name from the repair's own output (``tee``), releases the net's held loads
+for the slew repair alone, puts their masters back afterwards and holds
+them again, and runs the repair again (FLW-0528, commits ``c620e5e`` and
+``eb50a47``; the first try passed the command to ``tee`` in braces, which
+``tee`` does not substitute, STA-0571). On this lane:
+
+.. code-block:: text
+
+   [WARNING FLW-0528] Load splitting stopped on net7677 (RSZ-3006); its 1 held loads are released for the slew repair.
+   Held loads released for the slew repair: 1, masters put back: 0
+   ECO round 1 after  setup    16.7 ps  hold     9.9 ps  slew pins 0  cap pins 0
+
+The figures after are the step's estimate. Its route of every net (4
+threads, 2 h 7 min) stopped at its last iteration with 2 markers left:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2.
+   Markers after the route: 2, on nets net39, _05081_, _15964_; nets outside the keep-out box:
+
+The step does not stop on markers, so the chain went on: the swap search
+read +12.3 ps of setup and +9.3 ps of hold before and +20.2 ps after two
+swaps, which were made with every wire kept (39,189 nets with wires before
+and after), and the final database, GDS and views were written. The stage's
+own route routes the nets of any markers left again alone
+(``flow/lane_eco/eco.tcl``); this step's route does not yet.
+
+The changed lane's sign-off by hand (``make eco_src``, then ``signoff run
+signoff/sdm_lane_eco.toml -j 4 -D eco_src=build/eco/src --out
+build/signoff/sdm_lane_eco_hand``, beside the top's) failed on those two
+markers alone:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   FAIL  routing      3 of 6 items passed
+           fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: VSS and net39 at 52.704 71.262 um
+           fail rules/Short/M2: 1 in .../routing/violations.txt: _05081_ and _15964_ at 51.426 74.367 um
+   FAIL  drc          3 of 4 items passed
+           fail rule/M4.S.1: 2 of 'Min. vertical spacing between M4 : 24nm' at (52.70, 71.26) in sdm_lane, (52.70, 71.27) in sdm_lane; stock blocks have none
+   FAIL  lvs          6 of 7 items passed
+           fail shorts: 1 shorts: _05081_ to _15964_
+   figures: ... power_mw=70.496 period_ns=1 setup_slack_ns=0.019343 hold_slack_ns=0.009329 ...
+   SIGNOFF FAIL sdm_lane_eco (not signed off): 27 passed; failed: routing, drc, lvs; not applicable: antenna, rebuilt, levels, faults
+
+Setup +19.3 ps at SS and hold +9.3 ps at FF pass, and the frozen outline,
+pins and clock tree are kept. The fix is the stage's own marker rounds in
+this step's route, which has not been written yet.
+
+So that the top could go on, the loop of ``make signoff`` was
+stopped after the stage's failure (its shell killed, the top's step left
+running), and the late change's step was run again by hand with the same
+command that ``make signoff`` gives it.
+
+6.2 The top
+-----------
+
+The top ran from its first route, kept from the second start, through the
+committed chain at 7 threads. Each round's extraction, before its repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - What it does
+     - Setup (SS)
+     - Hold (FF)
+     - Slew pins
+   * - 1
+     - repair round
+     - -44.2 ps (report buffer gate, estimator)
+     - -25.6 ps
+     - 32
+   * - 2
+     - repair round
+     - -3.8 ps (report inputs)
+     - -16.8 ps
+     - 2
+   * - 3
+     - repair round
+     - -19.6 ps (report inputs)
+     - -14.2 ps
+     - 1
+   * - 4
+     - report inputs' round
+     - -31.3 ps
+     - -16.4 ps
+     - 1
+   * - 5
+     - adjusting round
+     - -4.8 ps
+     - -19.9 ps
+     - 1
+   * - 6
+     - extraction of the adjusting round's route
+     - -18.8 ps
+     - +0.1 ps
+     - 1
+
+Every route ended at 0 markers. Round 1's repair took setup from -44.2 to
++8.2 ps on its estimate, so the first miss was ordinary repair work. From
+round 2 on, the repair rounds moved the report inputs' miss between setup
+and hold, as in top builds 7 to 9, until the report inputs' round took
+over.
+
+The report inputs' round read the capture clock on its own leaf, three
+delay cells at the leaf, at 650.0 ps at SS and 363.4 ps at FF, and routed
+it at 681.7 to 688.4 ps and 386.7 to 392.0 ps (31.7 ps later at SS than the
+estimate). The adjusting round bypassed none of the delay cells, because
+rpt_valid's legs had no setup to spare on its estimate (-4.8 ps), and
+gave the legs 100 hold buffers. Routed, its legs read as below
+(scratch STA on round 6's extraction with the round's own constraints, one
+thread; slack in ps, setup at SS and hold at FF, worst and best legs):
+
+.. code-block:: text
+
+   capture register               rpt_valid setup  hold   data setup  hold
+   input_report[1]                         -18.8   26.0         11.0  15.2
+   input_report[6]                         -13.0   25.4         11.5  16.1
+   input_report[35]                        -12.4   22.1         12.3  13.0
+   ...
+   input_report[22]                         13.3   10.4         19.8  13.1
+   input_report[30]                         20.0   14.9         13.0  15.6
+
+22 of the 37 capture registers miss setup, all from rpt_valid, and every
+rpt_valid leg keeps at least 10.4 ps of hold at FF. The worst leg runs
+from the port's buffer through ``place14821`` (BUFx16f, 73 loads, 68.3 fF)
+with 53.4 ps of wire to its NOR gate (163 ps slew at the pin), then
+through two SLVT hold buffers of the report round (25.8 and 18.4 ps) and
+one RVT hold buffer of the round's own hold mend (29.2 ps) into the
+capture register. Routed, the legs are slower at both corners than the
+round's estimate (hold 26 to 40 ps better, setup 14 ps worse), so they
+carry hold buffers that the routed wires do not need. Which estimated net
+makes the difference was not isolated; the 73-load rpt_valid net, whose
+loads each round changes, is the first one to read.
+
+The flow's own check of the final database read:
+
+.. code-block:: text
+
+   Cells:         37779 standard cells, 5294.9 um2
+     Vt          LVT 10373, RVT 21480, SLVT 5926 (15.7% SLVT)
+   Timing func at SS: WNS -37.2 ps, TNS -726.1 ps, hold 0.1 ps with propagated clocks
+   Timing shift at SS: WNS 217.8 ps, TNS 0.0 ps, hold 32.2 ps with propagated clocks
+
+The check extracts on its own and reads 18.4 ps worse than round 6's
+extraction with the rounds' constraints; the two were not compared further.
+
+6.3 Sign-off and flat timing of this top, by hand
+-------------------------------------------------
+
+Both were run by hand in the clone on the top's build step's output,
+beside the late change's route: ``signoff run signoff/sdm_top.toml -j 7
+--out build/signoff/sdm_top_hand`` (so that ``make signoff``'s own folder
+stays as it is) and ``make flat_timing_func FLAT_THREADS=1``.
+
+.. code-block:: text
+
+   FAIL  rebuilt      3 of 9 items passed
+           fail handoff/sdm_top/sdm_top_fast.lib: 3571 entries differ from build/sdm_top/handoff/sdm_top_fast.lib: ...
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst wire14924/A 0.3386 ns (at most 0.32)
+   FAIL  slack        29 of 30 items passed
+           fail setup/func/SS: -0.023646 ns (at least 0), rpt_valid to u_report_buffer/input_report[1]$_DFFE_PP_/D; 29 of 11378 endpoints miss, by 0.2842 ns in all
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+
+   PASS  drc          3 of 3 items passed, 2069 s
+   PASS  mutants      2 of 2 items passed, 1395 s
+   FAIL  record       17 of 18 items passed
+           fail setup_slack_ns: -0.023646, recorded as 0.009885 (within 0.02)
+   figures: ... power_mw=581.25 period_ns=1 setup_slack_ns=-0.023646 hold_slack_ns=5.5e-05 ...
+   SIGNOFF FAIL sdm_top (not signed off): 27 passed; failed: slack, electrical, rebuilt, record; not applicable: frozen, antenna, faults
+
+Setup misses by 23.6 ps at SS on 29 endpoints, all report inputs from
+``rpt_valid`` (18.8 ps on the rounds' extraction), and hold passes by
+0.1 ps at SS and 5.8 ps at FF, which leaves nothing to spend. ``record`` compares with the recorded
+figures of top sign-off 8 and fails with setup.
+
+``rebuilt`` compares the build's hand-off views with the committed ones,
+which are top build 11's, so it fails on any other top until its views are
+committed. The slew pin is the input of ``wire14924``, driven by
+``wire22155`` (both BUFx16f, placed 118.5 um apart in the spine) on a net
+with no other load. Every round's extraction counted it (``slew pins 1``
+from round 2 on) and no round's repair changed that net; the repair's
+slew figures come from the estimate for the nets it weighs, so the most
+likely reason is that the estimate of this net is under the limit, which
+was not checked.
+
+Flat timing with this top and the clean lane in all eight places:
+
+.. code-block:: text
+
+   # clk mean arrival at SS: 715.7 ps over 45712 registers, 713.5 ps over the top's 5128
+   mode   corner check      worst  failing         tns   no_scan  boundary      east east_fail
+   func   SS     setup      -22.5       27      -252.3     -22.5      29.2     108.4         0
+   func   SS     hold         0.1        0         0.0      19.3      52.4     101.0         0
+   func   FF     hold         0.8        0         0.0       8.6      13.6      59.5         0
+
+The mean clock arrival of all registers is now 2.2 ps after the top's own
+(46.6 ps on top build 11 with lane build 6, section 13 of
+``runs/flat_timing_1.rst``), so the tree's new target removed the cause of
+flat timing's report-input miss: flat timing now reads the report inputs
+within 1.1 ps of the top's own sign-off (-22.5 against -23.6 ps), where it
+read 42.3 ps worse before (-32.4 against +9.9 ps). Every path through a lane pin passes (setup
++29.2 ps, hold +13.6 ps at FF), and hold passes at SS and FF. The shift
+mode was not run. What is left is the top's own miss above.
+
+6.4 Next
+--------
+
+The changed lane needs the marker rounds in its repair step's route
+(section 6.1). Both of the top's misses are nets whose routed delay the rounds'
+estimate does not see. The next round is to work from the routed
+extraction alone: a repeater halfway along each net left over the slew
+limit, and one hold buffer fewer on each ``rpt_valid`` leg whose routed
+hold at FF keeps the target after it, with only the nets joined or split
+routed again. Then the top's views are committed, and ``make signoff`` is
+run once more on that commit.

@@ -969,6 +969,60 @@ each run that decided something.
      - 0
      - .
      - clean_signoff_2 s.5; SIGNOFF PASS sdm_lane, 28 passed, not recorded
+   * - lane
+     - sign-off, clean make signoff 2 third start (3 threads)
+     - +29.7 ps
+     - .
+     - +9.6 ps (FF)
+     - .
+     - 0
+     - .
+     - clean_signoff_2 s.6; SIGNOFF PASS sdm_lane, 29 passed with lock, not recorded
+   * - lane ECO
+     - clean run's change: repair on the routed change (FLW-0528), route of every net, 2 swaps
+     - +20.2 ps (estimate)
+     - .
+     - +9.3 ps
+     - .
+     - 2 markers
+     - .
+     - clean_signoff_2 s.6.1; route ended at its last iteration with 2 markers (net39, _05081_, _15964_)
+   * - top
+     - clean run's chain: 3 repair rounds, report round, adjusting round, routed
+     - -18.8 ps
+     - .
+     - +0.1 ps
+     - 0
+     - 0
+     - 5294.9 um2
+     - clean_signoff_2 s.6.2; round 6's extraction; 22 rpt_valid legs miss setup, each keeps at least 10.4 ps of hold at FF; flow check -37.2 ps
+   * - flat
+     - make flat_timing_func, clean run's top and lane
+     - -22.5 ps
+     - -252.3 ps
+     - +0.8 ps (FF)
+     - .
+     - .
+     - .
+     - clean_signoff_2 s.6.3; mean arrival of all registers 2.2 ps after the top's own (46.6 before); lane pins +29.2 ps setup
+   * - top
+     - sign-off by hand of the clean run's top (7 threads)
+     - -23.6 ps
+     - -284.2 ps
+     - +0.1 ps (SS), +5.8 ps (FF)
+     - .
+     - pass
+     - .
+     - clean_signoff_2 s.6.3; SIGNOFF FAIL: slack (report inputs), electrical (1 slew pin, wire14924/A 338.6 ps), rebuilt, record; 581.25 mW
+   * - lane ECO
+     - sign-off by hand of the clean run's changed lane (4 threads)
+     - +19.3 ps
+     - .
+     - +9.3 ps (FF)
+     - .
+     - 2 markers
+     - .
+     - clean_signoff_2 s.6.1; SIGNOFF FAIL: routing, drc, lvs (the route's two markers); frozen, slack, electrical pass; 70.50 mW
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the

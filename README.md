@@ -200,9 +200,13 @@ their figures.
   aims at the register mean, read off the routed lane; at the clock tree
   on the top of record's placement the top's branches moved 55 ps later
   against the lane pins, as intended, for more hold to mend (-48.0 ps
-  against -31.6 ps after the step's repair). No top has been routed and
-  signed off with it, so flat timing stays open and the top of record is
-  unchanged.
+  against -31.6 ps after the step's repair). The clean run's top (below)
+  is the first routed with it: there the mean clock arrival of all
+  registers is 2.2 ps after the top's own, and flat timing reads the
+  report inputs within 1.1 ps of the top's own sign-off (-22.5 against
+  -23.6 ps), where it read 42.3 ps worse before (runs/clean_signoff_2.rst,
+  section 6.3). That top misses on its own, so flat timing stays open and
+  the top of record is unchanged.
 - `make signoff` from a clean checkout has not been run on this flow. The
   builds of record were made stage by stage: lane build 6 from the fenced
   lane's router output through three repair rounds, the second and third
@@ -228,10 +232,31 @@ their figures.
   since the clone stood outside the project's folder; not recorded). The
   late change's stage then stopped on that lane in its hold repair
   (RSZ-3009, where lane ECO 8 once stopped); it now mends the endpoints
-  left on their own pins and went on, but had not ended at this commit. The
-  top's chain as now committed (report rounds, new tree target) was still
-  running at this commit, so the top, both ECO levels and the whole
-  target are not yet judged.
+  left on their own pins. Started again in the same build folder at
+  `3b1c02e`, with the locked limits in reach, the lane's sign-off passed
+  again with `lock` judged (29 passed, not recorded). The late change's
+  stage then routed to 0 markers, and its repair on the routed change
+  stopped on a scan enable net with a held load (RSZ-3006); that step now
+  releases the net's held loads for its slew repair (FLW-0528) and went
+  on; its route of every net then ended at its last iteration with two
+  markers, which that step, unlike the stage, does not route again, and
+  the changed lane's sign-off by hand failed on them alone (routing, DRC,
+  LVS: one M2 short and one M4 spacing; setup +19.3 ps, hold +9.3 ps,
+  frozen outline, pins and clock tree kept). The top ran the whole
+  committed chain (three repair rounds, the report inputs' round and the
+  adjusting round, each route at 0 markers) and its build step passed in
+  4 h 31 min from its first route, kept from the second start. Its
+  sign-off by hand ended in `SIGNOFF FAIL sdm_top`, 27 passed: setup
+  -23.6 ps at SS on 29 report inputs, all from `rpt_valid`, one slew pin
+  (338.6 ps on a 118.5 um repeater net in the spine), and `rebuilt` and
+  `record`, which compare with top build 11's views and figures; hold
+  +0.1 ps at SS, DRC, LVS, routing and clocks pass. Every `rpt_valid` leg
+  keeps at least 10.4 ps of hold at FF on the rounds' last extraction, so
+  routed, the legs carry hold buffers that their wires do not need
+  (runs/clean_signoff_2.rst, section 6). Both misses are nets whose
+  routed delay the rounds' estimate does not see, and the next step is a
+  round worked from the routed extraction alone. The top's late change on
+  these builds, its sign-off and the whole target are not yet judged.
 - Design review R2: the netlist four-state run catches the lanes' pilot
   count gates and the estimator's gate, and the report buffer's gate only
   in a second pass that holds one estimator flip-flop without reset at 0
