@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Clean make signoff 2: a run from an empty build folder
-=====================================================
+======================================================
 
 ``make signoff`` on a clean clone of main with its own empty build folder
 (a link to a folder of the build cache), started with an empty home and
