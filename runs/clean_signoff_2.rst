@@ -467,11 +467,11 @@ which are top build 11's, so it fails on any other top until its views are
 committed. The slew pin is the input of ``wire14924``, driven by
 ``wire22155`` (both BUFx16f, placed 118.5 um apart in the spine) on a net
 with no other load. Every round's extraction counted it (``slew pins 1``
-from round 2 on) and no round's repair changed that net. The repair
-weighs the nets it may change on their placement estimate, and in a
-scratch session on round 6's database that estimate gives the pin 117.5 ps
-(20.7 fF of wire), against 338.6 ps (33.1 fF) on the extraction, so the
-repair never saw the miss.
+from round 2 on) and no round's repair changed that net. In a scratch
+session on round 6's database the placement estimate gives the pin
+117.5 ps (20.7 fF of wire), against 338.6 ps (33.1 fF) on the extraction.
+That the repair judged the net on such an estimate, and so left it, is
+inferred from this, not read from the repair's output.
 
 Flat timing with this top and the clean lane in all eight places:
 
