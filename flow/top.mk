@@ -135,8 +135,19 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route_unrepaired.odb flow/top/eco
 # Final database and GDS
 # ============================================================================
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(LANE_GDS) flow/top/final.tcl
-	$(TOP_ORFS) do-finish
+# Last fixes on the routed top's own extraction (flow/top/trim.tcl): hold
+# buffers off the report legs that miss setup, a repeater on each net over
+# the slew limit, and only the changed nets routed again. The step writes
+# the database that the stock fill step would otherwise copy from
+# 5_route.odb, since the kit's flow adds no density fill.
+TOP_TRIM_VARS = TRIM_SETUP_TARGET=5 TRIM_HOLD_TARGET=5 TRIM_REPEATER_CELL=BUFx12f_ASAP7_75t_R \
+  ECO_CONSTRAINTS=$(CURDIR)/flow/top/eco.tcl
+
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb flow/top/trim.tcl flow/top/eco.tcl
+	$(call TOP_RUN,trim,5_4_trim) $(TOP_TRIM_VARS)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb $(LANE_GDS) flow/top/final.tcl
+	$(TOP_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
 	$(call TOP_CHECK,6_final)
 	$(TOP_ORFS) do-gds
 
