@@ -116,7 +116,7 @@ $(LANE_ECO_RESULTS)/6_fix.odb: $(LANE_ECO_RESULTS)/6_fix_prep.odb $(LANE_VIEWS)/
 # The nets of any marker that the route left are routed again alone on
 # their own guides, every other wire kept (flow/lane_eco/fix_markers.tcl)
 $(LANE_ECO_RESULTS)/6_fix_markers.odb: $(LANE_ECO_RESULTS)/6_fix.odb $(LANE_VIEWS)/READY_ROUTED \
-  flow/lane_eco/fix_markers.tcl flow/lane_eco/keepout.tcl flow/lane_eco/edge_nets.py
+  flow/lane_eco/fix_markers.tcl flow/lane_eco/keepout.tcl flow/lane_eco/edge_nets.py flow/lib/eco.tcl
 	$(call LANE_ECO_RUN,$(CURDIR)/flow/lane_eco/fix_markers.tcl,6_fix_markers) \
 	  ECO_INPUT=6_fix.odb ECO_INPUT_SDC=6_fix.sdc ECO_DRC=$(LANE_ECO_REPORTS)/6_fix_drc.rpt \
 	  ECO_OUTPUT=6_fix_markers.odb ECO_KEEP_OUT_LEF=$(LANE_VIEWS)/sdm_lane.lef \
