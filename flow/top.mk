@@ -140,11 +140,25 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route_unrepaired.odb flow/top/eco
 # the slew limit, and only the changed nets routed again. The step writes
 # the database that the stock fill step would otherwise copy from
 # 5_route.odb, since the kit's flow adds no density fill.
+# A pin without an access point stops the route, and its net is then
+# routed too, as in flow/lib/eco_rounds.sh.
 TOP_TRIM_VARS = TRIM_SETUP_TARGET=5 TRIM_HOLD_TARGET=5 TRIM_REPEATER_CELL=BUFx12f_ASAP7_75t_R \
-  ECO_CONSTRAINTS=$(CURDIR)/flow/top/eco.tcl
+  ECO_CONSTRAINTS=$(CURDIR)/flow/top/eco.tcl ECO_NETS=$(TOP_RESULTS)/5_4_trim.nets \
+  ECO_PINS=$(TOP_RESULTS)/5_4_trim.pins ECO_DRC=$(TOP_BUILD)/reports/asap7/sdm_top/base/5_4_trim_drc.rpt
+TOP_TRIM_LOG = $(TOP_BUILD)/logs/asap7/sdm_top/base/5_4_trim_route.log
 
-$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb flow/top/trim.tcl flow/top/eco.tcl
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb flow/top/trim.tcl flow/top/trim_fill.tcl \
+  flow/top/eco.tcl flow/lib/eco_route.tcl
 	$(call TOP_RUN,trim,5_4_trim) $(TOP_TRIM_VARS)
+	: > $(TOP_RESULTS)/5_4_trim.pins
+	for attempt in 1 2 3 4 5; do \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=5_4_trim_route \
+	    $(TOP_TRIM_VARS) ECO_INPUT=5_4_trim_prep.odb ECO_OUTPUT=5_4_trim_route.odb && break; \
+	  pin=$$(grep -o 'Pin [^ ]* does not have access point' $(TOP_TRIM_LOG) | tail -1 | cut -d' ' -f2); \
+	  if [ -z "$$pin" ] || [ $$attempt -eq 5 ] || grep -qxF "$$pin" $(TOP_RESULTS)/5_4_trim.pins; then exit 1; fi; \
+	  echo "$$pin" >> $(TOP_RESULTS)/5_4_trim.pins; \
+	done
+	$(call TOP_RUN,trim_fill,5_4_trim_fill) $(TOP_TRIM_VARS)
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb $(LANE_GDS) flow/top/final.tcl
 	$(TOP_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed

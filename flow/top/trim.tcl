@@ -14,25 +14,25 @@ set block [ord::get_db_block]
 # 118.5 um read a 338.6 ps slew (117.5 ps on its estimate). This step
 # reads the routed wires alone: it takes hold buffers off the legs that
 # miss setup where the leg's hold allows it, halves every net over the
-# slew limit with a repeater, and routes only the nets it changed.
+# slew limit with a repeater, and leaves only the nets it changed to be
+# routed again (flow/lib/eco_route.tcl, in a session of its own, as in the
+# rounds: routed in this session, after the incremental global route, the
+# router's first iteration grew to 1.17 million markers and stopped on a
+# broken net, sym_data[125], that the step had not touched).
 set setup_target $::env(TRIM_SETUP_TARGET)
 set hold_target  $::env(TRIM_HOLD_TARGET)
 set spef_before  $::env(RESULTS_DIR)/5_4_trim_before.spef
-set spef_after   $::env(RESULTS_DIR)/5_4_trim_after.spef
 
 # ============================================================================
 # Routed wires
 # ============================================================================
 
-proc trim_time { spef } {
-  eco_read_spef $spef
-  source $::env(ECO_CONSTRAINTS)
-}
-
 eco_extract $spef_before
-trim_time $spef_before
+eco_read_spef $spef_before
+source $::env(ECO_CONSTRAINTS)
 set before [eco_figures]
 eco_report_round 0 before $before
+eco_write_lines $::env(RESULTS_DIR)/5_4_trim.before [dict values $before]
 
 set report_ends {}
 foreach cell [get_cells -hier {u_report_buffer/input_report* u_report_buffer/input_valid*}] {
@@ -158,7 +158,7 @@ foreach name $slew_pins {
 }
 
 # ============================================================================
-# Changes and route
+# Changes and global route
 # ============================================================================
 
 # Fillers go, so that a repeater finds room; they are placed again after
@@ -229,62 +229,6 @@ foreach name $changed {
 }
 global_route -end_incremental
 
-# The changed nets and their cells' neighbours (the rounds' rule,
-# flow/lib/eco_route.tcl) lose their wires; a pin without an access point
-# (DRT-1231) frees the nets of its cell's neighbours too, at most four times
-set names [eco_neighbour_nets $changed $::eco_changed_cells 0.3 64]
-set_thread_count $::env(NUM_CORES)
-set drc_report $::env(REPORTS_DIR)/5_4_trim_drc.rpt
-for { set attempt 1 } { 1 } { incr attempt } {
-  eco_prepare_route $names
-  set router_log $::env(RESULTS_DIR)/5_4_trim_route_$attempt.log
-  utl::redirectFileBegin $router_log
-  set failed [catch { detailed_route -output_drc $drc_report -verbose 1 } message]
-  utl::redirectFileEnd
-  set channel [open $router_log r]
-  set output [read $channel]
-  close $channel
-  puts $output
-  if { !$failed } {
-    break
-  }
-  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $output]
-  if { $attempt >= 4 || ![llength $pins] } {
-    error $message
-  }
-  set cells {}
-  foreach {_ pin_name} $pins {
-    lappend cells [string range $pin_name 0 [expr { [string last / $pin_name] - 1 }]]
-  }
-  set names [eco_neighbour_nets $names $cells 0.6 100000]
-}
-if { ![design_is_routed] } {
-  utl::error FLW 614 "Nets left unrouted after the trim's route."
-}
-set channel [open $drc_report r]
-set markers [llength [regexp -all -inline -line {^violation type:} [read $channel]]]
-close $channel
-utl::report "Trim: router markers after the route: $markers"
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-# ============================================================================
-# Figures after
-# ============================================================================
-
-eco_extract $spef_after
-trim_time $spef_after
-set after [eco_figures]
-eco_report_round 0 before $before
-eco_report_round 0 after $after
-foreach end $report_ends {
-  set setup [trim_slack -from [get_ports rpt_valid] -to [get_pins $end] -path_delay max -corner slow]
-  set hold [trim_slack -from [get_ports rpt_valid] -to [get_pins $end] -path_delay min -corner fast]
-  if { $setup ne "" && $setup < $setup_target } {
-    utl::report [format "Trim: %s still under its setup target: %.1f ps (hold %.1f)" $end $setup $hold]
-  }
-}
-report_check_types -max_slew -max_capacitance -violators -digits 1
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+eco_write_lines $::env(ECO_NETS) $changed
+eco_write_lines $::env(ECO_NETS).cells $::eco_changed_cells
+orfs_write_db $::env(RESULTS_DIR)/5_4_trim_prep.odb
