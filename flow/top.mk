@@ -136,8 +136,9 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route_unrepaired.odb flow/top/eco
 # ============================================================================
 
 # Last fixes on the routed top's own extraction (flow/top/trim.tcl): hold
-# buffers off the report legs that miss setup, a repeater on each net over
-# the slew limit, and only the changed nets routed again. The step writes
+# buffers off the report legs that miss setup and a repeater on each net
+# over the slew limit, then every net routed again on its guides as in the
+# rounds (ECO_FULL_ROUTE), then fill and the figures. The step writes
 # the database that the stock fill step would otherwise copy from
 # 5_route.odb, since the kit's flow adds no density fill.
 # A pin without an access point stops the route, and its net is then

@@ -13,12 +13,13 @@ set block [ord::get_db_block]
 # hold at FF behind up to three hold buffers, and one repeater net of
 # 118.5 um read a 338.6 ps slew (117.5 ps on its estimate). This step
 # reads the routed wires alone: it takes hold buffers off the legs that
-# miss setup where the leg's hold allows it, halves every net over the
-# slew limit with a repeater, and leaves only the nets it changed to be
-# routed again (flow/lib/eco_route.tcl, in a session of its own, as in the
-# rounds: routed in this session, after the incremental global route, the
-# router's first iteration grew to 1.17 million markers and stopped on a
-# broken net, sym_data[125], that the step had not touched).
+# miss setup where the leg's hold allows it, and halves every net over the
+# slew limit with a repeater. The rounds' route script then routes every
+# net again on its guides in a session of its own, as in the rounds. Routed
+# in this session after the incremental global route, the changed nets
+# alone grew to 1.17 million markers in the router's first iteration,
+# which stopped on a broken net (sym_data[125]) that the step had not
+# touched.
 set setup_target $::env(TRIM_SETUP_TARGET)
 set hold_target  $::env(TRIM_HOLD_TARGET)
 set spef_before  $::env(RESULTS_DIR)/5_4_trim_before.spef
