@@ -45,8 +45,7 @@ lane_eco:       $(LANE_ECO_RESULTS)/6_final.gds lane_eco_loops
 lane_eco_synth: $(LANE_ECO_SYNTH)/1_2_yosys.v
 lane_eco_views: $(LANE_ECO_VIEWS)/READY
 lane_eco_loops: $(LANE_ECO_REPORTS)/eco_start_loops.txt $(LANE_ECO_REPORTS)/6_1_eco_loops.txt \
-  $(LANE_ECO_REPORTS)/6_fix_loops.txt $(LANE_ECO_REPORTS)/6_fix_markers_loops.txt \
-  $(LANE_ECO_REPORTS)/6_final_loops.txt
+  $(LANE_ECO_REPORTS)/6_fix_loops.txt $(LANE_ECO_REPORTS)/6_final_loops.txt
 
 # ============================================================================
 # Patched netlist
@@ -98,6 +97,12 @@ LANE_ECO_FIX_FREE_PORTS   ?= scan_en test_mode
 # alone stopped on scan enable pins without access points and grew its
 # markers (lane ECO 10 and 12, runs/lane_eco_5.rst)
 LANE_ECO_FIX_FULL_ROUTE   ?= 1
+# The route runs to the router's own last iteration. Ended at the 25th, the
+# clean run's route left two markers that it had held since its 20th, and
+# their nets routed again alone in a session of their own stood at 362 to
+# 435 markers (M1 and M2 spacing) for three iterations, with the fillers
+# in place and without them (runs/clean_signoff_2.rst, section 7)
+LANE_ECO_FIX_DRT_END_ITER ?= 64
 
 $(LANE_ECO_RESULTS)/6_fix_prep.odb: $(LANE_ECO_RESULTS)/6_1_eco.odb $(LANE_ECO_REPORTS)/6_1_eco_loops.txt \
   flow/lane_eco/fix_repair.tcl flow/lib/eco.tcl flow/lane/eco.tcl
@@ -111,15 +116,7 @@ $(LANE_ECO_RESULTS)/6_fix.odb: $(LANE_ECO_RESULTS)/6_fix_prep.odb $(LANE_VIEWS)/
 	$(call LANE_ECO_RUN,$(CURDIR)/flow/lane_eco/fix_route.tcl,6_fix_route) \
 	  ECO_INPUT=6_fix_prep.odb ECO_INPUT_SDC=6_1_eco.sdc ECO_NETS=$(LANE_ECO_RESULTS)/6_fix.nets \
 	  ECO_OUTPUT=6_fix.odb ECO_KEEP_OUT_LEF=$(LANE_VIEWS)/sdm_lane.lef \
-	  ECO_DRT_END_ITER=25 ECO_FIX_FULL_ROUTE=$(LANE_ECO_FIX_FULL_ROUTE) ECO_SCRIPTS=$(CURDIR)/flow/lane_eco
-
-# The nets of any marker that the route left are routed again alone on
-# their own guides, every other wire kept (flow/lane_eco/fix_markers.tcl)
-$(LANE_ECO_RESULTS)/6_fix_markers.odb: $(LANE_ECO_RESULTS)/6_fix.odb $(LANE_VIEWS)/READY_ROUTED \
-  flow/lane_eco/fix_markers.tcl flow/lane_eco/keepout.tcl flow/lane_eco/edge_nets.py flow/lib/eco.tcl
-	$(call LANE_ECO_RUN,$(CURDIR)/flow/lane_eco/fix_markers.tcl,6_fix_markers) \
-	  ECO_INPUT=6_fix.odb ECO_INPUT_SDC=6_fix.sdc ECO_DRC=$(LANE_ECO_REPORTS)/6_fix_drc.rpt \
-	  ECO_OUTPUT=6_fix_markers.odb ECO_KEEP_OUT_LEF=$(LANE_VIEWS)/sdm_lane.lef \
+	  ECO_DRT_END_ITER=$(LANE_ECO_FIX_DRT_END_ITER) ECO_FIX_FULL_ROUTE=$(LANE_ECO_FIX_FULL_ROUTE) \
 	  ECO_SCRIPTS=$(CURDIR)/flow/lane_eco
 
 # Threshold-voltage swaps on the routed change's own extraction, made
@@ -129,18 +126,17 @@ $(LANE_ECO_RESULTS)/6_fix_markers.odb: $(LANE_ECO_RESULTS)/6_fix.odb $(LANE_VIEW
 # converge (lane ECO 12)
 LANE_ECO_SWAP_SETUP_MARGIN ?= 20
 
-$(LANE_ECO_RESULTS)/6_swap.nets.swaps: $(LANE_ECO_RESULTS)/6_fix_markers.odb \
-  $(LANE_ECO_REPORTS)/6_fix_markers_loops.txt flow/lane_eco/fix_repair.tcl
+$(LANE_ECO_RESULTS)/6_swap.nets.swaps: $(LANE_ECO_RESULTS)/6_fix.odb $(LANE_ECO_REPORTS)/6_fix_loops.txt \
+  flow/lane_eco/fix_repair.tcl
 	$(call LANE_ECO_RUN,$(CURDIR)/flow/lane_eco/fix_repair.tcl,6_swap_repair) \
-	  ECO_INPUT=6_fix_markers.odb ECO_INPUT_SDC=6_fix_markers.sdc \
-	  ECO_SPEF=$(LANE_ECO_RESULTS)/6_fix_markers_slow.spef \
+	  ECO_INPUT=6_fix.odb ECO_INPUT_SDC=6_fix.sdc ECO_SPEF=$(LANE_ECO_RESULTS)/6_fix_slow.spef \
 	  ECO_FIX_FREE_PORTS='$(LANE_ECO_FIX_FREE_PORTS)' ECO_FIX_SETUP_MARGIN=$(LANE_ECO_SWAP_SETUP_MARGIN) \
 	  ECO_FIX_SWAP_ONLY=1 ECO_NETS=$(LANE_ECO_RESULTS)/6_swap.nets
 
-$(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_ECO_RESULTS)/6_fix_markers.odb $(LANE_ECO_RESULTS)/6_swap.nets.swaps \
+$(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_ECO_RESULTS)/6_fix.odb $(LANE_ECO_RESULTS)/6_swap.nets.swaps \
   flow/lane_eco/fix_swap.tcl
 	$(call LANE_ECO_RUN,$(CURDIR)/flow/lane_eco/fix_swap.tcl,6_swap) \
-	  ECO_INPUT=6_fix_markers.odb ECO_INPUT_SDC=6_fix_markers.sdc ECO_SWAPS=$(LANE_ECO_RESULTS)/6_swap.nets.swaps \
+	  ECO_INPUT=6_fix.odb ECO_INPUT_SDC=6_fix.sdc ECO_SWAPS=$(LANE_ECO_RESULTS)/6_swap.nets.swaps \
 	  ECO_OUTPUT=6_1_fill.odb
 
 # The stock final step writes the database, DEF, netlist and SPEF
