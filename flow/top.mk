@@ -138,18 +138,17 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route_unrepaired.odb flow/top/eco
 # Last fixes on the routed top's own extraction (flow/top/trim.tcl): hold
 # buffers off the report legs that miss setup and a repeater on each net
 # over the slew limit, then every net routed again on its guides as in the
-# rounds (ECO_FULL_ROUTE), then fill and the figures. The step writes
-# the database that the stock fill step would otherwise copy from
-# 5_route.odb, since the kit's flow adds no density fill.
-# A pin without an access point stops the route, and its net is then
-# routed too, as in flow/lib/eco_rounds.sh.
+# rounds (ECO_FULL_ROUTE), then fill and the figures. A pin without an
+# access point stops the route, and its net is then routed too, as in
+# flow/lib/eco_rounds.sh.
 TOP_TRIM_VARS = TRIM_SETUP_TARGET=5 TRIM_HOLD_TARGET=5 TRIM_REPEATER_CELL=BUFx12f_ASAP7_75t_R \
   ECO_CONSTRAINTS=$(CURDIR)/flow/top/eco.tcl ECO_NETS=$(TOP_RESULTS)/5_4_trim.nets \
-  ECO_PINS=$(TOP_RESULTS)/5_4_trim.pins ECO_DRC=$(TOP_BUILD)/reports/asap7/sdm_top/base/5_4_trim_drc.rpt
+  ECO_PINS=$(TOP_RESULTS)/5_4_trim.pins ECO_DRC=$(TOP_BUILD)/reports/asap7/sdm_top/base/5_4_trim_drc.rpt \
+  TRIM_SWAPS=$(TOP_RESULTS)/6_0_trim.swaps
 TOP_TRIM_LOG = $(TOP_BUILD)/logs/asap7/sdm_top/base/5_4_trim_route.log
 
-$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb flow/top/trim.tcl flow/top/trim_fill.tcl \
-  flow/top/eco.tcl flow/lib/eco_route.tcl
+$(TOP_RESULTS)/5_4_trim_route.odb: $(TOP_RESULTS)/5_route.odb flow/top/trim.tcl flow/top/eco.tcl \
+  flow/lib/eco_route.tcl
 	$(call TOP_RUN,trim,5_4_trim) $(TOP_TRIM_VARS)
 	: > $(TOP_RESULTS)/5_4_trim.pins
 	for attempt in 1 2 3 4 5; do \
@@ -159,7 +158,23 @@ $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb flow/top/trim.tcl flow/t
 	  if [ -z "$$pin" ] || [ $$attempt -eq 5 ] || grep -qxF "$$pin" $(TOP_RESULTS)/5_4_trim.pins; then exit 1; fi; \
 	  echo "$$pin" >> $(TOP_RESULTS)/5_4_trim.pins; \
 	done
+
+$(TOP_RESULTS)/6_0_trim.odb: $(TOP_RESULTS)/5_4_trim_route.odb flow/top/trim_fill.tcl
 	$(call TOP_RUN,trim_fill,5_4_trim_fill) $(TOP_TRIM_VARS)
+
+# Threshold-voltage swaps on the trimmed top's extraction, found by
+# flow/top/swap.tcl and made with every wire kept by the changed lane's
+# swap step. The result is the database that the stock fill step would
+# otherwise copy from 5_route.odb, since the kit's flow adds no density
+# fill.
+$(TOP_RESULTS)/6_0_trim.swaps: $(TOP_RESULTS)/6_0_trim.odb flow/top/swap.tcl
+	$(call TOP_RUN,swap,5_5_swap_find) $(TOP_TRIM_VARS)
+
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_0_trim.odb $(TOP_RESULTS)/6_0_trim.swaps \
+  flow/lane_eco/fix_swap.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane_eco/fix_swap.tcl RUN_LOG_NAME_STEM=5_5_swap \
+	  ECO_INPUT=6_0_trim.odb ECO_INPUT_SDC=6_0_trim.sdc ECO_SWAPS=$(TOP_RESULTS)/6_0_trim.swaps \
+	  ECO_OUTPUT=6_1_fill.odb
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb $(LANE_GDS) flow/top/final.tcl
 	$(TOP_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed

@@ -38,4 +38,5 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators -digits 1
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/6_0_trim.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_0_trim.sdc
