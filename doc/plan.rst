@@ -127,6 +127,18 @@ not meet setup at SS and hold at FF together. A feed whose slow-to-fast
 delay ratio is above the reference's brings their clock earlier at FF than
 at SS, within the 50 ps port-register bound (``runs/top_route_10.rst``).
 
+The rounds judge the legs' new hold buffers on placement estimates, and
+routed, the legs come out slower at both corners, so they carry more hold
+delay than their wires need. A last step on the routed top therefore
+reads its own extraction alone (``flow/top/trim.tcl``): a leg that misses
+setup loses one hold buffer where its hold at FF keeps 5 ps after it, and
+a net over the 320 ps slew limit gets a repeater halfway along. Every net
+is routed again on its guides, as in the rounds, and the legs then move
+again by up to 25 ps, so the step ends in threshold-voltage swaps found
+on the new extraction and made with every wire kept: faster variants on
+the legs that still miss setup, and a slower variant of a register that
+launches a hold miss (``runs/clean_signoff_2.rst``, section 7).
+
 3. Lane pipeline
 ================
 
