@@ -14,6 +14,12 @@ utl::report "Trim: router markers after the route: $markers"
 filler_placement $::env(FILL_CELLS)
 global_connect
 
+# The database goes out before the extraction, which drops the router's
+# patches from the wires (the first run's sign-off read 24,521 M2
+# minimum-area markers on a database written after it)
+orfs_write_db $::env(RESULTS_DIR)/6_0_trim.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_0_trim.sdc
+
 set spef $::env(RESULTS_DIR)/5_4_trim_after.spef
 eco_extract $spef
 eco_read_spef $spef
@@ -37,6 +43,3 @@ foreach cell [get_cells -hier {u_report_buffer/input_report* u_report_buffer/inp
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators -digits 1
-
-orfs_write_db $::env(RESULTS_DIR)/6_0_trim.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_0_trim.sdc
