@@ -29,20 +29,20 @@ sdm_lane_eco,timed_endpoints,21510
 sdm_lane_eco,wire_length_um,212704
 sdm_top,bench_latency_cycles,18
 sdm_top,bench_llr_per_cycle,96
-sdm_top,cell_area_um2,5299.58
+sdm_top,cell_area_um2,5293.17
 sdm_top,core_area_um2,138792
 sdm_top,die_area_um2,140653
 sdm_top,die_aspect_ratio,2.96998
 sdm_top,excepted_endpoints,496
 sdm_top,exceptions,20
-sdm_top,hold_slack_ns,0.006638
+sdm_top,hold_slack_ns,0.006083
 sdm_top,max_delays_ns,6
 sdm_top,period_ns,1
-sdm_top,power_mw,580.005
-sdm_top,setup_slack_ns,0.009885
+sdm_top,power_mw,581.252
+sdm_top,setup_slack_ns,0.000847
 sdm_top,synth_cells,24458
 sdm_top,timed_endpoints,23956
-sdm_top,wire_length_um,513545
+sdm_top,wire_length_um,516665
 sdm_top_eco,bench_latency_cycles,18
 sdm_top_eco,bench_llr_per_cycle,96
 sdm_top_eco,cell_area_um2,5299.58
