@@ -503,3 +503,190 @@ limit, and one hold buffer fewer on each ``rpt_valid`` leg whose routed
 hold at FF keeps the target after it, with only the nets joined or split
 routed again. Then the top's views are committed, and ``make signoff`` is
 run once more on that commit.
+
+7. Fourth start: the last step on the routed top, the changed lane's route
+==========================================================================
+
+The clone was brought forward from ``0c1c53c`` through this start's
+commits (the last step on the routed top, ``7ec70ff`` to ``e1d0d4f``; the
+changed lane's route, ``de689d9``; the top's views, ``53eac3b``). The
+steps were run by hand in the clone with ``make signoff``'s own commands
+(``make so_build_top SIGNOFF_CORES=7``, ``make so_build_lane_eco
+SIGNOFF_CORES=4``) and the sign-off commands below. No earlier stage of
+either build ran again: ``restamp.py`` dated every changed file by its
+content, and the round scripts, the lane and the top's rounds were
+untouched.
+
+7.1 The top's last step
+-----------------------
+
+Section 6.4 proposed a step that works from the routed extraction alone.
+It is ``flow/top/trim.tcl``, run on ``5_route.odb`` before the final
+report. Its first version routed the changed nets in its own session,
+after the incremental global route; there the router's first iteration
+grew to 1.17 million markers and the session ended in a segmentation
+fault on a net the step had not touched:
+
+.. code-block:: text
+
+       Completing 100% with 1174517 violations.
+   Error: checkConnectivity break, net sym_data[125]
+   ... Segmentation fault      /opt/orfs/tools/install/OpenROAD/bin/openroad ...
+
+The step now writes its changes and the global route's guides, and the
+rounds' own route script routes every net again on its guides in a
+session of its own (as the rounds do, ``ECO_FULL_ROUTE=1``); fill and the
+figures come in a third session. On the extraction of round 6 it took 28
+hold buffers off the report legs that missed setup (15 of the rounds'
+hold mends and 13 of the report round's buffers), each where the worst
+hold through it, less its own fast delay, kept 5 ps, and put one BUFx12f
+halfway along the 118.5 um slew net. The route took 36 minutes at 7
+threads and ended at 0 markers.
+
+.. code-block:: text
+
+   ECO round 0 before setup   -18.8 ps  hold     0.1 ps  slew pins 1  cap pins 0
+   Trim: 28 hold buffers bypassed on the report legs
+   Trim: repeater trim_repeater25288 on net22154 for 1 loads
+   Trim: router markers after the route: 0
+   ECO round 0 after  setup    -5.4 ps  hold    -0.7 ps  slew pins 0  cap pins 0
+
+The slew pin is gone, and 32 of the 37 report legs pass, but the route of
+every net moved the legs by up to 25 ps from what the step had counted.
+``input_report[35]`` was counted at +20.2 ps and came out at -5.4 ps,
+behind an RVT NOR2 and an RVT AO21 (90.9 ps for the NOR2 with its input
+wire from the 73-load ``rpt_valid`` net). Hold lost 0.8 ps at SS on a scan
+path between spine stages (``u_llr_stage2/out_llr[138]`` to the scan
+input of ``u_llr_stage1/out_llr[125]``, 106 ps of clock skew between
+columns 2 and 1).
+
+So the step ends in threshold-voltage swaps found on its own extraction
+(``flow/top/swap.tcl``) and made with every wire kept by the changed
+lane's swap step (``flow/lane_eco/fix_swap.tcl``, which checks footprint,
+place and wire count). The stock setup repair, held to swaps, gave 11
+cells the SLVT variant (eight NOR2 and AO21 gates of the legs, two hold
+mends); the register that launches the hold miss took the RVT variant of
+its LVT cell, kept because its hold closes and every setup path from it
+keeps 368.4 ps.
+
+.. code-block:: text
+
+   Swap: u_llr_stage2/out_llr[138]$_DFF_P_ to ...SDFHx1_ASAP7_75t_R ...: hold 14.0, setup from it 368.4 ps
+   ECO round 0 after  setup     1.0 ps  hold     6.1 ps  slew pins 0  cap pins 0
+   Swaps made: 12; nets with wires: 38875 before and after
+
+A probe of the sign-off command on the final database (``signoff run
+signoff/sdm_top.toml --only slack,electrical -j 2``, own output folder)
+read the same:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 139 s
+   PASS  slack        30 of 30 items passed, 139 s
+   figures: period_ns=1 setup_slack_ns=0.000847 hold_slack_ns=0.006083
+
+Setup passes by 0.8 ps at SS, which leaves no margin for a later route.
+The legs' routed delay still moves with every route of the whole top,
+and a route of the changed nets alone does not converge on this router
+(the Makefile's reason for ``ECO_FULL_ROUTE``, and section 7.2), which is
+why the last changes are swaps.
+
+The first build of this step wrote its filled database after the
+extraction of its figures, and the sign-off's routing check then read
+24,521 minimum-area markers on M2 and corner spacing on M2 to M5, with
+the note ``no wire has a patch: extract_parasitics drops them, so write
+the database and the DEF before it``, and LVS three M2 shapes of the
+database missing from the GDS. The fill session now writes the database
+first (``c7c524b``); a probe of ``routing`` and ``lvs`` on the rebuilt
+top passed both (5 of 5 and 7 of 7). ``flow/top/trim.tcl`` also writes
+its changed database after an extraction; that loses nothing today,
+because the route after it routes every net again, but it would drop the
+patches of any net that a route of the changed nets alone kept.
+
+7.2 The changed lane's route
+----------------------------
+
+A step after the repair's whole route (``7ec70ff``) routed the nets named
+in the two markers again alone, every other wire kept and without its
+guides, as the stage's own marker rounds do. Its first attempt stopped on
+a scan enable pin without an access point (DRT-1231 on
+``write_data[1]$_DFF_P_/SE``); the second, with the 53 nets on and beside
+that cell freed as the repair's route frees them, stood at 435, 365, 364
+and 362 markers in its first four iterations (113 M1 and 245 M2 spacing),
+and the same with the fillers removed. This is the stall the Makefile
+gives as its reason to route every net in the rounds, and the step was
+taken out again (``de689d9``). The repair's whole route had held its two
+markers from its 20th iteration to its 25th, where it was ended; it now
+runs to the router's own last iteration (64), and its first 25
+iterations repeat the earlier run exactly (same marker counts, 4
+threads).
+
+7.3 Sign-off and flat timing of the top
+---------------------------------------
+
+The hand-off views of the rebuilt top were copied into ``handoff/sdm_top``
+by ``make top_handoff_copy`` and committed (``53eac3b``, then
+``0406354``, where only the typical Liberty changed), so that
+``rebuilt`` compares with this top. ``signoff run signoff/sdm_top.toml
+-j 6 --record`` at ``0406354``, in ``make signoff``'s own output folder:
+
+.. code-block:: text
+
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  electrical   13 of 13 items passed, 198 s
+   PASS  slack        30 of 30 items passed, 213 s
+   PASS  clocks       16 of 16 items passed, 358 s
+   PASS  lvs          7 of 7 items passed, 417 s
+   PASS  routing      5 of 5 items passed, 432 s
+   PASS  ir           2 of 2 items passed, 523 s
+   PASS  mutants      2 of 2 items passed, 1622 s
+   PASS  drc          3 of 3 items passed, 2335 s
+   figures: ... power_mw=581.25 period_ns=1 setup_slack_ns=0.000847 hold_slack_ns=0.006083 ...
+   SIGNOFF PASS sdm_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+The slack check's worst items, in the table below, put the worst setup
+path on the report inputs, as expected, and the worst hold on scan
+inputs between spine stages.
+
+.. code-block:: text
+
+   item               slack (ns)  path
+   setup/func/SS      0.000847    rpt_valid to u_report_buffer/input_report[6]$_DFFE_PP_/D
+   setup/func/TT      0.081025    rpt_valid to u_report_buffer/input_report[6]$_DFFE_PP_/D
+   setup/func/FF      0.11923     rpt_valid to u_report_buffer/input_report[6]$_DFFE_PP_/D
+   hold/func/SS       0.014416    u_llr_stage2/out_llr[129]$_DFF_P_/QN to u_sym_stage1/out_symbols[44]$_DFF_P_/SI
+   hold/func/FF       0.006083    u_sym_stage1/out_symbols[71]$_DFF_P_/QN to u_llr_stage2/out_llr[45]$_DFF_P_/SI
+   clock slew, TT     46.9 ps     u_llr_stage2/out_llr[213]$_DFF_P_/CLK, 0 of 5293 pins over 60 ps
+   port skew, clk     42.2 ps     FF, 0 of 966 port registers over 50 ps (27.1 ps at SS)
+   IR drop            1.788 %     VDD, at u_lane5 (1.565 % on VSS)
+
+This top and its figures are now the top of record (``runs/signoff.csv``,
+commit ``ab7f0a8``). Before and after this start:
+
+.. code-block:: text
+
+                            section 6 (by hand)     this start (recorded)
+   setup at SS              -23.6 ps (29 ends)      +0.8 ps
+   hold at SS / FF          +0.1 / +5.8 ps          +14.4 / +6.1 ps
+   slew pins at SS          1 (338.6 ps)            0 (worst 309.9 ps)
+   rebuilt, record          fail                    pass, written
+   verdict                  SIGNOFF FAIL, 27 passed SIGNOFF PASS, 30 passed
+
+``make flat_timing`` (both modes) on this top and the clean lane closes
+(``runs/flat_timing_1.rst``, section 17): setup +2.4 ps at SS, hold
++14.4 ps at SS and +5.5 ps at FF in the functional mode, setup +223.6 ps
+and hold +6.6 ps at FF in the shift mode, every path through a lane pin
+passing. The flat reference now lies 2.0 ps after the top's own.
+
+7.4 Next
+--------
+
+The changed lane's repair route is still running at landing (one marker
+left at its 41st iteration). After it come the changed lane's swaps,
+views and sign-off, the top's late change on it and its sign-off, the
+remaining scripts (the netlist four-state runs, the IR split), and then
+one pass of ``make signoff`` at a single commit with ``--record`` on the
+ECO levels. The top's 0.8 ps of setup margin on the report inputs is
+thin; a route of the whole top moves those legs by up to 25 ps, so any
+later change to the top's routed database should end in swaps as this
+one does.

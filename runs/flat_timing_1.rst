@@ -589,3 +589,32 @@ must mend, and little setup at this stage. No top has been routed with this
 change yet: it is first judged whole by the top of a clean ``make signoff``
 (``runs/clean_signoff_2.rst``), and the figures above are a cause and a
 clock-tree trial, not a closure.
+
+17. The clean run's top and lane
+================================
+
+``make flat_timing`` (both modes, 2 threads, 797 s) on the final netlists
+and SPEF of the clean run's top after its last step (``runs/clean_signoff_2.rst``,
+section 7; signed off at ``0406354``) and the clean run's lane in all
+eight places, run with ``make signoff``'s own step command
+(``make so_flat_timing``) in the clean run's folder:
+
+.. code-block:: text
+
+   # clk mean arrival at SS: 715.2 ps over 45712 registers, 713.2 ps over the top's 5128
+   mode   corner check      worst  failing         tns   no_scan  boundary      east east_fail
+   func   SS     setup        2.4        0         0.0       2.4      27.9     106.9         0
+   func   SS     hold        14.4        0         0.0      21.2      52.8     101.7         0
+   func   FF     hold         5.5        0         0.0       5.5      14.0      60.5         0
+   shift  SS     setup      223.6        0         0.0     223.6    9027.9    5758.3         0
+   shift  SS     hold        14.4        0         0.0      21.2      52.8     100.7         0
+   shift  FF     hold         6.6        0         0.0       6.6      14.0      59.4         0
+
+Flat timing closes in both modes: setup at SS and hold at SS and FF, every
+path through a lane pin included (setup +27.9 ps, FF hold +14.0 ps), and the
+east outputs (+106.9 ps). The flat reference is 2.0 ps after the top's own
+(section 16's fix), so the report inputs read as in the top's sign-off
+(+0.8 ps there, +2.4 ps here). The lane's port budgets hold in all eight
+places with one constraint set, so no rebudget was needed. The changed
+lane in the eight places (``make flat_timing_eco``) was not run on these
+builds, since the changed lane is not yet rebuilt on them.

@@ -1023,6 +1023,60 @@ each run that decided something.
      - 2 markers
      - .
      - clean_signoff_2 s.6.1; SIGNOFF FAIL: routing, drc, lvs (the route's two markers); frozen, slack, electrical pass; 70.50 mW
+   * - top
+     - last step on the routed top, changed nets routed in the step's own session
+     - .
+     - .
+     - .
+     - .
+     - 1,174,517 markers
+     - .
+     - clean_signoff_2 s.7.1; router's first iteration, then a segmentation fault on sym_data[125]; the route now runs in a session of its own
+   * - lane ECO
+     - marker nets of the repair's route routed again alone (4 threads)
+     - .
+     - .
+     - .
+     - .
+     - 362 markers
+     - .
+     - clean_signoff_2 s.7.2; 435, 365, 364, 362 markers in four iterations, with and without fillers; step taken out
+   * - top
+     - last step: 28 hold buffers bypassed, 1 repeater, every net routed again on its guides
+     - -5.4 ps
+     - .
+     - -0.7 ps
+     - 0
+     - 0
+     - .
+     - clean_signoff_2 s.7.1; 32 of 37 report legs pass; the slew pin is gone; hold at SS on a scan path between spine stages
+   * - top
+     - last step's threshold-voltage swaps (12), every wire kept
+     - +1.0 ps
+     - .
+     - +6.1 ps
+     - 0
+     - 0
+     - 5293.2 um2
+     - clean_signoff_2 s.7.1; the step's own extraction; sign-off probe +0.8 ps setup, +6.1 ps hold, electrical pass
+   * - flat
+     - make flat_timing, both modes, clean run's top after its last step and clean lane
+     - +2.4 ps
+     - 0.0 ps
+     - +5.5 ps (FF)
+     - .
+     - .
+     - .
+     - flat_timing_1 s.17; closes in both modes; lane pins +27.9 ps setup, +14.0 ps FF hold; shift setup +223.6 ps
+   * - top
+     - sign-off of the clean run's top after its last step (6 threads), recorded
+     - +0.8 ps
+     - 0.0 ps
+     - +6.1 ps (FF)
+     - .
+     - pass
+     - 5293.2 um2
+     - clean_signoff_2 s.7.3; SIGNOFF PASS sdm_top, 30 passed, --record at 0406354; 581.25 mW
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the

@@ -22,12 +22,14 @@ is the same as lane ECO 11's) in `doc/images/sdm_lane_eco_routed.png`:
 the register files in orange, the accumulator fences in yellow, where the
 change's cells lie, and the pins along the south edge.
 
-**Status: both levels are signed off before the late change, and both
-levels of the late change are signed off: `sdm_lane`, `sdm_top`,
-`sdm_lane_eco` and `sdm_top_eco` each end in `SIGNOFF PASS` with their
-figures recorded in `runs/signoff.csv`. Flat timing misses setup on the
-report inputs, and `make signoff` has not yet run to its end from a clean
-checkout (open items below).**
+**Status: the builds of a clean `make signoff` run (an empty build
+folder, `runs/clean_signoff_2.rst`) are signed off before the late
+change: `sdm_lane` and `sdm_top` each end in `SIGNOFF PASS`, and the
+top's figures of record in `runs/signoff.csv` are that run's (commit
+`0406354`). Flat timing closes on them in both modes. The late change on
+these builds is not yet signed off, and `make signoff` has not yet run to
+its end in one pass (open items below). Release 1.0 (below) is the late
+change on the earlier builds, signed off at both ECO levels.**
 
 **Release 1.0** is commit `2558286`, tagged `release-1.0`; what ships is
 `sdm_top_eco` (top build 11's layout with lane ECO 13 in its eight
@@ -44,15 +46,21 @@ the notes. At the release commit itself both ECO levels pass their
 passes (11 of 11, 46 min). `doc/release_notes.rst` gives
 the release on one page.
 
-Before the change: `signoff run signoff/sdm_lane.toml --record` ends in
-`SIGNOFF PASS` on lane build 6 (lane sign-off 5, commit `62400e7`, record
-`runs/lane_route_6.rst`), and so does its `--release` run (29 passed, run
-at commit `c47071f` in an output folder of its own). `signoff run
-signoff/sdm_top.toml --record` ends in `SIGNOFF PASS` on top build 11 with
-that lane's views (top sign-off 8, commit `27a592c`, record
-`runs/top_route_10.rst`); its `--release` run passes too (31 passed,
-commit `45a34e6`). The report inputs pass with their capture registers on a leaf of their own (setup +9.9 ps at SS, hold
-+6.6 ps at FF).
+Before the change, the clean run's builds: its lane, made by the
+committed chain from synthesis, ends in `SIGNOFF PASS sdm_lane` (29
+passed, setup +29.7 ps at SS, hold +9.6 ps at FF). Its top, made by the
+committed chain on that lane's views and ended by a last step on the
+routed database (`flow/top/trim.tcl` and `flow/top/swap.tcl`: 28 hold
+buffers off the report inputs' legs, one repeater, 12 threshold-voltage
+swaps), ends in `SIGNOFF PASS sdm_top` with `signoff run
+signoff/sdm_top.toml -j 6 --record` at `0406354`, 30 passed (setup +0.8
+ps at SS, hold +6.1 ps at FF, 581.25 mW; `runs/clean_signoff_2.rst`,
+section 7). Its hand-off views are those in `handoff/sdm_top`. The
+earlier builds of record, lane build 6 (lane sign-off 5, `62400e7`,
+`runs/lane_route_6.rst`) and top build 11 on it (top sign-off 8,
+`27a592c`, `runs/top_route_10.rst`), were made stage by stage and carry
+release 1.0; both passed their `--release` runs (29 passed at `c47071f`,
+31 passed at `45a34e6`).
 
 The late change: lane ECO 13 (`runs/lane_eco_6.rst`) is lane build 6 with
 the change mapped onto the fences' spares and new cells, every net routed
@@ -81,40 +89,41 @@ Timing is at SS (0.63 V, 100 C) in the functional mode unless stated, with
 scan flops, clock gates, 5% derates (10% on the register files) and 30 ps
 setup uncertainty. Lane figures come from the lane's fifth whole sign-off
 run, on lane build 6 (record `runs/lane_route_6.rst`), run with `--record`
-at commit `62400e7`. Top figures come from the top's eighth whole sign-off
-run, on top build 11 with that lane's views (record `runs/top_route_10.rst`),
-run with `--record` at commit `27a592c`. The late change's figures come
+at commit `62400e7`. Top figures come from the sign-off of the clean run's
+top on the clean run's lane (clean top sign-off, record
+`runs/clean_signoff_2.rst`, section 7), run with `--record` at commit
+`0406354`. The late change's figures come
 from the ECO sign-offs of lane ECO 13 (commit `a424ac0`) and of the top
 on it (commit `10e50a8`), both run with `--record` (record
 `runs/lane_eco_6.rst`). Flat timing is `make flat_timing` on both final
-netlists and SPEF. Bench figures come from the
+netlists and SPEF of the clean run. Bench figures come from the
 runs at commit `270711f`. Figures that rest on the register files'
 typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, lane | 1.0 GHz | setup +24.3 ps (SS), +102.0 ps (TT), +129.5 ps (FF), outputs included; hold +35.4 ps (SS), +21.9 ps (TT), +13.1 ps (FF); signed off | lane sign-off 5 |
-| Core clock, top | 1.0 GHz | setup +9.9 ps (SS), +72.9 ps (TT), +104.1 ps (FF); hold +12.5 ps (SS), +10.9 ps (TT), +6.6 ps (FF), all on the report inputs; signed off | top sign-off 8 |
-| Flat timing, both levels | closes | func: setup -32.4 ps (SS) on the report inputs (34 endpoints), hold +22.3 ps (SS), +1.9 ps (FF); shift: setup +231.6 ps, hold +1.9 ps (FF); every path through a lane pin passes (+60.4 ps setup, +1.9 ps hold at FF); east outputs +147.6 ps setup, +40.2 ps hold (FF); open | `make flat_timing` on top build 11 and lane build 6 (runs/flat_timing_1.rst, section 13) |
+| Core clock, top | 1.0 GHz | setup +0.8 ps (SS, on the report inputs), +81.0 ps (TT), +119.2 ps (FF); hold +14.4 ps (SS), +12.6 ps (TT), +6.1 ps (FF); signed off | clean top sign-off |
+| Flat timing, both levels | closes | func: setup +2.4 ps (SS), hold +14.4 ps (SS), +5.5 ps (FF); shift: setup +223.6 ps, hold +6.6 ps (FF); every path through a lane pin passes (+27.9 ps setup, +14.0 ps hold at FF); east outputs +106.9 ps setup; closes | `make flat_timing` on the clean run's top and lane (runs/flat_timing_1.rst, section 17) |
 | Flat timing, changed lane | closes | func: setup -32.1 ps (SS, 33 endpoints; the ten listed are all report inputs), hold +22.3 ps (SS), +0.9 ps (FF); shift: setup +233.0 ps, hold +0.9 ps (FF); every path through a lane pin passes (+61.0 ps setup, +0.9 ps hold at FF); open | `make flat_timing` with `flat_timing_eco`'s inputs on top build 11 and lane ECO 13 (runs/flat_timing_1.rst, section 15) |
-| Scan | full scan, chains within one clock domain | five top chains (four with two lanes each, 11,409 to 11,417 flops; 165 flops on `ring_clk`) and the lane's two chains (2,532 and 2,533 flops), every chain flushed with 0 wrong bits | `make scan_flush_top` on the final netlists of top build 11 and lane build 6, `scripts/scan_flush.sh` on lane build 6 |
+| Scan | full scan, chains within one clock domain | five top chains (four with two lanes each, 11,409 to 11,417 flops; 165 flops on `ring_clk`) and the lane's two chains (2,532 and 2,533 flops), every chain flushed with 0 wrong bits | `make scan_flush_top` on the final netlists of the clean run's top and lane (run with `make signoff`'s step command), `scripts/scan_flush.sh` on lane build 6 |
 | Accumulator loop reserve | 80 ps at SS | loops +322.0 ps worst on lane build 6, +173.6 ps after the change (lane ECO 13); the whole cone into the sum registers, forward selects included, +55.6 ps before the change and +22.9 ps after it | `make lane_eco_loops` (runs/lane_eco_4.rst, runs/lane_eco_6.rst) |
 | Late change, lane | ECO sign-off | lane ECO 13: setup +22.9 ps (SS), hold +13.1 ps (FF); frozen outline, pins, pin order and clock tree; equivalence with the patched netlist; LVS, DRC, routing clean; clock-pin slew 46.5 ps (TT); port skew 27.5 ps; IR 0.414%; 70.35 mW; signed off | `signoff run -j 8 signoff/sdm_lane_eco.toml --record` at `a424ac0` (runs/lane_eco_6.rst) |
 | Late change, top | ECO sign-off | top build 11's layout on lane ECO 13: setup +9.9 ps (SS), hold +6.6 ps (FF); frozen netlist, placement, clock tree, pins, outline and every layer (25 items); levels; hand-off views rebuilt and equal; IR 1.786%; 580.6 mW; signed off | `signoff run -j 8 signoff/sdm_top_eco.toml --record` at `10e50a8` (runs/lane_eco_6.rst) |
 | Throughput | 96 LLRs per cycle | 96 | bench `workload` |
 | Symbol-to-LLR latency | at most 18 cycles, equal in every lane | 18 in each of the eight lanes | bench `workload` |
 | Lane size | about 22,000 cells | 34,214 synthesised (32,407 logic, 5,065 flip-flops) at `METRIC_WIDTH` 12; 39,054 placed after routing | `make lane_synth`, lane sign-off 5 |
-| Top size | about 15,000 cells | 24,458 synthesised; 37,769 placed in the final database of top build 11, taps and fill apart | top sign-off 8 |
+| Top size | about 15,000 cells | 24,458 synthesised; 37,752 placed in the final database of the clean run's top, taps and fill apart | the top's final check |
 | Lane starting utilization | 52% | 52.0% sized, 55.6% routed | `make lane_floorplan`, lane sign-off 5 |
 | Channels between lanes | at most 12 um | 9.98 to 10.03 um | `make top_floorplan` |
 | Die aspect ratio | about 3:1 | 646 x 218 um, 2.97:1 | `scripts/check_floorplan.tcl` on the top floorplan of commit `72e086f` |
 | Mirrored pin alignment | within the channel limit | 0.000 um offset | `make top_floorplan` |
-| SLVT share | at most 35% | lane 13.4% of 39,054, lane ECO 13 13.6% of 39,088, top 16.2% of 37,769 standard cells in the final databases (taps and fill apart) | count on the final databases of lane build 6, lane ECO 13 and top build 11 |
-| Static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.414%; top 1.784% with each lane counted at its own run's 70.27 mW (580.0 mW in all); 2.198% together; after the change 0.414%, 1.786% (580.6 mW) and 2.200% | lane sign-off 5, top sign-off 8, `make ir_split`; the ECO sign-offs and `make ir_split` on their reports |
-| Clock-pin slew at TT | 60 ps (sign-off, ASAP7) | lane 35.0 ps at most over 5,065 pins; top 44.0 ps | lane sign-off 5, top sign-off 8 |
-| Port-register skew | 50 ps about the mean | lane 29.2 ps; top 43.9 ps | lane sign-off 5, top sign-off 8 |
-| DRC, LVS, routing | clean | both levels: 0 router markers, DRC and LVS pass | lane sign-off 5, top sign-off 8 |
-| Port budgets | 400 ps in, 650 ps FEC side, 45% of the ring period | in the SDC of both modes; met on every port at the top; flat timing passes on every lane port group and misses on the report inputs (above) | top sign-off 8, `make flat_timing` |
+| SLVT share | at most 35% | lane 13.4% of 39,054, lane ECO 13 13.6% of 39,088, top 15.7% of 37,752 standard cells in the final databases (taps and fill apart) | count on the final databases of lane build 6 and lane ECO 13; the clean run's top's final check |
+| Static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.414%; top 1.788% (581.25 mW in all; VDD, 1.565% on VSS); after the change 0.414%, 1.786% (580.6 mW) and 2.200% | lane sign-off 5, clean top sign-off; the ECO sign-offs and `make ir_split` on their reports |
+| Clock-pin slew at TT | 60 ps (sign-off, ASAP7) | lane 35.0 ps at most over 5,065 pins; top 46.9 ps over 5,293 | lane sign-off 5, clean top sign-off |
+| Port-register skew | 50 ps about the mean | lane 29.2 ps; top 42.2 ps (FF; 27.1 ps at SS) | lane sign-off 5, clean top sign-off |
+| DRC, LVS, routing | clean | both levels: 0 router markers, DRC and LVS pass | lane sign-off 5, clean top sign-off |
+| Port budgets | 400 ps in, 650 ps FEC side, 45% of the ring period | in the SDC of both modes; met on every port at the top; flat timing passes on every lane port group and on the report inputs | clean top sign-off, `make flat_timing` |
 | Coverage | 90% of lines and branches | lane 100% / 98.8%, top 100% / 99.7% | `signoff run --only coverage`, in CI |
 | Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 (top) | `signoff run --only mutants` (runs/bench_mutants_1.rst) |
 
@@ -153,7 +162,7 @@ Icarus Verilog and KLayout.
 | `make signoff` | Rebuilds both levels to GDS, the late change on the lane and the top on it, runs `signoff run` on all four levels and the project's own scripts, and fails unless every level ends in `SIGNOFF PASS`; independent steps run side by side on 14 threads (`SIGNOFF_STEPS`, `SIGNOFF_CORES`); takes many hours, outside CI, and a stopped run goes on where it stopped when started again on the same build folder |
 | `make lane_place`, `make top_place` | Each level through global placement and repair |
 | `make lane_final lane_views` | The lane's clock tree, routing, repair on the routed wires, final database, GDS, picture and routed views (LEF and three Liberty corners) |
-| `make top_cts`, `make top_route`, `make top_final` | The same for the top, on the lane's views, with the lane's GDS merged; its tree aims at the routed lane's mean register latency (`flow/top/lane_latency.tcl`), and after the repair rounds come the report inputs' round and an adjusting round |
+| `make top_cts`, `make top_route`, `make top_final` | The same for the top, on the lane's views, with the lane's GDS merged; its tree aims at the routed lane's mean register latency (`flow/top/lane_latency.tcl`), and after the repair rounds come the report inputs' round, an adjusting round and a last step on the routed database (`flow/top/trim.tcl`: hold buffers off report legs that miss setup, a repeater on each net over the slew limit, a route of every net, then threshold-voltage swaps made with every wire kept) |
 | `make top_report_round` | A repair round on the top's last routed round whose own edits come first (`flow/top/report_inputs.tcl`: the report inputs' capture leaf and hold legs), routed whole, then fill, final database, GDS and picture |
 | `make top_relink` | Puts a routed top on the current lane LEF, where the lane was finished again with the same outline and pins |
 | `make top_power_sources` | Writes the bump feed points of the top's floorplan into `signoff/sdm_top.toml` |
@@ -179,84 +188,38 @@ earlier run routed to the end, while nothing it reads has changed.
 
 ## Open items
 
-Flat timing and the netlist four-state run stand in `signoff/pending` with
-their figures.
+The netlist four-state run stands in `signoff/pending` with its figures.
 
-- Flat timing on the report inputs. Top build 11 hangs the 37 report
-  capture registers on a leaf of their own, fed from the column's tree net
-  through three RVT delay cells whose slow-to-fast ratio is above that of
-  the input delay's reference, with SLVT hold buffers on each leg's own
-  pins (`make top_report_round`, runs/top_route_10.rst); top sign-off 8
-  passes them by 9.9 ps of setup and 6.6 ps of hold. Flat timing counts
-  their input delay from the mean clock arrival of all 45,712 registers,
-  46.6 ps later at SS than the top's own, and misses setup by 32.4 ps
-  (32.1 ps with lane ECO 13 in the eight places). The
-  capture clock cannot move that much later at SS without losing the hold
-  at FF and the 50 ps port-register bound (43.9 ps now). The cause is now
-  known (runs/flat_timing_1.rst, section 16): the top's tree aimed its
-  registers at the middle of the lane view's two clock-tree arcs (215.1
-  ps), 53.0 ps before the mean latency of the lane's registers (268.1 ps),
-  so the top's registers run 52.5 ps ahead of the lanes'. The tree now
-  aims at the register mean, read off the routed lane; at the clock tree
-  on the top of record's placement the top's branches moved 55 ps later
-  against the lane pins, as intended, for more hold to mend (-48.0 ps
-  against -31.6 ps after the step's repair). The clean run's top (below)
-  is the first routed with it: there the mean clock arrival of all
-  registers is 2.2 ps after the top's own, and flat timing reads the
-  report inputs within 1.1 ps of the top's own sign-off (-22.5 against
-  -23.6 ps), where it read 42.3 ps worse before (runs/clean_signoff_2.rst,
-  section 6.3). That top misses on its own, so flat timing stays open and
-  the top of record is unchanged.
-- `make signoff` from a clean checkout has not been run on this flow. The
-  builds of record were made stage by stage: lane build 6 from the fenced
-  lane's router output through three repair rounds, the second and third
-  with scripts changed between them (placement estimates, the hold mend on
-  the last pin with setup room, the delay of slice 1's rank 8 clock gate),
-  and top build 11 from top build 7's third round put on lane build 6's
-  LEF, then a fourth round and two report-input rounds (runs/top_route_9.rst,
-  runs/top_route_10.rst).
-  A clean rebuild runs the current scripts from synthesis and will not
-  repeat their figures exactly. A probe of `make signoff` from an empty
-  build folder (runs/clean_signoff_1.rst) ran the lane from synthesis
-  through its first route (0 markers after 18 iterations) into its first
-  repair round's route, and was stopped there after 2 h 14 min. A second
-  run (runs/clean_signoff_2.rst, 14 threads, builds side by side, and
-  restartable: a restart in it kept the lane's synthesis) took the lane
-  through its first route and two repair rounds, each routed to 0 markers,
-  (round 2's route alone 2 h 33 min for its last two markers); its third
-  round's extraction read +29.6 ps setup and +9.6 ps hold, clean by the
-  rounds' test, and the lane's build step passed with its final database,
-  GDS and views in 4 h 59 min, and `signoff run signoff/sdm_lane.toml`
-  from the same `make signoff` ended in `SIGNOFF PASS sdm_lane` (28
-  passed; setup +29.7 ps, hold +9.6 ps, 70.43 mW; `lock` not applicable,
-  since the clone stood outside the project's folder; not recorded). The
-  late change's stage then stopped on that lane in its hold repair
-  (RSZ-3009, where lane ECO 8 once stopped); it now mends the endpoints
-  left on their own pins. Started again in the same build folder at
-  `3b1c02e`, with the locked limits in reach, the lane's sign-off passed
-  again with `lock` judged (29 passed, not recorded). The late change's
-  stage then routed to 0 markers, and its repair on the routed change
-  stopped on a scan enable net with a held load (RSZ-3006); that step now
-  releases the net's held loads for its slew repair (FLW-0528) and went
-  on; its route of every net then ended at its last iteration with two
-  markers, which that step, unlike the stage, does not route again, and
-  the changed lane's sign-off by hand failed on them alone (routing, DRC,
-  LVS: one M2 short and one M4 spacing; setup +19.3 ps, hold +9.3 ps,
-  frozen outline, pins and clock tree kept). The top ran the whole
-  committed chain (three repair rounds, the report inputs' round and the
-  adjusting round, each route at 0 markers) and its build step passed in
-  4 h 31 min from its first route, kept from the second start. Its
-  sign-off by hand ended in `SIGNOFF FAIL sdm_top`, 27 passed: setup
-  -23.6 ps at SS on 29 report inputs, all from `rpt_valid`, one slew pin
-  (338.6 ps on a 118.5 um repeater net in the spine), and `rebuilt` and
-  `record`, which compare with top build 11's views and figures; hold
-  +0.1 ps at SS, DRC, LVS, routing and clocks pass. Every `rpt_valid` leg
-  keeps at least 10.4 ps of hold at FF on the rounds' last extraction, so
-  routed, the legs carry hold buffers that their wires do not need
-  (runs/clean_signoff_2.rst, section 6). Both misses are nets whose
-  routed delay the rounds' estimate does not see, and the next step is a
-  round worked from the routed extraction alone. The top's late change on
-  these builds, its sign-off and the whole target are not yet judged.
+- Flat timing on the earlier builds. Flat timing closes on the clean
+  run's top and lane (targets above). On top build 11 and lane build 6,
+  which carry release 1.0, it misses setup on the report inputs by 32.4 ps
+  (32.1 ps with lane ECO 13 in the eight places), because that top's tree
+  aimed its registers at the middle of the lane view's two clock-tree arcs,
+  53.0 ps before the mean latency of the lane's registers
+  (runs/flat_timing_1.rst, section 16). The tree now aims at the register
+  mean, and on the clean run the flat reference lies 2.0 ps after the
+  top's own. Flat timing with the changed lane (`make flat_timing_eco`)
+  has not been run on the clean run's builds.
+- One `make signoff` to its end. The clean run (runs/clean_signoff_2.rst)
+  started from an empty build folder and was started again four times in
+  the same folder at later commits; `scripts/restamp.py` kept every stage
+  whose inputs' content had not changed, so each stage of its builds ran
+  once, at the commit whose scripts it read. Its lane (made in 4 h 59 min
+  at 14 threads) and its top (the repair rounds, the report inputs' two
+  rounds and the last step on the routed top) sign off, and flat timing
+  (both modes), the scan flush of every chain at both levels and the
+  four-state RTL run pass on them (run with `make signoff`'s own step
+  commands). Open on this run: the late change on its lane, whose repair
+  route held two markers to its 25th iteration, then one to at least its
+  41st of the router's 64 (sign-off by hand on the two-marker route:
+  routing, DRC and LVS fail on those markers alone, setup +19.3 ps, hold
+  +9.3 ps); the top's late change and both ECO sign-offs on it; and one
+  pass of `make signoff` through every step at a single commit, which
+  reruns every sign-off (about four hours with the builds in place). The
+  top passes setup by 0.8 ps at SS only: its report inputs' legs move by
+  up to 25 ps with each route of the whole top, so its last changes are
+  threshold-voltage swaps made with every wire kept
+  (runs/clean_signoff_2.rst, section 7).
 - Design review R2: the netlist four-state run catches the lanes' pilot
   count gates and the estimator's gate, and the report buffer's gate only
   in a second pass that holds one estimator flip-flop without reset at 0
