@@ -99,8 +99,8 @@ the west column. In scan shift every clock runs at 100 MHz.
 
 The port budgets of section 2 count from the mean clock arrival at the port
 registers, so they assume the insertion delay that the table below gives.
-The figures were read with OpenSTA from top build 11 with its extracted
-parasitics, one corner a session, from the clock pin with an ideal edge (no
+The figures were read with OpenSTA from the top of record (the clean
+run's top, ``runs/clean_signoff_2.rst``) with its extracted parasitics, one corner a session, from the clock pin with an ideal edge (no
 driving cell), as the Liberty views are written. A register's arrival is
 midway between its early and late edge. Port registers are those that an
 input with a budget reaches, or that drive an output, through logic alone.
@@ -311,10 +311,12 @@ leaves the following as estimates:
 11. Open items at hand-off
 ==========================
 
-The hand-off views in ``handoff/sdm_top/`` come from top build 11, which
-top sign-off 8 signs off on lane build 6's views; those in
-``handoff/sdm_top_eco/`` (what ships with the late change) come from the
-same top layout on lane ECO 13's views and GDS, which the top's ECO
+The hand-off views in ``handoff/sdm_top/`` come from the clean run's top,
+which its sign-off passes on the clean run's lane (setup +0.8 ps at SS,
+hold +6.1 ps at FF, runs/clean_signoff_2.rst, section 7); flat timing
+closes on those two. Those in ``handoff/sdm_top_eco/`` (what ships with
+the late change, release 1.0) come from top build 11's layout on lane
+ECO 13's views and GDS, which the top's ECO
 sign-off signs off (``SIGNOFF PASS sdm_top_eco``, runs/lane_eco_6.rst).
 What remains open for the chip is listed in the table below.
 
@@ -343,8 +345,10 @@ top's                              (lane build 6 in top    that balances to
 The first and the last row share one cause, found after the release
 (runs/flat_timing_1.rst, section 16): the top's tree aimed its registers at
 the middle of the lane view's clock-tree arcs, 53 ps before the lane
-registers' mean latency. The flow now aims at that mean; no top built so
-has been signed off, and the views shipped are those of top build 11.
+registers' mean latency. The flow now aims at that mean, and the clean
+run's top, built so, closes flat timing; the late change has not yet been
+signed off on it, so the views shipped with release 1.0 are still those of
+top build 11.
 
 12. Integrator's tasks
 ======================
