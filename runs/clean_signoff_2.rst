@@ -690,3 +690,41 @@ ECO levels. The top's 0.8 ps of setup margin on the report inputs is
 thin; a route of the whole top moves those legs by up to 25 ps, so any
 later change to the top's routed database should end in swaps as this
 one does.
+
+7.5 The lane recorded, and the scripts
+--------------------------------------
+
+The lane's sign-off was run again with ``--record`` at ``ab7f0a8`` (4
+threads, beside the changed lane's route), so that the figures of record
+of both levels come from the same run's builds:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 902 s
+   PASS  mutants      2 of 2 items passed, 980 s
+   figures: ... power_mw=70.425 period_ns=1 setup_slack_ns=0.029651 hold_slack_ns=0.009596 ...
+   SIGNOFF PASS sdm_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own scripts of ``make signoff`` were run by hand in the
+clean run's folder with the target's own step commands (``make so_NAME``,
+one thread each) on these builds:
+
+.. code-block:: text
+
+   PASS four_state                  7 s
+   PASS four_state_fault            8 s
+   PASS scan_flush_lane            45 s
+   PASS scan_flush_lane_broken     42 s
+   PASS floorplan                   6 s
+   PASS flat_timing               797 s
+   PASS scan_flush_top            138 s
+   PASS scan_flush_top_broken     133 s
+   FAIL four_state_netlist        694 s
+   PASS ir_split                    1 s   lane 0.414 %, top 1.788 %, together 2.202 %
+   PASS ir_split_fault              0 s
+
+``four_state_netlist`` fails as listed in ``signoff/pending``: on these
+netlists too, ``scan_out[3:0]`` is unknown from cycle 4 and, in the plain
+pass, ``llr_data`` is unknown with ``llr_valid`` high in 16 cycles after
+the table switch. ``four_state_netlist_fault`` and ``flat_timing_eco``
+were not run.

@@ -1077,6 +1077,15 @@ each run that decided something.
      - pass
      - 5293.2 um2
      - clean_signoff_2 s.7.3; SIGNOFF PASS sdm_top, 30 passed, --record at 0406354; 581.25 mW
+   * - lane
+     - sign-off of the clean run's lane (4 threads), recorded
+     - +29.7 ps
+     - 0.0 ps
+     - +9.6 ps (FF)
+     - .
+     - pass
+     - 5598.5 um2
+     - clean_signoff_2 s.7.3; SIGNOFF PASS sdm_lane, 28 passed, --record at ab7f0a8; 70.42 mW; IR split 0.414 + 1.788 = 2.202%
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the

@@ -24,9 +24,9 @@ change's cells lie, and the pins along the south edge.
 
 **Status: the builds of a clean `make signoff` run (an empty build
 folder, `runs/clean_signoff_2.rst`) are signed off before the late
-change: `sdm_lane` and `sdm_top` each end in `SIGNOFF PASS`, and the
-top's figures of record in `runs/signoff.csv` are that run's (commit
-`0406354`). Flat timing closes on them in both modes. The late change on
+change: `sdm_lane` and `sdm_top` each end in `SIGNOFF PASS`, and their
+figures of record in `runs/signoff.csv` are that run's (commits `ab7f0a8`
+and `0406354`). Flat timing closes on them in both modes. The late change on
 these builds is not yet signed off, and `make signoff` has not yet run to
 its end in one pass (open items below). Release 1.0 (below) is the late
 change on the earlier builds, signed off at both ECO levels.**
@@ -47,8 +47,10 @@ passes (11 of 11, 46 min). `doc/release_notes.rst` gives
 the release on one page.
 
 Before the change, the clean run's builds: its lane, made by the
-committed chain from synthesis, ends in `SIGNOFF PASS sdm_lane` (29
-passed, setup +29.7 ps at SS, hold +9.6 ps at FF). Its top, made by the
+committed chain from synthesis, ends in `SIGNOFF PASS sdm_lane` with
+`signoff run signoff/sdm_lane.toml -j 4 --record` at `ab7f0a8` (28 passed
+and `record` written; setup +29.7 ps at SS, hold +9.6 ps at FF, 70.42
+mW). Its top, made by the
 committed chain on that lane's views and ended by a last step on the
 routed database (`flow/top/trim.tcl` and `flow/top/swap.tcl`: 28 hold
 buffers off the report inputs' legs, one repeater, 12 threshold-voltage
@@ -87,9 +89,9 @@ applied as an ECO to this frozen design.
 
 Timing is at SS (0.63 V, 100 C) in the functional mode unless stated, with
 scan flops, clock gates, 5% derates (10% on the register files) and 30 ps
-setup uncertainty. Lane figures come from the lane's fifth whole sign-off
-run, on lane build 6 (record `runs/lane_route_6.rst`), run with `--record`
-at commit `62400e7`. Top figures come from the sign-off of the clean run's
+setup uncertainty. Lane figures come from the sign-off of the clean run's
+lane (clean lane sign-off, record `runs/clean_signoff_2.rst`), run with
+`--record` at commit `ab7f0a8`. Top figures come from the sign-off of the clean run's
 top on the clean run's lane (clean top sign-off, record
 `runs/clean_signoff_2.rst`, section 7), run with `--record` at commit
 `0406354`. The late change's figures come
@@ -102,7 +104,7 @@ typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, lane | 1.0 GHz | setup +24.3 ps (SS), +102.0 ps (TT), +129.5 ps (FF), outputs included; hold +35.4 ps (SS), +21.9 ps (TT), +13.1 ps (FF); signed off | lane sign-off 5 |
+| Core clock, lane | 1.0 GHz | setup +29.7 ps (SS), +93.2 ps (TT), +126.4 ps (FF), outputs included; hold +35.0 ps (SS), +21.5 ps (TT), +9.6 ps (FF); signed off | clean lane sign-off |
 | Core clock, top | 1.0 GHz | setup +0.8 ps (SS, on the report inputs), +81.0 ps (TT), +119.2 ps (FF); hold +14.4 ps (SS), +12.6 ps (TT), +6.1 ps (FF); signed off | clean top sign-off |
 | Flat timing, both levels | closes | func: setup +2.4 ps (SS), hold +14.4 ps (SS), +5.5 ps (FF); shift: setup +223.6 ps, hold +6.6 ps (FF); every path through a lane pin passes (+27.9 ps setup, +14.0 ps hold at FF); east outputs +106.9 ps setup; closes | `make flat_timing` on the clean run's top and lane (runs/flat_timing_1.rst, section 17) |
 | Flat timing, changed lane | closes | func: setup -32.1 ps (SS, 33 endpoints; the ten listed are all report inputs), hold +22.3 ps (SS), +0.9 ps (FF); shift: setup +233.0 ps, hold +0.9 ps (FF); every path through a lane pin passes (+61.0 ps setup, +0.9 ps hold at FF); open | `make flat_timing` with `flat_timing_eco`'s inputs on top build 11 and lane ECO 13 (runs/flat_timing_1.rst, section 15) |
@@ -112,17 +114,17 @@ typical-only views are estimates.
 | Late change, top | ECO sign-off | top build 11's layout on lane ECO 13: setup +9.9 ps (SS), hold +6.6 ps (FF); frozen netlist, placement, clock tree, pins, outline and every layer (25 items); levels; hand-off views rebuilt and equal; IR 1.786%; 580.6 mW; signed off | `signoff run -j 8 signoff/sdm_top_eco.toml --record` at `10e50a8` (runs/lane_eco_6.rst) |
 | Throughput | 96 LLRs per cycle | 96 | bench `workload` |
 | Symbol-to-LLR latency | at most 18 cycles, equal in every lane | 18 in each of the eight lanes | bench `workload` |
-| Lane size | about 22,000 cells | 34,214 synthesised (32,407 logic, 5,065 flip-flops) at `METRIC_WIDTH` 12; 39,054 placed after routing | `make lane_synth`, lane sign-off 5 |
+| Lane size | about 22,000 cells | 34,214 synthesised (32,407 logic, 5,065 flip-flops) at `METRIC_WIDTH` 12; 39,175 placed after routing | `make lane_synth`, clean lane sign-off |
 | Top size | about 15,000 cells | 24,458 synthesised; 37,752 placed in the final database of the clean run's top, taps and fill apart | the top's final check |
-| Lane starting utilization | 52% | 52.0% sized, 55.6% routed | `make lane_floorplan`, lane sign-off 5 |
+| Lane starting utilization | 52% | 52.0% sized; 55.6% routed on lane build 6 | `make lane_floorplan`, lane sign-off 5 |
 | Channels between lanes | at most 12 um | 9.98 to 10.03 um | `make top_floorplan` |
 | Die aspect ratio | about 3:1 | 646 x 218 um, 2.97:1 | `scripts/check_floorplan.tcl` on the top floorplan of commit `72e086f` |
 | Mirrored pin alignment | within the channel limit | 0.000 um offset | `make top_floorplan` |
-| SLVT share | at most 35% | lane 13.4% of 39,054, lane ECO 13 13.6% of 39,088, top 15.7% of 37,752 standard cells in the final databases (taps and fill apart) | count on the final databases of lane build 6 and lane ECO 13; the clean run's top's final check |
-| Static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.414%; top 1.788% (581.25 mW in all; VDD, 1.565% on VSS); after the change 0.414%, 1.786% (580.6 mW) and 2.200% | lane sign-off 5, clean top sign-off; the ECO sign-offs and `make ir_split` on their reports |
-| Clock-pin slew at TT | 60 ps (sign-off, ASAP7) | lane 35.0 ps at most over 5,065 pins; top 46.9 ps over 5,293 | lane sign-off 5, clean top sign-off |
-| Port-register skew | 50 ps about the mean | lane 29.2 ps; top 42.2 ps (FF; 27.1 ps at SS) | lane sign-off 5, clean top sign-off |
-| DRC, LVS, routing | clean | both levels: 0 router markers, DRC and LVS pass | lane sign-off 5, clean top sign-off |
+| SLVT share | at most 35% | lane 13.4% of 39,175, lane ECO 13 13.6% of 39,088, top 15.7% of 37,752 standard cells in the final databases (taps and fill apart) | the clean run's final checks of lane and top; count on lane ECO 13's final database |
+| Static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.414%; top 1.788% (581.25 mW in all); 2.202% together; after the change (release 1.0) 0.414%, 1.786% (580.6 mW) and 2.200% | clean lane and top sign-offs and `make ir_split` on their reports; the ECO sign-offs and `make ir_split` on theirs |
+| Clock-pin slew at TT | 60 ps (sign-off, ASAP7) | lane 36.5 ps at most over 5,065 pins; top 46.9 ps over 5,293 | clean lane and top sign-offs |
+| Port-register skew | 50 ps about the mean | lane 26.0 ps; top 42.2 ps (FF; 27.1 ps at SS) | clean lane and top sign-offs |
+| DRC, LVS, routing | clean | both levels: 0 router markers, DRC and LVS pass | clean lane and top sign-offs |
 | Port budgets | 400 ps in, 650 ps FEC side, 45% of the ring period | in the SDC of both modes; met on every port at the top; flat timing passes on every lane port group and on the report inputs | clean top sign-off, `make flat_timing` |
 | Coverage | 90% of lines and branches | lane 100% / 98.8%, top 100% / 99.7% | `signoff run --only coverage`, in CI |
 | Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 (top) | `signoff run --only mutants` (runs/bench_mutants_1.rst) |
