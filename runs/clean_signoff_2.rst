@@ -720,11 +720,11 @@ one thread each) on these builds:
    PASS scan_flush_top            138 s
    PASS scan_flush_top_broken     133 s
    FAIL four_state_netlist        694 s
+   PASS four_state_netlist_fault 1067 s
    PASS ir_split                    1 s   lane 0.414 %, top 1.788 %, together 2.202 %
    PASS ir_split_fault              0 s
 
 ``four_state_netlist`` fails as listed in ``signoff/pending``: on these
 netlists too, ``scan_out[3:0]`` is unknown from cycle 4 and, in the plain
 pass, ``llr_data`` is unknown with ``llr_valid`` high in 16 cycles after
-the table switch. ``four_state_netlist_fault`` and ``flat_timing_eco``
-were not run.
+the table switch. ``flat_timing_eco`` was not run.
