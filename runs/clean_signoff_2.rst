@@ -619,7 +619,25 @@ taken out again (``de689d9``). The repair's whole route had held its two
 markers from its 20th iteration to its 25th, where it was ended; it now
 runs to the router's own last iteration (64), and its first 25
 iterations repeat the earlier run exactly (same marker counts, 4
-threads).
+threads). The route held two markers to its 36th iteration and one to
+its 44th, and ended at its 45th with none, in 3 h 16 min at 4 threads:
+
+.. code-block:: text
+
+   edge_nets: 0 of 39301 nets have wires outside 0.967 0 143.663 94.595
+   Markers after the route: 0, on nets ; nets outside the keep-out box:
+
+The rest of ``make lane_eco lane_eco_views`` followed in 5 minutes: the
+swap search on the route's extraction (setup +12.0 ps before, +20.2 ps
+counted after two swaps), the swaps with every wire kept, the final
+database, GDS and views. Every accumulator loop keeps its reserve (178.7
+ps worst, slice 1).
+
+.. code-block:: text
+
+   ECO round 1 before setup    12.0 ps  hold     9.3 ps  slew pins 0  cap pins 0
+   ECO round 1 after  setup    20.2 ps  hold     9.3 ps  slew pins 0  cap pins 0
+   Swaps made: 2; nets with wires: 39189 before and after
 
 7.3 Sign-off and flat timing of the top
 ---------------------------------------
@@ -681,9 +699,8 @@ passing. The flat reference now lies 2.0 ps after the top's own.
 7.4 Next
 --------
 
-The changed lane's repair route is still running at landing (one marker
-left at its 41st iteration). After it come the changed lane's swaps,
-views and sign-off, the top's late change on it and its sign-off, the
+After the changed lane's sign-off (section 7.6) come the top's late
+change on it and its sign-off, the
 remaining scripts (the netlist four-state runs, the IR split), and then
 one pass of ``make signoff`` at a single commit with ``--record`` on the
 ECO levels. The top's 0.8 ps of setup margin on the report inputs is

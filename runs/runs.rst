@@ -1086,6 +1086,15 @@ each run that decided something.
      - pass
      - 5598.5 um2
      - clean_signoff_2 s.7.3; SIGNOFF PASS sdm_lane, 28 passed, --record at ab7f0a8; 70.42 mW; IR split 0.414 + 1.788 = 2.202%
+   * - lane ECO
+     - repair's route of every net to the router's own last iteration (4 threads)
+     - +12.0 ps
+     - .
+     - +9.3 ps
+     - .
+     - 0
+     - .
+     - clean_signoff_2 s.7.2; 0 markers at iteration 45 (3 h 16 min); swaps: +20.2 ps counted; loops 178.7 ps worst
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the
