@@ -745,3 +745,28 @@ one thread each) on these builds:
 netlists too, ``scan_out[3:0]`` is unknown from cycle 4 and, in the plain
 pass, ``llr_data`` is unknown with ``llr_valid`` high in 16 cycles after
 the table switch. ``flat_timing_eco`` was not run.
+
+7.6 The late change on the clean builds
+---------------------------------------
+
+``make so_signoff_lane_eco SIGNOFF_CORES=8`` (``make signoff``'s own step,
+at ``764f0ba``, not recorded) on the changed lane of section 7.2:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 522 s
+   PASS  mutants      2 of 2 items passed, 564 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... power_mw=70.496 period_ns=1 setup_slack_ns=0.019967 hold_slack_ns=0.009329 ...
+   SIGNOFF PASS sdm_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Setup +20.0 ps at SS, hold +9.3 ps at FF, the frozen ports, pins, pin
+order, outline and clock tree with 0 changes, equivalence with the
+patched netlist (111 of 111 outputs, 5,065 of 5,065 registers), clock-pin
+slew 34.2 ps at TT, port skew 25.8 ps, IR 0.414%. ``record`` compares
+with lane ECO 13's recorded figures and passes.
+
+The top's late change on it (``make so_build_top_eco``: the clean top's
+layout relinked on this lane's LEF, its GDS and hand-off views) was built
+in 10 minutes, and its views were committed in ``handoff/sdm_top_eco``
+(``60860a5``), replacing release 1.0's, which stay at the release's tag.

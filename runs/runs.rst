@@ -1095,6 +1095,15 @@ each run that decided something.
      - 0
      - .
      - clean_signoff_2 s.7.2; 0 markers at iteration 45 (3 h 16 min); swaps: +20.2 ps counted; loops 178.7 ps worst
+   * - lane ECO
+     - sign-off of the clean run's changed lane (8 threads)
+     - +20.0 ps
+     - 0.0 ps
+     - +9.3 ps (FF)
+     - .
+     - pass
+     - 5609.2 um2
+     - clean_signoff_2 s.7.6; SIGNOFF PASS sdm_lane_eco, 30 passed, at 764f0ba, not recorded; 70.50 mW; frozen 0 changes
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the
