@@ -770,3 +770,26 @@ The top's late change on it (``make so_build_top_eco``: the clean top's
 layout relinked on this lane's LEF, its GDS and hand-off views) was built
 in 10 minutes, and its views were committed in ``handoff/sdm_top_eco``
 (``60860a5``), replacing release 1.0's, which stay at the release's tag.
+
+``make so_signoff_top_eco SIGNOFF_CORES=10`` at ``60860a5`` (not recorded)
+on that top, after the changed lane's run had ended:
+
+.. code-block:: text
+
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  slack        30 of 30 items passed, 67 s
+   PASS  frozen       25 of 25 items passed, 87 s
+   PASS  lvs          7 of 7 items passed, 475 s
+   PASS  drc          3 of 3 items passed, 1487 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=581.81 period_ns=1 setup_slack_ns=0.000847 hold_slack_ns=0.006083 ...
+   SIGNOFF PASS sdm_top_eco: 32 passed; not applicable: antenna, faults
+
+So every level of the clean run's builds ends in ``SIGNOFF PASS``:
+``sdm_lane`` and ``sdm_top`` recorded, ``sdm_lane_eco`` and
+``sdm_top_eco`` run with ``make signoff``'s own step commands and not
+recorded (their recorded figures stay release 1.0's). What is still not
+done is one pass of ``make signoff`` through every step at a single
+commit: the steps above ran at the commits named, in the same build
+folder, each once its inputs were final.

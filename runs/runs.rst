@@ -1104,6 +1104,15 @@ each run that decided something.
      - pass
      - 5609.2 um2
      - clean_signoff_2 s.7.6; SIGNOFF PASS sdm_lane_eco, 30 passed, at 764f0ba, not recorded; 70.50 mW; frozen 0 changes
+   * - top ECO
+     - sign-off of the clean top on the clean changed lane (10 threads)
+     - +0.8 ps
+     - 0.0 ps
+     - +6.1 ps (FF)
+     - .
+     - pass
+     - 5293.2 um2
+     - clean_signoff_2 s.7.6; SIGNOFF PASS sdm_top_eco, 32 passed, at 60860a5, not recorded; frozen 25/25, levels, rebuilt; 581.81 mW
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the

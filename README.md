@@ -22,14 +22,16 @@ is the same as lane ECO 11's) in `doc/images/sdm_lane_eco_routed.png`:
 the register files in orange, the accumulator fences in yellow, where the
 change's cells lie, and the pins along the south edge.
 
-**Status: the builds of a clean `make signoff` run (an empty build
-folder, `runs/clean_signoff_2.rst`) are signed off before the late
-change: `sdm_lane` and `sdm_top` each end in `SIGNOFF PASS`, and their
-figures of record in `runs/signoff.csv` are that run's (commits `ab7f0a8`
-and `0406354`). Flat timing closes on them in both modes. The late change on
-these builds is not yet signed off, and `make signoff` has not yet run to
-its end in one pass (open items below). Release 1.0 (below) is the late
-change on the earlier builds, signed off at both ECO levels.**
+**Status: every level of a clean `make signoff` run's builds (an empty
+build folder, `runs/clean_signoff_2.rst`) ends in `SIGNOFF PASS`:
+`sdm_lane` and `sdm_top`, whose figures of record in `runs/signoff.csv`
+are that run's (commits `ab7f0a8` and `0406354`), and `sdm_lane_eco` and
+`sdm_top_eco` (commits `764f0ba` and `60860a5`, run with `make signoff`'s
+own step commands, not recorded). Flat timing closes on these builds in
+both modes. Not yet done: one pass of `make signoff` through every step
+at a single commit, and the netlist four-state run still misses (open
+items below). Release 1.0 (below) is the late change on the earlier
+builds.**
 
 **Release 1.0** is commit `2558286`, tagged `release-1.0`; what ships is
 `sdm_top_eco` (top build 11's layout with lane ECO 13 in its eight
@@ -211,13 +213,14 @@ The netlist four-state run stands in `signoff/pending` with its figures.
   rounds and the last step on the routed top) sign off, and flat timing
   (both modes), the scan flush of every chain at both levels and the
   four-state RTL run pass on them (run with `make signoff`'s own step
-  commands). Open on this run: the late change on its lane, whose repair
-  route held two markers to its 25th iteration, then one to at least its
-  41st of the router's 64 (sign-off by hand on the two-marker route:
-  routing, DRC and LVS fail on those markers alone, setup +19.3 ps, hold
-  +9.3 ps); the top's late change and both ECO sign-offs on it; and one
-  pass of `make signoff` through every step at a single commit, which
-  reruns every sign-off (about four hours with the builds in place). The
+  commands). The late change on its lane now routes to 0 markers (its repair route
+  runs to the router's own last iteration and ended at its 45th) and
+  signs off (setup +20.0 ps, hold +9.3 ps, frozen items unchanged), and so
+  does the top on it (32 passed, frozen 25 of 25, its views in
+  `handoff/sdm_top_eco`). Open on this run: one pass of `make signoff`
+  through every step at a single commit, which reruns every sign-off
+  (about four hours with the builds in place), and `--record` of the ECO
+  levels. The
   top passes setup by 0.8 ps at SS only: its report inputs' legs move by
   up to 25 ps with each route of the whole top, so its last changes are
   threshold-voltage swaps made with every wire kept
