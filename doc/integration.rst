@@ -314,10 +314,11 @@ leaves the following as estimates:
 The hand-off views in ``handoff/sdm_top/`` come from the clean run's top,
 which its sign-off passes on the clean run's lane (setup +0.8 ps at SS,
 hold +6.1 ps at FF, runs/clean_signoff_2.rst, section 7); flat timing
-closes on those two. Those in ``handoff/sdm_top_eco/`` (what ships with
-the late change, release 1.0) come from top build 11's layout on lane
-ECO 13's views and GDS, which the top's ECO
-sign-off signs off (``SIGNOFF PASS sdm_top_eco``, runs/lane_eco_6.rst).
+closes on those two. Those in ``handoff/sdm_top_eco/`` come from the
+same top's layout on the clean run's changed lane, which its ECO sign-off
+passes (32 passed, not yet recorded). Release 1.0 shipped the views that
+folder held at the release's tag: top build 11's layout on lane ECO 13's
+views and GDS (``SIGNOFF PASS sdm_top_eco``, runs/lane_eco_6.rst).
 What remains open for the chip is listed in the table below.
 
 =================================  ======================  =====================

@@ -72,7 +72,8 @@ Throughput, latency        96 LLRs per cycle, 18 cycles in every lane
 What ships
 ==========
 
-The small views are committed in ``handoff/sdm_top_eco``: LEF, Liberty at
+The small views are committed in ``handoff/sdm_top_eco`` at the release's
+tag (later commits hold a later build's views there): LEF, Liberty at
 SS, TT and FF, a stand-alone SDC per mode, and the pin, clock and scan
 tables; the sign-off's ``rebuilt`` check compares them with views just
 built. ``make top_eco_handoff`` writes them and the large views (final

@@ -35,7 +35,9 @@ builds.**
 
 **Release 1.0** is commit `2558286`, tagged `release-1.0`; what ships is
 `sdm_top_eco` (top build 11's layout with lane ECO 13 in its eight
-places) with the views in `handoff/sdm_top_eco`, and its RTL is the
+places) with the views in `handoff/sdm_top_eco` as they stand at the
+tag (on main that folder now holds the clean run's ECO top's views), and
+its RTL is the
 frozen RTL with `eco/late_change.patch` applied (revision B of the
 interface specification). `signoff run --release` ends in `SIGNOFF PASS`
 on `sdm_lane_eco` (30 passed, commit `10e50a8`) and on `sdm_top_eco`
@@ -78,7 +80,7 @@ Every accumulator loop keeps the 80 ps reserve (173.6 ps worst after the
 change, 322.0 ps before). The top on it, its own layout kept on every
 layer (`signoff run -j 8 signoff/sdm_top_eco.toml --record`, commit
 `10e50a8`), ends in `SIGNOFF PASS sdm_top_eco`, 31 passed, with `levels`,
-`frozen` (25 items) and `rebuilt` (the hand-off views in
+`frozen` (25 items) and `rebuilt` (the hand-off views then in
 `handoff/sdm_top_eco`) among them. Both ECO levels pass their `--release` runs
 (release 1.0 above).
 
