@@ -319,7 +319,12 @@ same top's layout on the clean run's changed lane, which its ECO sign-off
 passes (32 passed, not yet recorded). Release 1.0 shipped the views that
 folder held at the release's tag: top build 11's layout on lane ECO 13's
 views and GDS (``SIGNOFF PASS sdm_top_eco``, runs/lane_eco_6.rst).
-What remains open for the chip is listed in the table below.
+What remains open for the chip with release 1.0's views is listed in
+the table below. On the clean run's top flat timing closes (setup +2.4
+ps at SS on the report inputs), and its sign-off passes the report
+inputs by 0.8 ps of setup at SS and 6.1 ps of hold at FF, which leaves
+less room than the table's second row for the decoder's timing beyond
+the budget.
 
 =================================  ======================  =====================
 Item                               Value                   Effect on the chip
