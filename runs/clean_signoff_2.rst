@@ -740,11 +740,12 @@ one thread each) on these builds:
    PASS four_state_netlist_fault 1067 s
    PASS ir_split                    1 s   lane 0.414 %, top 1.788 %, together 2.202 %
    PASS ir_split_fault              0 s
+   PASS flat_timing_eco           809 s   (after section 7.6's builds)
 
 ``four_state_netlist`` fails as listed in ``signoff/pending``: on these
 netlists too, ``scan_out[3:0]`` is unknown from cycle 4 and, in the plain
 pass, ``llr_data`` is unknown with ``llr_valid`` high in 16 cycles after
-the table switch. ``flat_timing_eco`` was not run.
+the table switch.
 
 7.6 The late change on the clean builds
 ---------------------------------------

@@ -615,6 +615,18 @@ path through a lane pin included (setup +27.9 ps, FF hold +14.0 ps), and the
 east outputs (+106.9 ps). The flat reference is 2.0 ps after the top's own
 (section 16's fix), so the report inputs read as in the top's sign-off
 (+0.8 ps there, +2.4 ps here). The lane's port budgets hold in all eight
-places with one constraint set, so no rebudget was needed. The changed
-lane in the eight places (``make flat_timing_eco``) was not run on these
-builds, since the changed lane is not yet rebuilt on them.
+places with one constraint set, so no rebudget was needed.
+
+``make flat_timing_eco`` (the same step with the clean run's changed lane
+in all eight places and the top relinked on it, 809 s) closes as well:
+
+.. code-block:: text
+
+   # clk mean arrival at SS: 715.4 ps over 45712 registers, 713.2 ps over the top's 5128
+   mode   corner check      worst  failing         tns   no_scan  boundary      east east_fail
+   func   SS     setup        2.5        0         0.0       2.5      25.7     106.8         0
+   func   SS     hold        14.4        0         0.0      21.2      53.5     101.8         0
+   func   FF     hold         4.9        0         0.0       5.4      14.6      60.6         0
+   shift  SS     setup      223.7        0         0.0     223.7    9025.7    5758.2         0
+   shift  SS     hold        14.4        0         0.0      21.2      53.5     100.8         0
+   shift  FF     hold         4.9        0         0.0       6.4      14.6      59.6         0

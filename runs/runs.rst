@@ -1113,6 +1113,15 @@ each run that decided something.
      - pass
      - 5293.2 um2
      - clean_signoff_2 s.7.6; SIGNOFF PASS sdm_top_eco, 32 passed, at 60860a5, not recorded; frozen 25/25, levels, rebuilt; 581.81 mW
+   * - flat
+     - make flat_timing_eco, both modes, clean run's ECO top and changed lane
+     - +2.5 ps
+     - 0.0 ps
+     - +4.9 ps (FF)
+     - .
+     - .
+     - .
+     - flat_timing_1 s.17; closes in both modes; lane pins +25.7 ps setup, +14.6 ps FF hold
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the

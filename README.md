@@ -111,7 +111,7 @@ typical-only views are estimates.
 | Core clock, lane | 1.0 GHz | setup +29.7 ps (SS), +93.2 ps (TT), +126.4 ps (FF), outputs included; hold +35.0 ps (SS), +21.5 ps (TT), +9.6 ps (FF); signed off | clean lane sign-off |
 | Core clock, top | 1.0 GHz | setup +0.8 ps (SS, on the report inputs), +81.0 ps (TT), +119.2 ps (FF); hold +14.4 ps (SS), +12.6 ps (TT), +6.1 ps (FF); signed off | clean top sign-off |
 | Flat timing, both levels | closes | func: setup +2.4 ps (SS), hold +14.4 ps (SS), +5.5 ps (FF); shift: setup +223.6 ps, hold +6.6 ps (FF); every path through a lane pin passes (+27.9 ps setup, +14.0 ps hold at FF); east outputs +106.9 ps setup; closes | `make flat_timing` on the clean run's top and lane (runs/flat_timing_1.rst, section 17) |
-| Flat timing, changed lane | closes | func: setup -32.1 ps (SS, 33 endpoints; the ten listed are all report inputs), hold +22.3 ps (SS), +0.9 ps (FF); shift: setup +233.0 ps, hold +0.9 ps (FF); every path through a lane pin passes (+61.0 ps setup, +0.9 ps hold at FF); open | `make flat_timing` with `flat_timing_eco`'s inputs on top build 11 and lane ECO 13 (runs/flat_timing_1.rst, section 15) |
+| Flat timing, changed lane | closes | func: setup +2.5 ps (SS), hold +14.4 ps (SS), +4.9 ps (FF); shift: setup +223.7 ps, hold +4.9 ps (FF); every path through a lane pin passes (+25.7 ps setup, +14.6 ps hold at FF); closes (on release 1.0's builds it missed setup by 32.1 ps) | `make flat_timing_eco` on the clean run's ECO top and changed lane (runs/flat_timing_1.rst, section 17) |
 | Scan | full scan, chains within one clock domain | five top chains (four with two lanes each, 11,409 to 11,417 flops; 165 flops on `ring_clk`) and the lane's two chains (2,532 and 2,533 flops), every chain flushed with 0 wrong bits | `make scan_flush_top` on the final netlists of the clean run's top and lane (run with `make signoff`'s step command), `scripts/scan_flush.sh` on lane build 6 |
 | Accumulator loop reserve | 80 ps at SS | loops +322.0 ps worst on lane build 6, +173.6 ps after the change (lane ECO 13); the whole cone into the sum registers, forward selects included, +55.6 ps before the change and +22.9 ps after it | `make lane_eco_loops` (runs/lane_eco_4.rst, runs/lane_eco_6.rst) |
 | Late change, lane | ECO sign-off | lane ECO 13: setup +22.9 ps (SS), hold +13.1 ps (FF); frozen outline, pins, pin order and clock tree; equivalence with the patched netlist; LVS, DRC, routing clean; clock-pin slew 46.5 ps (TT); port skew 27.5 ps; IR 0.414%; 70.35 mW; signed off | `signoff run -j 8 signoff/sdm_lane_eco.toml --record` at `a424ac0` (runs/lane_eco_6.rst) |
@@ -204,8 +204,8 @@ The netlist four-state run stands in `signoff/pending` with its figures.
   53.0 ps before the mean latency of the lane's registers
   (runs/flat_timing_1.rst, section 16). The tree now aims at the register
   mean, and on the clean run the flat reference lies 2.0 ps after the
-  top's own. Flat timing with the changed lane (`make flat_timing_eco`)
-  has not been run on the clean run's builds.
+  top's own; flat timing closes there with the lane and with the changed
+  lane in the eight places.
 - One `make signoff` to its end. The clean run (runs/clean_signoff_2.rst)
   started from an empty build folder and was started again four times in
   the same folder at later commits; `scripts/restamp.py` kept every stage
