@@ -9,6 +9,9 @@ SIGNOFF_DIR   ?= build/signoff
 # run repeats.
 SIGNOFF_CORES ?= 14
 SIGNOFF       ?= signoff
+# Extra options of every sign-off run (--record writes each level's figures
+# to runs/signoff.csv)
+SIGNOFF_FLAGS ?=
 OPENROAD      ?= openroad
 
 # Builds first, then the sign-off command on each level, then the project's
@@ -18,11 +21,14 @@ OPENROAD      ?= openroad
 # threads), and the top's late change needs both builds, beside the
 # changed lane's and the top's sign-off. The top's ECO run
 # reads the changed lane's run, so the lane's ECO run ends before it starts.
+# The scripts need the final builds, and ir_split reads both sign-off runs.
+# A script and its broken copy write to separate folders, but they run in
+# separate groups all the same.
 SIGNOFF_STEPS ?= build_lane signoff_lane:3+build_lane_eco:4+build_top:7 \
-                 build_top_eco:4+signoff_lane_eco:4+signoff_top:6 signoff_top_eco four_state four_state_fault \
-                 four_state_netlist four_state_netlist_fault \
-                 scan_flush_lane scan_flush_lane_broken scan_flush_top scan_flush_top_broken \
-                 flat_timing flat_timing_eco floorplan ir_split ir_split_fault
+                 build_top_eco:4+signoff_lane_eco:4+signoff_top:6 \
+                 signoff_top_eco:8+flat_timing:2+flat_timing_eco:2+four_state_netlist:1+four_state_netlist_fault:1 \
+                 four_state:1+scan_flush_lane:4+scan_flush_top:6+floorplan:1+ir_split:1 \
+                 four_state_fault:1+scan_flush_lane_broken:4+scan_flush_top_broken:6+ir_split_fault:1
 
 # ---------------------------------------------------------------------------
 # Run
@@ -92,12 +98,12 @@ SIGNOFF_VERDICT = tail -n 1 $(1) | grep '^SIGNOFF PASS '
 
 .PHONY: so_signoff_lane so_signoff_lane_eco so_signoff_top so_signoff_top_eco
 so_signoff_lane:
-	$(SIGNOFF) run signoff/sdm_lane.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/sdm_lane \
+	$(SIGNOFF) run signoff/sdm_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/sdm_lane \
 	  | tee $(SIGNOFF_DIR)/sdm_lane.log
 	$(call SIGNOFF_VERDICT,$(SIGNOFF_DIR)/sdm_lane.log)
 
 so_signoff_top:
-	$(SIGNOFF) run signoff/sdm_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/sdm_top \
+	$(SIGNOFF) run signoff/sdm_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/sdm_top \
 	  | tee $(SIGNOFF_DIR)/sdm_top.log
 	$(call SIGNOFF_VERDICT,$(SIGNOFF_DIR)/sdm_top.log)
 
@@ -105,13 +111,13 @@ so_signoff_top:
 # lane's run from $(SIGNOFF_DIR)/sdm_lane_eco.
 so_signoff_lane_eco:
 	$(MAKE) --no-print-directory eco_src
-	$(SIGNOFF) run signoff/sdm_lane_eco.toml -j $(SIGNOFF_CORES) -D eco_src=$(ECO_SRC) \
+	$(SIGNOFF) run signoff/sdm_lane_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) -D eco_src=$(ECO_SRC) \
 	  --out $(SIGNOFF_DIR)/sdm_lane_eco | tee $(SIGNOFF_DIR)/sdm_lane_eco.log
 	$(call SIGNOFF_VERDICT,$(SIGNOFF_DIR)/sdm_lane_eco.log)
 
 so_signoff_top_eco:
 	$(MAKE) --no-print-directory eco_src
-	$(SIGNOFF) run signoff/sdm_top_eco.toml -j $(SIGNOFF_CORES) -D eco_src=$(ECO_SRC) \
+	$(SIGNOFF) run signoff/sdm_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) -D eco_src=$(ECO_SRC) \
 	  --out $(SIGNOFF_DIR)/sdm_top_eco | tee $(SIGNOFF_DIR)/sdm_top_eco.log
 	$(call SIGNOFF_VERDICT,$(SIGNOFF_DIR)/sdm_top_eco.log)
 
