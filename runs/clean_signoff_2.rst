@@ -794,3 +794,95 @@ recorded (their recorded figures stay release 1.0's). What is still not
 done is one pass of ``make signoff`` through every step at a single
 commit: the steps above ran at the commits named, in the same build
 folder, each once its inputs were final.
+
+8. Fifth start: one pass of every step at one commit
+====================================================
+
+``make signoff SIGNOFF_FLAGS=--record`` at ``d4f5f22``, in the same
+clone and build folder, 14 threads, empty home. Two changes to the target
+came first, neither read by a build: ``SIGNOFF_FLAGS`` passes options such
+as ``--record`` to every level's ``signoff run``, and the project's
+scripts run side by side in three groups after the builds (one after
+another they took about 63 minutes). ``restamp.py`` put back every date
+(``0 files new or changed``), so every build step found its outputs up to
+date with the content of this commit's inputs, and every sign-off and
+script ran again. The whole pass took 5,831 s (1 h 37 min).
+
+.. code-block:: text
+
+   PASS  build_lane                    0 s
+   PASS  signoff_lane               1291 s
+   PASS  build_lane_eco                0 s
+   PASS  build_top                     0 s
+   PASS  build_top_eco                 0 s
+   PASS  signoff_lane_eco           1074 s
+   PASS  signoff_top                2392 s
+   PASS  signoff_top_eco            1879 s
+   PASS  flat_timing                 924 s
+   PASS  flat_timing_eco             929 s
+   FAIL  four_state_netlist          739 s
+   PASS  four_state_netlist_fault   1071 s
+   PASS  four_state                    8 s
+   PASS  scan_flush_lane              34 s
+   PASS  scan_flush_top              138 s
+   PASS  floorplan                     6 s
+   PASS  ir_split                      0 s
+   PASS  four_state_fault              5 s
+   PASS  scan_flush_lane_broken       29 s
+   PASS  scan_flush_top_broken       131 s
+   PASS  ir_split_fault                0 s
+   make signoff took 5831 s, 1 steps failed
+
+Every level ends in ``SIGNOFF PASS``, with ``lock`` judged against the
+locked limits and ``record`` written (so ``record`` reads not applicable
+and each count is one lower than in a run without ``--record``):
+
+.. code-block:: text
+
+   SIGNOFF PASS sdm_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sdm_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sdm_top: 30 passed; not applicable: frozen, antenna, faults, record
+   SIGNOFF PASS sdm_top_eco: 31 passed; not applicable: antenna, faults, record
+
+The main figures of the four runs are given in the table below. The
+lane's and the top's rows in ``runs/signoff.csv`` are unchanged by this
+pass (the same builds give the same figures); the ECO levels' rows now
+hold the clean run's figures in place of release 1.0's.
+
+================  ==========  ==========  ==========  ========  =========  ========  =========
+Level             Setup SS    Hold SS     Hold FF     Slew TT   Port skew  IR        Power
+================  ==========  ==========  ==========  ========  =========  ========  =========
+``sdm_lane``      +29.7 ps    +35.0 ps    +9.6 ps     36.5 ps   26.0 ps    0.414%    70.42 mW
+``sdm_lane_eco``  +20.0 ps    +28.4 ps    +9.3 ps     34.2 ps   25.8 ps    0.414%    70.50 mW
+``sdm_top``       +0.8 ps     +14.4 ps    +6.1 ps     46.9 ps   42.2 ps    1.788%    581.25 mW
+``sdm_top_eco``   +0.8 ps     +14.4 ps    +6.1 ps     46.9 ps   42.2 ps    1.790%    581.81 mW
+================  ==========  ==========  ==========  ========  =========  ========  =========
+
+``sdm_lane_eco`` keeps its ports, pins, pin order, outline and clock tree
+(0 changes each) and is equal to the patched netlist (111 of 111 outputs,
+5,065 of 5,065 registers). ``sdm_top_eco`` keeps all 25 frozen items,
+passes ``levels`` and ``rebuilt`` (9 of 9 against ``handoff/sdm_top_eco``).
+Port skew is the worst of SS, TT and FF. ``make ir_split`` on the two ECO
+runs' reports (by hand, after the pass) gives 0.414% + 1.790% = 2.203%.
+
+Flat timing gives the figures of section 7 again: func setup +2.4 ps at
+SS, hold +14.4 ps at SS and +5.5 ps at FF, shift setup +223.6 ps and hold
++6.6 ps at FF; with the changed lane in the eight places +2.5, +14.4 and
++4.9 ps, shift +223.7 and +4.9 ps. ``four_state_netlist`` fails as listed
+in ``signoff/pending`` (``scan_out[3:0]`` and, in the plain pass, the LLRs
+after the table switch), and its three fault copies each fail on their
+own check (``four_state_netlist_fault`` passes).
+
+``make lane_eco_cells`` was run on this changed lane after the pass and
+its list replaces lane ECO 13's in ``runs/lane_eco_cells.txt`` (1,200
+cells: 59 spares used and 59 of their ties removed, 550 added, 466
+removed, 48 by the change's own timing repair, 16 by the repair on the
+routed extraction, two swaps).
+
+What this run is not: a run of every build from an empty folder at one
+commit. The builds were made once each, at the commits of sections 2 to
+7, in this folder, and were found up to date here by content. By the
+times of sections 3, 6 and 7, a pass of every build from an empty folder
+would take about 11 hours at 14 threads (the lane 5 h, then the top 4 h
+31 min with the late change beside it, then the sign-offs), longer than
+one working session.

@@ -1122,6 +1122,42 @@ each run that decided something.
      - .
      - .
      - flat_timing_1 s.17; closes in both modes; lane pins +25.7 ps setup, +14.6 ps FF hold
+   * - lane
+     - sign-off in make signoff at d4f5f22 (3 threads), recorded
+     - +29.7 ps
+     - 0.0 ps
+     - +9.6 ps (FF)
+     - .
+     - pass
+     - 5598.5 um2
+     - clean_signoff_2 s.8; SIGNOFF PASS sdm_lane, 28 passed; record unchanged; 70.42 mW
+   * - lane ECO
+     - sign-off in make signoff at d4f5f22 (4 threads), recorded
+     - +20.0 ps
+     - 0.0 ps
+     - +9.3 ps (FF)
+     - .
+     - pass
+     - 5609.2 um2
+     - clean_signoff_2 s.8; SIGNOFF PASS sdm_lane_eco, 29 passed; frozen 0 changes; now the changed lane of record; 70.50 mW
+   * - top
+     - sign-off in make signoff at d4f5f22 (6 threads), recorded
+     - +0.8 ps
+     - 0.0 ps
+     - +6.1 ps (FF)
+     - .
+     - pass
+     - 5293.2 um2
+     - clean_signoff_2 s.8; SIGNOFF PASS sdm_top, 30 passed; record unchanged; 581.25 mW
+   * - top ECO
+     - sign-off in make signoff at d4f5f22 (8 threads), recorded
+     - +0.8 ps
+     - 0.0 ps
+     - +6.1 ps (FF)
+     - .
+     - pass
+     - 5293.2 um2
+     - clean_signoff_2 s.8; SIGNOFF PASS sdm_top_eco, 31 passed; frozen 25/25, levels, rebuilt 9/9; now the ECO top of record; 581.81 mW; IR split 0.414 + 1.790 = 2.203%
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the
