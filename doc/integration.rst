@@ -316,7 +316,8 @@ which its sign-off passes on the clean run's lane (setup +0.8 ps at SS,
 hold +6.1 ps at FF, runs/clean_signoff_2.rst, section 7); flat timing
 closes on those two. Those in ``handoff/sdm_top_eco/`` come from the
 same top's layout on the clean run's changed lane, which its ECO sign-off
-passes (32 passed, not yet recorded). Release 1.0 shipped the views that
+passes (``SIGNOFF PASS sdm_top_eco``, 31 passed with ``record`` written,
+in ``make signoff`` at ``d4f5f22``, runs/clean_signoff_2.rst, section 8). Release 1.0 shipped the views that
 folder held at the release's tag: top build 11's layout on lane ECO 13's
 views and GDS (``SIGNOFF PASS sdm_top_eco``, runs/lane_eco_6.rst).
 What remains open for the chip with release 1.0's views is listed in

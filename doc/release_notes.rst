@@ -26,7 +26,10 @@ At the release commit itself both ECO levels passed their ``--release``
 runs again (``sdm_lane_eco`` 30 passed, ``sdm_top_eco`` 32 passed), and CI
 on a clean clone of it passed (11 of 11). Each ``--release`` run wrote to
 an output folder of its own; the
-``--record`` runs' figures stand in ``runs/signoff.csv``. The commits
+``--record`` runs' figures stand in ``runs/signoff.csv`` as it is at the
+release's tag (on main the ECO levels' rows now hold the clean run's
+figures, and ``runs/lane_eco_cells.txt`` lists the clean run's changed
+lane). The commits
 between ``10e50a8`` and the release commit change records, the run table,
 the README, these notes, the integration notes, the ECO cell list and its
 generator, and nothing that a sign-off run reads as design input. ``sdm_top``

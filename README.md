@@ -22,16 +22,19 @@ is the same as lane ECO 11's) in `doc/images/sdm_lane_eco_routed.png`:
 the register files in orange, the accumulator fences in yellow, where the
 change's cells lie, and the pins along the south edge.
 
-**Status: every level of a clean `make signoff` run's builds (an empty
-build folder, `runs/clean_signoff_2.rst`) ends in `SIGNOFF PASS`:
-`sdm_lane` and `sdm_top`, whose figures of record in `runs/signoff.csv`
-are that run's (commits `ab7f0a8` and `0406354`), and `sdm_lane_eco` and
-`sdm_top_eco` (commits `764f0ba` and `60860a5`, run with `make signoff`'s
-own step commands, not recorded). Flat timing closes on these builds in
-both modes. Not yet done: one pass of `make signoff` through every step
-at a single commit, and the netlist four-state run still misses (open
-items below). Release 1.0 (below) is the late change on the earlier
-builds.**
+**Status: one pass of `make signoff SIGNOFF_FLAGS=--record` at commit
+`d4f5f22` (`runs/clean_signoff_2.rst`, section 8) ends in `SIGNOFF PASS`
+at all four levels, `sdm_lane` (28 passed), `sdm_lane_eco` (29),
+`sdm_top` (30) and `sdm_top_eco` (31), each with the locked limits
+judged and its figures recorded in `runs/signoff.csv`. Flat timing closes
+in both modes, with the lane and with the changed lane in the eight
+places, and every project script passes except the netlist four-state
+run, which stands in `signoff/pending` (design review R2, open items
+below). So the design is not yet signed off in full. The pass ran in the
+clean run's build folder, started empty: its builds were made there once
+each at earlier commits and were found up to date with this commit's
+inputs by content, while every sign-off and script ran again. Release
+1.0 (below) is the late change on the earlier builds.**
 
 **Release 1.0** is commit `2558286`, tagged `release-1.0`; what ships is
 `sdm_top_eco` (top build 11's layout with lane ECO 13 in its eight
@@ -68,7 +71,20 @@ earlier builds of record, lane build 6 (lane sign-off 5, `62400e7`,
 release 1.0; both passed their `--release` runs (29 passed at `c47071f`,
 31 passed at `45a34e6`).
 
-The late change: lane ECO 13 (`runs/lane_eco_6.rst`) is lane build 6 with
+The late change of record is the clean run's: `make lane_eco` on the
+clean lane (the change mapped onto the fences' spares and new cells, every
+net routed again, a repair on its own extraction, its route run to the
+router's own last iteration, then two threshold-voltage swaps made with
+every wire kept; `runs/clean_signoff_2.rst`, sections 6.1 and 7.2), and
+the clean top's layout on it. In the pass at `d4f5f22` they end in
+`SIGNOFF PASS sdm_lane_eco` (setup +20.0 ps at SS, hold +9.3 ps at FF,
+outline, pins, pin order and clock tree unchanged, equivalence with the
+patched netlist, 70.50 mW) and `SIGNOFF PASS sdm_top_eco` (frozen 25 of
+25 items, `levels`, `rebuilt` 9 of 9 against `handoff/sdm_top_eco`,
+581.81 mW). Every accumulator loop keeps the 80 ps reserve (178.7 ps
+worst).
+
+Release 1.0's late change: lane ECO 13 (`runs/lane_eco_6.rst`) is lane build 6 with
 the change mapped onto the fences' spares and new cells, every net routed
 again, a repair on its own extraction and last five threshold-voltage
 swaps made with every wire kept. `signoff run -j 8
@@ -93,16 +109,13 @@ applied as an ECO to this frozen design.
 
 Timing is at SS (0.63 V, 100 C) in the functional mode unless stated, with
 scan flops, clock gates, 5% derates (10% on the register files) and 30 ps
-setup uncertainty. Lane figures come from the sign-off of the clean run's
-lane (clean lane sign-off, record `runs/clean_signoff_2.rst`), run with
-`--record` at commit `ab7f0a8`. Top figures come from the sign-off of the clean run's
-top on the clean run's lane (clean top sign-off, record
-`runs/clean_signoff_2.rst`, section 7), run with `--record` at commit
-`0406354`. The late change's figures come
-from the ECO sign-offs of lane ECO 13 (commit `a424ac0`) and of the top
-on it (commit `10e50a8`), both run with `--record` (record
-`runs/lane_eco_6.rst`). Flat timing is `make flat_timing` on both final
-netlists and SPEF of the clean run. Bench figures come from the
+setup uncertainty. Sign-off figures of all four levels come from the
+pass of `make signoff SIGNOFF_FLAGS=--record` at commit `d4f5f22` (clean
+lane, clean top, clean lane ECO and clean top ECO sign-offs; record
+`runs/clean_signoff_2.rst`, section 8); the lane's and the top's are the
+same as their first recorded runs on these builds (`ab7f0a8`,
+`0406354`). Flat timing is `make flat_timing` and `make flat_timing_eco`
+in the same pass. Bench figures come from the
 runs at commit `270711f`. Figures that rest on the register files'
 typical-only views are estimates.
 
@@ -110,12 +123,12 @@ typical-only views are estimates.
 | --- | --- | --- | --- |
 | Core clock, lane | 1.0 GHz | setup +29.7 ps (SS), +93.2 ps (TT), +126.4 ps (FF), outputs included; hold +35.0 ps (SS), +21.5 ps (TT), +9.6 ps (FF); signed off | clean lane sign-off |
 | Core clock, top | 1.0 GHz | setup +0.8 ps (SS, on the report inputs), +81.0 ps (TT), +119.2 ps (FF); hold +14.4 ps (SS), +12.6 ps (TT), +6.1 ps (FF); signed off | clean top sign-off |
-| Flat timing, both levels | closes | func: setup +2.4 ps (SS), hold +14.4 ps (SS), +5.5 ps (FF); shift: setup +223.6 ps, hold +6.6 ps (FF); every path through a lane pin passes (+27.9 ps setup, +14.0 ps hold at FF); east outputs +106.9 ps setup; closes | `make flat_timing` on the clean run's top and lane (runs/flat_timing_1.rst, section 17) |
-| Flat timing, changed lane | closes | func: setup +2.5 ps (SS), hold +14.4 ps (SS), +4.9 ps (FF); shift: setup +223.7 ps, hold +4.9 ps (FF); every path through a lane pin passes (+25.7 ps setup, +14.6 ps hold at FF); closes (on release 1.0's builds it missed setup by 32.1 ps) | `make flat_timing_eco` on the clean run's ECO top and changed lane (runs/flat_timing_1.rst, section 17) |
+| Flat timing, both levels | closes | func: setup +2.4 ps (SS), hold +14.4 ps (SS), +5.5 ps (FF); shift: setup +223.6 ps, hold +6.6 ps (FF); every path through a lane pin passes (+27.9 ps setup, +14.0 ps hold at FF); east outputs +106.9 ps setup; closes | `make flat_timing` in `make signoff` at `d4f5f22` (runs/flat_timing_1.rst, section 17) |
+| Flat timing, changed lane | closes | func: setup +2.5 ps (SS), hold +14.4 ps (SS), +4.9 ps (FF); shift: setup +223.7 ps, hold +4.9 ps (FF); every path through a lane pin passes (+25.7 ps setup, +14.6 ps hold at FF); closes (on release 1.0's builds it missed setup by 32.1 ps) | `make flat_timing_eco` in `make signoff` at `d4f5f22` (runs/flat_timing_1.rst, section 17) |
 | Scan | full scan, chains within one clock domain | five top chains (four with two lanes each, 11,409 to 11,417 flops; 165 flops on `ring_clk`) and the lane's two chains (2,532 and 2,533 flops), every chain flushed with 0 wrong bits | `make scan_flush_top` on the final netlists of the clean run's top and lane (run with `make signoff`'s step command), `scripts/scan_flush.sh` on lane build 6 |
-| Accumulator loop reserve | 80 ps at SS | loops +322.0 ps worst on lane build 6, +173.6 ps after the change (lane ECO 13); the whole cone into the sum registers, forward selects included, +55.6 ps before the change and +22.9 ps after it | `make lane_eco_loops` (runs/lane_eco_4.rst, runs/lane_eco_6.rst) |
-| Late change, lane | ECO sign-off | lane ECO 13: setup +22.9 ps (SS), hold +13.1 ps (FF); frozen outline, pins, pin order and clock tree; equivalence with the patched netlist; LVS, DRC, routing clean; clock-pin slew 46.5 ps (TT); port skew 27.5 ps; IR 0.414%; 70.35 mW; signed off | `signoff run -j 8 signoff/sdm_lane_eco.toml --record` at `a424ac0` (runs/lane_eco_6.rst) |
-| Late change, top | ECO sign-off | top build 11's layout on lane ECO 13: setup +9.9 ps (SS), hold +6.6 ps (FF); frozen netlist, placement, clock tree, pins, outline and every layer (25 items); levels; hand-off views rebuilt and equal; IR 1.786%; 580.6 mW; signed off | `signoff run -j 8 signoff/sdm_top_eco.toml --record` at `10e50a8` (runs/lane_eco_6.rst) |
+| Accumulator loop reserve | 80 ps at SS | loops +178.7 ps worst after the change on the clean changed lane (+173.6 ps on lane ECO 13, +322.0 ps on lane build 6 before it); the whole cone into the sum registers, forward selects included, +20.2 ps after the change (+55.6 ps before it on lane build 6) | the changed lane's loop report (`6_final_loops.txt`, clean run), `make lane_eco_loops` (runs/lane_eco_4.rst, runs/lane_eco_6.rst) |
+| Late change, lane | ECO sign-off | clean changed lane: setup +20.0 ps (SS), hold +9.3 ps (FF); frozen outline, pins, pin order and clock tree; equivalence with the patched netlist; LVS, DRC, routing clean; clock-pin slew 34.2 ps (TT); port skew 25.8 ps; IR 0.414%; 70.50 mW; signed off (release 1.0's lane ECO 13: +22.9 ps, +13.1 ps) | clean lane ECO sign-off in `make signoff` at `d4f5f22`, recorded |
+| Late change, top | ECO sign-off | the clean top's layout on the clean changed lane: setup +0.8 ps (SS), hold +6.1 ps (FF); frozen netlist, placement, clock tree, pins, outline and every layer (25 items); levels; hand-off views rebuilt and equal; IR 1.790%; 581.81 mW; signed off (release 1.0's: +9.9 ps, +6.6 ps) | clean top ECO sign-off in `make signoff` at `d4f5f22`, recorded |
 | Throughput | 96 LLRs per cycle | 96 | bench `workload` |
 | Symbol-to-LLR latency | at most 18 cycles, equal in every lane | 18 in each of the eight lanes | bench `workload` |
 | Lane size | about 22,000 cells | 34,214 synthesised (32,407 logic, 5,065 flip-flops) at `METRIC_WIDTH` 12; 39,175 placed after routing | `make lane_synth`, clean lane sign-off |
@@ -124,8 +137,8 @@ typical-only views are estimates.
 | Channels between lanes | at most 12 um | 9.98 to 10.03 um | `make top_floorplan` |
 | Die aspect ratio | about 3:1 | 646 x 218 um, 2.97:1 | `scripts/check_floorplan.tcl` on the top floorplan of commit `72e086f` |
 | Mirrored pin alignment | within the channel limit | 0.000 um offset | `make top_floorplan` |
-| SLVT share | at most 35% | lane 13.4% of 39,175, lane ECO 13 13.6% of 39,088, top 15.7% of 37,752 standard cells in the final databases (taps and fill apart) | the clean run's final checks of lane and top; count on lane ECO 13's final database |
-| Static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.414%; top 1.788% (581.25 mW in all); 2.202% together; after the change (release 1.0) 0.414%, 1.786% (580.6 mW) and 2.200% | clean lane and top sign-offs and `make ir_split` on their reports; the ECO sign-offs and `make ir_split` on theirs |
+| SLVT share | at most 35% | lane 13.4% of 39,175, changed lane 13.6% of 39,222, top 15.7% of 37,752 standard cells in the final databases (taps and fill apart) | the clean run's final checks of lane and top; count of the changed lane's final netlist |
+| Static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.414%; top 1.788% (581.25 mW in all); 2.202% together; after the change 0.414%, 1.790% (581.81 mW) and 2.203% | clean lane and top sign-offs and `make ir_split` on their reports in `make signoff` at `d4f5f22`; the ECO sign-offs and `make ir_split` on theirs |
 | Clock-pin slew at TT | 60 ps (sign-off, ASAP7) | lane 36.5 ps at most over 5,065 pins; top 46.9 ps over 5,293 | clean lane and top sign-offs |
 | Port-register skew | 50 ps about the mean | lane 26.0 ps; top 42.2 ps (FF; 27.1 ps at SS) | clean lane and top sign-offs |
 | DRC, LVS, routing | clean | both levels: 0 router markers, DRC and LVS pass | clean lane and top sign-offs |
@@ -165,7 +178,7 @@ Icarus Verilog and KLayout.
 | Command | Does |
 | --- | --- |
 | `make test` | What CI runs: lock, design, bench, mutants and coverage at both levels and both ECO levels, the late change's new runs on the frozen RTL, the four-state check and its planted fault, the lane flow through placement, the early sign-off runs, the top floorplan and the floorplan check with its planted fault |
-| `make signoff` | Rebuilds both levels to GDS, the late change on the lane and the top on it, runs `signoff run` on all four levels and the project's own scripts, and fails unless every level ends in `SIGNOFF PASS`; independent steps run side by side on 14 threads (`SIGNOFF_STEPS`, `SIGNOFF_CORES`); takes many hours, outside CI, and a stopped run goes on where it stopped when started again on the same build folder |
+| `make signoff` | Rebuilds both levels to GDS, the late change on the lane and the top on it, runs `signoff run` on all four levels and the project's own scripts, and fails unless every level ends in `SIGNOFF PASS`; independent steps run side by side on 14 threads (`SIGNOFF_STEPS`, `SIGNOFF_CORES`), and `SIGNOFF_FLAGS=--record` records each level's figures; from an empty build folder it takes about 11 hours, outside CI, and a stopped run goes on where it stopped when started again on the same build folder (1 h 37 min with every build up to date) |
 | `make lane_place`, `make top_place` | Each level through global placement and repair |
 | `make lane_final lane_views` | The lane's clock tree, routing, repair on the routed wires, final database, GDS, picture and routed views (LEF and three Liberty corners) |
 | `make top_cts`, `make top_route`, `make top_final` | The same for the top, on the lane's views, with the lane's GDS merged; its tree aims at the routed lane's mean register latency (`flow/top/lane_latency.tcl`), and after the repair rounds come the report inputs' round, an adjusting round and a last step on the routed database (`flow/top/trim.tcl`: hold buffers off report legs that miss setup, a repeater on each net over the slew limit, a route of every net, then threshold-voltage swaps made with every wire kept) |
@@ -206,23 +219,14 @@ The netlist four-state run stands in `signoff/pending` with its figures.
   mean, and on the clean run the flat reference lies 2.0 ps after the
   top's own; flat timing closes there with the lane and with the changed
   lane in the eight places.
-- One `make signoff` to its end. The clean run (runs/clean_signoff_2.rst)
-  started from an empty build folder and was started again four times in
-  the same folder at later commits; `scripts/restamp.py` kept every stage
-  whose inputs' content had not changed, so each stage of its builds ran
-  once, at the commit whose scripts it read. Its lane (made in 4 h 59 min
-  at 14 threads) and its top (the repair rounds, the report inputs' two
-  rounds and the last step on the routed top) sign off, and flat timing
-  (both modes), the scan flush of every chain at both levels and the
-  four-state RTL run pass on them (run with `make signoff`'s own step
-  commands). The late change on its lane now routes to 0 markers (its repair route
-  runs to the router's own last iteration and ended at its 45th) and
-  signs off (setup +20.0 ps, hold +9.3 ps, frozen items unchanged), and so
-  does the top on it (32 passed, frozen 25 of 25, its views in
-  `handoff/sdm_top_eco`). Open on this run: one pass of `make signoff`
-  through every step at a single commit, which reruns every sign-off
-  (about four hours with the builds in place), and `--record` of the ECO
-  levels. The
+- Builds from an empty folder at one commit. The pass of `make signoff`
+  at `d4f5f22` reran every sign-off and script, but its builds were found
+  up to date: the clean run (runs/clean_signoff_2.rst) started from an
+  empty build folder and was started again in the same folder at later
+  commits, and `scripts/restamp.py` kept every stage whose inputs' content
+  had not changed, so each stage of its builds ran once, at the commit
+  whose scripts it read. A pass of every build from an empty folder would
+  take about 11 hours at 14 threads, longer than one working session. The
   top passes setup by 0.8 ps at SS only: its report inputs' legs move by
   up to 25 ps with each route of the whole top, so its last changes are
   threshold-voltage swaps made with every wire kept
@@ -233,20 +237,26 @@ The netlist four-state run stands in `signoff/pending` with its figures.
   around its first load; on the real netlists it misses `scan_out[3:0]`
   and, in the plain pass, the LLRs after the table switch
   (runs/four_state_netlist_3.rst; the same on top build 11's netlist,
-  runs/top_route_10.rst, section 7).
+  runs/top_route_10.rst, section 7, and on the clean run's netlists in
+  `make signoff` at `d4f5f22`). Three runs (runs/four_state_netlist_1.rst
+  to runs/four_state_netlist_3.rst) each closed part of it; the chain
+  ends are symbol registers without reset, and the plain pass's unknown
+  LLRs come from Icarus reading one loaded-before-read estimator
+  flip-flop's hold term as unknown.
 - The late change (ECO) is signed off at both levels; what stays open
-  around it: the change is not metal-only (59 spares used, 550 cells
-  added, 466 removed, then the repairs' cells and five threshold-voltage
-  swaps; every cell is listed with its reason in `runs/lane_eco_cells.txt`,
-  written by `make lane_eco_cells`), and the lane's
-  layout below the pins and outline is routed again, so only outline,
-  pins, pin order and clock tree are frozen at the lane (the top keeps every
-  layer). The ECO lane of record was made by the recipes of `make lane_eco`
-  run by hand, step by step (lane ECO 9's stage, lane ECO 11's repair and
-  route, lane ECO 13's swaps; runs/lane_eco_5.rst and runs/lane_eco_6.rst);
-  the make chain as committed, which runs the same scripts in that order,
-  has not been run end to end. The whole cone into slice 1's sum registers,
-  forward selects included, has 22.9 ps at SS after the change (55.6 ps
-  before), though each accumulator loop keeps its 80 ps reserve. The
-  earlier tries and what each taught are in runs/lane_eco_3.rst to
-  runs/lane_eco_6.rst.
+  around it: the change is not metal-only (on the clean changed lane 59
+  spares used, 550 cells added, 466 removed, then 48 cells of the
+  change's own timing repair, 16 of the repair on the routed extraction
+  and two threshold-voltage swaps; every cell is listed with its reason in
+  `runs/lane_eco_cells.txt`, written by `make lane_eco_cells`), and the
+  lane's layout below the pins and outline is routed again, so only
+  outline, pins, pin order and clock tree are frozen at the lane (the top
+  keeps every layer). The changed lane of record was made by the committed
+  `make lane_eco` chain, restarted twice in the clean run's folder after
+  fixes to its repair step (runs/clean_signoff_2.rst, sections 6.1 and
+  7.2); release 1.0's lane ECO 13 was made by the same recipes run by
+  hand, step by step. The whole cone into slice 0's sum registers,
+  forward selects included, has 20.2 ps at SS after the change (55.6 ps
+  before it on lane build 6), though each accumulator loop keeps its 80 ps
+  reserve. The earlier tries and what each taught are in
+  runs/lane_eco_3.rst to runs/lane_eco_6.rst.
