@@ -14,13 +14,13 @@ statistics and FEC decoder reports at every frame end. The core clock is
 The picture shows the routed top level without its fill: four lanes north of
 the spine (R0) and their mirror images south (MX) as frames under the M9
 straps, the spine registers between them, the estimator and report buffer in
-the east column, and the top's M7 wires in orange. The routed lane is shown
-in `doc/images/sdm_lane_routed.png`, and the changed lane (lane ECO 13,
-written by the lane's picture target, `flow/lane/picture.tcl`, with
-`LANE_BUILD=build/sdm_lane_eco`; the picture draws no implant layer, so it
-is the same as lane ECO 11's) in `doc/images/sdm_lane_eco_routed.png`:
-the register files in orange, the accumulator fences in yellow, where the
-change's cells lie, and the pins along the south edge.
+the east column, and the top's M7 wires in orange. The clean run's routed
+lane is shown in `doc/images/sdm_lane_routed.png` (the lane's picture
+target, `flow/lane/picture.tcl`), and its changed lane in
+`doc/images/sdm_lane_eco_routed.png` (the same script on the changed
+lane's final database): the register files in orange, the accumulator
+fences in yellow, where the change's cells lie, and the pins along the
+south edge.
 
 **Status: one pass of `make signoff SIGNOFF_FLAGS=--record` at commit
 `d4f5f22` (`runs/clean_signoff_2.rst`, section 8) ends in `SIGNOFF PASS`
