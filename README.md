@@ -36,69 +36,25 @@ each at earlier commits and were found up to date with this commit's
 inputs by content, while every sign-off and script ran again. Release
 1.0 (below) is the late change on the earlier builds.**
 
-**Release 1.0** is commit `2558286`, tagged `release-1.0`; what ships is
-`sdm_top_eco` (top build 11's layout with lane ECO 13 in its eight
-places) with the views in `handoff/sdm_top_eco` as they stand at the
-tag (on main that folder now holds the clean run's ECO top's views), and
-its RTL is the
-frozen RTL with `eco/late_change.patch` applied (revision B of the
-interface specification). `signoff run --release` ends in `SIGNOFF PASS`
-on `sdm_lane_eco` (30 passed, commit `10e50a8`) and on `sdm_top_eco`
-(32 passed, commit `5e5b234`), and on `sdm_lane` and `sdm_top` before
-the change (29 passed at `c47071f`, 31 passed at `45a34e6`), each in an
-output folder of its own (runs/lane_eco_6.rst, section 8). The commits
-between those runs and the release change only records, the README and
-the notes. At the release commit itself both ECO levels pass their
-`--release` runs again (30 and 32 passed), and CI on a clean clone of it
-passes (11 of 11, 46 min). `doc/release_notes.rst` gives
-the release on one page.
+The builds of record are the clean run's, listed in the table below with
+the sign-off runs of the pass at `d4f5f22`.
 
-Before the change, the clean run's builds: its lane, made by the
-committed chain from synthesis, ends in `SIGNOFF PASS sdm_lane` with
-`signoff run signoff/sdm_lane.toml -j 4 --record` at `ab7f0a8` (28 passed
-and `record` written; setup +29.7 ps at SS, hold +9.6 ps at FF, 70.42
-mW). Its top, made by the
-committed chain on that lane's views and ended by a last step on the
-routed database (`flow/top/trim.tcl` and `flow/top/swap.tcl`: 28 hold
-buffers off the report inputs' legs, one repeater, 12 threshold-voltage
-swaps), ends in `SIGNOFF PASS sdm_top` with `signoff run
-signoff/sdm_top.toml -j 6 --record` at `0406354`, 30 passed (setup +0.8
-ps at SS, hold +6.1 ps at FF, 581.25 mW; `runs/clean_signoff_2.rst`,
-section 7). Its hand-off views are those in `handoff/sdm_top`. The
-earlier builds of record, lane build 6 (lane sign-off 5, `62400e7`,
-`runs/lane_route_6.rst`) and top build 11 on it (top sign-off 8,
-`27a592c`, `runs/top_route_10.rst`), were made stage by stage and carry
-release 1.0; both passed their `--release` runs (29 passed at `c47071f`,
-31 passed at `45a34e6`).
+| Level | Build | Sign-off at `d4f5f22` | Setup SS | Hold FF |
+| --- | --- | --- | --- | --- |
+| `sdm_lane` | the committed lane chain from synthesis (`runs/clean_signoff_2.rst`, section 3) | `SIGNOFF PASS`, 28 passed | +29.7 ps | +9.6 ps |
+| `sdm_top` | the committed top chain on that lane's views, ended by a last step on the routed database (`flow/top/trim.tcl`, `flow/top/swap.tcl`; section 7) | `SIGNOFF PASS`, 30 passed | +0.8 ps | +6.1 ps |
+| `sdm_lane_eco` | `make lane_eco` on that lane: the change on the fences' spares and new cells, every net routed again, a repair on its own extraction, two threshold-voltage swaps with every wire kept (sections 6.1 and 7.2) | `SIGNOFF PASS`, 29 passed, frozen items unchanged | +20.0 ps | +9.3 ps |
+| `sdm_top_eco` | the top's own layout on the changed lane, every layer kept (section 7.6) | `SIGNOFF PASS`, 31 passed, frozen 25 of 25 | +0.8 ps | +6.1 ps |
 
-The late change of record is the clean run's: `make lane_eco` on the
-clean lane (the change mapped onto the fences' spares and new cells, every
-net routed again, a repair on its own extraction, its route run to the
-router's own last iteration, then two threshold-voltage swaps made with
-every wire kept; `runs/clean_signoff_2.rst`, sections 6.1 and 7.2), and
-the clean top's layout on it. In the pass at `d4f5f22` they end in
-`SIGNOFF PASS sdm_lane_eco` (setup +20.0 ps at SS, hold +9.3 ps at FF,
-outline, pins, pin order and clock tree unchanged, equivalence with the
-patched netlist, 70.50 mW) and `SIGNOFF PASS sdm_top_eco` (frozen 25 of
-25 items, `levels`, `rebuilt` 9 of 9 against `handoff/sdm_top_eco`,
-581.81 mW). Every accumulator loop keeps the 80 ps reserve (178.7 ps
-worst).
+The top's hand-off views are in `handoff/sdm_top` and `handoff/sdm_top_eco`.
 
-Release 1.0's late change: lane ECO 13 (`runs/lane_eco_6.rst`) is lane build 6 with
-the change mapped onto the fences' spares and new cells, every net routed
-again, a repair on its own extraction and last five threshold-voltage
-swaps made with every wire kept. `signoff run -j 8
-signoff/sdm_lane_eco.toml --record` (commit `a424ac0`) ends in `SIGNOFF
-PASS sdm_lane_eco`, 29 passed: setup +22.9 ps at SS, hold +13.1 ps at FF,
-the frozen outline, pins, pin order and clock tree unchanged, equivalence
-with the patched RTL's netlist, LVS, DRC and routing clean, 70.35 mW.
-Every accumulator loop keeps the 80 ps reserve (173.6 ps worst after the
-change, 322.0 ps before). The top on it, its own layout kept on every
-layer (`signoff run -j 8 signoff/sdm_top_eco.toml --record`, commit
-`10e50a8`), ends in `SIGNOFF PASS sdm_top_eco`, 31 passed, with `levels`,
-`frozen` (25 items) and `rebuilt` (the hand-off views then in
-`handoff/sdm_top_eco`) among them. Both ECO levels pass their `--release` runs
-(release 1.0 above).
+**Release 1.0** is commit `2558286`, tagged `release-1.0`. It shipped
+`sdm_top_eco` on the earlier builds (top build 11's layout with lane ECO 13
+in its eight places, `runs/top_route_10.rst`, `runs/lane_eco_6.rst`), with
+the views that `handoff/sdm_top_eco` held at the tag, and passed `signoff
+run --release` at all four levels. `doc/release_notes.rst` gives the
+release on one page. Flat timing on those builds misses on the report
+inputs (open items).
 
 **RTL freeze.** The RTL is frozen at commit `270711f` (the files under
 `rtl/` as they stand there). Any later change to them needs a reason from a
