@@ -187,14 +187,19 @@ copy with the forced-on term removed from all 19 clock-gate enables passes
 too. Icarus treats a gated clock going from 0 to unknown as a rising edge,
 and no gated register reaches a control output while inputs are idle.
 
-The same bench was therefore run on the synthesised netlists of both levels
+The same bench therefore runs on the final netlists of both levels
 (``make four_state_netlist``), where the kit's flip-flop and clock-gate
-models give an unknown output on such an edge, and extended with 32 symbols
-and a read-back of every register over the ring. The real netlists pass. A
-netlist synthesised without the 19 forced-on terms fails
-(``make four_state_netlist_fault``), but only because the estimator's
-unknown state reaches PILOT0 to PILOT3. Of the 19 gates, 16 clock data
-registers that have no reset, so no reset check can see their term missing.
-The report buffer's gate and the lanes' pilot-count gates are not covered,
-because the pilot counts reach a port only after a whole frame (record Four-state
-netlist run 1).
+models give an unknown output on such an edge. It runs through
+minimum-length frames with FEC reports and reads every register back over
+the ring (records Four-state netlist run 1 to 3). Copies of the netlists
+without the forced-on terms of the lanes' pilot-count gates, of the
+estimator's gate and of the report buffer's gate each fail
+(``make four_state_netlist_fault``), the last only in a second pass that
+holds one estimator flip-flop without reset at 0 around its first load.
+The real netlists still miss two checks, so the run stands in the pending
+list. ``scan_out[3:0]`` is unknown after reset, because the core chains
+end on symbol registers without reset. In the plain pass the LLRs after
+the table switch are unknown, because Icarus reads that flip-flop's hold
+term ``(~Q | a) & (c | Q)`` as unknown while ``Q`` is unknown, though it
+is 0 for every value of ``Q``. Both misses were seen again on the clean
+run's netlists (record Clean make signoff 2, section 8).
