@@ -200,6 +200,6 @@ The real netlists still miss two checks, so the run stands in the pending
 list. ``scan_out[3:0]`` is unknown after reset, because the core chains
 end on symbol registers without reset. In the plain pass the LLRs after
 the table switch are unknown, because Icarus reads that flip-flop's hold
-term ``(~Q | a) & (c | Q)`` as unknown while ``Q`` is unknown, though it
-is 0 for every value of ``Q``. Both misses were seen again on the clean
+term ``(~Q | a) & (c | Q)``, with ``a`` and ``c`` at 0, as unknown while
+``Q`` is unknown, though it is 0 for either value of ``Q``. Both misses were seen again on the clean
 run's netlists (record Clean make signoff 2, section 8).
