@@ -125,8 +125,10 @@ order below.
 
 #. Run ``clk`` and ``ring_clk``, and hold ``rst_n`` and ``ring_rst_n`` low for
    at least their minimum lengths.
-#. Reset the decoder's credit count for this block together with ``rst_n``.
-   The block's credit count restarts at zero with its core reset.
+#. Hold the decoder's credit count for this block at zero while ``rst_n`` is
+   low. Credits for reports taken before the reset may still appear in the
+   first three cycles after ``rst_n`` falls, and the count must not take
+   them.
 #. Release the resets. The block initialises its tables and accumulators and
    then returns its report credits as single pulses on ``rpt_credit``, in
    the window of section 5.1. The decoder must be counting credits from the

@@ -275,15 +275,16 @@ follows. The pilot counts of frame ``n`` are summed over lanes, saturated to
 The channel is credit based with a buffer depth of 4. The decoder may present
 a report (``rpt_valid`` high for one cycle) only while it holds a credit, and
 each report uses one. Every cycle with ``rpt_credit`` high returns one
-credit. The block returns one credit for each report that it takes, within
-8 cycles.
+credit. The block returns one credit for each report that it takes, and for
+a report presented in cycle ``t`` the credit comes in one of cycles ``t + 1``
+to ``t + 8``.
 
 ``rpt_credit`` is low while the core is in reset, and a report presented in
 that time is not taken. Credits for reports taken before the reset acts may
 still appear in the first three cycles after ``rst_n`` falls. After ``rst_n`` rises the block returns 4 credits,
 the first no earlier than cycle 200 and the last by cycle 300 after the rise.
-The decoder's credit count restarts at zero with this block's core reset, and
-the decoder must be counting credits by cycle 200 after ``rst_n`` rises.
+The decoder holds its credit count at zero while ``rst_n`` is low, and it
+must be counting credits by cycle 200 after ``rst_n`` rises.
 
 5.2 Report totals
 -----------------
@@ -294,7 +295,8 @@ are handed to the estimator and cleared, so all four dimensions of a
 subcarrier are corrected from the same totals. A report presented 16 or more
 cycles before ``T0`` of frame ``n + 1`` counts for frame ``n``, one presented
 16 or more cycles after it counts for frame ``n + 1``, and one in between
-counts for either.
+counts for either. Reports taken after a core reset and before frame 0
+starts count for frame 0.
 
 6. Register ring
 ================
@@ -332,8 +334,8 @@ later, as in busy cycles.
 6.2 Registers
 -------------
 
-The registers are listed in the table below. Other addresses read 0 and
-ignore writes.
+The registers are listed in the table below. Other addresses, and bits that
+the table does not list, read 0 and ignore writes.
 
 =======  ==============  ====  =======  ===================================
 Addr     Name            Type  Reset    Function
@@ -344,7 +346,9 @@ Addr     Name            Type  Reset    Function
                                         stored as 384
 0x03     STATUS          RO    .        bit 0 initialisation done, bit 1
                                         active table page
-0x04     FRAME_COUNT     RO    0        frames finished, modulo 2^16
+0x04     FRAME_COUNT     RO    0        frames finished, modulo 2^16,
+                                        each counted when the next frame
+                                        starts
 0x05     PILOT0          RO    0        pilot count of dimension 0
 0x06     PILOT1          RO    0        pilot count of dimension 1
 0x07     PILOT2          RO    0        pilot count of dimension 2
@@ -354,7 +358,9 @@ Addr     Name            Type  Reset    Function
 The registers live in the core domain. A write is in effect in the core, and
 visible to reads, within 400 ns of its data word at ``ring_in``. A read
 returns a copy that the core refreshes continually and that is at most
-400 ns old. CTRL is sampled by the estimator at each frame start.
+400 ns old when its data word leaves at ``ring_out``. A read whose header
+reaches ``ring_in`` after ``rst_n`` rises returns no value from before that
+reset. CTRL is sampled by the estimator at each frame start.
 
 7. Resets
 =========
@@ -364,11 +370,12 @@ returns a copy that the core refreshes continually and that is at most
 
 Both resets are asynchronous at the pins and synchronised inside by three
 stages, so each acts from the third cycle of its clock after the pin falls
-and ends in the third or fourth cycle after the pin rises. ``rst_n`` must be
-low for at least 16 ``clk`` cycles and ``ring_rst_n`` for at least 4
-``ring_clk`` cycles, with both clocks running. These cover the
-synchronisers, the clock gates that are forced open in reset and the deepest
-handshake stage.
+and ends in the third or fourth cycle after the pin rises. Outputs that a
+reset clears are low from the fourth cycle after the pin falls, and the ring
+node drops words that arrive from the third. ``rst_n`` must be low for at
+least 16 ``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk``
+cycles, with both clocks running. These cover the synchronisers, the clock
+gates that are forced open in reset and the deepest handshake stage.
 
 7.2 Core reset
 --------------
@@ -378,9 +385,9 @@ reset values, both table pages to the defaults of section 3.1, both
 accumulator pages cleared, the frame count to 0 and the report totals to 0.
 The ring keeps running and keeps forwarding words. A symbol presented fewer
 than 140 cycles after ``rst_n`` rises is dropped, and one presented 256 or
-more cycles after it is accepted. STATUS bit 0 rises when symbols are
-accepted. No LLR of a symbol presented before or during the reset appears
-after it.
+more cycles after it is accepted. Once a symbol is accepted, every later one
+is, until the next core reset. STATUS bit 0 rises when symbols are accepted.
+No LLR of a symbol presented before or during the reset appears after it.
 
 7.3 Ring reset
 --------------
