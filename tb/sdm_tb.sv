@@ -15,8 +15,10 @@ module sdm_tb;
   localparam real READ_AGE_NS    = REGISTER_DELAY_NS + 15.0;
   localparam real WATCHDOG_NS    = 400000.0;
   localparam int  RESET_LAG      = 4;
+  localparam real RING_STEP_NS   = 0.3;
 
   real  period_ns;
+  real  ring_step = 0.0;
   logic clk      = 1'b0;
   logic ring_clk = 1'b0;
   logic rst_n      = 1'b0;
@@ -73,6 +75,7 @@ module sdm_tb;
   int   ring_cycle = 0;
   event core_tick;
   event ring_tick;
+  event ring_sampled;
 
   // Core reset, driven by the core process
   int  core_reset_request = 0;
@@ -663,6 +666,8 @@ module sdm_tb;
     logic [15:0] data;
     int          reset_offset;
     bit          outcome_unknown;
+    bit          lost;
+    bit          lone;
     bit          sent_header;
     bit          sent_data;
     bit          answered;
@@ -678,6 +683,8 @@ module sdm_tb;
       data = d;
       reset_offset = -1;
       outcome_unknown = 0;
+      lost = 0;
+      lone = 0;
       sent_header = 0;
       sent_data = 0;
       answered = 0;
@@ -702,6 +709,8 @@ module sdm_tb;
   bit         next_either;
   bit         next_is_header;
   bit         next_may_refuse;
+  bit         next_lone;
+  bit         next_may_be_lone;
   ring_packet next_packet;
   logic [15:0] next_word;
 
@@ -709,6 +718,8 @@ module sdm_tb;
   bit         now_either;
   bit         now_is_header;
   bit         now_may_refuse;
+  bit         now_lone;
+  bit         now_may_be_lone;
   ring_packet now_packet;
   logic [15:0] now_word;
 
@@ -719,15 +730,22 @@ module sdm_tb;
     return {header[15:13], header[12:8] - 5'd1, header[7:0]};
   endfunction
 
-  task automatic observe_ring();
+  function automatic void advance_ring_expectation();
     now_valid = next_valid;
     now_either = next_either;
     now_is_header = next_is_header;
     now_may_refuse = next_may_refuse;
+    now_lone = next_lone;
+    now_may_be_lone = next_may_be_lone;
     now_packet = next_packet;
     now_word = next_word;
     next_valid = 0;
+  endfunction
 
+  // The DONE bit of a header depends on whether a word follows it at
+  // ring_in, so ring_out is judged where the next node samples it, at the
+  // rising edge, and not before the bench drives the following word.
+  task automatic observe_ring();
     if (!ring_judge) begin
       return;
     end
@@ -750,7 +768,17 @@ module sdm_tb;
     if (now_is_header) begin
       logic [15:0] done_header;
       now_packet.out_header = ring_out_data;
-      if (!now_packet.local_packet()) begin
+
+      // A header followed by an idle cycle leaves as it arrived. So may one
+      // whose data word the ring reset drops.
+      if (now_lone || (now_may_be_lone && ring_out_data === now_word)) begin
+        if (ring_out_data !== now_word) begin
+          fail($sformatf("lone header 0x%04h left as 0x%04h, expected it unchanged", now_word, ring_out_data));
+        end
+        if (now_lone) begin
+          now_packet.answered = 1;
+        end
+      end else if (!now_packet.local_packet()) begin
         if (ring_out_data !== forwarded_header(now_word)) begin
           fail($sformatf("ring header 0x%04h left as 0x%04h, expected 0x%04h", now_word, ring_out_data, forwarded_header(now_word)));
         end
@@ -759,7 +787,7 @@ module sdm_tb;
         if (ring_out_data === done_header) begin
           if (now_word[HDR_WRITE]) begin
             writes_done++;
-            last_write_time = $realtime + RING_PERIOD_NS / 2.0;
+            last_write_time = $realtime;
           end
         end else if (now_word[HDR_WRITE] && now_may_refuse && ring_out_data === (now_word | (16'h1 << HDR_REFUSED))) begin
           writes_refused++;
@@ -773,12 +801,15 @@ module sdm_tb;
     end else begin
       now_packet.out_data = ring_out_data;
       now_packet.answered = 1;
+      if (now_packet.local_packet() && now_packet.out_header === now_packet.header) begin
+        fail($sformatf("local header 0x%04h left unchanged although its data word followed", now_packet.header));
+      end
       if (now_packet.local_packet() && !now_packet.header[HDR_WRITE] && now_packet.out_header[HDR_DONE]) begin
         logic [7:0] address;
         address = now_packet.header[7:0];
-        if (!model.read_acceptable(address, $realtime, READ_AGE_NS, ring_out_data)) begin
+        if (!model.read_acceptable(address, $realtime - RING_PERIOD_NS / 2.0, READ_AGE_NS, ring_out_data)) begin
           fail($sformatf("read of register 0x%02h returned 0x%04h, expected%s", address, ring_out_data,
-                         model.read_expectation(address, $realtime, READ_AGE_NS)));
+                         model.read_expectation(address, $realtime - RING_PERIOD_NS / 2.0, READ_AGE_NS)));
         end
       end else begin
         if (ring_out_data !== now_word) begin
@@ -787,7 +818,7 @@ module sdm_tb;
         if (now_packet.local_packet() && now_packet.header[HDR_WRITE] && now_packet.out_header[HDR_DONE]) begin
           if (now_packet.outcome_unknown) begin
             model.register_write_unknown(now_packet.header[7:0], now_packet.data_time);
-          end else begin
+          end else if (!now_packet.lost) begin
             model.register_write(now_packet.header[7:0], now_packet.data, now_packet.data_time);
           end
         end
@@ -854,7 +885,11 @@ module sdm_tb;
     word = $urandom;
     is_header = 0;
 
-    if (ring_current != null && ring_current.sent_header && !ring_current.sent_data) begin
+    if (ring_current != null && ring_current.sent_header && !ring_current.sent_data && ring_current.lone) begin
+      word = ring_current.data;
+      ring_current.sent_data = 1;
+      ring_gap_left = 1;
+    end else if (ring_current != null && ring_current.sent_header && !ring_current.sent_data) begin
       valid = 1;
       word = ring_current.data;
       ring_current.sent_data = 1;
@@ -889,12 +924,19 @@ module sdm_tb;
     next_packet = ring_current;
     next_may_refuse = 0;
     next_either = 0;
+    next_lone = valid && is_header && ring_current.lone;
+    next_may_be_lone = 0;
     if (valid && ring_reset_active) begin
       if (ring_cycle - ring_fall_cycle < RESET_LAG) begin
         next_either = 1;
       end else begin
         next_valid = 0;
         ring_current.dropped = 1;
+      end
+
+      // Its data word may be dropped
+      if (is_header && !ring_current.lone) begin
+        next_may_be_lone = 1;
       end
     end
     if (valid && is_header && ring_current.local_packet() && word[HDR_WRITE]) begin
@@ -907,17 +949,22 @@ module sdm_tb;
     if (ring_cycle == RESET_LAG + 2) begin
       ring_judge = 1;
     end
-    observe_ring();
+    advance_ring_expectation();
     drive_ring_reset();
     drive_ring_word();
     -> ring_tick;
+  end
+
+  always @(posedge ring_clk) begin
+    observe_ring();
+    -> ring_sampled;
   end
 
   // Ring transactions for the scenarios
   task automatic ring_send(ring_packet packet);
     ring_queue.push_back(packet);
     while (!packet.answered && !packet.dropped) begin
-      @(ring_tick);
+      @(ring_sampled);
     end
   endtask
 
@@ -1390,6 +1437,51 @@ module sdm_tb;
   // Test: register ring
   // =========================================================================
 
+  // Reads and writes for this node, for later nodes and already served
+  localparam logic [15:0] LONE_HEADERS [15] = '{
+    16'h0000, 16'h0003, 16'h8001, 16'h8002, 16'h8000,
+    16'h0305, 16'h8A02, 16'h1F00, 16'h0101, 16'h8101,
+    16'h4002, 16'hC001, 16'h2001, 16'hA002, 16'h6003
+  };
+
+  // The idle cycle after each lone header carries a word that would change
+  // CTRL or FRAME_LEN if it were taken as data
+  task automatic send_lone_headers();
+    ring_packet packet;
+    logic [15:0] value;
+    realtime last_lone;
+
+    foreach (LONE_HEADERS[i]) begin
+      logic [15:0] idle_word;
+      case (LONE_HEADERS[i][7:0])
+        ADDR_CTRL: idle_word = 16'h0000;
+        ADDR_FRAME_LEN: idle_word = 16'd700;
+        default: idle_word = $urandom;
+      endcase
+      packet = new(LONE_HEADERS[i], idle_word);
+      packet.lone = 1;
+      ring_send(packet);
+    end
+    last_lone = $realtime;
+
+    // No write is being applied, so the next one is taken
+    packet = new({1'b1, 2'b00, 5'd0, 8'h3c}, 16'hffff);
+    ring_send(packet);
+    if (!packet.out_header[HDR_DONE]) begin
+      fail($sformatf("write after lone headers left as 0x%04h, expected DONE", packet.out_header));
+    end
+
+    wait_until_ns(last_lone + REGISTER_DELAY_NS + READ_AGE_NS);
+    ring_read(ADDR_CTRL, value);
+    if (value !== 16'h0001) begin
+      fail($sformatf("CTRL reads 0x%04h after lone headers", value));
+    end
+    ring_read(ADDR_FRAME_LEN, value);
+    if (value !== 16'(FRAME_LEN_RESET)) begin
+      fail($sformatf("FRAME_LEN reads %0d after lone headers", value));
+    end
+  endtask
+
   task automatic test_ring();
     logic [15:0] value;
     bit done;
@@ -1401,6 +1493,7 @@ module sdm_tb;
     wait_since_rise(ACCEPT_FIRST + 200);
     read_all_registers();
     read_registers('{8'h09, 8'h0f, 8'h10, 8'h40, 8'h80, 8'hff});
+    send_lone_headers();
 
     // Packets for other nodes and served packets
     for (int i = 0; i < 40; i++) begin
@@ -1625,9 +1718,87 @@ module sdm_tb;
     finish_test();
   endtask
 
+  // Both resets at their minimum lengths while the ring node takes a write
+  // that clears EST_EN or sets FRAME_LEN to 700. rst_n falls at the first
+  // core edge from core_offset core cycles after the ring edge that drives
+  // the data word. ring_rst_n falls at the ring edge nearest to that, so
+  // that one rising ring edge samples both, or ring_delay ring cycles
+  // later, or with a ring_delay of -1 at the last ring edge before rst_n
+  // rises.
+  task automatic held_write_trial(bit to_ctrl, int core_offset, int ring_delay);
+    logic [7:0] address;
+    logic [15:0] value;
+    ring_packet packet;
+    realtime reference_time;
+    realtime data_time;
+    realtime fall_time;
+    realtime rise_time;
+    int data_cycle;
+    int ring_fall;
+    int latest;
+    logic [15:0] ctrl;
+    logic [15:0] frame_len;
+
+    address = to_ctrl ? ADDR_CTRL : ADDR_FRAME_LEN;
+    value = to_ctrl ? 16'h0000 : 16'd700;
+
+    // Ring clock phase moves between trials
+    ring_step = RING_STEP_NS;
+    wait_ring_cycles(2);
+
+    // Ring and core edges of the trial
+    reference_time = $realtime;
+    data_cycle = ring_cycle + 6;
+    data_time = reference_time + 6 * RING_PERIOD_NS;
+    fall_time = $ceil((data_time + core_offset * period_ns) / period_ns - 1.0e-6) * period_ns;
+    rise_time = fall_time + 16 * period_ns;
+    ring_fall = ring_cycle + int'($floor((fall_time - reference_time) / RING_PERIOD_NS + 0.5));
+    latest = ring_cycle + int'($floor((rise_time - reference_time) / RING_PERIOD_NS + 1.0e-6));
+    ring_fall = (ring_delay < 0) ? latest : ring_fall + ring_delay;
+    if (ring_fall > latest || ring_fall < data_cycle - 1) begin
+      fail($sformatf("trial places ring_rst_n in ring cycle %0d, outside %0d to %0d", ring_fall, data_cycle - 1, latest));
+    end
+    $display("write of 0x%04h to 0x%02h, then rst_n falls at %0.2f ns and ring_rst_n at %0.2f ns from its data word",
+             value, address, fall_time - data_time, (ring_fall - data_cycle) * RING_PERIOD_NS);
+
+    // The node takes the write, and the resets that follow lose it
+    packet = new({1'b1, 2'b00, 5'd0, address}, value);
+    packet.lost = 1;
+    ring_reset_at = ring_fall;
+    fork
+      begin
+        while ($realtime + period_ns < fall_time - 1.0e-3) @(core_tick);
+        assert_core_reset(16);
+        if ($realtime - fall_time > 1.0e-3 || fall_time - $realtime > 1.0e-3) begin
+          fail($sformatf("trial planned rst_n to fall at %0.3f ns", fall_time));
+        end
+      end
+      begin
+        while (ring_cycle < data_cycle - 2) @(ring_tick);
+        ring_queue.push_back(packet);
+      end
+    join
+    while (core_reset_active || ring_reset_active || ring_reset_request > 0 || ring_reset_at >= 0) @(core_tick);
+    if (!packet.sent_data || packet.data_time - data_time - RING_PERIOD_NS / 2.0 > 1.0e-3
+        || data_time + RING_PERIOD_NS / 2.0 - packet.data_time > 1.0e-3) begin
+      fail("trial did not place the write's data word in the planned ring cycle");
+    end
+
+    // Registers at their reset values once a held write would have been
+    // applied and the read copy has followed it
+    wait_since_rise(int'((REGISTER_DELAY_NS + READ_AGE_NS) / period_ns) + 1);
+    ring_read(ADDR_CTRL, ctrl);
+    ring_read(ADDR_FRAME_LEN, frame_len);
+    if (ctrl !== 16'h0001 || frame_len !== 16'(FRAME_LEN_RESET)) begin
+      fail($sformatf("after both resets around a write of 0x%04h to 0x%02h, CTRL reads 0x%04h and FRAME_LEN %0d",
+                     value, address, ctrl, frame_len));
+    end
+  endtask
+
   task automatic test_reset_both();
     ring_packet packet;
     logic [15:0] value;
+    int estimated;
 
     power_up(16, 4);
     set_frame_length(FRAME_LEN_MIN);
@@ -1672,6 +1843,40 @@ module sdm_tb;
     end
     while (traffic_on) @(core_tick);
     report_per_mille = 0;
+
+    // Power-up order with a write held in the ring node. The core falls
+    // first or the ring falls first, within one ring cycle, then the ring
+    // falls one, two or the most ring cycles after the core.
+    for (int offset = -7; offset <= 7; offset++) begin
+      held_write_trial(offset % 2 != 0, offset, 0);
+    end
+    for (int offset = -16; offset <= 4; offset += 2) begin
+      held_write_trial(offset % 4 == 0, offset + seed % 2, -1);
+    end
+    for (int offset = -8; offset <= 4; offset += 4) begin
+      held_write_trial(1, offset, 1 + ((offset + 8) / 4) % 2);
+    end
+
+    // Tables estimated from frame 0 are in use in frame 2, which a lost
+    // EST_EN would have prevented
+    set_frame_length(FRAME_LEN_MIN);
+    report_per_mille = 30;
+    run_traffic_to(2, 150);
+    report_per_mille = 0;
+    if (model.flips != 1) begin
+      fail($sformatf("scenario expected one table flip by frame 2, the model made %0d", model.flips));
+    end
+    estimated = 0;
+    for (int sc = 0; sc < SUBCARRIERS; sc++) begin
+      if (model.tables[0][0][model.active_page][sc] != make_word(W_RESET, 0, 0, 0, 0)) begin
+        estimated++;
+      end
+    end
+    if (estimated == 0) begin
+      fail("scenario left the default tables in use in frame 2");
+    end
+    wait_registers_settled();
+    read_registers('{ADDR_CTRL, ADDR_FRAME_LEN, ADDR_STATUS, ADDR_FRAME_COUNT});
     finish_test();
   endtask
 
@@ -1871,7 +2076,16 @@ module sdm_tb;
       forever #(period_ns / 2.0) clk = ~clk;
       begin
         #(0.37 + 0.4 * (seed % 7));
-        forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+        forever begin
+          #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+
+          // A step lengthens one high phase, which moves ring_clk against
+          // clk without a short cycle. Ten steps give ten core phases.
+          if (ring_clk && ring_step > 0.0) begin
+            #(ring_step);
+            ring_step = 0.0;
+          end
+        end
       end
       begin
         #(WATCHDOG_NS);

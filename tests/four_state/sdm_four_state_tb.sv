@@ -12,6 +12,11 @@ module sdm_four_state_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int RING_RESET_CYCLES = 4;
 
+  // The ring reset falls just before rst_n rises, the latest that the
+  // specification allows, so the ring node keeps its power-up state for
+  // longest after the core leaves reset.
+  localparam real RING_RESET_FALL_NS = 15.2;
+
   // Cycles are counted from the first rising edge after the pin rises. A
   // reset ends in the third or fourth cycle, so checks start at the fourth.
   localparam int RESET_END_CYCLE = 4;
@@ -70,7 +75,7 @@ module sdm_four_state_tb;
   always #2.5 ring_clk = ~ring_clk;
 
   logic rst_n      = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic ring_rst_n = 1'b1;
 
   // Data inputs are unknown whenever their valid is low, so a control
   // output that follows data while its valid is low is caught as well.
@@ -120,6 +125,8 @@ module sdm_four_state_tb;
 
   // Each pin is released on a falling edge after exactly its minimum number
   // of rising edges with the pin low.
+  bit ring_released = 1'b0;
+
   initial begin
     repeat (CORE_RESET_CYCLES) @(posedge clk);
     @(negedge clk);
@@ -127,9 +134,12 @@ module sdm_four_state_tb;
   end
 
   initial begin
+    #(RING_RESET_FALL_NS);
+    ring_rst_n = 1'b0;
     repeat (RING_RESET_CYCLES) @(posedge ring_clk);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
+    ring_released = 1'b1;
   end
 
   int core_cycle = 0;
@@ -142,7 +152,7 @@ module sdm_four_state_tb;
   end
 
   always @(posedge ring_clk) begin
-    if (ring_rst_n) begin
+    if (ring_released) begin
       ring_cycle <= ring_cycle + 1;
     end
   end
@@ -608,7 +618,7 @@ module sdm_four_state_tb;
 
   // Ring domain
   always @(negedge ring_clk) begin
-    if (ring_rst_n && ring_cycle >= RESET_END_CYCLE && ring_cycle <= RING_LAST_CYCLE) begin
+    if (ring_released && ring_cycle >= RESET_END_CYCLE && ring_cycle <= RING_LAST_CYCLE) begin
       if ($isunknown(ring_out_valid)) begin
         ring_valid_unknown++;
         if (first_ring_valid_unknown < 0) first_ring_valid_unknown = ring_cycle;
@@ -621,7 +631,7 @@ module sdm_four_state_tb;
     end
 
     // Words returned by the register reads
-    if (ring_rst_n && ring_cycle > RING_LAST_CYCLE && !stimulus_done) begin
+    if (ring_released && ring_cycle > RING_LAST_CYCLE && !stimulus_done) begin
       if ($isunknown(ring_out_valid)) begin
         read_valid_unknown++;
       end else if (ring_out_valid) begin
