@@ -124,7 +124,8 @@ unchanged (sections 7.2 and 7.3). The chip must bring the block up in the
 order below.
 
 #. Run ``clk`` and ``ring_clk``, and hold ``rst_n`` and ``ring_rst_n`` low for
-   at least their minimum lengths.
+   at least their minimum lengths, with ``ring_rst_n`` falling no later than
+   ``rst_n`` rises (section 7.1).
 #. Hold the decoder's credit count for this block at zero while ``rst_n`` is
    low. Credits for reports taken before the reset may still appear in the
    first three cycles after ``rst_n`` falls, and the count must not take

@@ -331,6 +331,13 @@ served and change nothing. While the ring node is in reset,
 dropped. In idle cycles ``ring_out_data`` follows ``ring_in_data`` one cycle
 later, as in busy cycles.
 
+Whether a header leaves served is decided by ``ring_in_valid`` in the cycle
+in which the header leaves, so in that cycle ``ring_out_data`` follows
+``ring_in_valid`` through logic alone. It is settled 2.75 ns after the
+rising edge of ``ring_clk`` when ``ring_in_valid`` arrives within 2.25 ns of
+that edge. A header that leaves in the third ring cycle after ``ring_rst_n``
+falls can leave served while its data word is dropped.
+
 6.2 Registers
 -------------
 
@@ -377,6 +384,11 @@ least 16 ``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk``
 cycles, with both clocks running. These cover the synchronisers, the clock
 gates that are forced open in reset and the deepest handshake stage.
 
+At power-up both resets must be asserted, and ``ring_rst_n`` must fall no
+later than ``rst_n`` rises. The ring reset then acts before the core takes
+ring writes again (section 7.3), so every register starts at its reset
+value whatever the flip-flops held before the resets.
+
 7.2 Core reset
 --------------
 
@@ -396,8 +408,11 @@ A ring reset alone clears the ring node and leaves the core running with its
 registers unchanged. The node forwards and serves words again from the fourth
 ring cycle after ``ring_rst_n`` rises. A write that is being applied when
 either reset is asserted is either applied in full or lost, and never applied
-in part. A write taken by the node while the core is in reset is applied when
-the core leaves reset.
+in part. The core takes no ring write before cycle 32 after ``rst_n`` rises,
+and a write that the node holds when a ring reset acts is lost. A write taken
+by the node while the core is in reset is applied from cycle 32 after
+``rst_n`` rises, within 400 ns of that rise, unless a ring reset acts
+first.
 
 8. Requests that meet
 =====================

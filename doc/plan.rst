@@ -489,6 +489,12 @@ specification's. The drivers are ``BUFx4_ASAP7_75t_R``. ``scan_en`` and
 -ignore_clock_latency`` and ``set_false_path -hold``, because each is
 synchronised in its own domain.
 
+One path runs from port to port. ``ring_in_valid`` chooses whether a header
+leaves served or as it arrived, because only the next word's valid shows
+whether a data word follows, and that choice reaches ``ring_out_data``
+through one multiplexer. The two ring budgets leave it 500 ps of the 5 ns
+ring period, less the uncertainty.
+
 7.2 Lane budgets
 ----------------
 
@@ -619,6 +625,16 @@ Reset           Minimum length        Asserted inside        Needed
 ``ring_rst_n``  4 ``ring_clk``        at least 3 cycles      1 cycle and flushes
                 cycles
 ==============  ====================  =====================  ====================
+
+The ring node's write request is cleared by the ring reset alone, so that a
+write taken while the core is in reset is applied afterwards. Before the ring
+reset acts, the request holds whatever the flip-flop powered up with, and a
+core reset of minimum length ends before a ring reset that falls in the same
+cycle has acted. The core therefore takes ring writes only from the 31st
+cycle after its own reset ends. The specification has ``ring_rst_n`` fall no
+later than ``rst_n`` rises at power-up, so the request is cleared within four
+ring cycles (20 ns) of the rise, and the first request that the core samples
+is at least 10 ns younger than that.
 
 Both clocks must run during either reset. A core reset alone leaves the ring
 running and forwarding, and a ring reset alone leaves the core and its

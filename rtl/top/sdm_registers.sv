@@ -38,6 +38,8 @@ module sdm_registers
 
   logic        write_request_sync;
   logic        copy_request_sync;
+  logic [4:0]  write_wait;
+  logic        write_open;
   logic        write_apply;
   logic [15:0] pilot [4];
 
@@ -51,16 +53,30 @@ module sdm_registers
     .q     (write_request_sync)
   );
 
+  // Ring writes are taken from the 31st cycle after the core reset ends. At
+  // power-up the ring node can hold a request from before its own reset, and
+  // the ring reset, which falls no later than rst_n rises, clears it within
+  // 20 ns of the rise.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_wait <= '0;
+    end else if (!write_open) begin
+      write_wait <= write_wait + 5'd1;
+    end
+  end
+
+  assign write_open = &write_wait;
+
   // Four-phase: apply on request, release when the request falls. A request
   // still high after a core reset is applied again, which is harmless
   // because the held word is the same.
-  assign write_apply = write_request_sync & ~write_acknowledge;
+  assign write_apply = write_open & write_request_sync & ~write_acknowledge;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_acknowledge <= 1'b0;
     end else begin
-      write_acknowledge <= write_request_sync;
+      write_acknowledge <= write_open & write_request_sync;
     end
   end
 

@@ -56,6 +56,9 @@ module sdm_ring_node
   logic [15:0] read_value;
   logic [15:0] header_out;
   logic [15:0] word_out;
+  logic        header_held;
+  logic [15:0] header_served;
+  logic [15:0] word_held;
 
   // Register copy in the ring domain
   logic        ring_est_enable;
@@ -137,9 +140,7 @@ module sdm_ring_node
   // Forwarding
   // ---------------------------------------------------------------------------
   always_comb begin
-    if (header) begin
-      word_out = header_out;
-    end else if (ring_in_valid && pending_read) begin
+    if (ring_in_valid && pending_read) begin
       word_out = read_value;
     end else begin
       word_out = ring_in_data;
@@ -149,12 +150,23 @@ module sdm_ring_node
   always_ff @(posedge ring_clk) begin
     if (!ring_node_rst_n) begin
       ring_out_valid <= 1'b0;
-      ring_out_data  <= '0;
+      word_held      <= '0;
+      header_held    <= 1'b0;
     end else begin
       ring_out_valid <= ring_in_valid;
-      ring_out_data  <= word_out;
+      word_held      <= word_out;
+      header_held    <= header;
     end
   end
+
+  always_ff @(posedge ring_clk) begin
+    header_served <= header_out;
+  end
+
+  // A header is served only when its data word follows, which is known in
+  // the cycle that the header leaves. Both forms are held, and ring_in_valid
+  // picks one on its way to ring_out, a path within the two ring budgets.
+  assign ring_out_data = (header_held && ring_in_valid) ? header_served : word_held;
 
   // ---------------------------------------------------------------------------
   // Write handshake
