@@ -179,7 +179,47 @@ numbers refer to the Okanagan-SDM interface specification.
      - ``frames``, report during readout
      - passed
 
-3. Open points
+3. Ring node findings
+=====================
+
+Two faults of the register ring were found in the top's RTL after freeze,
+each with the failing case below. Both are mended in the RTL at commit
+3889389, and the bench runs that cover them failed on the RTL before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 28 18 13
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - L1
+     - A write header followed by an idle cycle (0x8002) leaves as 0xC002,
+       so the master sees ``DONE`` for a write that was never applied.
+       Every lone header for this node gets ``DONE``, and one for a later
+       node has its ``HOP`` lowered.
+     - low
+     - Both forms of the header are registered, and ``ring_in_valid`` of
+       the cycle in which it leaves picks one (section 6.1).
+     - ``ring``, 15 lone headers of every kind
+     - passed
+   * - L2
+     - At power-up the ring node's write request holds 1 with CTRL's
+       address and data 0. A core reset of minimum length ends before a
+       ring reset falling in the same ring cycle has acted, and the core
+       applies the write, so CTRL reads 0x0000 and no table is ever
+       estimated.
+     - high
+     - The core takes ring writes only from the 31st cycle after its reset
+       ends, and ``ring_rst_n`` must fall no later than ``rst_n`` rises at
+       power-up (sections 7.1 and 7.3).
+     - ``reset_both``, 30 trials per seed around a held write
+     - passed
+
+4. Open points
 ==============
 
 The four-state run of ``scripts/four_state.sh`` passes on the RTL, but a

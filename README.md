@@ -22,7 +22,11 @@ lane's final database): the register files in orange, the accumulator
 fences in yellow, where the change's cells lie, and the pins along the
 south edge.
 
-**Status: one pass of `make signoff SIGNOFF_FLAGS=--record` at commit
+**Status: the top's RTL changed at commit `3889389` with two mends of
+the register ring (design review L1 and L2), which the bench covers, and
+the top and its late change have not yet been laid out and signed off
+with it. Every layout and sign-off figure in this file is of the RTL
+before that commit. On it, one pass of `make signoff SIGNOFF_FLAGS=--record` at commit
 `d4f5f22` (`runs/clean_signoff_2.rst`, section 8) ends in `SIGNOFF PASS`
 at all four levels, `sdm_lane` (28 passed), `sdm_lane_eco` (29),
 `sdm_top` (30) and `sdm_top_eco` (31), each with the locked limits
@@ -164,6 +168,17 @@ earlier run routed to the end, while nothing it reads has changed.
 ## Open items
 
 The netlist four-state run stands in `signoff/pending` with its figures.
+
+- Ring node mends not yet laid out. Commit `3889389` changes the top's
+  RTL: a lone ring header now leaves as it arrived (a path from
+  `ring_in_valid` to `ring_out_data` within the ring budgets), and the
+  core takes ring writes only from the 31st cycle after its reset, so a
+  write request that the ring node held before its reset acted is never
+  applied (interface specification, sections 6.1, 7.1 and 7.3). The bench
+  and the RTL four-state run pass on it; the top and the top's late change
+  are still to be laid out, timed flat and signed off with it, and their
+  hand-off views renewed. The lanes and the late change's patch are not
+  affected.
 
 - Flat timing on the earlier builds. Flat timing closes on the clean
   run's top and lane (targets above). On top build 11 and lane build 6,
