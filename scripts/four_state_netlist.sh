@@ -129,7 +129,7 @@ fi
 # ---------------------------------------------------------------------------
 # The held pass holds the output of the estimator's group_count[19] around
 # its first load, so the flip-flop is looked up by its register name.
-hold_cell=$(grep -oE '\\u_estimator/group_count\[19\]\$[A-Za-z0-9_]+' "$top_netlist" | sort -u)
+hold_cell=$(grep -oE '\\u_estimator/group_count\[19\]\$[A-Za-z0-9_]+' "$top_netlist" | sort -u || true)
 if [ "$(printf '%s' "$hold_cell" | grep -c .)" -ne 1 ]; then
   echo "four_state_netlist: expected one flip-flop for u_estimator/group_count[19] in $top_netlist, found:" $hold_cell >&2
   exit 1
