@@ -235,11 +235,16 @@ the ring (records Four-state netlist run 1 to 3). Copies of the netlists
 without the forced-on terms of the lanes' pilot-count gates, of the
 estimator's gate and of the report buffer's gate each fail
 (``make four_state_netlist_fault``), the last only in a second pass that
-holds one estimator flip-flop without reset at 0 around its first load.
+holds the estimator's cleared group bits without reset at 0 around their
+first load.
 The real netlists still miss two checks, so the run stands in the pending
 list. ``scan_out[3:0]`` is unknown after reset, because the core chains
 end on symbol registers without reset. In the plain pass the LLRs after
-the table switch are unknown, because Icarus reads that flip-flop's hold
+the table switch are unknown, because Icarus reads such a flip-flop's hold
 term ``(~Q | a) & (c | Q)``, with ``a`` and ``c`` at 0, as unknown while
-``Q`` is unknown, though it is 0 for either value of ``Q``. Both misses were seen again on the clean
+``Q`` is unknown, though it is 0 for either value of ``Q``. Which of the
+four group bits that the first word of a group clears shows this depends on
+the synthesis run (``group_error[23]`` on floorplan-stage netlists of the RTL at commit
+3889389, record Ring node 1, section 3), so the second pass now holds all
+four. Both misses were seen again on the clean
 run's netlists (record Clean make signoff 2, section 8).

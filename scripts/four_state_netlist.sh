@@ -127,13 +127,21 @@ fi
 # ---------------------------------------------------------------------------
 # Held flip-flop
 # ---------------------------------------------------------------------------
-# The held pass holds the output of the estimator's group_count[19] around
-# its first load, so the flip-flop is looked up by its register name.
-hold_cell=$(grep -oE '\\u_estimator/group_count\[19\]\$[A-Za-z0-9_]+' "$top_netlist" | sort -u || true)
-if [ "$(printf '%s' "$hold_cell" | grep -c .)" -ne 1 ]; then
-  echo "four_state_netlist: expected one flip-flop for u_estimator/group_count[19] in $top_netlist, found:" $hold_cell >&2
+# The held pass holds the outputs of the estimator's group bits that the
+# first word of a group clears, so the flip-flops are looked up by their
+# register names: group_count[20:19] and group_error[24:23].
+hold_cells=$(grep -oE '(SDF|DFF)[A-Za-z0-9_]* +\\u_estimator/group_(count\[(19|20)\]|error\[(23|24)\])\$[A-Za-z0-9_]+' \
+  "$top_netlist" | sed -E 's/^[A-Za-z0-9_]+ +//' | sort -u || true)
+if [ "$(printf '%s' "$hold_cells" | grep -c .)" -ne 4 ]; then
+  echo "four_state_netlist: expected four flip-flops for u_estimator/group_count[20:19] and group_error[24:23] in $top_netlist, found: ${hold_cells//$'\n'/ }" >&2
   exit 1
 fi
+hold_defines=()
+index=0
+while read -r cell; do
+  hold_defines+=("-DHOLD_CELL$index=$cell")
+  index=$((index + 1))
+done <<<"$hold_cells"
 
 # ---------------------------------------------------------------------------
 # Compile
@@ -142,7 +150,7 @@ image=$out_dir/sdm_four_state_netlist.vvp
 compile_log=$out_dir/compile.log
 rm -f "$image"
 
-if ! iverilog -g2012 -DHOLD_CELL="$hold_cell" -s sdm_four_state_tb -s sdm_four_state_hold -o "$image" \
+if ! iverilog -g2012 "${hold_defines[@]}" -s sdm_four_state_tb -s sdm_four_state_hold -o "$image" \
      "${kit_models[@]}" "${cell_maps[@]}" "${macro_models[@]}" "$lane_netlist" "$top_netlist" \
      tests/four_state/sdm_four_state_tb.sv tests/four_state/sdm_four_state_hold.sv \
      >"$compile_log" 2>&1; then

@@ -723,8 +723,8 @@ module sdm_four_state_tb;
       for (int d = 0; d < 4; d++) begin
         tables = {tables, $sformatf(" %0d", report_words[d][13:0])};
       end
-      // A netlist run checks it only with group_count[19] held, because W
-      // stays unknown otherwise.
+      // A netlist run checks it only with the estimator group bits held,
+      // because W stays unknown otherwise.
       if ($test$plusargs("netlist") && !$test$plusargs("hold_group_count")) begin
         $display("NOTE  %-15s not checked without +hold_group_count: %0d of %0d symbols on subcarrier %0d wrong or unknown",
                  "report_llr", report_wrong, report_symbols, REPORT_SC);

@@ -204,16 +204,19 @@ The netlist four-state run stands in `signoff/pending` with its figures.
   (runs/clean_signoff_2.rst, section 7).
 - Design review R2: the netlist four-state run catches the lanes' pilot
   count gates and the estimator's gate, and the report buffer's gate only
-  in a second pass that holds one estimator flip-flop without reset at 0
-  around its first load; on the real netlists it misses `scan_out[3:0]`
+  in a second pass that holds the estimator's four cleared group bits
+  without reset at 0 around their first load; on the real netlists it misses `scan_out[3:0]`
   and, in the plain pass, the LLRs after the table switch
   (runs/four_state_netlist_3.rst; the same on top build 11's netlist,
   runs/top_route_10.rst, section 7, and on the clean run's netlists in
   `make signoff` at `d4f5f22`). Three runs (runs/four_state_netlist_1.rst
   to runs/four_state_netlist_3.rst) each closed part of it; the chain
   ends are symbol registers without reset, and the plain pass's unknown
-  LLRs come from Icarus reading one loaded-before-read estimator
-  flip-flop's hold term as unknown.
+  LLRs come from Icarus reading the clear of one of those group bits as
+  unknown (`group_count[19]` on the netlists of record, `group_error[23]`
+  on floorplan-stage netlists of the RTL at `3889389`, which the ring
+  node's held write does not cause; runs/ring_node_1.rst, section 3).
+  Until this commit the second pass held `group_count[19]` alone.
 - The late change (ECO) is signed off at both levels; what stays open
   around it: the change is not metal-only (on the clean changed lane 59
   spares used, 550 cells added, 466 removed, then 48 cells of the
