@@ -132,5 +132,8 @@ The top and its late change have not been laid out with the mended RTL,
 so there is no sign-off, flat timing, scan flush, IR split or hand-off
 view of it yet, and the netlist four-state run has not been made on its
 final netlists. The lane was built again from an empty folder at 14
-threads on this machine (the build folder had been lost), to the same
-stages as the lane of record.
+threads (``make so_build_lane``, the lane sources unchanged since the lane
+of record), and ``signoff run signoff/sdm_lane.toml -j 3`` on it ended in
+SIGNOFF PASS sdm_lane, 29 passed, with setup +29.7 ps, hold +9.6 ps and
+70.41 mW, the figures of the lane of record. The top's and the changed
+lane's builds were started on it and are not finished.

@@ -1158,6 +1158,15 @@ each run that decided something.
      - pass
      - 5293.2 um2
      - clean_signoff_2 s.8; SIGNOFF PASS sdm_top_eco, 31 passed; frozen 25/25, levels, rebuilt 9/9; now the ECO top of record; 581.81 mW; IR split 0.414 + 1.790 = 2.203%
+   * - lane
+     - make so_build_lane (14 threads) from an empty build folder at 2ff3287's lane sources, then signoff run -j 3
+     - +29.7 ps
+     - 0.0 ps
+     - +9.6 ps (FF)
+     - .
+     - pass
+     - 5598.5 um2
+     - ring_node_1 s.5; SIGNOFF PASS sdm_lane, 29 passed (lock judged, not recorded); the same figures as the lane of record, 70.41 mW; the base for the top with the ring node mends
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the
