@@ -85,6 +85,24 @@ integration notes (``doc/integration.rst``) give pins, port budgets,
 clocks, power feed and IR assumptions, reset and credit sequence and the
 scan description.
 
+Found after the release
+=======================
+
+Two faults of the register ring logic were found in the top's RTL after the
+release, and release 1.0's layout carries both (design review, section 3):
+
+- L1. A ring header followed by an idle cycle leaves the ring node changed,
+  with ``DONE`` set for this node or ``HOP`` lowered for a later one,
+  although no access was made. Headers with ``DONE`` or ``REFUSED`` set
+  pass unchanged.
+- L2. At power-up the core can apply a ring write that the ring node's
+  request flip-flop held before the ring reset acted. CTRL then reads
+  0x0000, so no table is ever estimated, or FRAME_LEN takes a held value.
+
+The top's RTL on main mends both, and the interface specification
+(sections 6.1, 7.1 and 7.3) states the behaviour. No release has been made
+of it.
+
 Open at release
 ===============
 
