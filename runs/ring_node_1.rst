@@ -4,9 +4,10 @@ Ring node 1: lone headers and a write held across both resets
 
 Two faults of the top's register ring logic were mended in the RTL at
 commit 3889389, after the bench runs that show them were added at commit
-bdae41f (design review L1 and L2). The top has not yet been laid out with
-the mended RTL, so this record covers the bench, the four-state runs and
-the netlist four-state run on floorplan-stage netlists only.
+bdae41f (design review L1 and L2). This record covers the bench, the
+four-state runs, the netlist four-state run on floorplan-stage netlists,
+and the top's first layout with the mends and its sign-off (sections 6
+and 7).
 
 1. Faults and fix
 =================
@@ -125,15 +126,76 @@ The same netlists with ``scan_out[3:0]`` known pass that check here, since
 the top's chains are not stitched before placement, so this says nothing
 of the final netlists' chain ends.
 
-5. Not run
+5. Lane rebuilt
+===============
+
+The lane was built again from an empty folder at 14 threads
+(``make so_build_lane``, the lane sources unchanged since the lane of
+record), and ``signoff run signoff/sdm_lane.toml -j 3`` on it ended in
+SIGNOFF PASS sdm_lane, 29 passed, with setup +29.7 ps, hold +9.6 ps and
+70.41 mW, the figures of the lane of record.
+
+6. Top laid out with the mends
+==============================
+
+``make so_build_top SIGNOFF_CORES=7`` ran the committed top chain on that
+lane with the RTL at 3889389, from synthesis through the repair rounds,
+the report inputs' two rounds and the last step on the routed database.
+The extraction of each routed stage read as the table below gives
+(setup at SS, hold at the worse corner of the stage's own session).
+
+==============================  ===========  ==========
+Routed stage                    Setup (ps)   Hold (ps)
+==============================  ===========  ==========
+first route                     -3.6         -49.8
+repair round 1                  -7.2         -20.7
+repair round 2                  -2.2         -16.2
+repair round 3                  -1.9         -16.3
+report inputs' round            +21.2        -13.3
+adjusting round                 -8.0         +5.5
+last step (``trim.tcl``)        +5.7         +6.3
+==============================  ===========  ==========
+
+The last step took five hold buffers off the report legs that missed
+setup and put a repeater on the one net over the slew limit
+(``u_llr_stage3/out_llr[452]``, 380.5 ps), and its threshold-voltage
+search then found no swap to make::
+
+   Trim: u_report_buffer/input_valid$_SDFF_PN0_/D setup -8.0 ps, counted 9.3 after its bypasses
+   Trim: 5 hold buffers bypassed on the report legs
+   ECO round 0 after  setup     5.7 ps  hold     6.3 ps  slew pins 0  cap pins 0
+   Swaps found: 0
+
+The pins are where they were, and the ring chain grew from 165 to 182
+flip-flops with the node's second header register. The hand-off views in
+``handoff/sdm_top`` were renewed from this build (commit 9d90132).
+
+``signoff run signoff/sdm_top.toml -j 10`` on it (own output folder, at
+9d90132) ended in SIGNOFF FAIL sdm_top, 29 passed. Slack missed setup at
+SS on four report-input endpoints, by 3.9 ps in all::
+
+   fail setup/func/SS: -0.0013 ns (at least 0), rpt_corrected[15] to u_report_buffer/input_report[31]$_DFFE_PP_/D; 4 of 11422 endpoints miss, by 0.003896 ns in all
+
+The sign-off reads 1.3 ps less on those legs than the step's own
+extraction, as on the top before the mend (+0.8 ps there against +1.0 ps
+in the step). ``record`` fails because the figures differ from the top of
+record's. Every other check passed: DRC, LVS, routing, equivalence, bench
+and gate simulation, clocks, IR 1.788%, 581.5 mW. Hold is +2.2 ps at FF,
++19.3 ps at SS. The port-to-port path from ``ring_in_valid`` to
+``ring_out_data`` passes setup with 157.3 ps at SS.
+
+The miss stands in ``signoff/pending``. A fix must move those four legs
+by a few ps, for example threshold-voltage swaps on the routed database
+with every wire kept, as ``flow/top/swap.tcl`` finds them, with a target
+that covers the sign-off's reading; it was not tried in this run.
+
+7. Not run
 ==========
 
-The top and its late change have not been laid out with the mended RTL,
-so there is no sign-off, flat timing, scan flush, IR split or hand-off
-view of it yet, and the netlist four-state run has not been made on its
-final netlists. The lane was built again from an empty folder at 14
-threads (``make so_build_lane``, the lane sources unchanged since the lane
-of record), and ``signoff run signoff/sdm_lane.toml -j 3`` on it ended in
-SIGNOFF PASS sdm_lane, 29 passed, with setup +29.7 ps, hold +9.6 ps and
-70.41 mW, the figures of the lane of record. The top's and the changed
-lane's builds were started on it and are not finished.
+The changed lane was built again on the rebuilt lane (``make
+so_build_lane_eco``, 4 threads); its repair route reached 0 markers, as
+on the changed lane of record. The top on the changed lane (``make
+so_build_top_eco``), its sign-off, flat timing in both forms, the scan
+flush, the IR split and the netlist four-state run on the new final
+netlists were not run, and ``handoff/sdm_top_eco`` still holds the views
+of the top before the mend.

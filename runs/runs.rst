@@ -1167,6 +1167,24 @@ each run that decided something.
      - pass
      - 5598.5 um2
      - ring_node_1 s.5; SIGNOFF PASS sdm_lane, 29 passed (lock judged, not recorded); the same figures as the lane of record, 70.41 mW; the base for the top with the ring node mends
+   * - top
+     - make so_build_top (7 threads) on that lane, RTL at 3889389: rounds 1 to 5 and the last step
+     - +5.7 ps
+     - 0.0 ps
+     - +6.3 ps (SS)
+     - .
+     - 0
+     - 5378.8 um2
+     - ring_node_1 s.6; extraction setup/hold after the first route -3.6/-49.8, after rounds 1 to 3 -7.2/-20.7, -2.2/-16.2, -1.9/-16.3, after the report round +21.2/-13.3, after the adjusting round -8.0/+5.5 ps; last step bypassed 5 hold buffers and put one repeater, no swap
+   * - top
+     - signoff run signoff/sdm_top.toml -j 10 at 9d90132
+     - -1.3 ps
+     - -3.9 ps
+     - +2.2 ps (FF)
+     - .
+     - pass
+     - 5378.8 um2
+     - ring_node_1 s.6; SIGNOFF FAIL sdm_top, 29 passed; failed slack (4 report-input endpoints at SS) and record; ring_in_valid to ring_out_data +157.3 ps; IR 1.788%; 581.5 mW
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the

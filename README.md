@@ -23,22 +23,31 @@ fences in yellow, where the change's cells lie, and the pins along the
 south edge.
 
 **Status: the top's RTL changed at commit `3889389` with two mends of
-the register ring (design review L1 and L2), which the bench covers, and
-the top and its late change have not yet been laid out and signed off
-with it. Every layout and sign-off figure in this file is of the RTL
-before that commit. On it, one pass of `make signoff SIGNOFF_FLAGS=--record` at commit
+the register ring (design review L1 and L2), which the bench covers. The
+top has been laid out once with it, on the lane rebuilt at 14 threads,
+and its views in `handoff/sdm_top` and the pictures are of that build
+(commit `9d90132`, `runs/ring_node_1.rst`, section 6). Its sign-off ends
+in `SIGNOFF FAIL sdm_top`, 29 passed: setup misses by 1.3 ps at SS on four
+report-input endpoints, and `record` still holds the earlier top's
+figures; both stand in `signoff/pending`. The top on the changed lane,
+its sign-off, flat timing and the netlist scripts have not been run on
+the new layout, and `handoff/sdm_top_eco` still holds the views of the
+top before the mend. So the design is not signed off. Every other
+layout and sign-off figure below, and the table of builds, is of the RTL
+before `3889389`. On it, one pass of `make signoff SIGNOFF_FLAGS=--record` at commit
 `d4f5f22` (`runs/clean_signoff_2.rst`, section 8) ends in `SIGNOFF PASS`
 at all four levels, `sdm_lane` (28 passed), `sdm_lane_eco` (29),
 `sdm_top` (30) and `sdm_top_eco` (31), each with the locked limits
 judged and its figures recorded in `runs/signoff.csv`. Flat timing closes
-in both modes, with the lane and with the changed lane in the eight
+there in both modes, with the lane and with the changed lane in the eight
 places, and every project script passes except the netlist four-state
 run, which stands in `signoff/pending` (design review R2, open items
-below). So the design is not yet signed off in full. The pass ran in the
+below). The pass ran in the
 clean run's build folder, started empty: its builds were made there once
-each at earlier commits and were found up to date with this commit's
+each at earlier commits and were found up to date with that commit's
 inputs by content, while every sign-off and script ran again. Release
-1.0 (below) is the late change on the earlier builds.**
+1.0 (below) is the late change on the earlier builds, and carries the
+two ring faults (`doc/release_notes.rst`).**
 
 The builds of record are the clean run's, listed in the table below with
 the sign-off runs of the pass at `d4f5f22`.
@@ -169,16 +178,20 @@ earlier run routed to the end, while nothing it reads has changed.
 
 The netlist four-state run stands in `signoff/pending` with its figures.
 
-- Ring node mends not yet laid out. Commit `3889389` changes the top's
-  RTL: a lone ring header now leaves as it arrived (a path from
-  `ring_in_valid` to `ring_out_data` within the ring budgets), and the
-  core takes ring writes only from the 31st cycle after its reset, so a
-  write request that the ring node held before its reset acted is never
-  applied (interface specification, sections 6.1, 7.1 and 7.3). The bench
-  and the RTL four-state run pass on it; the top and the top's late change
-  are still to be laid out, timed flat and signed off with it, and their
-  hand-off views renewed. The lanes and the late change's patch are not
-  affected.
+- Ring node mends laid out, not signed off. Commit `3889389` changes the
+  top's RTL: a lone ring header now leaves as it arrived (a path from
+  `ring_in_valid` to `ring_out_data`, +157.3 ps at SS on the new layout),
+  and the core takes ring writes only from the 31st cycle after its
+  reset, so a write request that the ring node held before its reset
+  acted is never applied (interface specification, sections 6.1, 7.1 and
+  7.3). The bench and the RTL four-state run pass on it. The top built
+  with it passes every sign-off check but slack (setup -1.3 ps at SS on
+  four report legs, hold +2.2 ps at FF) and record; the next step is a
+  last change on its routed database that gains a few ps on those legs
+  with every wire kept. The top on the changed lane, its sign-off, flat
+  timing of both forms, the scan flush, the IR split and the netlist
+  four-state run are still to be run on it, and `handoff/sdm_top_eco`
+  renewed. The lanes and the late change's patch are not affected.
 
 - Flat timing on the earlier builds. Flat timing closes on the clean
   run's top and lane (targets above). On top build 11 and lane build 6,
