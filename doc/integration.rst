@@ -99,8 +99,8 @@ the west column. In scan shift every clock runs at 100 MHz.
 
 The port budgets of section 2 count from the mean clock arrival at the port
 registers, so they assume the insertion delay that the table below gives.
-The figures were read with OpenSTA from the top of record (the clean
-run's top, ``runs/clean_signoff_2.rst``) with its extracted parasitics, one corner a session, from the clock pin with an ideal edge (no
+The figures were read with OpenSTA from the top built with the ring
+node's mends (record Ring node 1, section 6) with its extracted parasitics, one corner a session, from the clock pin with an ideal edge (no
 driving cell), as the Liberty views are written. A register's arrival is
 midway between its early and late edge. Port registers are those that an
 input with a budget reaches, or that drive an output, through logic alone.
@@ -160,7 +160,7 @@ section 6.
 
 The block has five scan chains, and no chain mixes clock domains. The table
 below gives each chain's ports, clock and length, from the chain lists that
-the flow wrote for top build 11 and for its lane (``scan_chains.txt`` of the top,
+the flow wrote for the top whose views are in ``handoff/sdm_top`` and for its lane (``scan_chains.txt`` of the top,
 ``3_3_scan_chains.txt`` of the lane). Each core chain passes both chains of
 two lanes.
 
@@ -314,11 +314,16 @@ leaves the following as estimates:
 11. Open items at hand-off
 ==========================
 
-The hand-off views in ``handoff/sdm_top/`` come from the clean run's top,
-which its sign-off passes on the clean run's lane (setup +0.8 ps at SS,
-hold +6.1 ps at FF, runs/clean_signoff_2.rst, section 7); flat timing
-closes on those two. Those in ``handoff/sdm_top_eco/`` come from the
-same top's layout on the clean run's changed lane, which its ECO sign-off
+The hand-off views in ``handoff/sdm_top/`` come from the top built with
+the ring node's mends (record Ring node 1, section 6). Its sign-off
+misses setup by 1.3 ps at SS on four report inputs (hold +2.2 ps at FF),
+so those views are not signed off, and flat timing has not been run on
+that top. The earlier top, the clean run's, passed its sign-off on the
+clean run's lane (setup +0.8 ps at SS, hold +6.1 ps at FF,
+runs/clean_signoff_2.rst, section 7) and flat timing closed on it.
+Those in ``handoff/sdm_top_eco/`` come from the
+clean run's top layout, before the ring node's mends, on the clean run's
+changed lane, which its ECO sign-off
 passes (``SIGNOFF PASS sdm_top_eco``, 31 passed with ``record`` written,
 in ``make signoff`` at ``d4f5f22``, runs/clean_signoff_2.rst, section 8). Release 1.0 shipped the views that
 folder held at the release's tag: top build 11's layout on lane ECO 13's
