@@ -176,9 +176,9 @@ SS on four report-input endpoints, by 3.9 ps in all::
 
    fail setup/func/SS: -0.0013 ns (at least 0), rpt_corrected[15] to u_report_buffer/input_report[31]$_DFFE_PP_/D; 4 of 11422 endpoints miss, by 0.003896 ns in all
 
-The sign-off reads 1.3 ps less on those legs than the step's own
-extraction, as on the top before the mend (+0.8 ps there against +1.0 ps
-in the step). ``record`` fails because the figures differ from the top of
+The sign-off's worst setup is 7.0 ps below the step's own extraction
+(+5.7 ps), where the top before the mend read 0.2 ps below it (+0.8
+against +1.0 ps). The cause of the larger difference was not looked into. ``record`` fails because the figures differ from the top of
 record's. Every other check passed: DRC, LVS, routing, equivalence, bench
 and gate simulation, clocks, IR 1.788%, 581.5 mW. Hold is +2.2 ps at FF,
 +19.3 ps at SS. The port-to-port path from ``ring_in_valid`` to
