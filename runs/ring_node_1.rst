@@ -194,7 +194,10 @@ that covers the sign-off's reading; it was not tried in this run.
 
 The changed lane was built again on the rebuilt lane (``make
 so_build_lane_eco``, 4 threads); its repair route reached 0 markers, as
-on the changed lane of record. The top on the changed lane (``make
+on the changed lane of record, and ``make so_signoff_lane_eco
+SIGNOFF_CORES=12`` on it (own output folder) ended in SIGNOFF PASS
+sdm_lane_eco, 30 passed: setup +20.0 ps at SS, hold +9.3 ps at FF,
+70.47 mW, the figures of the changed lane of record. The top on the changed lane (``make
 so_build_top_eco``), its sign-off, flat timing in both forms, the scan
 flush, the IR split and the netlist four-state run on the new final
 netlists were not run, and ``handoff/sdm_top_eco`` still holds the views
