@@ -758,6 +758,12 @@ module sdm_tb;
       end
       if (now_valid) begin
         now_packet.dropped = 1;
+
+        // A header whose data word the node drops leaves as it arrived
+        if (!now_is_header && !$isunknown(now_packet.out_header) && now_packet.out_header !== now_packet.header) begin
+          fail($sformatf("header 0x%04h left as 0x%04h, but its data word 0x%04h was dropped", now_packet.header,
+                         now_packet.out_header, now_word));
+        end
       end
       return;
     end
@@ -801,8 +807,8 @@ module sdm_tb;
     end else begin
       now_packet.out_data = ring_out_data;
       now_packet.answered = 1;
-      if (now_packet.local_packet() && now_packet.out_header === now_packet.header) begin
-        fail($sformatf("local header 0x%04h left unchanged although its data word followed", now_packet.header));
+      if (!now_packet.header[HDR_DONE] && !now_packet.header[HDR_REFUSED] && now_packet.out_header === now_packet.header) begin
+        fail($sformatf("header 0x%04h left unchanged although its data word followed", now_packet.header));
       end
       if (now_packet.local_packet() && !now_packet.header[HDR_WRITE] && now_packet.out_header[HDR_DONE]) begin
         logic [7:0] address;
@@ -1715,7 +1721,54 @@ module sdm_tb;
     if (value != 16'd384) begin
       fail($sformatf("FRAME_LEN reads %0d after ring resets", value));
     end
+
+    // Packets whose header arrives in the second ring cycle after ring_rst_n
+    // falls: the node drops their data words, so each header leaves as it
+    // arrived and the write is not applied
+    foreach (CUT_HEADERS[i]) begin
+      send_header_into_ring_reset(CUT_HEADERS[i], 16'd501);
+    end
     finish_test();
+  endtask
+
+  // A write to FRAME_LEN, a read for this node, and a write and a read for
+  // later nodes
+  localparam logic [15:0] CUT_HEADERS [4] = '{16'h8002, 16'h0002, 16'h8302, 16'h18A2};
+
+  // ring_rst_n falls in ring cycle F for 6 ring cycles; the header goes in
+  // ring cycle F + 2 and its data word in F + 3, from which the node drops
+  // words. FRAME_LEN is read back once the node serves again.
+  task automatic send_header_into_ring_reset(logic [15:0] header, logic [15:0] data);
+    ring_packet packet;
+    logic [15:0] value;
+    logic [15:0] frame_len;
+
+    ring_read(ADDR_FRAME_LEN, frame_len);
+    wait_ring_cycles(4);
+    packet = new(header, data);
+    ring_reset_request = 6;
+    while (!ring_reset_active) @(ring_tick);
+    @(ring_tick);
+    ring_queue.push_back(packet);
+    while (!packet.answered && !packet.dropped) @(ring_sampled);
+    @(ring_sampled);
+    if (packet.header_cycle != ring_fall_cycle + 2) begin
+      fail($sformatf("scenario sent header 0x%04h in ring cycle %0d, expected %0d", header, packet.header_cycle,
+                     ring_fall_cycle + 2));
+    end
+    if (packet.out_header !== header) begin
+      fail($sformatf("header 0x%04h sent in the second ring cycle after ring_rst_n fell left as 0x%04h, expected it unchanged",
+                     header, packet.out_header));
+    end
+    if (packet.answered || !packet.dropped) begin
+      fail($sformatf("data word of header 0x%04h sent in the third ring cycle after ring_rst_n fell was not dropped", header));
+    end
+    while (ring_reset_active) @(ring_tick);
+    wait_until_ns($realtime + REGISTER_DELAY_NS + READ_AGE_NS);
+    ring_read(ADDR_FRAME_LEN, value);
+    if (value !== frame_len) begin
+      fail($sformatf("FRAME_LEN reads %0d after header 0x%04h cut by a ring reset, expected %0d", value, header, frame_len));
+    end
   endtask
 
   // Both resets at their minimum lengths while the ring node takes a write

@@ -163,10 +163,12 @@ module sdm_ring_node
     header_served <= header_out;
   end
 
-  // A header is served only when its data word follows, which is known in
-  // the cycle that the header leaves. Both forms are held, and ring_in_valid
-  // picks one on its way to ring_out, a path within the two ring budgets.
-  assign ring_out_data = (header_held && ring_in_valid) ? header_served : word_held;
+  // A header is served only when the node takes its data word, which is
+  // known in the cycle that the header leaves: the word is valid and the
+  // node is out of reset. Both forms are held, and ring_in_valid picks one on
+  // its way to ring_out, a path within the two ring budgets; the reset comes
+  // from a register.
+  assign ring_out_data = (header_held && ring_node_rst_n && ring_in_valid) ? header_served : word_held;
 
   // ---------------------------------------------------------------------------
   // Write handshake
