@@ -144,7 +144,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route_unrepaired.odb flow/top/eco
 TOP_TRIM_VARS = TRIM_SETUP_TARGET=5 TRIM_HOLD_TARGET=5 TRIM_REPEATER_CELL=BUFx12f_ASAP7_75t_R \
   ECO_CONSTRAINTS=$(CURDIR)/flow/top/eco.tcl ECO_NETS=$(TOP_RESULTS)/5_4_trim.nets \
   ECO_PINS=$(TOP_RESULTS)/5_4_trim.pins ECO_DRC=$(TOP_BUILD)/reports/asap7/sdm_top/base/5_4_trim_drc.rpt \
-  TRIM_SWAPS=$(TOP_RESULTS)/6_0_trim.swaps
+  TRIM_SWAPS=$(TOP_RESULTS)/6_0_trim.swaps TRIM_SWAP_TARGET=12
 TOP_TRIM_LOG = $(TOP_BUILD)/logs/asap7/sdm_top/base/5_4_trim_route.log
 
 $(TOP_RESULTS)/5_4_trim_route.odb: $(TOP_RESULTS)/5_route.odb flow/top/trim.tcl flow/top/eco.tcl \

@@ -28,7 +28,11 @@ global_route -start_incremental
 # Setup: faster variants on the failing paths
 # ============================================================================
 
-repair_timing -setup -setup_margin $::env(TRIM_SETUP_TARGET) -sequence vt_swap -skip_pin_swap \
+# The target is above the trim's: on the top at 9d90132 sign-off read the
+# report legs 7.0 ps below this step's extraction (+5.7 ps here, -1.3 ps at
+# sign-off, runs/ring_node_1.rst section 6).
+set swap_target $::env(TRIM_SWAP_TARGET)
+repair_timing -setup -setup_margin $swap_target -sequence vt_swap -skip_pin_swap \
   -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
 
 # ============================================================================
@@ -70,7 +74,7 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1
   replace_cell $cell $target
   set hold [swap_slack -to $end -path_delay min]
   set setup [swap_slack -from $cell -path_delay max -corner slow]
-  if { $hold < 0 || $setup < $::env(TRIM_SETUP_TARGET) } {
+  if { $hold < 0 || $setup < $swap_target } {
     replace_cell $cell $old_cell
     utl::report [format "Swap: %s kept on %s (hold %.1f, setup from it %.1f ps)" $name \
       [get_full_name $old_cell] $hold $setup]
