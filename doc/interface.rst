@@ -408,10 +408,9 @@ A ring reset alone clears the ring node and leaves the core running with its
 registers unchanged. The node forwards and serves words again from the fourth
 ring cycle after ``ring_rst_n`` rises. A write that is being applied when
 either reset is asserted is either applied in full or lost, and never applied
-in part. The core takes no ring write before cycle 32 after ``rst_n`` rises,
-and a write that the node holds when a ring reset acts is lost. A write taken
-by the node while the core is in reset is applied from cycle 32 after
-``rst_n`` rises, within 400 ns of that rise, unless a ring reset acts
+in part. The core takes no ring write before cycle 32 after ``rst_n`` rises.
+A write taken by the node while the core is in reset is applied from cycle 32
+after ``rst_n`` rises, within 400 ns of that rise, unless a ring reset acts
 first.
 
 8. Requests that meet
