@@ -182,9 +182,10 @@ numbers refer to the Okanagan-SDM interface specification.
 3. Ring node findings
 =====================
 
-Two faults of the register ring were found in the top's RTL after freeze,
-each with the failing case below. Both are mended in the RTL at commit
-3889389, and the bench runs that cover them failed on the RTL before it.
+Three faults of the register ring were found in the top's RTL after freeze,
+each with the failing case below. L1 and L2 are mended in the RTL at commit
+3889389 and L3 at commit 2fa0c24, and the bench runs that cover each failed
+on the RTL before its mend.
 
 .. list-table::
    :header-rows: 1
@@ -217,6 +218,20 @@ each with the failing case below. Both are mended in the RTL at commit
        ends, and ``ring_rst_n`` must fall no later than ``rst_n`` rises at
        power-up (sections 7.1 and 7.3).
      - ``reset_both``, 30 trials per seed around a held write
+     - passed
+   * - L3
+     - A write header (0x8002) that arrives in the second ring cycle after
+       ``ring_rst_n`` falls leaves as 0xC002 while the node drops its data
+       word, which arrives in the third, so the master sees ``DONE`` for a
+       write that was never applied. Reads for this node get ``DONE``
+       without the value, and headers for later nodes have ``HOP`` lowered.
+     - low
+     - The header leaves served only when the node takes its data word:
+       the output select also requires the node's reset, a register
+       (section 6.1).
+     - ``reset_ring``, four such packets, and the ring checker in every
+       run: a header without ``DONE`` or ``REFUSED`` leaves as it arrived
+       exactly when its data word is dropped
      - passed
 
 4. Open points

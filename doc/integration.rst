@@ -315,10 +315,12 @@ leaves the following as estimates:
 ==========================
 
 The hand-off views in ``handoff/sdm_top/`` come from the top built with
-the ring node's mends (record Ring node 1, section 6). Its sign-off
+the first two ring node mends (record Ring node 1, section 6). Its sign-off
 misses setup by 1.3 ps at SS on four report inputs (hold +2.2 ps at FF),
 so those views are not signed off, and flat timing has not been run on
-that top. The earlier top, the clean run's, passed its sign-off on the
+that top. Its layout predates the third mend (design review L3, RTL at
+2fa0c24), so it still carries that fault; the top with all three mends has
+not been laid out to the end or signed off. The earlier top, the clean run's, passed its sign-off on the
 clean run's lane (setup +0.8 ps at SS, hold +6.1 ps at FF,
 runs/clean_signoff_2.rst, section 7) and flat timing closed on it.
 Those in ``handoff/sdm_top_eco/`` come from the

@@ -324,19 +324,19 @@ A read gets ``DONE`` and the register value in its data word. A write gets
 ``DONE`` and is applied, unless an earlier write is still being applied, in
 which case it gets ``REFUSED`` and is dropped. Any other packet leaves with
 ``HOP`` one lower, unless ``DONE`` or ``REFUSED`` is set, when it leaves
-unchanged. A header followed by an idle cycle is dropped from service and
-forwarded as it is. Writes to addresses other than CTRL and FRAME_LEN are
-served and change nothing. While the ring node is in reset,
-``ring_out_valid`` and ``ring_out_data`` are low and arriving words are
-dropped. In idle cycles ``ring_out_data`` follows ``ring_in_data`` one cycle
-later, as in busy cycles.
+unchanged. A header followed by an idle cycle, or by a word that the node
+drops in reset, is dropped from service and forwarded as it is. Writes to
+addresses other than CTRL and FRAME_LEN are served and change nothing. While
+the ring node is in reset, ``ring_out_valid`` and ``ring_out_data`` are low
+and arriving words are dropped. In idle cycles ``ring_out_data`` follows
+``ring_in_data`` one cycle later, as in busy cycles.
 
-Whether a header leaves served is decided by ``ring_in_valid`` in the cycle
-in which the header leaves, so in that cycle ``ring_out_data`` follows
-``ring_in_valid`` through logic alone. It is settled 2.75 ns after the
+Whether a header leaves served is decided in the cycle in which it leaves,
+by ``ring_in_valid`` and by the node's own reset, which comes from a
+register, so in that cycle ``ring_out_data`` follows ``ring_in_valid``
+through logic alone. It is settled 2.75 ns after the
 rising edge of ``ring_clk`` when ``ring_in_valid`` arrives within 2.25 ns of
-that edge. A header that leaves in the third ring cycle after ``ring_rst_n``
-falls can leave served while its data word is dropped.
+that edge.
 
 6.2 Registers
 -------------

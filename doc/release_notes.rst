@@ -88,8 +88,9 @@ scan description.
 Found after the release
 =======================
 
-Two faults of the register ring logic were found in the top's RTL after the
-release, and release 1.0's layout carries both (design review, section 3):
+Three faults of the register ring logic were found in the top's RTL after
+the release, and release 1.0's layout carries all three (design review,
+section 3):
 
 - L1. A ring header followed by an idle cycle leaves the ring node changed,
   with ``DONE`` set for this node or ``HOP`` lowered for a later one,
@@ -98,8 +99,12 @@ release, and release 1.0's layout carries both (design review, section 3):
 - L2. At power-up the core can apply a ring write that the ring node's
   request flip-flop held before the ring reset acted. CTRL then reads
   0x0000, so no table is ever estimated, or FRAME_LEN takes a held value.
+- L3. A ring header whose data word arrives in the third ring cycle after
+  ``ring_rst_n`` falls leaves served, with ``DONE`` set for this node or
+  ``HOP`` lowered for a later one, while the node drops the data word, so a
+  write reported ``DONE`` is not applied.
 
-The top's RTL on main mends both, and the interface specification
+The top's RTL on main mends all three, and the interface specification
 (sections 6.1, 7.1 and 7.3) states the behaviour. No release has been made
 of it.
 

@@ -202,3 +202,7 @@ so_build_top_eco``), its sign-off, flat timing in both forms, the scan
 flush, the IR split and the netlist four-state run on the new final
 netlists were not run, and ``handoff/sdm_top_eco`` still holds the views
 of the top before the mend.
+
+A third ring node fault was mended in the RTL at 2fa0c24 (record Ring node
+2), so the top of section 6 is not a layout of the current RTL; the top was
+laid out again for all three mends (Ring node 2, section 3).

@@ -23,16 +23,19 @@ fences in yellow, where the change's cells lie, and the pins along the
 south edge.
 
 **Status: the top's RTL changed at commit `3889389` with two mends of
-the register ring (design review L1 and L2), which the bench covers. The
-top has been laid out once with it, on the lane rebuilt at 14 threads,
-and its views in `handoff/sdm_top` and the pictures are of that build
-(commit `9d90132`, `runs/ring_node_1.rst`, section 6). Its sign-off ends
-in `SIGNOFF FAIL sdm_top`, 29 passed: setup misses by 1.3 ps at SS on four
-report-input endpoints, and `record` still holds the earlier top's
-figures; both stand in `signoff/pending`. The top on the changed lane,
-its sign-off, flat timing and the netlist scripts have not been run on
-the new layout, and `handoff/sdm_top_eco` still holds the views of the
-top before the mend. So the design is not signed off. Every other
+the register ring (design review L1 and L2) and at commit `2fa0c24` with a
+third (L3), which the bench covers (`runs/ring_node_1.rst`,
+`runs/ring_node_2.rst`). The top with all three mends has not been laid
+out to the end or signed off. The views in `handoff/sdm_top` and the
+pictures are of the top built with the first two mends, on the lane
+rebuilt at 14 threads (commit `9d90132`, `runs/ring_node_1.rst`, section
+6), whose layout still carries L3. Its sign-off ends in `SIGNOFF FAIL
+sdm_top`, 29 passed: setup misses by 1.3 ps at SS on four report-input
+endpoints, and `record` still holds the earlier top's figures; both stand
+in `signoff/pending`. The top on the changed lane, its sign-off, flat
+timing and the netlist scripts have not been run on a layout with the
+mends, and `handoff/sdm_top_eco` still holds the views of the top before
+them. So the design is not signed off. Every other
 layout and sign-off figure below, and the table of builds, is of the RTL
 before `3889389`. On it, one pass of `make signoff SIGNOFF_FLAGS=--record` at commit
 `d4f5f22` (`runs/clean_signoff_2.rst`, section 8) ends in `SIGNOFF PASS`
@@ -178,20 +181,24 @@ earlier run routed to the end, while nothing it reads has changed.
 
 The netlist four-state run stands in `signoff/pending` with its figures.
 
-- Ring node mends laid out, not signed off. Commit `3889389` changes the
+- Ring node mends not yet laid out together. Commit `3889389` changes the
   top's RTL: a lone ring header now leaves as it arrived (a path from
-  `ring_in_valid` to `ring_out_data`, +157.3 ps at SS on the new layout),
-  and the core takes ring writes only from the 31st cycle after its
-  reset, so a write request that the ring node held before its reset
+  `ring_in_valid` to `ring_out_data`, +157.3 ps at SS on the top built
+  with it), and the core takes ring writes only from the 31st cycle after
+  its reset, so a write request that the ring node held before its reset
   acted is never applied (interface specification, sections 6.1, 7.1 and
-  7.3). The bench and the RTL four-state run pass on it. The top built
-  with it passes every sign-off check but slack (setup -1.3 ps at SS on
-  four report legs, hold +2.2 ps at FF) and record; the next step is a
-  last change on its routed database that gains a few ps on those legs
-  with every wire kept. The top on the changed lane, its sign-off, flat
-  timing of both forms, the scan flush, the IR split and the netlist
-  four-state run are still to be run on it, and `handoff/sdm_top_eco`
-  renewed. The lanes and the late change's patch are not affected.
+  7.3). Commit `2fa0c24` makes a header leave served only when the node
+  takes its data word, so a header whose data word the ring reset drops
+  leaves as it arrived (section 6.1). The bench passes on it. The top
+  built with the first two mends passes every sign-off check but slack
+  (setup -1.3 ps at SS on four report legs, hold +2.2 ps at FF) and
+  record. The top with all three mends (its swap step now aims at 12 ps,
+  above the 7.0 ps by which that sign-off read the legs below the step's
+  own extraction), its sign-off, the top on the changed lane and its
+  sign-off, flat timing of both forms, the scan flush, the IR split and
+  the netlist four-state run are still to be run, and both hand-off
+  folders renewed. The lanes and the late change's patch are not
+  affected.
 
 - Flat timing on the earlier builds. Flat timing closes on the clean
   run's top and lane (targets above). On top build 11 and lane build 6,
