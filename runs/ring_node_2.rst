@@ -61,5 +61,9 @@ first of the four packets was seen to fail; the other three leave as 0x4002,
 0x8202 and 0x17A2 by the same select.
 
 ``signoff run signoff/sdm_top.toml --only lock,design,bench,mutants,coverage
--j 3`` at 5fc0336 (own output folder): lock 2/2, design 14/14, bench 16/16
-and coverage 3/3 passed.
+-j 3`` at 5fc0336 (own output folder): SIGNOFF PARTIAL with lock 2/2,
+design 14/14, bench 16/16, coverage 3/3 and mutants 2/2 passed; mutants
+caught 26 of 30, and 15 of 20 in control logic, as before the change.
+
+``.ci/run`` on a clean clone of fcf71aa with an empty HOME: make test 11
+passed, 0 failed, in 3066 s.
