@@ -67,3 +67,36 @@ caught 26 of 30, and 15 of 20 in control logic, as before the change.
 
 ``.ci/run`` on a clean clone of fcf71aa with an empty HOME: make test 11
 passed, 0 failed, in 3066 s.
+
+3. Top laid out with the three mends
+====================================
+
+``make so_build_top SIGNOFF_CORES=12`` at 53505da (RTL at 2fa0c24, on the
+lane rebuilt at 14 threads) ran the committed top chain from synthesis to
+the GDS in the build folder. Its views were not copied into
+``handoff/sdm_top`` and it has not been signed off. Extraction of each
+routed stage (setup at SS, hold at the worse corner of the stage's own
+session):
+
+==============================  ===========  ==========
+Routed stage                    Setup (ps)   Hold (ps)
+==============================  ===========  ==========
+first route                     -40.5        -31.2
+repair round 1                  -34.5        -23.6
+repair round 2                  -13.6        -16.2
+repair round 3                  +1.3         -17.2
+report inputs' round            -16.3        -17.0
+adjusting round                 -23.4        -4.0
+last step, before swaps         -20.9        -4.5
+last step, after 22 swaps       +9.2         -4.2
+==============================  ===========  ==========
+
+After the adjusting round the worst setup paths ran from
+``u_report_buffer/drain_report[32]`` to ``total_corrected[*][17]`` inside
+the report buffer, through nets of fanout 43 and 16, not on the report
+legs. The last step bypassed 15 hold buffers on the report legs and put 5
+repeaters on nets over the slew limit; the swap step (target 12 ps) made
+22 threshold-voltage swaps. The final stage's checks read setup +13.1 ps
+and hold +7.1 ps at SS, and hold -29.7 ps at FF in the functional mode: a
+hold miss at FF that has not been read or fixed. The top with the three
+mends is therefore not signed off.
