@@ -145,19 +145,29 @@ TOP_TRIM_VARS = TRIM_SETUP_TARGET=5 TRIM_HOLD_TARGET=5 TRIM_REPEATER_CELL=BUFx12
   ECO_CONSTRAINTS=$(CURDIR)/flow/top/eco.tcl ECO_NETS=$(TOP_RESULTS)/5_4_trim.nets \
   ECO_PINS=$(TOP_RESULTS)/5_4_trim.pins ECO_DRC=$(TOP_BUILD)/reports/asap7/sdm_top/base/5_4_trim_drc.rpt \
   TRIM_SWAPS=$(TOP_RESULTS)/6_0_trim.swaps TRIM_SWAP_TARGET=12
-TOP_TRIM_LOG = $(TOP_BUILD)/logs/asap7/sdm_top/base/5_4_trim_route.log
+
+# The route of a last step's changed nets in a session of its own
+# (flow/lib/eco_route.tcl): $(1) the step's variables, $(2) its stem, whose
+# .pins file lists pins found without an access point, $(3) and $(4) the
+# databases in and out. A pin without an access point stops the route, and
+# its net is then routed too in the next attempt, as in
+# flow/lib/eco_rounds.sh.
+define TOP_ECO_ROUTE
+	: > $(TOP_RESULTS)/$(2).pins
+	for attempt in 1 2 3 4 5; do \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=$(2)_route \
+	    $(1) ECO_INPUT=$(3) ECO_OUTPUT=$(4) && break; \
+	  pin=$$(grep -o 'Pin [^ ]* does not have access point' \
+	    $(TOP_BUILD)/logs/asap7/sdm_top/base/$(2)_route.log | tail -1 | cut -d' ' -f2); \
+	  if [ -z "$$pin" ] || [ $$attempt -eq 5 ] || grep -qxF "$$pin" $(TOP_RESULTS)/$(2).pins; then exit 1; fi; \
+	  echo "$$pin" >> $(TOP_RESULTS)/$(2).pins; \
+	done
+endef
 
 $(TOP_RESULTS)/5_4_trim_route.odb: $(TOP_RESULTS)/5_route.odb flow/top/trim.tcl flow/top/eco.tcl \
   flow/lib/eco_route.tcl
 	$(call TOP_RUN,trim,5_4_trim) $(TOP_TRIM_VARS)
-	: > $(TOP_RESULTS)/5_4_trim.pins
-	for attempt in 1 2 3 4 5; do \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=5_4_trim_route \
-	    $(TOP_TRIM_VARS) ECO_INPUT=5_4_trim_prep.odb ECO_OUTPUT=5_4_trim_route.odb && break; \
-	  pin=$$(grep -o 'Pin [^ ]* does not have access point' $(TOP_TRIM_LOG) | tail -1 | cut -d' ' -f2); \
-	  if [ -z "$$pin" ] || [ $$attempt -eq 5 ] || grep -qxF "$$pin" $(TOP_RESULTS)/5_4_trim.pins; then exit 1; fi; \
-	  echo "$$pin" >> $(TOP_RESULTS)/5_4_trim.pins; \
-	done
+	$(call TOP_ECO_ROUTE,$(TOP_TRIM_VARS),5_4_trim,5_4_trim_prep.odb,5_4_trim_route.odb)
 
 $(TOP_RESULTS)/6_0_trim.odb: $(TOP_RESULTS)/5_4_trim_route.odb flow/top/trim_fill.tcl
 	$(call TOP_RUN,trim_fill,5_4_trim_fill) $(TOP_TRIM_VARS)
@@ -170,10 +180,70 @@ $(TOP_RESULTS)/6_0_trim.odb: $(TOP_RESULTS)/5_4_trim_route.odb flow/top/trim_fil
 $(TOP_RESULTS)/6_0_trim.swaps: $(TOP_RESULTS)/6_0_trim.odb flow/top/swap.tcl
 	$(call TOP_RUN,swap,5_5_swap_find) $(TOP_TRIM_VARS)
 
-$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_0_trim.odb $(TOP_RESULTS)/6_0_trim.swaps \
+$(TOP_RESULTS)/6_1_swap.odb: $(TOP_RESULTS)/6_0_trim.odb $(TOP_RESULTS)/6_0_trim.swaps \
   flow/lane_eco/fix_swap.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane_eco/fix_swap.tcl RUN_LOG_NAME_STEM=5_5_swap \
 	  ECO_INPUT=6_0_trim.odb ECO_INPUT_SDC=6_0_trim.sdc ECO_SWAPS=$(TOP_RESULTS)/6_0_trim.swaps \
+	  ECO_OUTPUT=6_1_swap.odb
+
+# Hold at FF as sign-off reads it (flow/top/hold.tcl), in two passes. The
+# first, on the swapped top: the reference pins that sign-off's sessions of
+# one corner pick (flow/top/corner_picks.tcl), slower variants on the paths
+# under the target, a buffer where they are not enough; every net routed
+# again on its guides (an incremental route of the buffer's 34 nets stood
+# at 79 markers after six iterations, runs/ring_node_3.rst); fill, the
+# extraction and the figures (flow/top/hold_fill.tcl). The second, on that
+# route's wires and pins picked again: faster variants where setup is under
+# its target and slower ones where hold is, no buffer (HOLD_INSERT=0), made
+# with every wire kept by the changed lane's swap step. Its result is the
+# database that the stock fill step would otherwise copy from 5_route.odb,
+# since the kit's flow adds no density fill.
+TOP_HOLD_VARS = HOLD_TARGET=2 HOLD_SETUP_TARGET=3 HOLD_BUFFER_CELL=BUFx2_ASAP7_75t_R \
+  ECO_CONSTRAINTS=$(CURDIR)/flow/top/eco.tcl ECO_NETS=$(TOP_RESULTS)/6_1_hold.nets \
+  ECO_PINS=$(TOP_RESULTS)/6_1_hold.pins ECO_DRC=$(TOP_BUILD)/reports/asap7/sdm_top/base/6_1_hold_drc.rpt \
+  ECO_FULL_ROUTE=1
+TOP_HOLD_FIRST = $(TOP_HOLD_VARS) HOLD_INSERT=1 HOLD_INPUT=6_1_swap.odb \
+  HOLD_SPEF=$(TOP_RESULTS)/5_4_trim_after.spef HOLD_PICKS=$(TOP_RESULTS)/6_1_hold.picks \
+  HOLD_CHANGES=$(TOP_RESULTS)/6_1_hold.changes HOLD_PREP=6_1_hold_prep.odb \
+  HOLD_ROUTED=6_1_hold_route.odb HOLD_FILLED=6_1_hold.odb HOLD_AFTER=$(TOP_RESULTS)/6_1_hold_after.spef
+TOP_HOLD_SECOND = $(TOP_HOLD_VARS) HOLD_INSERT=0 HOLD_INPUT=6_1_hold.odb \
+  HOLD_SPEF=$(TOP_RESULTS)/6_1_hold_after.spef HOLD_PICKS=$(TOP_RESULTS)/6_1_hold2.picks \
+  HOLD_CHANGES=$(TOP_RESULTS)/6_1_hold2.changes HOLD_SWAPS=$(TOP_RESULTS)/6_1_hold2.swaps
+
+# Pins picked at each corner: $(1) database, $(2) wires, $(3) log stem
+define TOP_CORNER_PICKS
+	rm -f $@.tmp
+	$(call TOP_RUN,corner_picks,$(3)_slow) ECO_CONSTRAINTS=$(CURDIR)/flow/top/eco.tcl CORNERS=slow \
+	  PICK_DB=$(1) PICK_SPEF=$(2) PICK_FILE=$@.tmp
+	$(call TOP_RUN,corner_picks,$(3)_fast) ECO_CONSTRAINTS=$(CURDIR)/flow/top/eco.tcl CORNERS=fast \
+	  PICK_DB=$(1) PICK_SPEF=$(2) PICK_FILE=$@.tmp
+	mv $@.tmp $@
+endef
+
+$(TOP_RESULTS)/6_1_hold.picks: $(TOP_RESULTS)/6_1_swap.odb flow/top/corner_picks.tcl flow/top/eco.tcl $(TOP_SDC)
+	$(call TOP_CORNER_PICKS,6_1_swap.odb,$(TOP_RESULTS)/5_4_trim_after.spef,6_1_hold_picks)
+
+$(TOP_RESULTS)/6_1_hold_prep.odb: $(TOP_RESULTS)/6_1_swap.odb $(TOP_RESULTS)/6_1_hold.picks \
+  flow/top/hold.tcl flow/top/corner_delays.tcl
+	$(call TOP_RUN,hold,6_1_hold) $(TOP_HOLD_FIRST)
+
+$(TOP_RESULTS)/6_1_hold_route.odb: $(TOP_RESULTS)/6_1_hold_prep.odb flow/lib/eco_route.tcl
+	$(call TOP_ECO_ROUTE,$(TOP_HOLD_FIRST),6_1_hold,6_1_hold_prep.odb,6_1_hold_route.odb)
+
+$(TOP_RESULTS)/6_1_hold.odb: $(TOP_RESULTS)/6_1_hold_route.odb flow/top/hold_fill.tcl
+	$(call TOP_RUN,hold_fill,6_1_hold_fill) $(TOP_HOLD_FIRST)
+
+$(TOP_RESULTS)/6_1_hold2.picks: $(TOP_RESULTS)/6_1_hold.odb flow/top/corner_picks.tcl flow/top/eco.tcl $(TOP_SDC)
+	$(call TOP_CORNER_PICKS,6_1_hold.odb,$(TOP_RESULTS)/6_1_hold_after.spef,6_1_hold2_picks)
+
+$(TOP_RESULTS)/6_1_hold2.swaps: $(TOP_RESULTS)/6_1_hold.odb $(TOP_RESULTS)/6_1_hold2.picks \
+  flow/top/hold.tcl flow/top/corner_delays.tcl
+	$(call TOP_RUN,hold,6_1_hold2) $(TOP_HOLD_SECOND)
+
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_1_hold.odb $(TOP_RESULTS)/6_1_hold2.swaps \
+  flow/lane_eco/fix_swap.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane_eco/fix_swap.tcl RUN_LOG_NAME_STEM=6_1_hold2_swap \
+	  ECO_INPUT=6_1_hold.odb ECO_INPUT_SDC=6_1_hold.sdc ECO_SWAPS=$(TOP_RESULTS)/6_1_hold2.swaps \
 	  ECO_OUTPUT=6_1_fill.odb
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb $(LANE_GDS) flow/top/final.tcl

@@ -1,0 +1,99 @@
+====================================================================
+Ring node 3: hold at FF on the top with the three mends, read as sign-off
+====================================================================
+
+The top with the three ring node mends (RTL at 2fa0c24, built by
+``make so_build_top`` at 53505da, ``runs/ring_node_2.rst`` section 3) ended
+with hold -29.7 ps at FF in its final stage check. This record reads that
+miss, finds why the flow's own readings differ from sign-off's, and covers
+the step that closes it.
+
+1. Sign-off's reading
+=====================
+
+``signoff run signoff/sdm_top.toml --only timing -j 6`` on that build (own
+output folder, build/signoff/sdm_top_t17): slack 28 of 30 items passed.
+Hold at FF misses by 5.7 ps on ``rpt_valid`` to
+``u_report_buffer/input_report[10]`` (3 of 11,419 endpoints, 9.4 ps in all:
+input_report[10], [19] and [15]); setup at SS is +5.1 ps (``rpt_valid`` to
+``input_report[1]``). Parasitics, electrical and corners passed.
+
+2. Why three readings differ
+============================
+
+The port delays count from ``at_mean_arrival``, which gives each port the
+register clock pin nearest the mean arrival of the corners loaded in the
+session. Sign-off times each corner in its own session and so picks one
+pin per corner: ``u_sym_stage0/out_symbols[174]`` at SS,
+``u_llr_stage2/out_llr[217]`` at FF. At FF the second arrives 37.5 ps
+(earliest arrivals) after the first.
+
+- The repair rounds, the trim and the swap step load both corners in one
+  session, so their pin is the one nearest both means at once. Their
+  reading of this top after the swaps was hold -4.2 ps and setup +9.2 ps.
+- The stage check (``flow/top/check.tcl``) loads one corner, but reads the
+  SDC before the extraction, so its pick is made on wires not yet read:
+  ``u_sym_stage3/out_symbols[21]`` at FF, 24 ps before sign-off's pin, and
+  hold -29.7 ps. The check was not changed: every routed stage depends on
+  it, and a change would make the whole chain run again. Its FF hold on a
+  routed stage is pessimistic by this much and is not the figure of record;
+  this is a listed weakness.
+- A session that loads one corner, reads the wires and then the SDC picks
+  sign-off's pins (``flow/top/corner_picks.tcl``; both pins matched the
+  sign-off run's effective SDC).
+
+In one session with both corners the timer keeps one reference pin for a
+port and clock edge (a -min delay with another pin replaced the -max
+delay's pin, seen in a trial). ``flow/top/corner_delays.tcl`` therefore puts
+every port delay on the slow corner's pin and moves each -min value by the
+two pins' difference at FF (+37.5 ps on inputs; outputs the other way by
+the latest arrivals, 42.6 ps). On the swapped top's own extraction this
+read hold -5.7 ps at FF and setup +5.1 ps at SS, sign-off's two figures to
+0.1 ps. Hold at SS and setup at FF on port paths are not read as in
+sign-off by this session.
+
+3. The hold step
+================
+
+``flow/top/hold.tcl`` (two passes, ``flow/top.mk``) reads the constraints
+so. Under the hold target (2 ps) at FF it takes slower threshold-voltage
+variants of the cells that drive the worst path alone, one at a time, each
+kept only where the endpoint's hold grows and the setup through the cell
+stays at the setup target (3 ps); a shared driver was tried first and
+refused by this rule (``rpt_valid``'s input buffer and ``place14859`` feed
+up to 20 legs). Where that is not enough it puts one buffer before the
+path's input pin with the most setup through it, in the variant that
+leaves the larger of the two margins, and takes it out again if either
+stays under its target.
+
+First pass, on the swapped top (``6_1_swap.odb``, 5_4_trim_after.spef):
+7 endpoints under 2 ps; 9 swaps and one buffer (``hold_fix0``, BUFx2 SLVT,
+before ``_10576_/B`` on input_report[10]: R read hold +2.9 / setup -4.9,
+LVT +2.9 / +2.4, SLVT +2.3 / +6.5 ps). Estimated figures: setup +5.1 ps,
+hold +2.0 ps.
+
+============================  ==============  ==============
+Endpoint (input_report)       Hold at FF      Setup at SS
+============================  ==============  ==============
+[10]                          -5.7 -> +2.3    +6.5
+[19]                          -2.4 -> +3.3    +6.8
+[15]                          -1.3 -> +2.2    +12.6
+[5]                           +0.1 -> +2.8    +13.6
+[8]                           +0.9 -> +2.2    +8.0
+[22]                          +1.4 -> +2.5    +16.6
+[0]                           +1.4 -> +2.2    +11.9
+============================  ==============  ==============
+
+An earlier form of the step kept swapping cells on the path it first read,
+after the worst path had moved to another branch (three swaps on
+input_report[19] that gained nothing), and kept a buffer whose setup was
+-9.7 ps; both were stopped before any route and the step was changed to
+read the worst path afresh after each change and to take a buffer out
+again.
+
+Route of the buffer's nets: an incremental route of the changed nets and
+their neighbours (34 nets, 38,424 keeping their wires, 8 threads) read
+211, 82, 81, 79 and 79 markers after iterations 0 to 4 and was stopped
+during the fifth after 25 minutes, as the repair rounds' incremental routes
+had stood near a few hundred markers before (``runs/lane_eco_5.rst``). The
+step routes every net again on its guides instead, as the rounds do.
