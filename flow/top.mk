@@ -186,29 +186,24 @@ $(TOP_RESULTS)/6_1_swap.odb: $(TOP_RESULTS)/6_0_trim.odb $(TOP_RESULTS)/6_0_trim
 	  ECO_INPUT=6_0_trim.odb ECO_INPUT_SDC=6_0_trim.sdc ECO_SWAPS=$(TOP_RESULTS)/6_0_trim.swaps \
 	  ECO_OUTPUT=6_1_swap.odb
 
-# Hold at FF as sign-off reads it (flow/top/hold.tcl), in two passes. The
-# first, on the swapped top: the reference pins that sign-off's sessions of
-# one corner pick (flow/top/corner_picks.tcl), slower variants on the paths
-# under the target, a buffer where they are not enough; every net routed
-# again on its guides (an incremental route of the buffer's 34 nets stood
-# at 79 markers after six iterations, runs/ring_node_3.rst); fill, the
-# extraction and the figures (flow/top/hold_fill.tcl). The second, on that
-# route's wires and pins picked again: faster variants where setup is under
-# its target and slower ones where hold is, no buffer (HOLD_INSERT=0), made
-# with every wire kept by the changed lane's swap step. Its result is the
-# database that the stock fill step would otherwise copy from 5_route.odb,
-# since the kit's flow adds no density fill.
+# Hold at FF as sign-off reads it (flow/top/hold.tcl), in rounds of two
+# passes. The first pass of a round: the reference pins that sign-off's
+# sessions of one corner pick (flow/top/corner_picks.tcl), slower variants
+# on the paths under the target, a buffer where they are not enough, a
+# repeater on each net over the slew limit; every net routed again on its
+# guides (an incremental route of round 1's 34 nets stood at 79 markers
+# after six iterations, runs/ring_node_3.rst); fill, the extraction and
+# the figures (flow/top/hold_fill.tcl). The second pass, on that route's
+# wires and pins picked again: faster variants where setup is under its
+# target, faster drivers where slew is over the limit, slower variants
+# where hold is under its target, no buffer (HOLD_INSERT=0), made with
+# every wire kept by the changed lane's swap step. Round 1 starts from the
+# swapped top; round 2 from round 1's result, where round 1's route left
+# one net 5 ps over the slew limit that no variant mends. The last
+# round's result is the database that the stock fill step would otherwise
+# copy from 5_route.odb, since the kit's flow adds no density fill.
 TOP_HOLD_VARS = HOLD_TARGET=2 HOLD_SETUP_TARGET=3 HOLD_BUFFER_CELL=BUFx2_ASAP7_75t_R \
-  ECO_CONSTRAINTS=$(CURDIR)/flow/top/eco.tcl ECO_NETS=$(TOP_RESULTS)/6_1_hold.nets \
-  ECO_PINS=$(TOP_RESULTS)/6_1_hold.pins ECO_DRC=$(TOP_BUILD)/reports/asap7/sdm_top/base/6_1_hold_drc.rpt \
-  ECO_FULL_ROUTE=1
-TOP_HOLD_FIRST = $(TOP_HOLD_VARS) HOLD_INSERT=1 HOLD_INPUT=6_1_swap.odb \
-  HOLD_SPEF=$(TOP_RESULTS)/5_4_trim_after.spef HOLD_PICKS=$(TOP_RESULTS)/6_1_hold.picks \
-  HOLD_CHANGES=$(TOP_RESULTS)/6_1_hold.changes HOLD_PREP=6_1_hold_prep.odb \
-  HOLD_ROUTED=6_1_hold_route.odb HOLD_FILLED=6_1_hold.odb HOLD_AFTER=$(TOP_RESULTS)/6_1_hold_after.spef
-TOP_HOLD_SECOND = $(TOP_HOLD_VARS) HOLD_INSERT=0 HOLD_INPUT=6_1_hold.odb \
-  HOLD_SPEF=$(TOP_RESULTS)/6_1_hold_after.spef HOLD_PICKS=$(TOP_RESULTS)/6_1_hold2.picks \
-  HOLD_CHANGES=$(TOP_RESULTS)/6_1_hold2.changes HOLD_SWAPS=$(TOP_RESULTS)/6_1_hold2.swaps
+  HOLD_REPEATER_CELL=BUFx12f_ASAP7_75t_R ECO_CONSTRAINTS=$(CURDIR)/flow/top/eco.tcl ECO_FULL_ROUTE=1
 
 # Pins picked at each corner: $(1) database, $(2) wires, $(3) log stem
 define TOP_CORNER_PICKS
@@ -220,31 +215,45 @@ define TOP_CORNER_PICKS
 	mv $@.tmp $@
 endef
 
-$(TOP_RESULTS)/6_1_hold.picks: $(TOP_RESULTS)/6_1_swap.odb flow/top/corner_picks.tcl flow/top/eco.tcl $(TOP_SDC)
-	$(call TOP_CORNER_PICKS,6_1_swap.odb,$(TOP_RESULTS)/5_4_trim_after.spef,6_1_hold_picks)
+# One round: $(1) first pass's stem, $(2) second pass's stem, $(3) database
+# in, $(4) its wires, $(5) database out
+define TOP_HOLD_ROUND
+$(1)_FIRST = $(TOP_HOLD_VARS) HOLD_INSERT=1 HOLD_INPUT=$(3) HOLD_SPEF=$(4) \
+  HOLD_PICKS=$(TOP_RESULTS)/$(1).picks HOLD_CHANGES=$(TOP_RESULTS)/$(1).changes \
+  HOLD_PREP=$(1)_prep.odb HOLD_ROUTED=$(1)_route.odb HOLD_FILLED=$(1).odb \
+  HOLD_AFTER=$(TOP_RESULTS)/$(1)_after.spef ECO_NETS=$(TOP_RESULTS)/$(1).nets \
+  ECO_PINS=$(TOP_RESULTS)/$(1).pins ECO_DRC=$(TOP_BUILD)/reports/asap7/sdm_top/base/$(1)_drc.rpt
+$(1)_SECOND = $(TOP_HOLD_VARS) HOLD_INSERT=0 HOLD_INPUT=$(1).odb \
+  HOLD_SPEF=$(TOP_RESULTS)/$(1)_after.spef HOLD_PICKS=$(TOP_RESULTS)/$(2).picks \
+  HOLD_CHANGES=$(TOP_RESULTS)/$(2).changes HOLD_SWAPS=$(TOP_RESULTS)/$(2).swaps
 
-$(TOP_RESULTS)/6_1_hold_prep.odb: $(TOP_RESULTS)/6_1_swap.odb $(TOP_RESULTS)/6_1_hold.picks \
+$(TOP_RESULTS)/$(1).picks: $(TOP_RESULTS)/$(3) flow/top/corner_picks.tcl flow/top/eco.tcl $(TOP_SDC)
+	$$(call TOP_CORNER_PICKS,$(3),$(4),$(1)_picks)
+
+$(TOP_RESULTS)/$(1)_prep.odb: $(TOP_RESULTS)/$(3) $(TOP_RESULTS)/$(1).picks \
   flow/top/hold.tcl flow/top/corner_delays.tcl
-	$(call TOP_RUN,hold,6_1_hold) $(TOP_HOLD_FIRST)
+	$$(call TOP_RUN,hold,$(1)) $$($(1)_FIRST)
 
-$(TOP_RESULTS)/6_1_hold_route.odb: $(TOP_RESULTS)/6_1_hold_prep.odb flow/lib/eco_route.tcl
-	$(call TOP_ECO_ROUTE,$(TOP_HOLD_FIRST),6_1_hold,6_1_hold_prep.odb,6_1_hold_route.odb)
+$(TOP_RESULTS)/$(1)_route.odb: $(TOP_RESULTS)/$(1)_prep.odb flow/lib/eco_route.tcl
+	$$(call TOP_ECO_ROUTE,$$($(1)_FIRST),$(1),$(1)_prep.odb,$(1)_route.odb)
 
-$(TOP_RESULTS)/6_1_hold.odb: $(TOP_RESULTS)/6_1_hold_route.odb flow/top/hold_fill.tcl
-	$(call TOP_RUN,hold_fill,6_1_hold_fill) $(TOP_HOLD_FIRST)
+$(TOP_RESULTS)/$(1).odb: $(TOP_RESULTS)/$(1)_route.odb flow/top/hold_fill.tcl
+	$$(call TOP_RUN,hold_fill,$(1)_fill) $$($(1)_FIRST)
 
-$(TOP_RESULTS)/6_1_hold2.picks: $(TOP_RESULTS)/6_1_hold.odb flow/top/corner_picks.tcl flow/top/eco.tcl $(TOP_SDC)
-	$(call TOP_CORNER_PICKS,6_1_hold.odb,$(TOP_RESULTS)/6_1_hold_after.spef,6_1_hold2_picks)
+$(TOP_RESULTS)/$(2).picks: $(TOP_RESULTS)/$(1).odb flow/top/corner_picks.tcl flow/top/eco.tcl $(TOP_SDC)
+	$$(call TOP_CORNER_PICKS,$(1).odb,$(TOP_RESULTS)/$(1)_after.spef,$(2)_picks)
 
-$(TOP_RESULTS)/6_1_hold2.swaps: $(TOP_RESULTS)/6_1_hold.odb $(TOP_RESULTS)/6_1_hold2.picks \
+$(TOP_RESULTS)/$(2).swaps: $(TOP_RESULTS)/$(1).odb $(TOP_RESULTS)/$(2).picks \
   flow/top/hold.tcl flow/top/corner_delays.tcl
-	$(call TOP_RUN,hold,6_1_hold2) $(TOP_HOLD_SECOND)
+	$$(call TOP_RUN,hold,$(2)) $$($(1)_SECOND)
 
-$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_1_hold.odb $(TOP_RESULTS)/6_1_hold2.swaps \
-  flow/lane_eco/fix_swap.tcl
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane_eco/fix_swap.tcl RUN_LOG_NAME_STEM=6_1_hold2_swap \
-	  ECO_INPUT=6_1_hold.odb ECO_INPUT_SDC=6_1_hold.sdc ECO_SWAPS=$(TOP_RESULTS)/6_1_hold2.swaps \
-	  ECO_OUTPUT=6_1_fill.odb
+$(TOP_RESULTS)/$(5): $(TOP_RESULTS)/$(1).odb $(TOP_RESULTS)/$(2).swaps flow/lane_eco/fix_swap.tcl
+	$$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane_eco/fix_swap.tcl RUN_LOG_NAME_STEM=$(2)_swap \
+	  ECO_INPUT=$(1).odb ECO_INPUT_SDC=$(1).sdc ECO_SWAPS=$(TOP_RESULTS)/$(2).swaps ECO_OUTPUT=$(5)
+endef
+
+$(eval $(call TOP_HOLD_ROUND,6_1_hold,6_1_hold2,6_1_swap.odb,$(TOP_RESULTS)/5_4_trim_after.spef,6_1_hold2.odb))
+$(eval $(call TOP_HOLD_ROUND,6_1_hold3,6_1_hold4,6_1_hold2.odb,$(TOP_RESULTS)/6_1_hold_after.spef,6_1_fill.odb))
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb $(LANE_GDS) flow/top/final.tcl
 	$(TOP_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed

@@ -66,12 +66,16 @@ proc hold_vt { master } {
 set slower {SL L L R}
 
 # Endpoints under the target at FF, each with the pins of its worst path
-set misses {}
-foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_target \
-    -group_path_count 500 -endpoint_path_count 1] {
-  lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+proc hold_misses { target } {
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $target \
+      -group_path_count 500 -endpoint_path_count 1] {
+    lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  utl::report "Hold: [llength $misses] endpoints under $target ps at FF"
+  return $misses
 }
-utl::report "Hold: [llength $misses] endpoints under $hold_target ps at FF"
+set misses [hold_misses $hold_target]
 
 set placed [eco_snapshot]
 global_route -start_incremental
@@ -82,12 +86,50 @@ if { !$insert && [dict get $start setup] < $setup_target } {
     -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
   set start [eco_figures]
   eco_report_round 0 setup $start
-  set misses {}
-  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_target \
-      -group_path_count 500 -endpoint_path_count 1] {
-    lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  set misses [hold_misses $hold_target]
+}
+
+# Slew over the limit where the wires moved (HOLD_INSERT=0 only): the
+# driver of each such net takes its next faster variant, as long as the
+# count of pins over the limit falls and the worst hold stays at or above
+# both the hold target and its own figure before (on the first top routed
+# with the hold buffer, two loads of one net read 325 ps against 320)
+set faster {R L L SL}
+if { !$insert && [sta::max_slew_violation_count] } {
+  tee -variable slew_report -quiet [list report_check_types -max_slew -violators -digits 1]
+  set drivers {}
+  foreach line [split $slew_report "\n"] {
+    if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} [string trim $line] -> name] } {
+      set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"]
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
   }
-  utl::report "Hold: [llength $misses] endpoints under $hold_target ps at FF after the setup swaps"
+  foreach cell_name [lsort -unique $drivers] {
+    set cell [get_cells $cell_name]
+    while { [sta::max_slew_violation_count] } {
+      set master [lib_name [get_lib_cells -of_objects $cell]]
+      set vt [hold_vt $master]
+      if { ![dict exists $faster $vt] || [hold_variant $master [dict get $faster $vt]] eq "" } {
+        break
+      }
+      set target [lib_name [hold_variant $master [dict get $faster $vt]]]
+      set count [sta::max_slew_violation_count]
+      set hold_before [dict get [eco_figures] hold]
+      replace_cell $cell [lindex [get_lib_cells */$target] 0]
+      set after [eco_figures]
+      if { [dict get $after slew] >= $count || [dict get $after hold] < min($hold_target, $hold_before) } {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        utl::report [format "Slew: %s kept as %s (%s: %d pins over, hold %.1f ps)" $cell_name $master \
+          $target [dict get $after slew] [dict get $after hold]]
+        break
+      }
+      utl::report [format "Slew: %s %s to %s: %d pins over the limit, was %d" $cell_name $master $target \
+        [dict get $after slew] $count]
+    }
+  }
+  set start [eco_figures]
+  eco_report_round 0 slew $start
+  set misses [hold_misses $hold_target]
 }
 
 # Pins of the worst path to an endpoint at FF, read afresh: a swap can
@@ -263,6 +305,67 @@ foreach miss $misses {
 }
 
 # ============================================================================
+# Slew (HOLD_INSERT=1 only)
+# ============================================================================
+
+# A net with a load over the slew limit takes a repeater halfway between
+# its driver and the middle of those loads, as in flow/top/trim.tcl (on the
+# top routed with the hold buffer, one 69 um net read 325 ps at two loads
+# against 320, which no variant of its cells brought under the limit)
+set repeaters {}
+if { $insert && [sta::max_slew_violation_count] } {
+  tee -variable slew_report -quiet [list report_check_types -max_slew -violators -digits 1]
+  set slew_pins {}
+  foreach line [split $slew_report "\n"] {
+    if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} [string trim $line] -> name] } {
+      lappend slew_pins $name
+    }
+  }
+  if { [llength $slew_pins] != [sta::max_slew_violation_count] } {
+    utl::error FLW 639 "Read [llength $slew_pins] slew pins from the report, the timer counts\
+      [sta::max_slew_violation_count]."
+  }
+  set repeat [dict create]
+  foreach name $slew_pins {
+    set pin [get_pins $name]
+    if { [get_property $pin direction] eq "input" } {
+      set loads [list $name]
+    } else {
+      set loads [get_full_name [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]]
+    }
+    dict lappend repeat [get_full_name [get_nets -of_objects $pin]] {*}$loads
+  }
+  set master [[ord::get_db] findMaster $::env(HOLD_REPEATER_CELL)]
+  dict for {net_name loads} $repeat {
+    set loads [lsort -unique $loads]
+    set driver [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] _ driver_x driver_y
+    set xs {}
+    set ys {}
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin [get_pins $load]] getAvgXY] _ x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set load_x [lindex [lsort -integer $xs] [expr { [llength $xs] / 2 }]]
+    set load_y [lindex [lsort -integer $ys] [expr { [llength $ys] / 2 }]]
+    estimate_parasitics -placement
+    eco_read_spef $::env(HOLD_SPEF)
+    insert_buffer -buffer_cell $::env(HOLD_REPEATER_CELL) -load_pins [get_pins $loads] \
+      -buffer_name hold_repeater -net_name hold_repeater_net
+    set repeater [sta::sta_to_db_inst [get_cells -of_objects \
+      [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $loads 0]]] -filter "direction==output"]]]
+    $repeater setLocation [expr { ($driver_x + $load_x) / 2 - [$master getWidth] / 2 }] \
+      [expr { ($driver_y + $load_y) / 2 - [$master getHeight] / 2 }]
+    $repeater setPlacementStatus PLACED
+    lappend repeaters [$repeater getName]
+    utl::report "Slew: repeater [$repeater getName] on $net_name for [llength $loads] loads"
+  }
+  estimate_parasitics -placement
+  eco_read_spef $::env(HOLD_SPEF)
+}
+
+# ============================================================================
 # Figures, changes and global route
 # ============================================================================
 
@@ -287,31 +390,35 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::report "Hold: [llength $swaps] swaps, [llength $inserted] buffers"
+utl::report "Hold: [llength $swaps] swaps, [llength $inserted] buffers, [llength $repeaters] repeaters"
 eco_write_lines $::env(HOLD_CHANGES) [concat [lmap s $swaps { concat swap $s }] \
-  [lmap i $inserted { concat buffer $i }]]
+  [lmap i $inserted { concat buffer $i }] [lmap r $repeaters { concat repeater $r }]]
 if { !$insert } {
+  report_check_types -max_slew -max_capacitance -violators -digits 1
   eco_write_lines $::env(HOLD_SWAPS) $swaps
-  return
-}
+} else {
 
-# Swapped cells keep their wires (the variants differ only in implant
-# layers), so the snapshot takes their new masters; the buffers are new,
-# and legalising moves only them, into the room the fillers leave
-remove_fillers
-set placed [eco_snapshot]
-foreach entry $inserted {
-  dict unset placed [lindex $entry 0]
-}
-eco_legalise $placed
-set changed [eco_changed_nets $placed]
-foreach name $changed {
-  set net [$block findNet $name]
-  if { [$net getNonDefaultRule] ne "NULL" } {
-    $net setNonDefaultRule NULL
+  # Swapped cells keep their wires (the variants differ only in implant
+  # layers), so the snapshot takes their new masters; the buffers are new,
+  # and legalising moves only them, into the room the fillers leave
+  remove_fillers
+  set placed [eco_snapshot]
+  foreach entry $inserted {
+    dict unset placed [lindex $entry 0]
   }
+  foreach name $repeaters {
+    dict unset placed $name
+  }
+  eco_legalise $placed
+  set changed [eco_changed_nets $placed]
+  foreach name $changed {
+    set net [$block findNet $name]
+    if { [$net getNonDefaultRule] ne "NULL" } {
+      $net setNonDefaultRule NULL
+    }
+  }
+  global_route -end_incremental
+  eco_write_lines $::env(ECO_NETS) $changed
+  eco_write_lines $::env(ECO_NETS).cells $::eco_changed_cells
+  orfs_write_db $::env(RESULTS_DIR)/$::env(HOLD_PREP)
 }
-global_route -end_incremental
-eco_write_lines $::env(ECO_NETS) $changed
-eco_write_lines $::env(ECO_NETS).cells $::eco_changed_cells
-orfs_write_db $::env(RESULTS_DIR)/$::env(HOLD_PREP)
