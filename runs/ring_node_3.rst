@@ -97,3 +97,48 @@ their neighbours (34 nets, 38,424 keeping their wires, 8 threads) read
 during the fifth after 25 minutes, as the repair rounds' incremental routes
 had stood near a few hundred markers before (``runs/lane_eco_5.rst``). The
 step routes every net again on its guides instead, as the rounds do.
+
+The full route of the first pass (every net on its guides, 7 threads, by
+hand with the rule's command and inputs; detailed route 41 minutes): 12,073, 976, 542, 6
+and 0 markers. Its input was seen byte-identical to the database that the
+rule makes after each later edit of ``hold.tcl`` (the edits changed the
+second pass only), so the route was kept rather than run again. Fill and
+extraction (``hold_fill.tcl``): 0 markers; setup +6.5 ps, hold -0.7 ps on
+the first pass's pins. The route moved clock arrivals, and the pins picked
+again were ``u_report_buffer/total_corrected[7][12]`` at SS and
+``u_sym_stage1/out_symbols[165]`` at FF (-11.1 ps apart at FF): setup
++6.2 ps, hold -0.1 ps, two pins 5 ps over the 320 ps slew limit at SS.
+
+Second pass (swaps only): 13 endpoints under 2 ps; 17 swaps; setup +6.2 ps,
+hold +1.3 ps (input_report[10] and [32] stay at +1.3 ps, under the 2 ps
+target). The slew pins are two loads (``place13956``, ``place13954``) of
+one 69 um net with 32.2 fF of wire driven by a BUFx5 SLVT, which has no
+faster variant. Slower (smaller) variants of the loads were tried by hand:
+322.5 ps with ``place13956`` at RVT, 322.2 ps with ``place13954`` at LVT
+besides, still over the limit. Round 2 therefore starts from round 1's
+result with a repeater on that net (``HOLD_REPEATER_CELL``, as the trim
+puts one).
+
+Round 2, first pass, on round 1's result (pins as round 1's second pass):
+input_report[10] and [32] under 2 ps. For [10] ``hold_fix0`` went to LVT and
+``report_hold24280`` to RVT (+1.3 -> +2.3 ps, setup +3.2 ps at SS through
+``hold_fix0``); for [32] a buffer before ``_10532_/A1`` gained nothing in any
+variant (+1.3 ps) and was taken out again, so [32] stays at +1.3 ps. One
+repeater (BUFx12f RVT) went on the 69 um net, which brought the slew pins to
+0 on the estimate. Full route (7 threads, detailed route 42 minutes):
+12,047, 930, 565, 6 and 0 markers. After fill and extraction: 0 markers,
+setup +5.6 ps, hold +1.4 ps on the first pass's pins; the pins picked
+again (``u_report_buffer/snapshot_checked[4][11]`` at SS,
+``u_llr_stage2/out_llr[128]`` at FF) read setup +5.3 ps, hold +2.3 ps, no
+pin over the slew or capacitance limit, and the second pass found nothing
+to change (0 swaps).
+
+4. Sign-off's reading of the result
+===================================
+
+``signoff run signoff/sdm_top.toml --only timing -j 6`` on the final
+database (own output folder, build/signoff/sdm_top_t17b): parasitics,
+electrical, corners, constrained, clocks, exceptions and sdc pass; slack
+passes every item (setup +5.3 ps, hold +2.3 ps, the step's own figures),
+and fails only because the pending row ``sdm_top:slack`` (the top built
+with two mends) had nothing left under it. The row was removed.

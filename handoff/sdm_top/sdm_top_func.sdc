@@ -42,7 +42,7 @@ set_load 5  [get_ports {ring_out_valid ring_out_data[*] scan_out[*]}]
 # ============================================================================
 
 # Port budgets count from the register nearest the mean clock arrival.
-set outside [list -clock clk -reference_pin [get_pins {u_llr_stage2/out_llr[133]$_DFF_P_/CLK}]]
+set outside [list -clock clk -reference_pin [get_pins {u_llr_stage2/out_llr[88]$_DFF_P_/CLK}]]
 
 # Symbols from carrier recovery, west edge
 set symbol_inputs [get_ports {sym_valid sym_data[*]}]

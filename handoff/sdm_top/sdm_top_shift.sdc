@@ -42,7 +42,7 @@ set_load 5  [get_ports {ring_out_valid ring_out_data[*] scan_out[*]}]
 # ============================================================================
 
 # Port budgets count from the register nearest the mean clock arrival.
-set outside [list -clock clk -reference_pin [get_pins {u_sym_stage2/out_valid$_SDFF_PN0_/CLK}]]
+set outside [list -clock clk -reference_pin [get_pins {g_stat[3].u_adder/out_pilot$_SDFF_PN0_/CLK}]]
 
 set core_inputs [get_ports {sym_valid sym_data[*] rpt_valid rpt_sc[*] rpt_corrected[*]
                             rpt_checked[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
