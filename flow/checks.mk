@@ -99,20 +99,35 @@ FLAT_INPUTS = FLAT_OUT_DIR=$(FLAT_DIR) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT
   FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF)
 FLAT_STA = sta -no_init -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl
 
-.PHONY: flat_timing $(addprefix flat_timing_,$(FLAT_MODES)) flat_timing_broken
+.PHONY: flat_timing $(addprefix flat_timing_,$(FLAT_MODES)) flat_timing_broken flat_timing_verdict
 
 # Each mode has an sta session of its own, and make -j2 runs the two side
 # by side. A library left out of its scene or an SDC line that matches
 # nothing fails the mode.
+# Flat timing closes only where no path fails: each row of the summaries'
+# first table (mode, corner, check) must count 0 failing endpoints, and
+# the tables must hold their six rows. Until this verdict the target
+# passed whenever both sessions ran, and a miss was read off the summary
+# by hand.
+FLAT_VERDICT = awk '$$1 ~ /^(func|shift)$$/ && $$2 ~ /^(SS|FF)$$/ && $$3 ~ /^(setup|hold)$$/ \
+  { rows++; if ($$5 != "0") { print "flat timing misses: " $$0; bad++ } } \
+  END { if (rows != 6) { print "flat timing: " rows + 0 " summary rows, 6 expected"; exit 1 } \
+  if (bad) exit 1; print "flat timing closes: 6 rows, 0 failing endpoints" }'
+
 flat_timing: $(addprefix flat_timing_,$(FLAT_MODES))
 	cat $(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/summary_$(mode).txt) > $(FLAT_DIR)/summary.txt
 	cat $(FLAT_DIR)/summary.txt
+	$(FLAT_VERDICT) $(FLAT_DIR)/summary.txt
 
 $(addprefix flat_timing_,$(FLAT_MODES)): flat_timing_%:
 	mkdir -p $(FLAT_DIR)
 	FLAT_MODE=$* $(FLAT_INPUTS) $(FLAT_STA) > $(FLAT_DIR)/$*.log 2>&1 || { tail -n 5 $(FLAT_DIR)/$*.log; exit 1; }
 	! grep '^Error\|Warning 1555\|Warning .*\.sdc line' $(FLAT_DIR)/$*.log
 	test -s $(FLAT_DIR)/summary_$*.txt
+
+# The verdict alone on a summary named by FLAT_SUMMARY
+flat_timing_verdict:
+	$(FLAT_VERDICT) $(FLAT_SUMMARY)
 
 # The lane SPEF loses its first net in a copy, and the run must then stop
 # at the annotation check rather than time that net as a bare pin load.
