@@ -42,7 +42,7 @@ set_load 5  [get_ports {ring_out_valid ring_out_data[*] scan_out[*]}]
 # ============================================================================
 
 # Port budgets count from the register nearest the mean clock arrival.
-set outside [list -clock clk -reference_pin [get_pins {u_llr_stage2/out_llr[311]$_DFF_P_/CLK}]]
+set outside [list -clock clk -reference_pin [get_pins {u_llr_stage2/out_llr[88]$_DFF_P_/CLK}]]
 
 # Symbols from carrier recovery, west edge
 set symbol_inputs [get_ports {sym_valid sym_data[*]}]
@@ -73,7 +73,7 @@ set_output_delay {*}$outside -min 0   $core_scan_outputs
 # Ring clock interfaces
 # ============================================================================
 
-set ring_outside [list -clock ring_clk -reference_pin [get_pins {u_ring_node/ring_frame_count[4]$_SDFFE_PN0P_/CLK}]]
+set ring_outside [list -clock ring_clk -reference_pin [get_pins {u_ring_node/ring_pilot[2][6]$_SDFFCE_PN0P_/CLK}]]
 
 # Register ring, west edge
 set ring_inputs  [get_ports {ring_in_valid ring_in_data[*]}]

@@ -42,7 +42,7 @@ set_load 5  [get_ports {ring_out_valid ring_out_data[*] scan_out[*]}]
 # ============================================================================
 
 # Port budgets count from the register nearest the mean clock arrival.
-set outside [list -clock clk -reference_pin [get_pins {g_table_write[1].u_stage/out_valid$_SDFF_PN0_/CLK}]]
+set outside [list -clock clk -reference_pin [get_pins {g_stat[3].u_adder/out_pilot$_SDFF_PN0_/CLK}]]
 
 set core_inputs [get_ports {sym_valid sym_data[*] rpt_valid rpt_sc[*] rpt_corrected[*]
                             rpt_checked[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
@@ -58,7 +58,7 @@ set_output_delay {*}$outside -min 0    $core_outputs
 # Ring clock ports
 # ============================================================================
 
-set ring_outside [list -clock ring_clk -reference_pin [get_pins {u_ring_node/ring_frame_count[4]$_SDFFE_PN0P_/CLK}]]
+set ring_outside [list -clock ring_clk -reference_pin [get_pins {u_ring_node/ring_pilot[2][6]$_SDFFCE_PN0P_/CLK}]]
 
 set ring_inputs  [get_ports {ring_in_valid ring_in_data[*] scan_in[4]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[4]}]
