@@ -315,19 +315,23 @@ leaves the following as estimates:
 ==========================
 
 The hand-off views in ``handoff/sdm_top/`` come from the top built with
-the first two ring node mends (record Ring node 1, section 6). Its sign-off
-misses setup by 1.3 ps at SS on four report inputs (hold +2.2 ps at FF),
-so those views are not signed off, and flat timing has not been run on
-that top. Its layout predates the third mend (design review L3, RTL at
-2fa0c24), so it still carries that fault; the top with all three mends has
-not been laid out to the end or signed off. The earlier top, the clean run's, passed its sign-off on the
+all three ring node mends (design review L1 to L3; record Ring node 3):
+its sign-off passes setup by 5.3 ps at SS and hold by 2.3 ps at FF, and
+every other check but ``levels``, which waits for a fresh sign-off run of
+the lane. Flat timing of this top misses hold at FF on the report inputs
+by 4.4 ps (the flat run counts the port delays from another register
+than the top's sign-off), so the report interface leaves a few ps less
+hold room than the top's own views show. The earlier top, the clean
+run's, passed its sign-off on the
 clean run's lane (setup +0.8 ps at SS, hold +6.1 ps at FF,
 runs/clean_signoff_2.rst, section 7) and flat timing closed on it.
-Those in ``handoff/sdm_top_eco/`` come from the
-clean run's top layout, before the ring node's mends, on the clean run's
-changed lane, which its ECO sign-off
-passes (``SIGNOFF PASS sdm_top_eco``, 31 passed with ``record`` written,
-in ``make signoff`` at ``d4f5f22``, runs/clean_signoff_2.rst, section 8). Release 1.0 shipped the views that
+Those in ``handoff/sdm_top_eco/`` come from the same top on the clean
+run's changed lane (``make so_build_top_eco``); its ECO sign-off has not
+yet been run on it. The views that folder held before came from the
+clean run's top layout, before the ring node's mends, which its ECO
+sign-off passed (``SIGNOFF PASS sdm_top_eco``, 31 passed with ``record``
+written, in ``make signoff`` at ``d4f5f22``, runs/clean_signoff_2.rst,
+section 8). Release 1.0 shipped the views that
 folder held at the release's tag: top build 11's layout on lane ECO 13's
 views and GDS (``SIGNOFF PASS sdm_top_eco``, runs/lane_eco_6.rst).
 What remains open for the chip with release 1.0's views is listed in

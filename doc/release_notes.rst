@@ -105,8 +105,9 @@ section 3):
   write reported ``DONE`` is not applied.
 
 The top's RTL on main mends all three, and the interface specification
-(sections 6.1, 7.1 and 7.3) states the behaviour. No release has been made
-of it.
+(sections 6.1, 7.1 and 7.3) states the behaviour. Main's top is laid out
+with the three mends (``runs/ring_node_3.rst``); it is not yet signed off
+in full, and no release has been made of it.
 
 Open at release
 ===============

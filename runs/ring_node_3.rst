@@ -142,3 +142,45 @@ electrical, corners, constrained, clocks, exceptions and sdc pass; slack
 passes every item (setup +5.3 ps, hold +2.3 ps, the step's own figures),
 and fails only because the pending row ``sdm_top:slack`` (the top built
 with two mends) had nothing left under it. The row was removed.
+
+5. Views, sign-off and the scripts on the result
+================================================
+
+``make so_build_top SIGNOFF_CORES=7`` at 9372980 ended with the final
+checks, GDS, pictures and ``make top_handoff``; ``make top_handoff_copy``
+renewed ``handoff/sdm_top`` (commit 7b57593). ``make so_build_top_eco
+SIGNOFF_CORES=4`` put the top on the changed lane (relink and GDS) and
+renewed ``handoff/sdm_top_eco`` (commit 85fc618).
+
+``signoff run signoff/sdm_top.toml -j 8 --record`` at 7b57593 (make
+so_signoff_top, own output folder build/signoff/s17): ``SIGNOFF FAIL
+sdm_top``, 29 passed. Passed: lock, rebuilt 9/9, placement, size,
+structure, design, grid, crossings, macros, parasitics, electrical, slack
+30/30 (setup +5.3 ps at SS, hold +2.3 ps at FF), corners, equiv, bench
+16/16, rtl, power (581.02 mW), clocks, exceptions, constrained, sdc,
+coverage, gatesim 24/24, routing 5/5, LVS 7/7, IR, DRC 3/3 (40 minutes),
+goals 5/5. Failed: levels, because the lane's sign-off run under
+build/signoff (from before 2fa0c24) lists ``rtl/top/sdm_ring_node.sv``
+among its inputs, which has changed since. The figures that ``--record``
+wrote to runs/signoff.csv were put back, since the run failed. A new
+lane sign-off was started; its result and the top's run after it are
+below where they ended before this record was landed.
+
+Scripts on the final netlists:
+
+- ``make scan_flush_top`` (4 threads): PASS, five chains (11,418, 11,412,
+  11,412, 11,411 and 182 flops), 0 wrong bits in each.
+- ``make flat_timing`` (2 threads): func setup +10.6 ps at SS, hold +16.8
+  ps at SS, hold -4.4 ps at FF (27 endpoints, -59.7 ps in all, all on the
+  report inputs: ``rpt_valid`` to input_report[10], [32], [19], [28], [30]
+  and others); shift setup +214.4 ps, hold -1.0 ps at FF (5 endpoints).
+  The flat run picks its reference pin over every register of the flat
+  netlist (a lane register, ``u_lane6/.../written_entry[17]``, at
+  388.3 ps at FF), earlier than the top's sign-off pin, so the legs' hold
+  reads 6.7 ps lower. This run exited 0: the target did not judge the
+  slack. It now fails on a miss (commit f788182), seen on this summary;
+  a copy of it with the failing counts set to 0 passes and a copy
+  without one row fails.
+- ``make flat_timing_eco`` (2 threads, after f788182): FAIL, func hold
+  -3.0 ps at FF (18 endpoints), shift -0.0 ps (1 endpoint); setup and SS
+  hold pass.

@@ -1185,6 +1185,60 @@ each run that decided something.
      - pass
      - 5378.8 um2
      - ring_node_1 s.6; SIGNOFF FAIL sdm_top, 29 passed; failed slack (4 report-input endpoints at SS) and record; ring_in_valid to ring_out_data +157.3 ps; IR 1.788%; 581.5 mW
+   * - top
+     - make so_build_top (12 threads) at 53505da, RTL at 2fa0c24: rounds, last step, 22 swaps
+     - +9.2 ps
+     - .
+     - -4.2 ps
+     - .
+     - 0
+     - .
+     - ring_node_2 s.3; the step's own reading, with its reference pin picked over both corners; stage check FF hold -29.7 ps (pin picked before the wires)
+   * - top
+     - signoff run --only timing on that build
+     - +5.1 ps
+     - 0
+     - -5.7 ps (FF)
+     - .
+     - .
+     - .
+     - ring_node_3 s.1; 3 report-input endpoints miss hold at FF, 9.4 ps in all
+   * - top
+     - hold round 1 (flow/top/hold.tcl, 7 threads): 9 swaps, one buffer, full route, 17 swaps
+     - +6.2 ps
+     - 0
+     - +1.3 ps (FF)
+     - .
+     - 0
+     - .
+     - ring_node_3 s.3; read as sign-off reads it; two pins 5 ps over the slew limit
+   * - top
+     - hold round 2: one repeater, 2 swaps, full route, no change after; make so_build_top SIGNOFF_CORES=7 at 9372980
+     - +5.3 ps
+     - 0
+     - +2.3 ps (FF)
+     - .
+     - 0
+     - 5232.4 um2
+     - ring_node_3 s.3; slew and capacitance clean
+   * - top
+     - signoff run signoff/sdm_top.toml -j 8 --record at 7b57593
+     - +5.3 ps
+     - 0
+     - +2.3 ps (FF)
+     - .
+     - pass
+     - 5232.4 um2
+     - ring_node_3 s.5; SIGNOFF FAIL sdm_top, 29 passed; failed levels (the lane's run predates 2fa0c24); 581.02 mW; not recorded (runs/signoff.csv put back)
+   * - top
+     - make flat_timing on that top and the lane
+     - +10.6 ps
+     - 0
+     - -4.4 ps (FF)
+     - .
+     - .
+     - .
+     - ring_node_3 s.5; 27 endpoints on the report inputs miss hold at FF (func), 5 by up to 1.0 ps (shift)
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the

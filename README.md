@@ -25,32 +25,32 @@ south edge.
 **Status: the top's RTL changed at commit `3889389` with two mends of
 the register ring (design review L1 and L2) and at commit `2fa0c24` with a
 third (L3), which the bench covers (`runs/ring_node_1.rst`,
-`runs/ring_node_2.rst`). The top with all three mends has not been laid
-out to the end or signed off. The views in `handoff/sdm_top` and the
-pictures are of the top built with the first two mends, on the lane
-rebuilt at 14 threads (commit `9d90132`, `runs/ring_node_1.rst`, section
-6), whose layout still carries L3. Its sign-off ends in `SIGNOFF FAIL
-sdm_top`, 29 passed: setup misses by 1.3 ps at SS on four report-input
-endpoints, and `record` still holds the earlier top's figures; both stand
-in `signoff/pending`. The top on the changed lane, its sign-off, flat
-timing and the netlist scripts have not been run on a layout with the
-mends, and `handoff/sdm_top_eco` still holds the views of the top before
-them. So the design is not signed off. Every other
-layout and sign-off figure below, and the table of builds, is of the RTL
-before `3889389`. On it, one pass of `make signoff SIGNOFF_FLAGS=--record` at commit
-`d4f5f22` (`runs/clean_signoff_2.rst`, section 8) ends in `SIGNOFF PASS`
-at all four levels, `sdm_lane` (28 passed), `sdm_lane_eco` (29),
-`sdm_top` (30) and `sdm_top_eco` (31), each with the locked limits
-judged and its figures recorded in `runs/signoff.csv`. Flat timing closes
-there in both modes, with the lane and with the changed lane in the eight
-places, and every project script passes except the netlist four-state
-run, which stands in `signoff/pending` (design review R2, open items
-below). The pass ran in the
-clean run's build folder, started empty: its builds were made there once
-each at earlier commits and were found up to date with that commit's
-inputs by content, while every sign-off and script ran again. Release
-1.0 (below) is the late change on the earlier builds, and carries the
-two ring faults (`doc/release_notes.rst`).**
+`runs/ring_node_2.rst`). The top with all three mends is laid out to the
+GDS (`make so_build_top SIGNOFF_CORES=7` at commit `9372980`, with two
+rounds of a new hold step on the routed database, `flow/top/hold.tcl`,
+`runs/ring_node_3.rst`), and its views are in `handoff/sdm_top` and
+`handoff/sdm_top_eco` (on the changed lane) and its pictures above. Its
+sign-off at commit `7b57593` (`signoff run signoff/sdm_top.toml -j 8
+--record`) passes every check but one: setup +5.3 ps at SS, hold +2.3 ps
+at FF, DRC, LVS, routing, equivalence, bench 16/16, gate simulation, IR,
+power 581.02 mW; it fails `levels`, because the lane's sign-off run on
+record predates commit `2fa0c24`, and `rtl/top/sdm_ring_node.sv` is among
+its inputs.
+That run is being made again, then the top's and the changed top's
+sign-offs (state at the last commit of this README: see open items).
+Flat timing on the new top misses hold at FF on the report inputs by
+4.4 ps (27 endpoints; -3.0 ps, 18 endpoints, with the changed lane), and
+`make flat_timing` now fails on such a miss (until commit `f788182` it
+passed whenever its sessions ran). So the design is not signed off.
+Every other layout and sign-off figure below, and the table of builds,
+is of the RTL before `3889389`. On it, one pass of `make signoff
+SIGNOFF_FLAGS=--record` at commit `d4f5f22` (`runs/clean_signoff_2.rst`,
+section 8) ends in `SIGNOFF PASS` at all four levels, `sdm_lane` (28
+passed), `sdm_lane_eco` (29), `sdm_top` (30) and `sdm_top_eco` (31), each
+with the locked limits judged and its figures recorded in
+`runs/signoff.csv`. Release 1.0 (below) is the late change on the
+earlier builds, and carries the three ring faults
+(`doc/release_notes.rst`).**
 
 The builds of record are the clean run's, listed in the table below with
 the sign-off runs of the pass at `d4f5f22`.
@@ -181,24 +181,29 @@ earlier run routed to the end, while nothing it reads has changed.
 
 The netlist four-state run stands in `signoff/pending` with its figures.
 
-- Ring node mends not yet laid out together. Commit `3889389` changes the
-  top's RTL: a lone ring header now leaves as it arrived (a path from
-  `ring_in_valid` to `ring_out_data`, +157.3 ps at SS on the top built
-  with it), and the core takes ring writes only from the 31st cycle after
-  its reset, so a write request that the ring node held before its reset
-  acted is never applied (interface specification, sections 6.1, 7.1 and
-  7.3). Commit `2fa0c24` makes a header leave served only when the node
-  takes its data word, so a header whose data word the ring reset drops
-  leaves as it arrived (section 6.1). The bench passes on it. The top
-  built with the first two mends passes every sign-off check but slack
-  (setup -1.3 ps at SS on four report legs, hold +2.2 ps at FF) and
-  record. The top with all three mends (its swap step now aims at 12 ps,
-  above the 7.0 ps by which that sign-off read the legs below the step's
-  own extraction), its sign-off, the top on the changed lane and its
-  sign-off, flat timing of both forms, the scan flush, the IR split and
-  the netlist four-state run are still to be run, and both hand-off
-  folders renewed. The lanes and the late change's patch are not
-  affected.
+- Top with the three ring node mends. Commit `3889389` makes a lone ring
+  header leave as it arrived (a path from `ring_in_valid` to
+  `ring_out_data`) and makes the core take ring writes only from the 31st
+  cycle after its reset; commit `2fa0c24` makes a header leave served only
+  when the node takes its data word (interface specification, sections
+  6.1, 7.1 and 7.3). The top built with all three (commit `9372980`,
+  `runs/ring_node_3.rst`) first missed hold at FF by 5.7 ps on the report
+  inputs in sign-off, which the flow's own sessions read otherwise:
+  sign-off picks the port delays' reference pin in one session per
+  corner, the repair sessions in one session with both corners, and the
+  stage check (`flow/top/check.tcl`) reads its SDC before the wires, so
+  its FF hold of a routed stage (-29.7 ps there) is not the figure of
+  record; the check was left as it is, since every routed stage depends
+  on it. The hold step reads the constraints as sign-off does and closed
+  the miss (setup +5.3 ps, hold +2.3 ps in sign-off). Open: the top's
+  `levels` check (a fresh lane sign-off is needed), the changed top's
+  sign-off, and flat timing, which misses hold at FF on the report inputs
+  by 4.4 ps with the lane and 3.0 ps with the changed lane, because the
+  flat run's reference pin, picked over every register of the flat
+  netlist, arrives earlier at FF than the top's own. The hold step's code
+  repeats parts of `flow/top/trim.tcl` and `flow/top/swap.tcl` (swap list,
+  repeater, legalising), which were not moved into a shared file because
+  every routed stage reads `flow/lib/eco.tcl`.
 
 - Flat timing on the earlier builds. Flat timing closes on the clean
   run's top and lane (targets above). On top build 11 and lane build 6,
