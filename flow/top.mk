@@ -82,6 +82,14 @@ $(TOP_LANE_LATENCY): $(LANE_RESULTS)/6_final.odb flow/top/lane_latency.tcl const
 	  CORNERS=slow LANE_LATENCY_FILE=$@.tmp
 	mv $@.tmp $@
 
+# The same at FF, for the hold step's reading of flat timing's reference
+TOP_LANE_LATENCY_FAST = $(TOP_BUILD)/lane_latency_fast.txt
+$(TOP_LANE_LATENCY_FAST): $(LANE_RESULTS)/6_final.odb flow/top/lane_latency.tcl constraints/sdm_lane_func.sdc
+	mkdir -p $(TOP_BUILD)
+	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/lane_latency.tcl RUN_LOG_NAME_STEM=7_lane_latency_fast \
+	  CORNERS=fast LANE_LATENCY_FILE=$@.tmp
+	mv $@.tmp $@
+
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/top/clock.tcl flow/top/domains.tcl \
   flow/top/cts_repair.tcl flow/top/check.tcl $(TOP_LANE_LATENCY)
 	$(TOP_ORFS) do-cts
@@ -205,18 +213,20 @@ $(TOP_RESULTS)/6_1_swap.odb: $(TOP_RESULTS)/6_0_trim.odb $(TOP_RESULTS)/6_0_trim
 TOP_HOLD_VARS = HOLD_TARGET=2 HOLD_SETUP_TARGET=3 HOLD_BUFFER_CELL=BUFx2_ASAP7_75t_R \
   HOLD_REPEATER_CELL=BUFx12f_ASAP7_75t_R ECO_CONSTRAINTS=$(CURDIR)/flow/top/eco.tcl ECO_FULL_ROUTE=1
 
-# Pins picked at each corner: $(1) database, $(2) wires, $(3) log stem
+# Pins picked at each corner: $(1) database, $(2) wires, $(3) log stem,
+# $(4) further variables
 define TOP_CORNER_PICKS
 	rm -f $@.tmp
 	$(call TOP_RUN,corner_picks,$(3)_slow) ECO_CONSTRAINTS=$(CURDIR)/flow/top/eco.tcl CORNERS=slow \
-	  PICK_DB=$(1) PICK_SPEF=$(2) PICK_FILE=$@.tmp
+	  PICK_DB=$(1) PICK_SPEF=$(2) PICK_FILE=$@.tmp $(4)
 	$(call TOP_RUN,corner_picks,$(3)_fast) ECO_CONSTRAINTS=$(CURDIR)/flow/top/eco.tcl CORNERS=fast \
-	  PICK_DB=$(1) PICK_SPEF=$(2) PICK_FILE=$@.tmp
+	  PICK_DB=$(1) PICK_SPEF=$(2) PICK_FILE=$@.tmp $(4)
 	mv $@.tmp $@
 endef
 
 # One round: $(1) first pass's stem, $(2) second pass's stem, $(3) database
-# in, $(4) its wires, $(5) database out
+# in, $(4) its wires, $(5) database out, $(6) further variables of the
+# picks, $(7) their further inputs
 define TOP_HOLD_ROUND
 $(1)_FIRST = $(TOP_HOLD_VARS) HOLD_INSERT=1 HOLD_INPUT=$(3) HOLD_SPEF=$(4) \
   HOLD_PICKS=$(TOP_RESULTS)/$(1).picks HOLD_CHANGES=$(TOP_RESULTS)/$(1).changes \
@@ -227,8 +237,8 @@ $(1)_SECOND = $(TOP_HOLD_VARS) HOLD_INSERT=0 HOLD_INPUT=$(1).odb \
   HOLD_SPEF=$(TOP_RESULTS)/$(1)_after.spef HOLD_PICKS=$(TOP_RESULTS)/$(2).picks \
   HOLD_CHANGES=$(TOP_RESULTS)/$(2).changes HOLD_SWAPS=$(TOP_RESULTS)/$(2).swaps
 
-$(TOP_RESULTS)/$(1).picks: $(TOP_RESULTS)/$(3) flow/top/corner_picks.tcl flow/top/eco.tcl $(TOP_SDC)
-	$$(call TOP_CORNER_PICKS,$(3),$(4),$(1)_picks)
+$(TOP_RESULTS)/$(1).picks: $(TOP_RESULTS)/$(3) flow/top/corner_picks.tcl flow/top/eco.tcl $(TOP_SDC) $(7)
+	$$(call TOP_CORNER_PICKS,$(3),$(4),$(1)_picks,$(6))
 
 $(TOP_RESULTS)/$(1)_prep.odb: $(TOP_RESULTS)/$(3) $(TOP_RESULTS)/$(1).picks \
   flow/top/hold.tcl flow/top/corner_delays.tcl
@@ -240,8 +250,8 @@ $(TOP_RESULTS)/$(1)_route.odb: $(TOP_RESULTS)/$(1)_prep.odb flow/lib/eco_route.t
 $(TOP_RESULTS)/$(1).odb: $(TOP_RESULTS)/$(1)_route.odb flow/top/hold_fill.tcl
 	$$(call TOP_RUN,hold_fill,$(1)_fill) $$($(1)_FIRST)
 
-$(TOP_RESULTS)/$(2).picks: $(TOP_RESULTS)/$(1).odb flow/top/corner_picks.tcl flow/top/eco.tcl $(TOP_SDC)
-	$$(call TOP_CORNER_PICKS,$(1).odb,$(TOP_RESULTS)/$(1)_after.spef,$(2)_picks)
+$(TOP_RESULTS)/$(2).picks: $(TOP_RESULTS)/$(1).odb flow/top/corner_picks.tcl flow/top/eco.tcl $(TOP_SDC) $(7)
+	$$(call TOP_CORNER_PICKS,$(1).odb,$(TOP_RESULTS)/$(1)_after.spef,$(2)_picks,$(6))
 
 $(TOP_RESULTS)/$(2).swaps: $(TOP_RESULTS)/$(1).odb $(TOP_RESULTS)/$(2).picks \
   flow/top/hold.tcl flow/top/corner_delays.tcl
@@ -253,7 +263,14 @@ $(TOP_RESULTS)/$(5): $(TOP_RESULTS)/$(1).odb $(TOP_RESULTS)/$(2).swaps flow/lane
 endef
 
 $(eval $(call TOP_HOLD_ROUND,6_1_hold,6_1_hold2,6_1_swap.odb,$(TOP_RESULTS)/5_4_trim_after.spef,6_1_hold2.odb))
-$(eval $(call TOP_HOLD_ROUND,6_1_hold3,6_1_hold4,6_1_hold2.odb,$(TOP_RESULTS)/6_1_hold_after.spef,6_1_fill.odb))
+$(eval $(call TOP_HOLD_ROUND,6_1_hold3,6_1_hold4,6_1_hold2.odb,$(TOP_RESULTS)/6_1_hold_after.spef,6_1_hold4.odb))
+
+# Round 3 reads each input's hold from the earlier of sign-off's reference
+# and flat timing's, which also takes in the lanes' registers: on the top
+# with the three ring node mends, rounds 1 and 2 left the report inputs'
+# hold at +2.3 ps at FF in sign-off and -4.4 ps in flat timing
+# (runs/ring_node_3.rst).
+$(eval $(call TOP_HOLD_ROUND,6_1_hold5,6_1_hold6,6_1_hold4.odb,$(TOP_RESULTS)/6_1_hold3_after.spef,6_1_fill.odb,PICK_LANE_LATENCY=$(TOP_LANE_LATENCY_FAST),$(TOP_LANE_LATENCY_FAST)))
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb $(LANE_GDS) flow/top/final.tcl
 	$(TOP_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed

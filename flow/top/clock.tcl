@@ -129,7 +129,7 @@ if { $path(min) == 0.0 } {
   set channel [open $::env(LANE_LATENCY_FILE)]
   set fields [split [string trim [read $channel]]]
   close $channel
-  if { [llength $fields] != 5 || [lindex $fields 0] ne "slow" || ![string is double -strict [lindex $fields 1]] } {
+  if { [llength $fields] != 6 || [lindex $fields 0] ne "slow" || ![string is double -strict [lindex $fields 1]] } {
     utl::error FLW 404 "Cannot read the lane latency file $::env(LANE_LATENCY_FILE): $fields"
   }
   set ::top_lane_insertion [lindex $fields 1]

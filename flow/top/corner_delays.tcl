@@ -10,12 +10,17 @@
 # cannot take different pins. Setup at the slow corner and hold at the fast
 # corner then read as in sign-off's sessions of one corner each; hold at
 # the slow corner and setup at the fast corner on port paths do not.
+# Where the picks also give flat timing's reference at the fast corner
+# (flow/top/corner_picks.tcl with PICK_LANE_LATENCY), an input's -min value
+# is moved to the earlier of the two references, so that hold holds in
+# both readings.
 proc corner_constraints { constraints picks_file } {
   set picks [dict create]
   foreach line [eco_read_lines $picks_file] {
     switch [lindex $line 0] {
       pick    { dict set picks [lindex $line 2] [lindex $line 1] [lindex $line 3] }
       offset  { dict set picks [lindex $line 2] offset_[lindex $line 1] [lindex $line 3] }
+      flat    { dict set picks [lindex $line 1] flat [lindex $line 2] }
       default { utl::error FLW 634 "Unread line in $picks_file: $line" }
     }
   }
@@ -77,8 +82,12 @@ proc corner_delay { command sign arguments } {
   }
   if { $has_min || !$has_max } {
     set kind [expr { $sign > 0 ? "min" : "max" }]
+    set offset [dict get $::corner_picks $clock offset_$kind]
+    if { $sign > 0 && [dict exists $::corner_picks $clock flat] } {
+      set offset [expr { $offset + min(0.0, [dict get $::corner_picks $clock flat]) }]
+    }
     set call $common
-    lset call $value_at [expr { [lindex $common $value_at] + $sign * [dict get $::corner_picks $clock offset_$kind] }]
+    lset call $value_at [expr { [lindex $common $value_at] + $sign * $offset }]
     if { !$has_min } {
       set call [linsert $call 0 -min]
     }

@@ -13,6 +13,15 @@
 # PICK_FILE each clock's pin; at the fast corner also the arrival of that
 # pin less that of the slow corner's pin, earliest and latest, which
 # flow/top/corner_delays.tcl adds to the -min port delays.
+#
+# Flat timing picks its pin over the lanes' registers too. The top's tree
+# is balanced to the lanes' mean at SS, and at FF the lanes' registers come
+# earlier than the top's, so that on the top with the three ring node
+# mends flat timing read the report inputs' hold 6.7 ps lower than sign-off
+# (runs/ring_node_3.rst). With PICK_LANE_LATENCY (flow/top/lane_latency.tcl
+# at the fast corner), the fast session also writes the mean arrival over
+# the top's registers and the eight lanes' (each lane pin's arrival plus
+# the lane's own mean from its tree's root) less that of the fast pin.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. lib eco.tcl]
@@ -28,6 +37,7 @@ if { $corner ni {slow fast} } {
   utl::error FLW 631 "corner_picks.tcl takes one corner, slow or fast, not '$corner'."
 }
 set lines {}
+set picked {}
 foreach clock {clk ring_clk} {
   set reference [at_mean_arrival $clock]
   set at [lsearch -exact $reference -reference_pin]
@@ -36,6 +46,7 @@ foreach clock {clk ring_clk} {
   }
   set pin [get_full_name [lindex $reference [expr { $at + 1 }]]]
   lappend lines "pick $corner $clock $pin"
+  dict set picked $clock $pin
   if { $corner eq "fast" } {
     set slow_pin ""
     foreach line [eco_read_lines $::env(PICK_FILE)] {
@@ -53,6 +64,33 @@ foreach clock {clk ring_clk} {
     }
   }
   utl::report "Corner picks: $clock at $corner from $pin"
+}
+
+# Flat timing's reference at the fast corner
+proc pick_middle { pin } {
+  return [expr { ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2 }]
+}
+if { $corner eq "fast" && [info exists ::env(PICK_LANE_LATENCY)] } {
+  set fields [lindex [eco_read_lines $::env(PICK_LANE_LATENCY)] 0]
+  if { [llength $fields] != 6 || [lindex $fields 0] ne "fast" } {
+    utl::error FLW 641 "Cannot read the lane latency at the fast corner from $::env(PICK_LANE_LATENCY): $fields"
+  }
+  lassign $fields -> lane_mean -> -> lane_count lane_root
+  lassign [::clock_arrival::measure clk] -> top_pins
+  set top_count [dict size $top_pins]
+  set sum [expr { [mean_clock_arrival clk] * $top_count }]
+  set lanes [get_cells -quiet u_lane*]
+  if { [llength $lanes] != 8 || $top_count == 0 } {
+    utl::error FLW 640 "Flat reference: [llength $lanes] lanes and $top_count top registers found."
+  }
+  foreach lane $lanes {
+    set sum [expr { $sum + $lane_count * ([pick_middle [get_pins [get_full_name $lane]/clk]] + $lane_mean - $lane_root) }]
+  }
+  set flat_mean [expr { $sum / ($top_count + 8 * $lane_count) }]
+  set flat [expr { $flat_mean - [pick_middle [get_pins [dict get $picked clk]]] }]
+  lappend lines "flat clk $flat"
+  utl::report [format "Corner picks: flat mean arrival of clk at fast %.1f ps over %d top and %d lane registers,\
+    %.1f ps from the fast pin" $flat_mean $top_count [expr { 8 * $lane_count }] $flat]
 }
 set channel [open $::env(PICK_FILE) a]
 puts $channel [join $lines \n]
