@@ -163,8 +163,7 @@ goals 5/5. Failed: levels, because the lane's sign-off run under
 build/signoff (from before 2fa0c24) lists ``rtl/top/sdm_ring_node.sv``
 among its inputs, which has changed since. The figures that ``--record``
 wrote to runs/signoff.csv were put back, since the run failed. A new
-lane sign-off was started; its result and the top's run after it are
-below where they ended before this record was landed.
+lane sign-off was started; section 6 gives what became of it.
 
 Scripts on the final netlists:
 
@@ -184,3 +183,28 @@ Scripts on the final netlists:
 - ``make flat_timing_eco`` (2 threads, after f788182): FAIL, func hold
   -3.0 ps at FF (18 endpoints), shift -0.0 ps (1 endpoint); setup and SS
   hold pass.
+
+6. The build folder lost, and the chain run again
+==================================================
+
+The build folder of sections 1 to 5 was lost with its machine after this
+record was first landed: the top's routed databases and stage reports,
+the lane's and the changed lane's builds, the lane sign-off run started
+in section 5, which had not ended, and the logs of the last scripts. One
+of those, ``make four_state_netlist`` on the final netlists of the top at
+9372980, had ended in FAIL; its log went with the folder before its
+failing items were read, so they are not known.
+
+The next two working sessions each started with an empty build folder.
+From committed files the chain takes about 5 h for the lane (``make
+so_build_lane SIGNOFF_CORES=14``; 17,943 s for the lane of record), then
+about 6 h for the top at 7 threads with its hold rounds, with the changed
+lane (about 3 h at 4 threads) beside it, then the sign-offs of the four
+levels (about 45 minutes for a top, 30 for a lane) and the scripts: about
+12 h in all, more than one session. The first of the two sessions added
+a third hold round to the top's flow (commit 29f09fb, described in the
+README and in ``flow/top.mk``), for flat timing's earlier reference pin at
+FF, and its lane run had reached detailed route when the session ended.
+The second started ``make so_build_lane SIGNOFF_CORES=14`` at 29f09fb
+from an empty folder; its result follows.
+

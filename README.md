@@ -22,35 +22,51 @@ lane's final database): the register files in orange, the accumulator
 fences in yellow, where the change's cells lie, and the pins along the
 south edge.
 
-**Status: the top's RTL changed at commit `3889389` with two mends of
-the register ring (design review L1 and L2) and at commit `2fa0c24` with a
-third (L3), which the bench covers (`runs/ring_node_1.rst`,
-`runs/ring_node_2.rst`). The top with all three mends is laid out to the
-GDS (`make so_build_top SIGNOFF_CORES=7` at commit `9372980`, with two
-rounds of a new hold step on the routed database, `flow/top/hold.tcl`,
-`runs/ring_node_3.rst`), and its views are in `handoff/sdm_top` and
-`handoff/sdm_top_eco` (on the changed lane) and its pictures above. Its
-sign-off at commit `7b57593` (`signoff run signoff/sdm_top.toml -j 8
---record`) passes every check but one: setup +5.3 ps at SS, hold +2.3 ps
-at FF, DRC, LVS, routing, equivalence, bench 16/16, gate simulation, IR,
-power 581.02 mW; it fails `levels`, because the lane's sign-off run on
-record predates commit `2fa0c24`, and `rtl/top/sdm_ring_node.sv` is among
-its inputs.
-That run is being made again, then the top's and the changed top's
-sign-offs (state at the last commit of this README: see open items).
-Flat timing on the new top misses hold at FF on the report inputs by
-4.4 ps (27 endpoints; -3.0 ps, 18 endpoints, with the changed lane), and
-`make flat_timing` now fails on such a miss (until commit `f788182` it
-passed whenever its sessions ran). So the design is not signed off.
-Every other layout and sign-off figure below, and the table of builds,
-is of the RTL before `3889389`. On it, one pass of `make signoff
-SIGNOFF_FLAGS=--record` at commit `d4f5f22` (`runs/clean_signoff_2.rst`,
-section 8) ends in `SIGNOFF PASS` at all four levels, `sdm_lane` (28
-passed), `sdm_lane_eco` (29), `sdm_top` (30) and `sdm_top_eco` (31), each
-with the locked limits judged and its figures recorded in
-`runs/signoff.csv`. Release 1.0 (below) is the late change on the
-earlier builds, and carries the three ring faults
-(`doc/release_notes.rst`).**
+**Status: the RTL with the three ring node mends (commits `3889389` and
+`2fa0c24`, design review L1 to L3, covered by the bench,
+`runs/ring_node_1.rst`, `runs/ring_node_2.rst`) is not signed off. Its top
+was laid out to the GDS by `make so_build_top SIGNOFF_CORES=7` at commit
+`9372980`, with two rounds of the hold step on the routed database
+(`flow/top/hold.tcl`, `runs/ring_node_3.rst`); its views are in
+`handoff/sdm_top` and, on the changed lane, `handoff/sdm_top_eco`, and its
+pictures are above. Where each level stopped:**
+
+- **`sdm_top`**: `signoff run signoff/sdm_top.toml -j 8 --record` at
+  commit `7b57593` ends in `SIGNOFF FAIL`, 29 passed (setup +5.3 ps at SS,
+  hold +2.3 ps at FF, DRC, LVS, routing, equivalence, bench 16/16, gate
+  simulation, IR, power 581.02 mW); it fails `levels`, because the lane's
+  sign-off run that it read predates `2fa0c24` and lists
+  `rtl/top/sdm_ring_node.sv` among its inputs.
+- **`sdm_lane`**: no sign-off run of the RTL at `2fa0c24` is on record;
+  the lane's rebuild from an empty build folder (`runs/ring_node_3.rst`,
+  section 6) had not ended when this README was last committed.
+- **`sdm_lane_eco` and `sdm_top_eco`**: not signed off on the RTL with the
+  mends.
+- **Flat timing** on that top misses hold at FF on the report inputs:
+  `make flat_timing` -4.4 ps (27 endpoints) in functional mode and -1.0 ps
+  (5) in shift mode; `make flat_timing_eco` -3.0 ps (18) and -0.0 ps (1).
+  The flat run picks its reference pin over the lanes' registers too,
+  which at FF arrive 6.7 ps before the top's own reference.
+- **The netlist four-state run** on that top's final netlists failed; its
+  log was lost before its items were read.
+
+**The build folder of those runs was lost with its machine, and the
+chain from an empty folder (about 5 h for the lane, 6 h for the top, then
+the changed levels and the sign-offs) is longer than one working session.
+The flow's third hold round for the top (commit `29f09fb`: each input's
+hold at FF read from the earlier of sign-off's reference pin and flat
+timing's, estimated from `flow/top/lane_latency.tcl` at FF) has not been
+run. Each failing check stands in `signoff/pending` with its figures.
+The last finished layout, with `SIGNOFF PASS` at all four levels and
+flat timing closed, is of commit `d4f5f22`, on the RTL before `3889389`:
+one pass of `make signoff SIGNOFF_FLAGS=--record` at that commit
+(`runs/clean_signoff_2.rst`, section 8) ends in `SIGNOFF PASS` at
+`sdm_lane` (28 passed), `sdm_lane_eco` (29), `sdm_top` (30) and
+`sdm_top_eco` (31), each with the locked limits judged and its figures
+recorded in `runs/signoff.csv`. Every other layout and sign-off figure
+below, and the table of builds, is of that RTL. Release 1.0 (below) is
+the late change on earlier builds still, and carries the three ring
+faults (`doc/release_notes.rst`).**
 
 The builds of record are the clean run's, listed in the table below with
 the sign-off runs of the pass at `d4f5f22`.
@@ -179,29 +195,22 @@ earlier run routed to the end, while nothing it reads has changed.
 
 ## Open items
 
-The netlist four-state run stands in `signoff/pending` with its figures.
+Each failing check of the top with the ring node mends, and the netlist
+four-state run, stands in `signoff/pending` with its figures.
 
-- Top with the three ring node mends. Commit `3889389` makes a lone ring
-  header leave as it arrived (a path from `ring_in_valid` to
-  `ring_out_data`) and makes the core take ring writes only from the 31st
-  cycle after its reset; commit `2fa0c24` makes a header leave served only
-  when the node takes its data word (interface specification, sections
-  6.1, 7.1 and 7.3). The top built with all three (commit `9372980`,
-  `runs/ring_node_3.rst`) first missed hold at FF by 5.7 ps on the report
-  inputs in sign-off, which the flow's own sessions read otherwise:
-  sign-off picks the port delays' reference pin in one session per
-  corner, the repair sessions in one session with both corners, and the
-  stage check (`flow/top/check.tcl`) reads its SDC before the wires, so
-  its FF hold of a routed stage (-29.7 ps there) is not the figure of
-  record; the check was left as it is, since every routed stage depends
-  on it. The hold step reads the constraints as sign-off does and closed
-  the miss (setup +5.3 ps, hold +2.3 ps in sign-off). Open: the top's
-  `levels` check (a fresh lane sign-off is needed), the changed top's
-  sign-off, and flat timing, which misses hold at FF on the report inputs
-  by 4.4 ps with the lane and 3.0 ps with the changed lane, because the
-  flat run's reference pin, picked over every register of the flat
-  netlist, arrives earlier at FF than the top's own. The hold step's code
-  repeats parts of `flow/top/trim.tcl` and `flow/top/swap.tcl` (swap list,
+- Top with the three ring node mends (status above). Commit `3889389`
+  makes a lone ring header leave as it arrived (a path from
+  `ring_in_valid` to `ring_out_data`) and makes the core take ring writes
+  only from the 31st cycle after its reset; commit `2fa0c24` makes a
+  header leave served only when the node takes its data word (interface
+  specification, sections 6.1, 7.1 and 7.3). The hold step
+  (`flow/top/hold.tcl`, rounds in `flow/top.mk`) reads the port
+  constraints as sign-off does, one reference pin per corner; its third
+  round, not yet run, takes for each input at FF the earlier of that pin
+  and the flat run's estimated reference. The stage check
+  (`flow/top/check.tcl`) reads its SDC before the wires, so its FF hold of
+  a routed top is not the figure of record. The hold step's code repeats
+  parts of `flow/top/trim.tcl` and `flow/top/swap.tcl` (swap list,
   repeater, legalising), which were not moved into a shared file because
   every routed stage reads `flow/lib/eco.tcl`.
 
