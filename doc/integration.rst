@@ -315,10 +315,10 @@ leaves the following as estimates:
 ==========================
 
 The hand-off views in ``handoff/sdm_top/`` come from the top built with
-all three ring node mends (design review L1 to L3; record Ring node 3):
-its sign-off passes setup by 5.3 ps at SS and hold by 2.3 ps at FF, and
-every other check but ``levels``, which waits for a fresh sign-off run of
-the lane. Flat timing of this top misses hold at FF on the report inputs
+all three ring node mends (design review L1 to L3; record Ring node 3).
+That top is not signed off: its sign-off passes setup by 5.3 ps at SS and
+hold by 2.3 ps at FF, and every other check but ``levels``, which needs a
+sign-off run of the lane on the same RTL, not yet made. Flat timing of this top misses hold at FF on the report inputs
 by 4.4 ps (the flat run counts the port delays from another register
 than the top's sign-off), so the report interface leaves a few ps less
 hold room than the top's own views show. The earlier top, the clean
