@@ -208,3 +208,35 @@ FF, and its lane run had reached detailed route when the session ended.
 The second started ``make so_build_lane SIGNOFF_CORES=14`` at 29f09fb
 from an empty folder; its result follows.
 
+``make so_build_lane SIGNOFF_CORES=14`` at 15439a2 (empty folder, empty
+home) ran from 22:37 to 02:57 (4 h 20 min): detailed route 52 minutes,
+then the three repair rounds, whose reports read as in the lane of
+record (``runs/clean_signoff_2.rst`` section 3): before round 1 setup
++6.2 ps, hold -2.3 ps, 8 slew pins; before round 2 +2.2 ps, -3.2 ps;
+before round 3 +29.6 ps, +9.6 ps, no slew or capacitance pin, so round
+2's database went on to the final stages.
+
+``make build/sdm_top/lane_latency.txt build/sdm_top/lane_latency_fast.txt``
+(the top's rules, by hand before the top started; 48 s) ran
+``flow/top/lane_latency.tcl`` at both corners for the first time:
+
+.. code-block:: text
+
+   CORNER MEAN   MIN    MAX    REGISTERS ROOT
+   slow   270.55 250.65 355.15 5065      18.91
+   fast   166.20 152.68 217.76 5065      10.04
+
+``make so_signoff_lane SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record`` (signoff
+run signoff/sdm_lane.toml -j 4 --record, output build/signoff/sdm_lane)
+on that lane: ``SIGNOFF PASS sdm_lane``, 28 passed (frozen, antenna,
+rebuilt, levels, faults and record not applicable), setup +29.7 ps at
+SS, hold +9.6 ps at FF, 70.41 mW; its figures are in runs/signoff.csv
+(only the power changed, 70.42 to 70.41 mW). This is the first lane
+sign-off of the RTL with the three mends on record, the run that the
+top's ``levels`` check lacked at 7b57593.
+
+At 02:58 ``make so_build_top SIGNOFF_CORES=7`` and ``make
+so_build_lane_eco SIGNOFF_CORES=4`` were started in the same folder, on
+this lane; their state when this record was last landed is in the
+README.
+

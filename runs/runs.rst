@@ -1239,6 +1239,15 @@ each run that decided something.
      - .
      - .
      - ring_node_3 s.5; 27 endpoints on the report inputs miss hold at FF (func), 5 by up to 1.0 ps (shift)
+   * - lane
+     - make so_build_lane (14 threads) from an empty build folder at 15439a2, then signoff run signoff/sdm_lane.toml -j 4 --record
+     - +29.7 ps
+     - 0.0 ps
+     - +9.6 ps (FF)
+     - .
+     - pass
+     - 5598.5 um2
+     - ring_node_3 s.6; build 4 h 20 min, every repair round as the lane of record; SIGNOFF PASS sdm_lane, 28 passed, recorded (power 70.41 mW); the first lane sign-off of the RTL with the three mends
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the

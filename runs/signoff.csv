@@ -8,7 +8,7 @@ sdm_lane,excepted_endpoints,0
 sdm_lane,exceptions,4
 sdm_lane,hold_slack_ns,0.009596
 sdm_lane,period_ns,1
-sdm_lane,power_mw,70.4246
+sdm_lane,power_mw,70.4083
 sdm_lane,setup_slack_ns,0.029651
 sdm_lane,synth_cells,34214
 sdm_lane,timed_endpoints,21510

@@ -36,10 +36,15 @@ pictures are above. Where each level stopped:**
   hold +2.3 ps at FF, DRC, LVS, routing, equivalence, bench 16/16, gate
   simulation, IR, power 581.02 mW); it fails `levels`, because the lane's
   sign-off run that it read predates `2fa0c24` and lists
-  `rtl/top/sdm_ring_node.sv` among its inputs.
-- **`sdm_lane`**: no sign-off run of the RTL at `2fa0c24` is on record;
-  the lane's rebuild from an empty build folder (`runs/ring_node_3.rst`,
-  section 6) had not ended when this README was last committed.
+  `rtl/top/sdm_ring_node.sv` among its inputs. The top's build folder was
+  lost before its sign-off could be run again on the new lane run, and
+  the top is being rebuilt (below).
+- **`sdm_lane`**: rebuilt from an empty build folder by `make
+  so_build_lane SIGNOFF_CORES=14` at commit `15439a2`, with the lane of
+  record's figures; `signoff run signoff/sdm_lane.toml -j 4 --record` on
+  it ends in `SIGNOFF PASS`, 28 passed (setup +29.7 ps at SS, hold +9.6 ps
+  at FF, 70.41 mW; `runs/ring_node_3.rst`, section 6), the lane's first
+  sign-off of the RTL with the mends.
 - **`sdm_lane_eco` and `sdm_top_eco`**: not signed off on the RTL with the
   mends.
 - **Flat timing** on that top misses hold at FF on the report inputs:
@@ -51,8 +56,11 @@ pictures are above. Where each level stopped:**
   log was lost before its items were read.
 
 **The build folder of those runs was lost with its machine, and the
-chain from an empty folder (about 5 h for the lane, 6 h for the top, then
-the changed levels and the sign-offs) is longer than one working session.
+chain from an empty folder (4 h 20 min for the lane, about 6 h for the
+top, then the changed levels and the sign-offs) is longer than one
+working session. The top (`make so_build_top SIGNOFF_CORES=7`) and the
+changed lane (`make so_build_lane_eco SIGNOFF_CORES=4`) were started on
+the rebuilt lane and had not ended when this README was last committed.
 The flow's third hold round for the top (commit `29f09fb`: each input's
 hold at FF read from the earlier of sign-off's reference pin and flat
 timing's, estimated from `flow/top/lane_latency.tcl` at FF) has not been
