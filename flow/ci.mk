@@ -18,7 +18,7 @@ CI_TOP_SYNTH   ?= $(TOP_RESULTS)/1_2_yosys.v
 CI_TOP_START   ?= $(TOP_RESULTS)/2_floorplan.odb
 
 CI_STEPS ?= function_top function_lane eco_function eco_frozen_tests four_state lane_place \
-            early_lane top_floorplan early_top floorplan floorplan_fault
+            early_lane top_floorplan early_top floorplan floorplan_fault lane_release
 
 # ---------------------------------------------------------------------------
 # Test
@@ -145,3 +145,13 @@ ci_floorplan_fault:
 ci_four_state:
 	$(MAKE) --no-print-directory four_state
 	$(MAKE) --no-print-directory four_state_fault
+
+# ---------------------------------------------------------------------------
+# The lane's release script
+# ---------------------------------------------------------------------------
+
+# Pack and restore of stand-in files, and four bad inputs that must stop it
+# (tests/lane_release/run.sh)
+.PHONY: ci_lane_release
+ci_lane_release:
+	tests/lane_release/run.sh $(CI_DIR)/lane_release

@@ -33,6 +33,30 @@ lane_final:     $(LANE_CHECKED)/6_final $(LANE_RESULTS)/6_final.gds $(LANE_BUILD
 lane_views:     $(LANE_VIEWS)/READY_ROUTED
 
 # ============================================================================
+# The lane from its committed release
+# ============================================================================
+
+# A later build can start from the committed release of the routed lane
+# (handoff/sdm_lane, packed by 'make lane_release', scripts/lane_release.sh)
+# instead of building the lane again: with LANE_RELEASE=1 the rules of the
+# lane's stages, checks and views give way to one rule that unpacks the
+# release into build/sdm_lane, after checking that the lane's inputs are
+# those it was built from and each file's hash. Other build folders (the
+# changed lane's synthesis) keep the rules.
+LANE_RELEASE_DIR  := $(CURDIR)/handoff/sdm_lane
+LANE_FROM_RELEASE := $(if $(LANE_RELEASE),$(filter $(CURDIR)/build/sdm_lane,$(LANE_BUILD)))
+
+ifneq ($(LANE_FROM_RELEASE),)
+
+LANE_RELEASE_FILES := $(addprefix $(LANE_BUILD)/,$(shell awk '{print $$2}' $(LANE_RELEASE_DIR)/manifest.sha256))
+
+$(LANE_RELEASE_FILES) &: $(LANE_RELEASE_DIR)/lane.tar.xz $(LANE_RELEASE_DIR)/manifest.sha256 \
+  $(LANE_RELEASE_DIR)/release.txt scripts/lane_release.sh
+	scripts/lane_release.sh restore $(LANE_BUILD) $(LANE_RELEASE_DIR)
+
+else
+
+# ============================================================================
 # Stages
 # ============================================================================
 
@@ -125,6 +149,14 @@ $(LANE_VIEWS)/READY_ROUTED: $(LANE_RESULTS)/6_final.odb flow/lane/abstract.tcl \
 	$(foreach corner,fast typical slow,$(call LANE_RUN,abstract,7_abstract_$(corner)) CORNERS=$(corner) \
 	  VIEW_STAGE=6_final LANE_VIEWS=$(LANE_VIEWS) &&) true
 	date -u +%Y-%m-%dT%H:%M:%SZ > $@
+
+# The release of the finished lane, for a later build's LANE_RELEASE=1
+.PHONY: lane_release
+lane_release: $(LANE_CHECKED)/6_final $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS)/READY_ROUTED \
+  $(LANE_BUILD)/sdm_lane_routed.png
+	scripts/lane_release.sh pack $(LANE_BUILD) $(LANE_RELEASE_DIR)
+
+endif
 
 # ============================================================================
 # Scan flush

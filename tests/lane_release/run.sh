@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# run.sh : scripts/lane_release.sh on a stand-in build folder
+# ---------------------------------------------------------------------------
+# Packs a folder of small stand-in files laid out as the lane's finals,
+# restores it and compares, then gives restore three bad inputs (a file
+# whose hash differs from the manifest, a release of other lane inputs, a
+# file missing from the pack) and pack one (a finished file missing), each
+# of which must stop it. Usage: run.sh WORK_FOLDER
+set -euo pipefail
+work=$(mkdir -p "$1" && cd "$1" && pwd)
+script=$(cd "$(dirname "$0")/../.." && pwd)/scripts/lane_release.sh
+rm -rf "$work"/*
+build=$work/build
+base=$build/results/asap7/sdm_lane/base
+mkdir -p "$base" "$build/views" "$build/checked"
+for file in 1_2_yosys.v 3_3_scan_chains.txt 6_final.odb 6_final.sdc 6_final.v 6_final.spef 6_final.gds; do
+  echo "stand-in $file" > "$base/$file"
+done
+for file in sdm_lane.lef sdm_lane_fast.lib sdm_lane_typical.lib sdm_lane_slow.lib READY_ROUTED; do
+  echo "stand-in $file" > "$build/views/$file"
+done
+touch "$build/checked/6_final" "$build/checked/5_route"
+echo "stand-in picture" > "$build/sdm_lane_routed.png"
+
+fail() { echo "LANE RELEASE TEST FAIL: $*"; exit 1; }
+expect_stop() {   # what, then the command that must stop
+  local what=$1; shift
+  if "$@" > "$work/last.log" 2>&1; then fail "$what was not stopped"; fi
+  grep -q '^lane_release: ' "$work/last.log" || fail "$what stopped without its message"
+  echo "stopped as it must: $what ($(grep '^lane_release: ' "$work/last.log" | head -1))"
+}
+
+"$script" pack "$build" "$work/release"
+[ "$(wc -l < "$work/release/manifest.sha256")" -eq 15 ] || fail "the manifest does not list 15 files"
+"$script" restore "$work/restored" "$work/release"
+diff -r "$build" "$work/restored" || fail "the restored folder differs from the packed one"
+echo "packed and restored 15 files, identical"
+
+mkdir -p "$work/bad"
+cp "$work/release/"* "$work/bad/"
+awk 'NR == 1 {$1 = "0000000000000000000000000000000000000000000000000000000000000000"} {print $1 "  " $2}' "$work/release/manifest.sha256" > "$work/bad/manifest.sha256"
+expect_stop "a file whose hash differs from the manifest" "$script" restore "$work/r_hash" "$work/bad"
+
+cp "$work/release/"* "$work/bad/"
+sed -i 's/^inputs_digest .*/inputs_digest 0000/' "$work/bad/release.txt"
+expect_stop "a release of other lane inputs" "$script" restore "$work/r_digest" "$work/bad"
+
+cp "$work/release/"* "$work/bad/"
+echo "0000000000000000000000000000000000000000000000000000000000000000  views/extra.lib" >> "$work/bad/manifest.sha256"
+expect_stop "a file missing from the pack" "$script" restore "$work/r_missing" "$work/bad"
+
+rm "$build/views/sdm_lane_slow.lib"
+expect_stop "a build without its slow view" "$script" pack "$build" "$work/r_pack"
+echo "LANE RELEASE TEST PASS"
