@@ -58,9 +58,15 @@ pictures are above. Where each level stopped:**
 **The build folder of those runs was lost with its machine, and the
 chain from an empty folder (4 h 20 min for the lane, about 6 h for the
 top, then the changed levels and the sign-offs) is longer than one
-working session. The top (`make so_build_top SIGNOFF_CORES=7`) and the
-changed lane (`make so_build_lane_eco SIGNOFF_CORES=4`) were started on
-the rebuilt lane and had not ended when this README was last committed.
+working session. Runs of the top and the changed lane on the rebuilt lane
+were lost with the next build folder before they ended. The lane was
+then rebuilt from an empty folder once more (`make so_build_lane
+SIGNOFF_CORES=14` at `e752342`, 4 h 2 min, every repair round as the lane
+of record), and its final results are committed as a release in
+`handoff/sdm_lane` (`make lane_release` at `c4a1fe6`), from which
+`LANE_RELEASE=1` starts the top and the changed lane without the lane
+build. The top and the changed lane built on this lane are unfinished:
+no result of either is on record.
 The flow's third hold round for the top (commit `29f09fb`: each input's
 hold at FF read from the earlier of sign-off's reference pin and flat
 timing's, estimated from `flow/top/lane_latency.tcl` at FF) has not been
@@ -160,6 +166,7 @@ setting, and the die grows with the lane from the plan's 525 x 175 um.
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `scripts/` | The project's own checks (floorplan targets, four-state runs, scan flush, flat timing, IR split) |
 | `doc/` | Plan, interface specification, design review, integration notes, release notes |
+| `handoff/` | The top's hand-off views (`sdm_top`, and on the changed lane `sdm_top_eco`), and the routed lane's release (`sdm_lane`: its final results packed by `make lane_release`, which a later build unpacks with `LANE_RELEASE=1`) |
 | `runs/` | Run table and run records |
 
 ## Tools
@@ -173,8 +180,10 @@ Icarus Verilog and KLayout.
 
 | Command | Does |
 | --- | --- |
-| `make test` | What CI runs: lock, design, bench, mutants and coverage at both levels and both ECO levels, the late change's new runs on the frozen RTL, the four-state check and its planted fault, the lane flow through placement, the early sign-off runs, the top floorplan and the floorplan check with its planted fault |
+| `make test` | What CI runs: lock, design, bench, mutants and coverage at both levels and both ECO levels, the late change's new runs on the frozen RTL, the four-state check and its planted fault, the lane flow through placement, the early sign-off runs, the top floorplan, the floorplan check with its planted fault, and the lane release script on stand-in files with four bad inputs that must stop it |
 | `make signoff` | Rebuilds both levels to GDS, the late change on the lane and the top on it, runs `signoff run` on all four levels and the project's own scripts, and fails unless every level ends in `SIGNOFF PASS`; independent steps run side by side on 14 threads (`SIGNOFF_STEPS`, `SIGNOFF_CORES`), and `SIGNOFF_FLAGS=--record` records each level's figures; from an empty build folder it takes about 11 hours, outside CI, and a stopped run goes on where it stopped when started again on the same build folder (1 h 37 min with every build up to date) |
+| `make lane_release` | Packs the finished lane's final results (database, GDS, netlists, SPEF, SDC, scan chains, routed views, stage markers and picture) into `handoff/sdm_lane`, with each file's SHA-256 and the digest of the lane's inputs (`scripts/lane_release.sh`) |
+| `LANE_RELEASE=1` on any target | The lane's stage, check and view rules give way to one rule that unpacks `handoff/sdm_lane` into `build/sdm_lane`; it stops unless the lane's inputs (RTL, lane constraints, `flow/lane`, `flow/lib`) are those the release was built from and every file matches its hash. `make so_build_top LANE_RELEASE=1` or `make signoff LANE_RELEASE=1` then start from the released lane instead of a 4 h 20 min lane build |
 | `make lane_place`, `make top_place` | Each level through global placement and repair |
 | `make lane_final lane_views` | The lane's clock tree, routing, repair on the routed wires, final database, GDS, picture and routed views (LEF and three Liberty corners) |
 | `make top_cts`, `make top_route`, `make top_final` | The same for the top, on the lane's views, with the lane's GDS merged; its tree aims at the routed lane's mean register latency (`flow/top/lane_latency.tcl`), and after the repair rounds come the report inputs' round, an adjusting round and a last step on the routed database (`flow/top/trim.tcl`: hold buffers off report legs that miss setup, a repeater on each net over the slew limit, a route of every net, then threshold-voltage swaps made with every wire kept) |
