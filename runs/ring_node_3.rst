@@ -240,3 +240,52 @@ so_build_lane_eco SIGNOFF_CORES=4`` were started in the same folder, on
 this lane; their state when this record was last landed is in the
 README.
 
+7. The lane's release
+=====================
+
+That build folder was lost too, with the top and changed lane runs of
+section 6 unfinished (the top was in its first repair round's route, the
+changed lane in its repair route), so neither has a result on record.
+The next session again started with an empty folder.
+
+``make so_build_lane SIGNOFF_CORES=14`` at e752342 (empty folder, empty
+home) ran from 15:10 to 19:12 (4 h 2 min): detailed route 46 minutes,
+then the repair rounds, whose reports read as in the lane of record
+(before round 1 setup +6.2 ps, hold -2.3 ps, 8 slew pins; before round 2
++2.2 ps, -3.2 ps; before round 3 +29.6 ps, +9.6 ps, clean, so round 2's
+database went on).
+
+Since the chain from an empty folder is longer than a session, the
+lane's final results are now kept in the repository.
+``scripts/lane_release.sh`` (``make lane_release``) packs the files that
+later stages and checks read (the final database, GDS, netlist, SPEF and
+SDC, the synthesis netlist that the late change compares against, the
+scan chain list, the routed views, the stage markers and the routed
+picture: 21 files, 195 MB, 27 MB packed) with each file's SHA-256 and a
+digest of the lane's inputs (``rtl/common``, ``rtl/lane``, the lane's two
+SDC files, ``flow/lane``, ``flow/lib``). ``LANE_RELEASE=1`` on any target
+replaces the lane's stage, check and view rules by one rule that unpacks
+the release into ``build/sdm_lane``; it stops if the inputs' digest
+differs or any file's hash does. The release of record
+(``handoff/sdm_lane``, commit 68233d4) is this build, packed at c4a1fe6,
+whose changes since e752342 touch none of the lane's inputs.
+
+Tried on a clean clone of 68233d4 with an empty build folder:
+``make so_build_lane LANE_RELEASE=1`` restored the 21 files in 1 s and a
+second call found nothing to do; after it ``make -n top_synth LANE_RELEASE=1``
+plans the top's synthesis and no lane stage; the top's rules
+``build/sdm_top/lane_latency.txt`` and ``lane_latency_fast.txt`` on the
+restored lane (58 s) read slow 270.55 / 18.91 ps and fast 166.20 /
+10.04 ps, the figures of section 6; and ``make lane_eco_synth
+LANE_RELEASE=1`` synthesised the patched lane to a netlist equal to the
+one in the build folder but for its source-path attributes.
+``tests/lane_release/run.sh`` (in ``make test``) packs and restores
+stand-in files and gives four bad inputs that must stop the script; with
+the restore's hash check taken out it fails, as it must.
+
+At 19:13 ``make so_build_top SIGNOFF_CORES=8`` and ``make
+so_build_lane_eco SIGNOFF_CORES=4`` were started on this lane in the same
+folder, and at 19:17 ``make so_signoff_lane SIGNOFF_CORES=3`` (the
+sign-off run that the top's ``levels`` check reads, not recorded again).
+Their state when this record was last landed is in the README.
+

@@ -1248,6 +1248,15 @@ each run that decided something.
      - pass
      - 5598.5 um2
      - ring_node_3 s.6; build 4 h 20 min, every repair round as the lane of record; SIGNOFF PASS sdm_lane, 28 passed, recorded (power 70.41 mW); the first lane sign-off of the RTL with the three mends
+   * - lane
+     - make so_build_lane (14 threads) from an empty build folder at e752342, then make lane_release
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - ring_node_3 s.7; build 4 h 2 min, every repair round as the lane of record (before round 3 +29.6 / +9.6 ps); packed into handoff/sdm_lane (21 files, 27 MB), restored by LANE_RELEASE=1
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the
