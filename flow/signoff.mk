@@ -98,11 +98,13 @@ SIGNOFF_VERDICT = tail -n 1 $(1) | grep '^SIGNOFF PASS '
 
 .PHONY: so_signoff_lane so_signoff_lane_eco so_signoff_top so_signoff_top_eco
 so_signoff_lane:
+	@mkdir -p $(SIGNOFF_DIR)
 	$(SIGNOFF) run signoff/sdm_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/sdm_lane \
 	  | tee $(SIGNOFF_DIR)/sdm_lane.log
 	$(call SIGNOFF_VERDICT,$(SIGNOFF_DIR)/sdm_lane.log)
 
 so_signoff_top:
+	@mkdir -p $(SIGNOFF_DIR)
 	$(SIGNOFF) run signoff/sdm_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/sdm_top \
 	  | tee $(SIGNOFF_DIR)/sdm_top.log
 	$(call SIGNOFF_VERDICT,$(SIGNOFF_DIR)/sdm_top.log)
@@ -110,12 +112,14 @@ so_signoff_top:
 # The ECO levels read the patched sources, and the top reads the changed
 # lane's run from $(SIGNOFF_DIR)/sdm_lane_eco.
 so_signoff_lane_eco:
+	@mkdir -p $(SIGNOFF_DIR)
 	$(MAKE) --no-print-directory eco_src
 	$(SIGNOFF) run signoff/sdm_lane_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) -D eco_src=$(ECO_SRC) \
 	  --out $(SIGNOFF_DIR)/sdm_lane_eco | tee $(SIGNOFF_DIR)/sdm_lane_eco.log
 	$(call SIGNOFF_VERDICT,$(SIGNOFF_DIR)/sdm_lane_eco.log)
 
 so_signoff_top_eco:
+	@mkdir -p $(SIGNOFF_DIR)
 	$(MAKE) --no-print-directory eco_src
 	$(SIGNOFF) run signoff/sdm_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) -D eco_src=$(ECO_SRC) \
 	  --out $(SIGNOFF_DIR)/sdm_top_eco | tee $(SIGNOFF_DIR)/sdm_top_eco.log

@@ -287,5 +287,12 @@ At 19:13 ``make so_build_top SIGNOFF_CORES=8`` and ``make
 so_build_lane_eco SIGNOFF_CORES=4`` were started on this lane in the same
 folder, and at 19:17 ``make so_signoff_lane SIGNOFF_CORES=3`` (the
 sign-off run that the top's ``levels`` check reads, not recorded again).
-Their state when this record was last landed is in the README.
+The lane's sign-off ended at 20:01 in ``SIGNOFF PASS sdm_lane``, 29
+passed (``record`` 16 of 16: setup +29.7 ps at SS, hold +9.6 ps at FF,
+70.408 mW, the recorded figures), but the target failed: called alone on
+an empty folder it piped the run's output into ``build/signoff`` before
+anything had made that folder, so its verdict line read no log. Each
+``so_signoff_*`` target now makes the folder first. The state of the top
+and changed lane runs when this record was last landed is in the
+README.
 

@@ -65,7 +65,9 @@ SIGNOFF_CORES=14` at `e752342`, 4 h 2 min, every repair round as the lane
 of record), and its final results are committed as a release in
 `handoff/sdm_lane` (`make lane_release` at `c4a1fe6`), from which
 `LANE_RELEASE=1` starts the top and the changed lane without the lane
-build. The top and the changed lane built on this lane are unfinished:
+build. `signoff run signoff/sdm_lane.toml -j 3` on this lane (not
+recorded) ends in `SIGNOFF PASS`, 29 passed, with the recorded figures
+(+29.7 ps, +9.6 ps, 70.41 mW; `record` 16 of 16). The top and the changed lane built on this lane are unfinished:
 no result of either is on record.
 The flow's third hold round for the top (commit `29f09fb`: each input's
 hold at FF read from the earlier of sign-off's reference pin and flat
