@@ -38,7 +38,7 @@ pictures are above. Where each level stopped:**
   sign-off run that it read predates `2fa0c24` and lists
   `rtl/top/sdm_ring_node.sv` among its inputs. The top's build folder was
   lost before its sign-off could be run again on the new lane run, and
-  the top is being rebuilt (below).
+  no rebuilt top has finished since (below).
 - **`sdm_lane`**: rebuilt from an empty build folder by `make
   so_build_lane SIGNOFF_CORES=14` at commit `15439a2`, with the lane of
   record's figures; `signoff run signoff/sdm_lane.toml -j 4 --record` on
