@@ -35,6 +35,12 @@ endif
 # A stage whose checks fail must not leave its database looking finished.
 .DELETE_ON_ERROR:
 
+# A build from the changed lane's or the top's committed release stands on
+# the lane's release
+ifneq ($(LANE_ECO_RELEASE)$(TOP_RELEASE),)
+LANE_RELEASE ?= 1
+endif
+
 include flow/lane.mk
 include flow/lane_eco.mk
 include flow/top.mk

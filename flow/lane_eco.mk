@@ -48,6 +48,30 @@ lane_eco_loops: $(LANE_ECO_REPORTS)/eco_start_loops.txt $(LANE_ECO_REPORTS)/6_1_
   $(LANE_ECO_REPORTS)/6_fix_loops.txt $(LANE_ECO_REPORTS)/6_final_loops.txt
 
 # ============================================================================
+# The changed lane from its committed release
+# ============================================================================
+
+# As for the lane (flow/lane.mk): with LANE_ECO_RELEASE=1 the rules of the
+# change's synthesis, stages, loop reports and views give way to one rule
+# that unpacks the committed release (handoff/sdm_lane_eco, packed by
+# 'make lane_eco_release', scripts/release.sh) into build/sdm_lane_eco,
+# after checking that the change's inputs and the lane's release are those
+# it was built from, and each file's hash. It needs the lane's release too
+# (Makefile sets LANE_RELEASE).
+LANE_ECO_RELEASE_DIR  := $(CURDIR)/handoff/sdm_lane_eco
+LANE_ECO_FROM_RELEASE := $(if $(LANE_ECO_RELEASE),$(filter $(CURDIR)/build/sdm_lane_eco,$(LANE_ECO_BUILD)))
+
+ifneq ($(LANE_ECO_FROM_RELEASE),)
+
+LANE_ECO_RELEASE_FILES := $(addprefix $(LANE_ECO_BUILD)/,$(shell awk '{print $$2}' $(LANE_ECO_RELEASE_DIR)/manifest.sha256))
+
+$(LANE_ECO_RELEASE_FILES) &: $(LANE_ECO_RELEASE_DIR)/lane_eco.tar.xz $(LANE_ECO_RELEASE_DIR)/manifest.sha256 \
+  $(LANE_ECO_RELEASE_DIR)/release.txt scripts/release.sh
+	scripts/release.sh lane_eco restore $(LANE_ECO_BUILD) $(LANE_ECO_RELEASE_DIR)
+
+else
+
+# ============================================================================
 # Patched netlist
 # ============================================================================
 
@@ -160,6 +184,15 @@ $(LANE_ECO_VIEWS)/READY: $(LANE_ECO_RESULTS)/6_final.odb flow/lane/abstract.tcl 
 	$(foreach corner,fast typical slow,$(call LANE_ECO_RUN,$(CURDIR)/flow/lane/abstract.tcl,7_abstract_$(corner)) \
 	  CORNERS=$(corner) VIEW_STAGE=6_final LANE_VIEWS=$(LANE_ECO_VIEWS) &&) true
 	date -u +%Y-%m-%dT%H:%M:%SZ > $@
+
+# The release of the finished changed lane, for a later build's
+# LANE_ECO_RELEASE=1
+.PHONY: lane_eco_release
+lane_eco_release: $(LANE_ECO_RESULTS)/6_final.gds lane_eco_loops $(LANE_ECO_VIEWS)/READY \
+  $(LANE_ECO_REPORTS)/6_eco_cells.txt
+	scripts/release.sh lane_eco pack $(LANE_ECO_BUILD) $(LANE_ECO_RELEASE_DIR)
+
+endif
 
 lane_eco_clean:
 	rm -rf $(LANE_ECO_BUILD)/results $(LANE_ECO_BUILD)/logs $(LANE_ECO_BUILD)/reports \

@@ -44,6 +44,31 @@ top_final:     $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/sdm_top_routed.png
 LANE_GDS = $(LANE_BUILD)/results/asap7/sdm_lane/base/6_final.gds
 
 # ============================================================================
+# The top from its committed release
+# ============================================================================
+
+# As for the lane (flow/lane.mk): with TOP_RELEASE=1 the rules of the top's
+# stages, from synthesis to the routed picture, give way to one rule that
+# unpacks the committed release (handoff/sdm_top/release, packed by 'make
+# top_release', scripts/release.sh) into build/sdm_top, after checking
+# that the top's inputs and the lane's release are those it was built
+# from, and each file's hash. It needs the lane's release too (Makefile
+# sets LANE_RELEASE). The hand-off views are made again from the restored
+# final database by make top_handoff.
+TOP_RELEASE_DIR  := $(CURDIR)/handoff/sdm_top/release
+TOP_FROM_RELEASE := $(if $(TOP_RELEASE),$(filter $(CURDIR)/build/sdm_top,$(TOP_BUILD)))
+
+ifneq ($(TOP_FROM_RELEASE),)
+
+TOP_RELEASE_FILES := $(addprefix $(TOP_BUILD)/,$(shell awk '{print $$2}' $(TOP_RELEASE_DIR)/manifest.sha256))
+
+$(TOP_RELEASE_FILES) &: $(TOP_RELEASE_DIR)/top.tar.xz $(TOP_RELEASE_DIR)/manifest.sha256 \
+  $(TOP_RELEASE_DIR)/release.txt scripts/release.sh
+	scripts/release.sh top restore $(TOP_BUILD) $(TOP_RELEASE_DIR)
+
+else
+
+# ============================================================================
 # Synthesis
 # ============================================================================
 
@@ -279,6 +304,13 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb $(LANE_GDS) flow/top/fin
 
 $(TOP_BUILD)/sdm_top_routed.png: $(TOP_RESULTS)/6_final.gds flow/top/picture.tcl flow/top/picture.py
 	$(call TOP_RUN,picture,6_picture) PICTURE_STAGE=6_final
+
+# The release of the finished top, for a later build's TOP_RELEASE=1
+.PHONY: top_release
+top_release: $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/sdm_top_routed.png
+	scripts/release.sh top pack $(TOP_BUILD) $(TOP_RELEASE_DIR)
+
+endif
 
 # A round on the report inputs alone (flow/top/report_inputs.tcl), from the
 # top of record's last routed round, as top builds 10 and 11 were made

@@ -1,12 +1,16 @@
 #!/usr/bin/env bash
 # ---------------------------------------------------------------------------
-# run.sh : scripts/lane_release.sh on a stand-in build folder
+# run.sh : scripts/lane_release.sh and scripts/release.sh on stand-in build
+#          folders
 # ---------------------------------------------------------------------------
 # Packs a folder of small stand-in files laid out as the lane's finals,
 # restores it and compares, then gives restore three bad inputs (a file
 # whose hash differs from the manifest, a release of other lane inputs, a
 # file missing from the pack) and pack one (a finished file missing), each
-# of which must stop it. Usage: run.sh WORK_FOLDER
+# of which must stop it. Then the same pack, restore and compare for the
+# changed lane's and the top's releases, on stand-ins of the files that
+# release.sh names for them, and for each a file whose hash differs and a
+# finished file missing, which must stop it. Usage: run.sh WORK_FOLDER
 set -euo pipefail
 work=$(mkdir -p "$1" && cd "$1" && pwd)
 script=$(cd "$(dirname "$0")/../.." && pwd)/scripts/lane_release.sh
@@ -52,4 +56,40 @@ expect_stop "a file missing from the pack" "$script" restore "$work/r_missing" "
 
 rm "$build/views/sdm_lane_slow.lib"
 expect_stop "a build without its slow view" "$script" pack "$build" "$work/r_pack"
+
+# The changed lane's and the top's releases
+release=$(dirname "$script")/release.sh
+for level in lane_eco top; do
+  lbuild=$work/$level/build
+  mkdir -p "$lbuild"
+  count=0
+  while read -r path; do
+    mkdir -p "$lbuild/$(dirname "$path")"
+    echo "stand-in $level $path" > "$lbuild/$path"
+    count=$((count + 1))
+  done < <("$release" $level members)
+  [ "$count" -ge 10 ] || fail "release.sh names only $count files for $level"
+  "$release" $level pack "$lbuild" "$work/$level/release" > "$work/last.log"
+  [ "$(wc -l < "$work/$level/release/manifest.sha256")" -eq "$count" ] ||
+    fail "the $level manifest does not list $count files"
+  [ -s "$work/$level/release/$level.tar.xz" ] || fail "no $level.tar.xz"
+  "$release" $level restore "$work/$level/restored" "$work/$level/release" > "$work/last.log"
+  diff -r "$lbuild" "$work/$level/restored" || fail "the restored $level folder differs from the packed one"
+  echo "$level: packed and restored $count files, identical"
+  mkdir -p "$work/$level/bad"
+  cp "$work/$level/release/"* "$work/$level/bad/"
+  awk 'NR == 2 {$1 = "0000000000000000000000000000000000000000000000000000000000000000"} {print $1 "  " $2}' \
+    "$work/$level/release/manifest.sha256" > "$work/$level/bad/manifest.sha256"
+  if "$release" $level restore "$work/$level/r_hash" "$work/$level/bad" > "$work/last.log" 2>&1; then
+    fail "$level: a file whose hash differs from the manifest was not stopped"
+  fi
+  grep -q "^${level}_release: " "$work/last.log" || fail "$level: the hash stop came without its message"
+  echo "stopped as it must: $level, $(grep "^${level}_release: " "$work/last.log" | head -1)"
+  rm "$lbuild/$("$release" $level members | tail -1)"
+  if "$release" $level pack "$lbuild" "$work/$level/r_pack" > "$work/last.log" 2>&1; then
+    fail "$level: a build without a finished file was packed"
+  fi
+  grep -q "^${level}_release: .* is missing" "$work/last.log" || fail "$level: the pack stop came without its message"
+  echo "stopped as it must: $level, $(grep "^${level}_release: " "$work/last.log" | head -1)"
+done
 echo "LANE RELEASE TEST PASS"
