@@ -16,7 +16,13 @@
 #   release.sh LEVEL digest                  print the digest of LEVEL's inputs
 #   release.sh LEVEL members                 print the files that pack needs
 #
-# LEVEL is lane, lane_eco or top. A release holds the packed files
+# LEVEL is lane, lane_eco, top or top_resume. top_resume is an unfinished
+# top: pack takes RESUME_DB, the newest database that its chain finished
+# (a file name in the results folder), and RESUME_FILES, the further
+# results that the rules after it read (the extractions they start from),
+# with every smaller result, log and report; restore keeps the files'
+# dates as built, and 'make top_resume' goes on from RESUME_DB (flow/top.mk).
+# A release holds the packed files
 # (LEVEL.tar.xz), a manifest with the SHA-256 of each file as built
 # (manifest.sha256) and release.txt, which names the digest of the
 # level's inputs that the build read. 'restore' stops when the inputs'
@@ -106,8 +112,21 @@ case $level in
              sdm_top_placed.png sdm_top_routed.png)
     MEMBER_DIRS=(reports)
     ;;
+  top_resume)
+    INPUTS=(rtl/common rtl/top constraints/sdm_top_func.sdc constraints/sdm_top_shift.sdc
+            flow/top flow/lib flow/lane_eco/fix_swap.tcl handoff/sdm_lane/manifest.sha256)
+    MEMBERS=(results/asap7/sdm_top/base/1_2_yosys.v
+             reports/asap7/sdm_top/base/scan_chains.txt
+             lane_latency.txt sdm_top_placed.png)
+    if [ "${2:-}" = pack ]; then
+      [ -n "${RESUME_DB:-}" ] || { echo "top_resume_release: pack needs RESUME_DB" >&2; exit 1; }
+      MEMBERS+=("results/asap7/sdm_top/base/$RESUME_DB")
+      for file in ${RESUME_FILES:-}; do MEMBERS+=("results/asap7/sdm_top/base/$file"); done
+    fi
+    MEMBER_DIRS=(logs reports)
+    ;;
   *)
-    echo "release: usage: $0 lane|lane_eco|top pack|restore|digest|members ..." >&2; exit 1 ;;
+    echo "release: usage: $0 lane|lane_eco|top|top_resume pack|restore|digest|members ..." >&2; exit 1 ;;
 esac
 shift
 
@@ -129,6 +148,11 @@ members() {
   {
     printf '%s\n' "${MEMBERS[@]}"
     (cd "$build" && find "${MEMBER_DIRS[@]}" -type f)
+    if [ "$level" = top_resume ]; then
+      # Every result but the databases, extractions, netlists and layouts
+      (cd "$build" && find results -type f ! -name '*.odb' ! -name '*.spef' ! -name '*.v' \
+         ! -name '*.def' ! -name '*.gds' ! -name '*.rtlil' ! -name '*.tmp')
+    fi
   } | sort -u
 }
 
@@ -151,6 +175,7 @@ pack() {
     echo "# 'make ... $(echo "$level" | tr a-z A-Z)_RELEASE=1' unpacks them into the build folder and checks each"
     echo "# file's SHA-256 against manifest.sha256; it stops if the digest of the inputs below differs."
     echo "inputs_digest $(digest)"
+    [ "$level" != top_resume ] || echo "resume_db $RESUME_DB"
     echo "files $(wc -l < "$release/members.tmp")"
   } > "$release/release.txt"
   mv "$release/manifest.sha256.tmp" "$release/manifest.sha256"
@@ -173,7 +198,13 @@ restore() {
   mkdir -p "$build"
   # Unpacked files take the time of unpacking, so that make sees them newer
   # than the release they come from
-  xz -dc "$release/$level.tar.xz" | tar -C "$build" -xmf -
+  # An unfinished top keeps the dates as built, so that make goes on where
+  # its chain stopped
+  if [ "$level" = top_resume ]; then
+    xz -dc "$release/$level.tar.xz" | tar -C "$build" -xf -
+  else
+    xz -dc "$release/$level.tar.xz" | tar -C "$build" -xmf -
+  fi
   (cd "$build" && sha256sum --quiet -c "$(cd "$release" && pwd)/manifest.sha256") ||
     die "an unpacked file differs from the manifest"
   echo "${level}_release: restored $(wc -l < "$release/manifest.sha256") files into $build"

@@ -92,4 +92,37 @@ for level in lane_eco top; do
   grep -q "^${level}_release: .* is missing" "$work/last.log" || fail "$level: the pack stop came without its message"
   echo "stopped as it must: $level, $(grep "^${level}_release: " "$work/last.log" | head -1)"
 done
+
+# An unfinished top: the newest finished database, the extractions named,
+# every smaller result, log and report, with the dates as built
+tbuild=$work/top_resume/build
+tbase=$tbuild/results/asap7/sdm_top/base
+mkdir -p "$tbase" "$tbuild/logs/asap7/sdm_top/base" "$tbuild/reports/asap7/sdm_top/base"
+for file in 1_2_yosys.v 4_cts.odb 5_route.odb 5_route.sdc 5_2_eco_round1.spef 5_2_eco_round3_after.spef 6_1_hold.picks; do
+  echo "stand-in $file" > "$tbase/$file"
+done
+echo "stand-in log" > "$tbuild/logs/asap7/sdm_top/base/5_1_grt.log"
+echo "stand-in chains" > "$tbuild/reports/asap7/sdm_top/base/scan_chains.txt"
+echo "stand-in latency" > "$tbuild/lane_latency.txt"
+echo "stand-in picture" > "$tbuild/sdm_top_placed.png"
+touch -d '2026-01-02 03:04:05' "$tbase/5_route.odb"
+if RESUME_DB= "$release" top_resume pack "$tbuild" "$work/top_resume/r_none" > "$work/last.log" 2>&1; then
+  fail "top_resume: a pack without RESUME_DB was not stopped"
+fi
+echo "stopped as it must: top_resume, $(grep '^top_resume_release: ' "$work/last.log" | head -1)"
+RESUME_DB=5_route.odb RESUME_FILES=5_2_eco_round3_after.spef \
+  "$release" top_resume pack "$tbuild" "$work/top_resume/release" > "$work/last.log"
+grep -qx 'resume_db 5_route.odb' "$work/top_resume/release/release.txt" || fail "top_resume: release.txt names no resume_db"
+"$release" top_resume restore "$work/top_resume/restored" "$work/top_resume/release" > "$work/last.log"
+rbase=$work/top_resume/restored/results/asap7/sdm_top/base
+for file in 5_route.odb 5_route.sdc 5_2_eco_round3_after.spef 6_1_hold.picks 1_2_yosys.v; do
+  cmp -s "$tbase/$file" "$rbase/$file" || fail "top_resume: $file not restored as packed"
+done
+for file in 4_cts.odb 5_2_eco_round1.spef; do
+  [ ! -e "$rbase/$file" ] || fail "top_resume: $file was packed, but is neither RESUME_DB nor named"
+done
+[ "$(stat -c %Y "$rbase/5_route.odb")" = "$(stat -c %Y "$tbase/5_route.odb")" ] ||
+  fail "top_resume: the database's date was not kept"
+diff -r "$tbuild/logs" "$work/top_resume/restored/logs" || fail "top_resume: logs differ"
+echo "top_resume: packed and restored $(wc -l < "$work/top_resume/release/manifest.sha256") files, the database's date kept"
 echo "LANE RELEASE TEST PASS"

@@ -182,12 +182,13 @@ Icarus Verilog and KLayout.
 
 | Command | Does |
 | --- | --- |
-| `make test` | What CI runs: lock, design, bench, mutants and coverage at both levels and both ECO levels, the late change's new runs on the frozen RTL, the four-state check and its planted fault, the lane flow through placement, the early sign-off runs, the top floorplan, the floorplan check with its planted fault, and the release script on stand-in files of the lane, the changed lane and the top, with eight bad inputs that must stop it |
+| `make test` | What CI runs: lock, design, bench, mutants and coverage at both levels and both ECO levels, the late change's new runs on the frozen RTL, the four-state check and its planted fault, the lane flow through placement, the early sign-off runs, the top floorplan, the floorplan check with its planted fault, and the release script on stand-in files of the lane, the changed lane and the top, with nine bad inputs that must stop it, and the unfinished top's resume pack |
 | `make signoff` | Rebuilds both levels to GDS, the late change on the lane and the top on it, runs `signoff run` on all four levels and the project's own scripts, and fails unless every level ends in `SIGNOFF PASS`; independent steps run side by side on 14 threads (`SIGNOFF_STEPS`, `SIGNOFF_CORES`), and `SIGNOFF_FLAGS=--record` records each level's figures; from an empty build folder it takes about 11 hours, outside CI, and a stopped run goes on where it stopped when started again on the same build folder (1 h 37 min with every build up to date) |
 | `make lane_release` | Packs the finished lane's final results (database, GDS, netlists, SPEF, SDC, scan chains, routed views, stage markers and picture) into `handoff/sdm_lane`, with each file's SHA-256 and the digest of the lane's inputs (`scripts/lane_release.sh`, which calls `scripts/release.sh lane`) |
 | `make lane_eco_release`, `make top_release` | The same for the finished changed lane (final results, patched synthesis netlist, loop reports, cell lists and views, into `handoff/sdm_lane_eco`) and the finished top (final results, synthesis netlist, scan chains, lane latencies, pictures and stage reports, into `handoff/sdm_top/release`) |
 | `LANE_RELEASE=1` on any target | The lane's stage, check and view rules give way to one rule that unpacks `handoff/sdm_lane` into `build/sdm_lane`; it stops unless the lane's inputs (RTL, lane constraints, `flow/lane`, `flow/lib`) are those the release was built from and every file matches its hash. `make so_build_top LANE_RELEASE=1` or `make signoff LANE_RELEASE=1` then start from the released lane instead of a 4 h 20 min lane build |
 | `LANE_ECO_RELEASE=1`, `TOP_RELEASE=1` on any target | As `LANE_RELEASE=1` for the changed lane (`build/sdm_lane_eco`) and the top (`build/sdm_top`), and each sets `LANE_RELEASE=1`, since both were built on the lane's release; the inputs checked are the level's RTL, constraints and flow scripts and the lane release's manifest. The top's hand-off views are then made again from the restored database by `make top_handoff`. Settings in the make files are not among the inputs: a change there needs a new build and a new release |
+| `make top_resume_pack RESUME_DB=... RESUME_FILES=...`, `make top_resume` | An unfinished top: its newest finished database, the extractions that the later rules read, and every smaller result, log and report are packed into `handoff/sdm_top/resume` (`scripts/release.sh top_resume`); `make top_resume` on another build folder unpacks them with their dates as built and makes the rest of the top's chain and its hand-off views, with that database marked old (`make -o`), so that nothing before it is made again |
 | `make lane_place`, `make top_place` | Each level through global placement and repair |
 | `make lane_final lane_views` | The lane's clock tree, routing, repair on the routed wires, final database, GDS, picture and routed views (LEF and three Liberty corners) |
 | `make top_cts`, `make top_route`, `make top_final` | The same for the top, on the lane's views, with the lane's GDS merged; its tree aims at the routed lane's mean register latency (`flow/top/lane_latency.tcl`), and after the repair rounds come the report inputs' round, an adjusting round and a last step on the routed database (`flow/top/trim.tcl`: hold buffers off report legs that miss setup, a repeater on each net over the slew limit, a route of every net, then threshold-voltage swaps made with every wire kept) |
