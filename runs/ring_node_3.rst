@@ -296,3 +296,41 @@ anything had made that folder, so its verdict line read no log. Each
 and changed lane runs when this record was last landed is in the
 README.
 
+
+8. The changed lane and the top on the lane's release
+=====================================================
+
+The build folder was lost again with its machine, with the top (in its
+second repair round's route) and the changed lane (in its repair route)
+of section 7 unfinished; their figures were never landed. The next
+session started with an empty folder at commit dee6267.
+
+``make so_build_lane LANE_RELEASE=1`` unpacked the lane's release (21
+files, 1 s). On it, at 23:08 and 23:09, ``make so_build_top
+SIGNOFF_CORES=11 LANE_RELEASE=1`` and ``make so_build_lane_eco
+SIGNOFF_CORES=4 LANE_RELEASE=1`` were started, and ``make
+so_signoff_lane SIGNOFF_CORES=3 LANE_RELEASE=1`` beside them (the lane's
+sign-off run that the top's ``levels`` check reads). The lane's sign-off
+ended at 00:30 in ``SIGNOFF PASS sdm_lane``, 29 passed (not applicable:
+frozen, antenna, rebuilt, levels, faults; ``record`` 16 of 16: setup
++29.65 ps at SS, hold +9.60 ps at FF, 70.408 mW, the recorded figures).
+
+Since the top's chain (ten whole routes with the third hold round) and
+the changed lane's (two whole routes at 4 threads) are each about as long
+as a session, the finished changed lane and top are now packed as
+releases too: ``scripts/release.sh`` (which ``scripts/lane_release.sh``
+now calls with the same lane digest) packs and restores the finals of
+the lane, the changed lane (``make lane_eco_release``,
+``LANE_ECO_RELEASE=1``, ``handoff/sdm_lane_eco``) and the top (``make
+top_release``, ``TOP_RELEASE=1``, ``handoff/sdm_top/release``); the
+changed lane's and the top's inputs include the lane release's
+manifest. An unfinished top is packed from its newest finished database
+with the extractions the later rules read and every smaller result, log
+and report (``make top_resume_pack``), and ``make top_resume`` goes on
+from that database with ``make -o``. ``tests/lane_release/run.sh`` (in
+``make test``) packs and restores stand-ins of all four and gives nine
+bad inputs, each of which stops the script.
+
+Top chain, stage times at 11 threads: synthesis and floorplan 4 minutes,
+placement 27 minutes, clock tree to 00:35 (with its checks), global route
+22 minutes (no overflow, 584,729 um), detailed route from 01:05.
