@@ -311,7 +311,7 @@ SIGNOFF_CORES=11 LANE_RELEASE=1`` and ``make so_build_lane_eco
 SIGNOFF_CORES=4 LANE_RELEASE=1`` were started, and ``make
 so_signoff_lane SIGNOFF_CORES=3 LANE_RELEASE=1`` beside them (the lane's
 sign-off run that the top's ``levels`` check reads). The lane's sign-off
-ended at 00:30 in ``SIGNOFF PASS sdm_lane``, 29 passed (not applicable:
+ended at 00:03 in ``SIGNOFF PASS sdm_lane``, 29 passed (not applicable:
 frozen, antenna, rebuilt, levels, faults; ``record`` 16 of 16: setup
 +29.65 ps at SS, hold +9.60 ps at FF, 70.408 mW, the recorded figures).
 
