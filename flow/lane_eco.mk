@@ -194,6 +194,29 @@ lane_eco_release: $(LANE_ECO_RESULTS)/6_final.gds lane_eco_loops $(LANE_ECO_VIEW
 
 endif
 
+# An unfinished changed lane, packed where its chain stopped, as for the
+# top (flow/top.mk): 'make lane_eco_resume_pack RESUME_DB=<newest finished
+# database> RESUME_FILES=<further results>' packs it into
+# handoff/sdm_lane_eco/resume (scripts/release.sh lane_eco_resume), and
+# 'make lane_eco_resume' unpacks it with the dates as built and makes the
+# rest of the chain and the views, with the database marked old.
+LANE_ECO_RESUME_DIR := $(CURDIR)/handoff/sdm_lane_eco/resume
+LANE_ECO_RESUME_DB   = $(shell awk '$$1 == "resume_db" {print $$2}' $(LANE_ECO_RESUME_DIR)/release.txt)
+LANE_ECO_RESUME_OLD  = $(shell awk '$$1 == "resume_old" {$$1 = ""; print}' $(LANE_ECO_RESUME_DIR)/release.txt)
+
+.PHONY: lane_eco_resume_pack lane_eco_resume
+lane_eco_resume_pack:
+	test -n "$(RESUME_DB)" && test -f $(LANE_ECO_RESULTS)/$(RESUME_DB)
+	RESUME_DB='$(RESUME_DB)' RESUME_FILES='$(RESUME_FILES)' RESUME_OLD='$(RESUME_OLD)' \
+	  scripts/release.sh lane_eco_resume pack $(LANE_ECO_BUILD) $(LANE_ECO_RESUME_DIR)
+
+lane_eco_resume:
+	test -n "$(LANE_ECO_RESUME_DB)"
+	test -f $(LANE_ECO_RESULTS)/$(LANE_ECO_RESUME_DB) || \
+	  scripts/release.sh lane_eco_resume restore $(LANE_ECO_BUILD) $(LANE_ECO_RESUME_DIR)
+	$(MAKE) --no-print-directory lane_eco lane_eco_views LANE_RELEASE=1 \
+	  $(foreach db,$(LANE_ECO_RESUME_DB) $(LANE_ECO_RESUME_OLD),-o $(LANE_ECO_RESULTS)/$(db))
+
 lane_eco_clean:
 	rm -rf $(LANE_ECO_BUILD)/results $(LANE_ECO_BUILD)/logs $(LANE_ECO_BUILD)/reports \
 	  $(LANE_ECO_BUILD)/objects $(LANE_ECO_VIEWS)

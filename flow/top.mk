@@ -313,26 +313,35 @@ top_release: $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/sdm_top_routed.png
 endif
 
 # An unfinished top, packed where its chain stopped: 'make top_resume_pack
-# RESUME_DB=<newest finished database> RESUME_FILES=<extractions the later
-# rules read>' packs it into handoff/sdm_top/resume (scripts/release.sh
-# top_resume), and 'make top_resume' on another build folder unpacks it
-# with the dates as built and makes the rest of the chain and the hand-off
-# views, with the database marked old (make -o), so that nothing before it
-# is made again. The lane comes from its release.
+# RESUME_DB=<newest finished database> RESUME_FILES=<further results>'
+# packs it into handoff/sdm_top/resume (scripts/release.sh top_resume;
+# RESUME_FILES names the extractions that the later rules start from and
+# the repair rounds routed so far, with their inputs), and 'make
+# top_resume' on another build folder unpacks it with the dates as built
+# and makes the rest of the chain and the hand-off views, with the
+# database marked old (make -o), so that nothing before it is made again.
+# The restore checks the content of every file that the repair rounds
+# read (ECO_ROUND_DEPS: the top's scripts, constraints, this make file and
+# the lane release's manifest, which names the lane LEF), so the rounds'
+# date check against those files is left out (ECO_ROUND_DEPS empty): in a
+# new checkout, and with the lane unpacked again, they are all newer than
+# the rounds, whose own order of dates the restore keeps.
 TOP_RESUME_DIR := $(CURDIR)/handoff/sdm_top/resume
 TOP_RESUME_DB   = $(shell awk '$$1 == "resume_db" {print $$2}' $(TOP_RESUME_DIR)/release.txt)
+TOP_RESUME_OLD  = $(shell awk '$$1 == "resume_old" {$$1 = ""; print}' $(TOP_RESUME_DIR)/release.txt)
 
 .PHONY: top_resume_pack top_resume
 top_resume_pack:
 	test -n "$(RESUME_DB)" && test -f $(TOP_RESULTS)/$(RESUME_DB)
-	RESUME_DB='$(RESUME_DB)' RESUME_FILES='$(RESUME_FILES)' \
+	RESUME_DB='$(RESUME_DB)' RESUME_FILES='$(RESUME_FILES)' RESUME_OLD='$(RESUME_OLD)' \
 	  scripts/release.sh top_resume pack $(TOP_BUILD) $(TOP_RESUME_DIR)
 
 top_resume:
 	test -n "$(TOP_RESUME_DB)"
 	test -f $(TOP_RESULTS)/$(TOP_RESUME_DB) || \
 	  scripts/release.sh top_resume restore $(TOP_BUILD) $(TOP_RESUME_DIR)
-	$(MAKE) --no-print-directory top_final top_handoff LANE_RELEASE=1 -o $(TOP_RESULTS)/$(TOP_RESUME_DB)
+	$(MAKE) --no-print-directory top_final top_handoff LANE_RELEASE=1 ECO_ROUND_DEPS= \
+	  $(foreach db,$(TOP_RESUME_DB) $(TOP_RESUME_OLD),-o $(TOP_RESULTS)/$(db))
 
 # A round on the report inputs alone (flow/top/report_inputs.tcl), from the
 # top of record's last routed round, as top builds 10 and 11 were made

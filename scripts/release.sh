@@ -16,12 +16,18 @@
 #   release.sh LEVEL digest                  print the digest of LEVEL's inputs
 #   release.sh LEVEL members                 print the files that pack needs
 #
-# LEVEL is lane, lane_eco, top or top_resume. top_resume is an unfinished
-# top: pack takes RESUME_DB, the newest database that its chain finished
-# (a file name in the results folder), and RESUME_FILES, the further
-# results that the rules after it read (the extractions they start from),
-# with every smaller result, log and report; restore keeps the files'
-# dates as built, and 'make top_resume' goes on from RESUME_DB (flow/top.mk).
+# LEVEL is lane, lane_eco, top, lane_eco_resume or top_resume. The last
+# two are an unfinished changed lane or top: pack takes RESUME_DB, the
+# newest database that its chain finished (a file name in the results
+# folder), and RESUME_FILES, the further results that the rules after it
+# read (the extractions they start from, the routed repair rounds that
+# flow/lib/eco_rounds.sh takes again), with every smaller result, log and
+# report; RESUME_OLD names earlier databases, not packed, that make must
+# not make again (those that a packed loop report was read from); restore
+# keeps the files' dates as built, and 'make
+# lane_eco_resume' or 'make top_resume' goes on from RESUME_DB
+# (flow/lane_eco.mk, flow/top.mk). Their inputs also take in the Makefile
+# and the level's make file, whose settings the rest of the chain reads.
 # A release holds the packed files
 # (LEVEL.tar.xz), a manifest with the SHA-256 of each file as built
 # (manifest.sha256) and release.txt, which names the digest of the
@@ -112,23 +118,34 @@ case $level in
              sdm_top_placed.png sdm_top_routed.png)
     MEMBER_DIRS=(reports)
     ;;
+  lane_eco_resume)
+    INPUTS=(eco/late_change.patch rtl/common rtl/lane constraints/sdm_lane_func.sdc
+            constraints/sdm_lane_shift.sdc flow/lane flow/lane_eco flow/lib
+            handoff/sdm_lane/manifest.sha256 Makefile flow/lane_eco.mk)
+    RESULTS=results/asap7/sdm_lane/base
+    MEMBERS=(synth/results/asap7/sdm_lane/base/1_2_yosys.v)
+    MEMBER_DIRS=(logs reports)
+    ;;
   top_resume)
     INPUTS=(rtl/common rtl/top constraints/sdm_top_func.sdc constraints/sdm_top_shift.sdc
-            flow/top flow/lib flow/lane_eco/fix_swap.tcl handoff/sdm_lane/manifest.sha256)
+            flow/top flow/lib flow/lane_eco/fix_swap.tcl handoff/sdm_lane/manifest.sha256
+            Makefile flow/top.mk)
+    RESULTS=results/asap7/sdm_top/base
     MEMBERS=(results/asap7/sdm_top/base/1_2_yosys.v
              reports/asap7/sdm_top/base/scan_chains.txt
              lane_latency.txt sdm_top_placed.png)
-    if [ "${2:-}" = pack ]; then
-      [ -n "${RESUME_DB:-}" ] || { echo "top_resume_release: pack needs RESUME_DB" >&2; exit 1; }
-      MEMBERS+=("results/asap7/sdm_top/base/$RESUME_DB")
-      for file in ${RESUME_FILES:-}; do MEMBERS+=("results/asap7/sdm_top/base/$file"); done
-    fi
     MEMBER_DIRS=(logs reports)
     ;;
   *)
-    echo "release: usage: $0 lane|lane_eco|top|top_resume pack|restore|digest|members ..." >&2; exit 1 ;;
+    echo "release: usage: $0 lane|lane_eco|top|lane_eco_resume|top_resume pack|restore|digest|members ..." >&2; exit 1 ;;
 esac
 shift
+resume=0
+case $level in *_resume) resume=1 ;; esac
+if [ $resume -eq 1 ] && [ "${1:-}" = pack ]; then
+  [ -n "${RESUME_DB:-}" ] || { echo "${level}_release: pack needs RESUME_DB" >&2; exit 1; }
+  for file in $RESUME_DB ${RESUME_FILES:-}; do MEMBERS+=("$RESULTS/$file"); done
+fi
 
 die() { echo "${level}_release: $*" >&2; exit 1; }
 
@@ -148,9 +165,9 @@ members() {
   {
     printf '%s\n' "${MEMBERS[@]}"
     (cd "$build" && find "${MEMBER_DIRS[@]}" -type f)
-    if [ "$level" = top_resume ]; then
+    if [ $resume -eq 1 ]; then
       # Every result but the databases, extractions, netlists and layouts
-      (cd "$build" && find results -type f ! -name '*.odb' ! -name '*.spef' ! -name '*.v' \
+      (cd "$build" && find "$RESULTS" -type f ! -name '*.odb' ! -name '*.spef' ! -name '*.v' \
          ! -name '*.def' ! -name '*.gds' ! -name '*.rtlil' ! -name '*.tmp')
     fi
   } | sort -u
@@ -175,7 +192,8 @@ pack() {
     echo "# 'make ... $(echo "$level" | tr a-z A-Z)_RELEASE=1' unpacks them into the build folder and checks each"
     echo "# file's SHA-256 against manifest.sha256; it stops if the digest of the inputs below differs."
     echo "inputs_digest $(digest)"
-    [ "$level" != top_resume ] || echo "resume_db $RESUME_DB"
+    [ $resume -eq 0 ] || echo "resume_db $RESUME_DB"
+    [ $resume -eq 0 ] || echo "resume_old ${RESUME_OLD:-}"
     echo "files $(wc -l < "$release/members.tmp")"
   } > "$release/release.txt"
   mv "$release/manifest.sha256.tmp" "$release/manifest.sha256"
@@ -200,7 +218,7 @@ restore() {
   # than the release they come from
   # An unfinished top keeps the dates as built, so that make goes on where
   # its chain stopped
-  if [ "$level" = top_resume ]; then
+  if [ $resume -eq 1 ]; then
     xz -dc "$release/$level.tar.xz" | tar -C "$build" -xf -
   else
     xz -dc "$release/$level.tar.xz" | tar -C "$build" -xmf -

@@ -188,7 +188,7 @@ Icarus Verilog and KLayout.
 | `make lane_eco_release`, `make top_release` | The same for the finished changed lane (final results, patched synthesis netlist, loop reports, cell lists and views, into `handoff/sdm_lane_eco`) and the finished top (final results, synthesis netlist, scan chains, lane latencies, pictures and stage reports, into `handoff/sdm_top/release`) |
 | `LANE_RELEASE=1` on any target | The lane's stage, check and view rules give way to one rule that unpacks `handoff/sdm_lane` into `build/sdm_lane`; it stops unless the lane's inputs (RTL, lane constraints, `flow/lane`, `flow/lib`) are those the release was built from and every file matches its hash. `make so_build_top LANE_RELEASE=1` or `make signoff LANE_RELEASE=1` then start from the released lane instead of a 4 h 20 min lane build |
 | `LANE_ECO_RELEASE=1`, `TOP_RELEASE=1` on any target | As `LANE_RELEASE=1` for the changed lane (`build/sdm_lane_eco`) and the top (`build/sdm_top`), and each sets `LANE_RELEASE=1`, since both were built on the lane's release; the inputs checked are the level's RTL, constraints and flow scripts and the lane release's manifest. The top's hand-off views are then made again from the restored database by `make top_handoff`. Settings in the make files are not among the inputs: a change there needs a new build and a new release |
-| `make top_resume_pack RESUME_DB=... RESUME_FILES=...`, `make top_resume` | An unfinished top: its newest finished database, the extractions that the later rules read, and every smaller result, log and report are packed into `handoff/sdm_top/resume` (`scripts/release.sh top_resume`); `make top_resume` on another build folder unpacks them with their dates as built and makes the rest of the top's chain and its hand-off views, with that database marked old (`make -o`), so that nothing before it is made again |
+| `make top_resume_pack RESUME_DB=... RESUME_FILES=... RESUME_OLD=...`, `make top_resume`; `make lane_eco_resume_pack ...`, `make lane_eco_resume` | An unfinished top or changed lane: its newest finished database, the further results that the later rules read (extractions, routed repair rounds) and every smaller result, log and report are packed into `handoff/sdm_top/resume` or `handoff/sdm_lane_eco/resume` (`scripts/release.sh top_resume`, `lane_eco_resume`; their inputs take in the Makefile and the level's make file too); the resume target on another build folder unpacks them with their dates as built and makes the rest of the chain and the views, with that database and the earlier ones named in `RESUME_OLD` marked old (`make -o`), so that nothing before it is made again. The top's repair rounds then take again each round routed before, without their date check against the files they read, since the restore checked those files' content |
 | `make lane_place`, `make top_place` | Each level through global placement and repair |
 | `make lane_final lane_views` | The lane's clock tree, routing, repair on the routed wires, final database, GDS, picture and routed views (LEF and three Liberty corners) |
 | `make top_cts`, `make top_route`, `make top_final` | The same for the top, on the lane's views, with the lane's GDS merged; its tree aims at the routed lane's mean register latency (`flow/top/lane_latency.tcl`), and after the repair rounds come the report inputs' round, an adjusting round and a last step on the routed database (`flow/top/trim.tcl`: hold buffers off report legs that miss setup, a repeater on each net over the slew limit, a route of every net, then threshold-voltage swaps made with every wire kept) |
