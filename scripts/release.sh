@@ -217,6 +217,7 @@ restore() {
   for file in "$level.tar.xz" manifest.sha256 release.txt; do
     [ -f "$release/$file" ] || die "$release/$file is missing"
   done
+  release=$(cd "$release" && pwd)
   want=$(awk '$1 == "inputs_digest" {print $2}' "$release/release.txt")
   [ -n "$want" ] || die "$release/release.txt names no inputs_digest"
   have=$(digest)
@@ -232,7 +233,7 @@ restore() {
   else
     xz -dc "$release/$level.tar.xz" | tar -C "$build" -xmf -
   fi
-  (cd "$build" && sha256sum --quiet -c "$(cd "$release" && pwd)/manifest.sha256") ||
+  (cd "$build" && sha256sum --quiet -c "$release/manifest.sha256") ||
     die "an unpacked file differs from the manifest"
   echo "${level}_release: restored $(wc -l < "$release/manifest.sha256") files into $build"
 }
