@@ -334,3 +334,32 @@ bad inputs, each of which stops the script.
 Top chain, stage times at 11 threads: synthesis and floorplan 4 minutes,
 placement 27 minutes, clock tree to 00:35 (with its checks), global route
 22 minutes (no overflow, 584,729 um), detailed route from 01:05.
+The first detailed route ran from 01:05 to 02:14 (69 minutes, 12,068
+markers after its first iteration, 0 at its end). Repair round 1 read,
+before its repair, setup -40.5 ps, hold -31.2 ps and 42 slew pins, and
+round 2 -34.5 ps, -23.6 ps and 10 slew pins, the figures that the lost
+run of section 7 read at 8 threads; round 1's whole route ran from
+02:19 to 03:28.
+
+The changed lane: synthesis of the patched lane 23:09 to 23:12; the
+change's stage (``6_eco``) from 23:13 to 03:39 (4 h 26 min at 4 threads,
+beside the top; the clean run's took 2 h 15 min), its whole route ending
+at 0 markers; the repair on its own extraction read setup -8.3 ps, hold
++9.9 ps and 22 slew pins before, stopped once on net7677 (RSZ-3006, one
+held load released, FLW-0528) and ended at setup +16.7 ps, 0 slew pins,
+as in the clean run (``runs/clean_signoff_2.rst``). Its repair route
+(3 h 16 min at 4 threads in the clean run) could not end before this
+session's work had to land, so it was stopped at 03:53, a minute after
+it began, and the changed lane was packed where it stood: ``make
+lane_eco_resume_pack RESUME_DB=6_fix_prep.odb RESUME_FILES=6_1_eco.odb
+RESUME_OLD=6_1_eco.odb`` (22 files, 16 MB, ``handoff/sdm_lane_eco/resume``).
+On a clean clone with an empty build folder, after ``make so_build_lane
+LANE_RELEASE=1``, the restore kept the databases' dates, ``make -n lane_eco
+lane_eco_views LANE_RELEASE=1`` with both databases marked old planned the
+repair route, the swap steps, the final database and GDS, the loop
+reports (the copy of the lane's database that the first one reads among
+them) and the views, and no stage before the repair route; ``make
+lane_eco_resume NUM_CORES=4`` there started the repair route and was
+stopped after two minutes. The first restore there stopped on a relative
+release folder, which the script read again after changing folder; that
+was mended before the trial went on.

@@ -68,7 +68,18 @@ of record), and its final results are committed as a release in
 build. `signoff run signoff/sdm_lane.toml -j 3` on this lane (not
 recorded) ends in `SIGNOFF PASS`, 29 passed, with the recorded figures
 (+29.7 ps, +9.6 ps, 70.41 mW; `record` 16 of 16). The top and the changed lane built on this lane are unfinished:
-no result of either is on record.
+their runs were lost with the next build folder, and were started again
+on the released lane (`runs/ring_node_3.rst`, section 8), where the
+lane's sign-off run that the top's `levels` check reads was made again
+(`SIGNOFF PASS`, 29 passed, the recorded figures). Neither chain fits in
+one working session (each of the top's ten whole routes took about 70
+minutes at 11 threads; the changed lane's stage took 4 h 26 min at 4
+threads), so each is packed where it stopped, and a later build goes on
+from there: the changed lane in `handoff/sdm_lane_eco/resume` (its stage
+routed to 0 markers and its repair made, as in the clean run: setup
+-8.3 to +16.7 ps on its extraction; `make lane_eco_resume` goes on with
+the repair route), and the top in `handoff/sdm_top/resume` (`make
+top_resume`, section 8 gives where it stopped).
 The flow's third hold round for the top (commit `29f09fb`: each input's
 hold at FF read from the earlier of sign-off's reference pin and flat
 timing's, estimated from `flow/top/lane_latency.tcl` at FF) has not been
