@@ -349,7 +349,7 @@ at 0 markers; the repair on its own extraction read setup -8.3 ps, hold
 held load released, FLW-0528) and ended at setup +16.7 ps, 0 slew pins,
 as in the clean run (``runs/clean_signoff_2.rst``). Its repair route
 (3 h 16 min at 4 threads in the clean run) could not end before this
-session's work had to land, so it was stopped at 03:53, a minute after
+session's work had to land, so it was stopped at 03:52, nine minutes after
 it began, and the changed lane was packed where it stood: ``make
 lane_eco_resume_pack RESUME_DB=6_fix_prep.odb RESUME_FILES=6_1_eco.odb
 RESUME_OLD=6_1_eco.odb`` (22 files, 16 MB, ``handoff/sdm_lane_eco/resume``).
