@@ -1257,6 +1257,24 @@ each run that decided something.
      - .
      - .
      - ring_node_3 s.7; build 4 h 2 min, every repair round as the lane of record (before round 3 +29.6 / +9.6 ps); packed into handoff/sdm_lane (21 files, 27 MB), restored by LANE_RELEASE=1
+   * - lane
+     - make so_signoff_lane SIGNOFF_CORES=3 LANE_RELEASE=1 on the lane's release at dee6267
+     - +29.7 ps
+     - 0.0 ps
+     - +9.6 ps (FF)
+     - .
+     - pass
+     - 5598.5 um2
+     - ring_node_3 s.8; SIGNOFF PASS sdm_lane, 29 passed, not recorded (70.408 mW, record 16 of 16); the run that the top's levels check reads
+   * - lane_eco
+     - make so_build_lane_eco SIGNOFF_CORES=4 LANE_RELEASE=1 at dee6267, stopped in the repair route, then make lane_eco_resume_pack
+     - +16.7 ps (estimate on the stage's extraction after the repair)
+     - .
+     - +9.9 ps (same)
+     - .
+     - .
+     - .
+     - ring_node_3 s.8; stage 4 h 26 min at 4 threads, 0 markers; packed in handoff/sdm_lane_eco/resume (22 files, 16 MB), make lane_eco_resume goes on
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the
