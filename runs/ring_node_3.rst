@@ -363,3 +363,28 @@ lane_eco_resume NUM_CORES=4`` there started the repair route and was
 stopped after two minutes. The first restore there stopped on a relative
 release folder, which the script read again after changing folder; that
 was mended before the trial went on.
+
+Round 2's whole route ran from 03:33 to 04:40, and round 3 then read,
+before its repair, setup -13.6 ps, hold -16.2 ps and 7 slew pins. Since
+the top's remaining chain (rounds 3 to 5, the last step and three hold
+rounds, each with a whole route) is longer than what was left of the
+session, the top was packed where it stood at the end of round 2's
+route: from a copy of the build folder taken then (the round 3 files
+left out), ``make top_resume_pack RESUME_DB=5_2_route_unrepaired.odb
+RESUME_FILES='5_2_eco_round1.odb 5_2_eco_round2.odb'`` (94 files, 23 MB,
+``handoff/sdm_top/resume``, commit 013bd72). The build itself went on
+into round 3's route and is lost with the session.
+
+Trial on a clean clone of 013bd72 (empty build folder, lane restored from
+its release): ``make top_resume NUM_CORES=4`` unpacked the pack, went
+straight to the repair rounds' rule with the first route marked old,
+extracted rounds 1 and 2 (the same figures as above) and took each
+routed database again ("routed database of an earlier run taken
+again"), read round 3 as above, made its repair and began its route;
+it was stopped there.
+
+Next: ``make lane_eco_resume NUM_CORES=4`` and ``make top_resume
+NUM_CORES=11`` side by side on a clean folder (the changed lane's
+repair route about 3 h, the top's seven remaining whole routes about
+8 h at the pace of this session), then the top's late change, the
+sign-offs and the scripts.

@@ -1275,6 +1275,15 @@ each run that decided something.
      - .
      - .
      - ring_node_3 s.8; stage 4 h 26 min at 4 threads, 0 markers; packed in handoff/sdm_lane_eco/resume (22 files, 16 MB), make lane_eco_resume goes on
+   * - top
+     - make so_build_top SIGNOFF_CORES=11 LANE_RELEASE=1 at dee6267, to the end of repair round 2's route, then make top_resume_pack
+     - -13.6 ps (before round 3)
+     - .
+     - -16.2 ps (same)
+     - 0
+     - .
+     - .
+     - ring_node_3 s.8; first route 69 min, 0 markers; rounds before repair -40.5/-31.2, -34.5/-23.6, -13.6/-16.2 ps; packed in handoff/sdm_top/resume (94 files, 23 MB), make top_resume takes both rounds again
 
 The top's runs before top_cts_2 used the lane's placed database, so their
 figures from the clock tree on are estimates. From top_cts_2 on they use the

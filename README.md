@@ -78,8 +78,14 @@ threads), so each is packed where it stopped, and a later build goes on
 from there: the changed lane in `handoff/sdm_lane_eco/resume` (its stage
 routed to 0 markers and its repair made, as in the clean run: setup
 -8.3 to +16.7 ps on its extraction; `make lane_eco_resume` goes on with
-the repair route), and the top in `handoff/sdm_top/resume` (`make
-top_resume`, section 8 gives where it stopped).
+the repair route), and the top in `handoff/sdm_top/resume` (its first
+route and repair rounds 1 and 2 routed, with the figures of the earlier
+runs; `make top_resume` takes both rounds again and goes on with round 3,
+tried on a clean clone). Still to run: the changed lane's repair route
+and last steps (about 3 h at 4 threads), the top's rounds 3 to 5, last
+step and three hold rounds (seven whole routes, about 8 h at 11
+threads), then the top's late change, the sign-offs of `sdm_top`,
+`sdm_lane_eco` and `sdm_top_eco`, and the scripts.
 The flow's third hold round for the top (commit `29f09fb`: each input's
 hold at FF read from the earlier of sign-off's reference pin and flat
 timing's, estimated from `flow/top/lane_latency.tcl` at FF) has not been
